@@ -1,0 +1,19 @@
+// ============================================================================
+// bre_sync.sv
+// Two-flop level synchronizer
+// ============================================================================
+
+module bre_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule

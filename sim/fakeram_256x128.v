@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x128.v
+// Simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] mem [0:255];
+
+  // The kit's own model ORs a write into the old word; this one replaces it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {4{32'hDEAD_BEEF}};
+    end
+  end
+
+endmodule

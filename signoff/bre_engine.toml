@@ -1,0 +1,49 @@
+# ============================================================================
+# bre_engine.toml
+# Sign-off configuration of the engine top level
+# ============================================================================
+
+include = "signoff/bre_engine.limits.toml"
+design  = "designs/bre_engine.json"
+
+[files]
+synth = "build/bre_engine/synth/bre_engine.v"
+odb   = "build/bre_engine/final/bre_engine.odb"
+gds   = "build/bre_engine/final/bre_engine.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/bre_engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bre_engine.sdc"]
+vars = { MODE = "shift" }
+
+# Sub-bank SRAM
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# Bank slice partition
+[[macro]]
+name = "bre_slice"
+lef  = "build/bre_slice/views/bre_slice.lef"
+gds  = "build/bre_slice/final/bre_slice.gds"
+lib  = { slow = "build/bre_slice/views/bre_slice_ss.lib", fast = "build/bre_slice/views/bre_slice_ff.lib", typical = "build/bre_slice/views/bre_slice_tt.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"

@@ -6,6 +6,7 @@
   "rtl/bre_reset_sync.sv",
   "rtl/bre_clock_gate.sv",
   "rtl/bre_sram.sv",
+  "rtl/bre_float_add.sv",
   "rtl/bre_lane.sv",
   "rtl/bre_request_queue.sv",
   "rtl/bre_access.sv",

@@ -4,6 +4,7 @@
   "rtl/bre_pkg.sv",
   "rtl/bre_clock_gate.sv",
   "rtl/bre_sram.sv",
+  "rtl/bre_float_add.sv",
   "rtl/bre_lane.sv",
   "rtl/bre_request_queue.sv",
   "rtl/bre_access.sv",

@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. design_review.rst
+.. Architecture review findings, fixes and covering tests
+.. ===========================================================================
+
+===========================
+Egersund-BRE Design Review
+===========================
+
+1 Findings
+==========
+
+The architecture of the engine was reviewed before design work by working
+concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, clocks, resets and power, and the
+design's own hazards. Serious findings break a function or miss a target.
+Lesser findings are wrong figures or outcomes left undefined. Every finding
+is fixed in the Egersund-BRE Specification.
+
+The findings are listed below with the failing case, the severity, the fix
+and the test or run that covers each. Tests are runs of the top-level
+testbench.
+
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| ID  | Failing case                             | Severity | Fix                                  | Covered by            |
++=====+==========================================+==========+======================================+=======================+
+| D1  | A store waits in slice 3 behind a load   | serious  | A store-pending bit per sub-bank in  | ``+test=hazards``,    |
+|     | that has no response credit, and a       |          | ``bre_access``. A reduce to a        | ``+test=ordering``    |
+|     | reduce to its word is at the queue head. |          | sub-bank with a pending store is     |                       |
+|     | The reduce issues and reads the old      |          | held at I until the store has        |                       |
+|     | word, the store writes, and the reduce   |          | written, and the port window of      |                       |
+|     | then writes over it. The store is lost,  |          | store and reduce is stated.          |                       |
+|     | or in the ECO the reduce is lost after   |          |                                      |                       |
+|     | its barrier counted it.                  |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D2  | A reduce stream with g[0] fixed reads    | serious  | A waiting LSU access blocks reduce   | ``+test=hazards``     |
+|     | sub-banks 0 and 1 in turn, so one of the |          | issue to its sub-banks, so it waits  |                       |
+|     | pair is written every cycle and a        |          | at most five cycles.                 |                       |
+|     | two-word load to it never wins.          |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D3  | A load to slice 0 loses a cycle to a W   | serious  | One landing register per slice at    | ``+test=hazards``     |
+|     | write, and a load to slice 1 reaches the |          | the first merge level. A slice sends |                       |
+|     | shared merge register in the same cycle. |          | a response only with the credit for  |                       |
+|     | With no ready across the boundary one    |          | its landing register, and the        |                       |
+|     | response is lost or returned twice.      |          | latency stays six cycles.            |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D4  | 76 words of a remote tile are applied    | serious  | Signed 22-bit count, decrements      | ``+test=barriers``    |
+|     | before the local arm of 4096 bytes. If   |          | always applied, the arm adds its     |                       |
+|     | the arm loads the count, or unarmed      |          | count, completion when armed and at  |                       |
+|     | decrements are dropped, the count ends   |          | zero. A pending bit per barrier and  |                       |
+|     | at +1216 and ``lsu_done`` never comes.   |          | output posts every completion of one |                       |
+|     |                                          |          | cycle.                               |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D5  | ``core_rst_n`` falls mid-cycle, and the  | serious  | The synchronizer output, asserted    | ``+test=reset_core``  |
+|     | registered readies stay high until the   |          | asynchronously, forces               |                       |
+|     | next edge, where a flit or a load is     |          | ``net_in_ready`` and                 |                       |
+|     | taken while the buffers are cleared.     |          | ``lsu_req_ready`` low. Transfers     |                       |
+|     |                                          |          | accepted before the reset are        |                       |
+|     |                                          |          | discarded, as specified, and clock   |                       |
+|     |                                          |          | gate enables include the reset.      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D6  | The fabric copy of the core reset clears | serious  | ERROR is decided once, in the        | ``+test=ahb``         |
+|     | 2 to 3 fabric cycles after release, so   |          | address phase, from the synchronized |                       |
+|     | an access in that window ends with       |          | copy, whose release is stated in     |                       |
+|     | ERROR, and a short core reset can be     |          | fabric cycles. A crossing in flight  |                       |
+|     | missed. A stale acknowledge after a      |          | waits for the core and completes.    |                       |
+|     | fabric reset can complete a new request. |          | The acknowledge synchronizer has no  |                       |
+|     |                                          |          | reset, and a new request waits for   |                       |
+|     |                                          |          | the acknowledge to be low.           |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | placed timing of the  |
+|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | slice at SS,          |
+|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | ``+test=arith``       |
+|     | fit at SS, and missed setup by 300 to    |          | sum plus one, adjusts the exponent   |                       |
+|     | 450 ps.                                  |          | and packs.                           |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D8  | The slice outline left out about 3,300   | serious  | The slice is 137 um by 128 um and    | floorplan check in    |
+|     | scan flops, so 130 um by 128 um was 53   |          | the top 580 um by 315 um, corrected  | CI, outline target at |
+|     | to 56% utilized.                         |          | from the first synthesis, with room  | RTL freeze            |
+|     |                                          |          | for hold buffers on the SRAM inputs. |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| D9  | A full match of the store's word against | serious  | Match on sub-bank and the low four   | ECO run, open         |
+|     | R to W takes 65 to 72 cells, and         |          | row bits against R to A3 only, about |                       |
+|     | steering the store into the existing     |          | 35 gates and 2 flops joined through  |                       |
+|     | comparators costs about 65 ps on the     |          | one gate at the end of the path. The |                       |
+|     | tight path, beyond the ECO's 60 cells    |          | base keeps each stage's sub-bank and |                       |
+|     | and its slack reserve.                   |          | row beside ``bre_issue``, about 10%  |                       |
+|     |                                          |          | free sites and 60 ps of slack.       |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| L1  | A read-to-write distance of four would   | lesser   | Distance of five kept. The tile      | ``+test=workload``    |
+|     | put every read of a sequential stream on |          | figure is measured with no LSU       |                       |
+|     | the sub-bank being written. With five, a |          | traffic.                             |                       |
+|     | one-cycle bubble costs a second cycle    |          |                                      |                       |
+|     | once.                                    |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| L2  | Credit counts were not stated against    | lesser   | Each count is stated with its loop,  | ``+test=random``,     |
+|     | their loops, and their state after a     |          | and a core reset sets every counter  | ``+test=reset_core``  |
+|     | core reset was not defined.              |          | to full.                             |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| L3  | Unused opcodes, unused request kinds and | lesser   | Each has a defined outcome and an    | ``+test=unused``      |
+|     | arm counts that are not a multiple of 16 |          | ERROR bit.                           |                       |
+|     | had no defined outcome.                  |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| L4  | The LSU input path through an enable mux | lesser   | Inputs are captured without an       | placed timing of the  |
+|     | came to about 1,240 ps, beyond the       |          | enable mux into a two-entry skid     | top, port budgets     |
+|     | period.                                  |          | register, and ``lsu_req_ready``      |                       |
+|     |                                          |          | comes from a flop.                   |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| L5  | The ingress margin was given as 600 ps   | lesser   | Corrected to about 550 ps and about  | placed timing of the  |
+|     | and the R stage as 850 ps.               |          | 800 ps.                              | top and the slice     |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+
+2 Open items
+============
+
+The ECO run has not been made, so D9 is open until the run shows its added
+and moved cells within the limits and the ECO revision passes sign-off at
+both levels. A later change to the architecture is reviewed in the same way
+and added to this table.

@@ -1,0 +1,665 @@
+.. ===========================================================================
+.. interface.rst
+.. Egersund-BRE ports, transfers, ordering, resets and registers
+.. ===========================================================================
+
+====================================
+Egersund-BRE Interface Specification
+====================================
+
+1 Design at its ports
+=====================
+
+The engine (``bre_engine``) has three interfaces on ``core_clk``: network
+ingress on the north edge, network egress beside it, and the load/store unit
+(LSU) port on the south edge. The AHB-Lite register port on the west edge
+runs on ``fabric_clk``. Every output port is driven from a register, and
+``net_in_ready`` and ``lsu_req_ready`` are also gated by the core reset.
+
+Throughout this document an edge is a rising edge of the port's clock. A
+transfer is accepted at the edge at which its valid and ready are both
+sampled high, and cycle counts are differences between such edges. Widths
+come from the package ``bre_pkg``. The address map, the arithmetic and the
+pipelines are given in the Egersund-BRE Specification, sections 4, 6 and 7.
+
+2 Top-level ports
+=================
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``core_clk``        in   1      core clock, 850 MHz
+``core_rst_n``      in   1      core reset, active low, asynchronous assertion
+``fabric_clk``      in   1      AHB-Lite clock, 500 MHz, asynchronous to
+                                ``core_clk``
+``fabric_rst_n``    in   1      fabric reset, active low, asynchronous
+                                assertion
+``scan_en``         in   1      scan shift enable, also clock gate test enable
+``test_mode``       in   1      1 in scan test, reset synchronizers bypassed
+``scan_in``         in   56     chain inputs, slice i on ``[6i+5:6i]``, top on
+                                ``[55:48]``
+``scan_out``        out  56     chain outputs, same order
+==================  ===  =====  ==============================================
+
+``scan_en`` and ``test_mode`` must be low in functional operation.
+
+2.2 Network ingress
+-------------------
+
+The ingress port takes one reduce flit per accepted transfer. Its ports are
+listed below, all on ``core_clk``.
+
+====================  ===  =====  ============================================
+Port                  Dir  Width  Description
+====================  ===  =====  ============================================
+``net_in_valid``      in   1      flit offered
+``net_in_ready``      out  1      engine can take a flit
+``net_in_addr``       in   12     flit address
+``net_in_opcode``     in   3      reduce operation (section 3.2)
+``net_in_barrier``    in   4      barrier that counts the flit's words
+``net_in_data``       in   256    operand, half 0 in ``[127:0]``
+====================  ===  =====  ============================================
+
+2.3 Network egress
+------------------
+
+The egress port returns ingress credits and posts barrier completions. It
+has no ready. Its ports are listed below, all on ``core_clk``.
+
+==========================  ===  =====  ======================================
+Port                        Dir  Width  Description
+==========================  ===  =====  ======================================
+``net_out_credit_valid``    out  1      credits returned in this cycle
+``net_out_credit_count``    out  3      number of credits returned
+``net_out_done_valid``      out  1      one barrier completion posted
+``net_out_done_barrier``    out  4      barrier that completed
+==========================  ===  =====  ======================================
+
+2.4 Load/store unit
+-------------------
+
+The LSU port takes loads, stores and barrier arms, returns load data and
+posts barrier completions. Its ports are listed below, all on ``core_clk``.
+
+======================  ===  =====  ==========================================
+Port                    Dir  Width  Description
+======================  ===  =====  ==========================================
+``lsu_req_valid``       in   1      request offered
+``lsu_req_ready``       out  1      engine can take a request
+``lsu_req_kind``        in   2      load, store, arm (section 3.3)
+``lsu_req_addr``        in   12     flit address, or barrier in ``[3:0]``
+``lsu_req_mask``        in   2      store halves, bit h for half h
+``lsu_req_tag``         in   6      load tag, returned with the data
+``lsu_req_wdata``       in   256    store data, or arm byte count in
+                                    ``[19:0]``
+``lsu_rsp_valid``       out  1      load response, no ready
+``lsu_rsp_tag``         out  6      tag of the load
+``lsu_rsp_rdata``       out  256    whole flit, half 0 in ``[127:0]``
+``lsu_done_valid``      out  1      one barrier completion posted
+``lsu_done_barrier``    out  4      barrier that completed
+======================  ===  =====  ==========================================
+
+2.5 AHB-Lite register port
+--------------------------
+
+The register port is an AHB-Lite slave with 32-bit data. Its ports are
+listed below, all on ``fabric_clk``.
+
+===================  ===  =====  =============================================
+Port                 Dir  Width  Description
+===================  ===  =====  =============================================
+``ahb_hsel``         in   1      slave selected
+``ahb_haddr``        in   12     byte address
+``ahb_htrans``       in   2      IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+``ahb_hwrite``       in   1      1 write, 0 read
+``ahb_hsize``        in   3      transfer size, only 2 (32 bits) is served
+``ahb_hwdata``       in   32     write data, in the data phase
+``ahb_hready``       in   1      previous transfer complete on the bus
+``ahb_hrdata``       out  32     read data
+``ahb_hreadyout``    out  1      slave's transfer complete
+``ahb_hresp``        out  1      0 OKAY, 1 ERROR
+===================  ===  =====  =============================================
+
+3 Transfers and encodings
+=========================
+
+3.1 Handshakes
+--------------
+
+``net_in`` and ``lsu_req`` are valid/ready ports. A transfer happens at each
+edge at which valid and ready are both high, one per edge at most. Once
+valid is high, the sender must hold it and the request unchanged until the
+transfer happens. Ready comes from a register and never depends on valid in
+the same cycle. Outside reset, ``net_in_ready`` falls only when the ingress
+buffer has no room for another flit, and ``lsu_req_ready`` only when the
+skid register has no room for another request.
+
+``lsu_rsp``, ``lsu_done``, ``net_out_credit`` and ``net_out_done`` have no
+ready. Each cycle in which one of their valids is high is one event, and the
+receiver must take every event.
+
+3.2 Reduce opcodes
+------------------
+
+The opcode selects the operation applied to each 32-bit element of both
+words, as listed below. The arithmetic rules are given in the Egersund-BRE
+Specification, section 7.
+
+======  =========  ===========================================================
+Opcode  Name       Outcome
+======  =========  ===========================================================
+0       FP32 add   ``old + operand``, binary32, round to nearest even
+1       BF16 add   ``old + operand`` in each 16-bit half, bfloat16
+2       INT32 add  ``old + operand``, wrapping
+3       INT32 min  signed minimum of ``old`` and ``operand``
+4       INT32 max  signed maximum of ``old`` and ``operand``
+5 to 7  unused     flit taken and counted, both words keep their value,
+                   ERROR bit 0 set
+======  =========  ===========================================================
+
+A flit with an unused opcode still passes through the pipeline as a reduce,
+so it meets other requests to its words exactly as a reduce does (section 5).
+
+3.3 Request kinds
+-----------------
+
+The request kind selects which fields the engine reads, as listed below.
+Fields not named are ignored.
+
+====  ======  ==============================  ================================
+Kind  Name    Fields used                     Outcome
+====  ======  ==============================  ================================
+0     load    addr, tag                       one response with the whole flit
+1     store   addr, mask, wdata               half h written when mask bit h
+                                              is 1, no response
+2     arm     addr[3:0], wdata[19:0]          barrier armed, no response
+3     unused  none                            taken, no effect, no response,
+                                              ERROR bit 1 set
+====  ======  ==============================  ================================
+
+A store writes whole 16-byte words, because the SRAM has no write mask. A
+store with mask 0 is taken and has no effect. An arm adds its byte count
+``wdata[19:0]`` to barrier ``addr[3:0]`` with the low four bits ignored, so
+the count is rounded down to a multiple of 16. When those bits are not zero,
+ERROR bit 2 is also set.
+
+4 Loads, credits and completions
+================================
+
+4.1 Load latency and order
+--------------------------
+
+A load accepted at edge k returns its response with ``lsu_rsp_valid``
+sampled high at edge k+6 when nothing else is in the way (section 5.1).
+Contention adds cycles. An access waits for earlier accesses to its slice,
+at most five cycles for writes already in the pipeline on its sub-banks,
+and at most seven cycles for the response merge. One slice returns at most
+one response every four cycles.
+
+Every accepted load gets exactly one response, unless a core reset comes
+first. ``lsu_rsp_tag`` is the load's ``lsu_req_tag``, which the engine
+carries without comparing it. Responses to loads of one slice (equal
+``addr[2:0]``) return in acceptance order, and loads of different slices
+may return in any order. No more than about 50 loads can be in flight,
+fewer than the 64 tags, so the LSU can keep every tag unique.
+
+4.2 Ingress credits
+-------------------
+
+The engine returns one credit for each ingress buffer entry that it frees.
+In normal operation ``net_out_credit_count`` is 1 whenever
+``net_out_credit_valid`` is high, because at most one entry frees per cycle.
+After a core reset the engine posts count 4, once, for the whole buffer
+(section 6.1). The network's count starts at zero at reset, and it sends
+only while it holds a credit. ``net_in_ready`` still governs each transfer.
+A credit comes back four cycles after the flit that used it was accepted,
+counted to the next acceptance when the network sends in the cycle after it
+samples the credit, so four credits sustain one flit per cycle.
+
+4.3 Completions
+---------------
+
+A barrier completes when it is armed and its count reaches zero (the
+Egersund-BRE Specification, section 9). Each completion is posted once on
+``lsu_done`` and once on ``net_out_done``. The two outputs are independent
+and may post one completion in different cycles. Each output posts at most
+one completion per cycle, lowest-numbered pending barrier first. A barrier
+that completes again before its previous completion has been posted on an
+output is posted there only once.
+
+A completion is posted only after every word that it counted has been
+written to its SRAM, so a load accepted at or after the edge at which
+``lsu_done_valid`` is sampled returns those words with the reduces applied.
+
+5 Ordering at the ports
+=======================
+
+5.1 Uncontended timing
+----------------------
+
+A request is uncontended when the ingress buffer and the slice's queue hold
+nothing ahead of it, its slice has no earlier access waiting, every credit
+it needs is free, and no write or hold occupies its sub-banks. The edges at
+which an uncontended request reaches each point are listed below, for a
+reduce accepted at ``net_in`` at edge k and an LSU access accepted at edge j.
+
++----------------------------------------------+----------+----------------+
+| Point                                        | Reduce   | Store or load  |
++==============================================+==========+================+
+| Port capture or skid register                | k        | j              |
++----------------------------------------------+----------+----------------+
+| Ingress buffer                               | k+1      |                |
++----------------------------------------------+----------+----------------+
+| Crossbar broadcast register                  | k+2      |                |
++----------------------------------------------+----------+----------------+
+| Slice queue or access buffer                 | k+3      | j+1            |
++----------------------------------------------+----------+----------------+
+| SRAM read of word 0, or access to both words | k+4      | j+2            |
++----------------------------------------------+----------+----------------+
+| SRAM read of word 1                          | k+5      |                |
++----------------------------------------------+----------+----------------+
+| SRAM write of word 0                         | k+9      |                |
++----------------------------------------------+----------+----------------+
+| SRAM write of word 1                         | k+10     |                |
++----------------------------------------------+----------+----------------+
+| Load data at the port                        |          | j+6            |
++----------------------------------------------+----------+----------------+
+
+A store's pending bits take effect at j+1, and a reduce that reaches I from
+then on is held until the store has written.
+
+5.2 Windows
+-----------
+
+Two requests to one word meet as listed in the following table. For an LSU
+access accepted at edge j and a reduce accepted at edge k, the windows are
+given in ``d = j - k`` for the word in half h (0 or 1) of the flit, with
+both requests uncontended.
+
++-------------------------+--------------------------------+------------------+
+| Requests to one word    | Uncontended outcome            | In general       |
++=========================+================================+==================+
+| Two reduces             | Applied in ``net_in``          | Same             |
+|                         | acceptance order               |                  |
++-------------------------+--------------------------------+------------------+
+| Store and reduce,       | The reduce applies to the      | Order free       |
+| d <= 2 + h              | stored value                   |                  |
++-------------------------+--------------------------------+------------------+
+| Store and reduce,       | Base: the store is lost, and   | Order free       |
+| 3 + h <= d <= 6 + h     | the word ends as earlier value |                  |
+|                         | OP operand. ECO: the store's   |                  |
+|                         | value is final                 |                  |
++-------------------------+--------------------------------+------------------+
+| Store and reduce,       | The store's value is final     | Order free       |
+| d >= 7 + h              |                                |                  |
++-------------------------+--------------------------------+------------------+
+| Load and reduce,        | The load returns the value     | Order free       |
+| d <= 6 + h              | before the reduce              |                  |
++-------------------------+--------------------------------+------------------+
+| Load and reduce,        | The load returns the value     | Order free       |
+| d >= 7 + h              | after the reduce               |                  |
++-------------------------+--------------------------------+------------------+
+| Two LSU accesses        | Take effect in acceptance      | Same             |
+|                         | order                          |                  |
++-------------------------+--------------------------------+------------------+
+| Arm and applied words   | Order free, completion when    | Same             |
+| of one barrier          | the sum reaches zero           |                  |
++-------------------------+--------------------------------+------------------+
+
+Over a whole flit, a store and a reduce are therefore order free for
+3 <= d <= 7 in the base revision and for d = 3 in the ECO revision, and a
+load and a reduce for d = 7. Each word always ends with one of the outcomes
+in its rows, and a load returns each 128-bit word whole, either before or
+after the reduce. Requests whose flit addresses differ never affect each
+other's data.
+
+5.3 Contention
+--------------
+
+Every cycle that a reduce waits (for a credit, in the ingress buffer or the
+queue, for its sub-bank, or on a hazard hold) moves its read and write one
+cycle later. Every cycle that an access waits (in the skid register, for an
+access credit, or for its sub-bank) moves its SRAM access one cycle later.
+The outcome of each word then follows from the order at its sub-bank:
+
+- A reduce that reaches I after the store has entered the slice's access
+  buffer applies to the stored value.
+- A store that writes after the reduce's read and before its write is lost
+  in the base revision. In the ECO revision it waits for the write and its
+  value is final.
+- A store that writes after the reduce's write is final.
+- A load returns the value after the reduce only when it reads after the
+  reduce's write, because loads are never forwarded.
+
+The following orders hold under any contention, and software uses them to
+order a store and a reduce to one word:
+
+- A reduce accepted after the response to a load of the same flit, where
+  the load was accepted after the store, applies to the stored value.
+- A store or load accepted at or after the edge at which ``lsu_done_valid``
+  is sampled for the reduce's barrier comes after every reduce counted by
+  that completion.
+
+5.4 Shared resources
+--------------------
+
+Requests that meet on a resource other than a word are resolved as listed
+below. Nothing is dropped or duplicated in any of these cases.
+
+========================================  ====================================
+Resource                                  Outcome
+========================================  ====================================
+Sub-bank, in one cycle                    W write first, then LSU access,
+                                          then reduce issue, loser waits
+Sub-bank, LSU access waiting              reduce issue to it blocked, access
+                                          waits at most 5 cycles
+Response merge                            round-robin over 8 landing
+                                          registers, each response once
+Barrier count, in one cycle               all applied words and the arm of
+                                          the cycle are added together
+Completion outputs                        one post per cycle each, lowest
+                                          barrier first
+ERROR bit, set and cleared in one cycle   bit stays set
+========================================  ====================================
+
+6 Resets
+========
+
+6.1 Core reset alone
+--------------------
+
+``core_rst_n`` can be asserted for any length of time while ``core_clk``
+runs. Its effect is listed below.
+
++------------------------------------+----------------------------------------------+
+| Item                               | Effect                                       |
++====================================+==============================================+
+| ``net_in_ready`` and               | low from the moment ``core_rst_n`` falls,    |
+| ``lsu_req_ready``                  | without waiting for an edge                  |
++------------------------------------+----------------------------------------------+
+| ``net_out_credit_valid``,          | low from the first edge after ``core_rst_n`` |
+| ``net_out_done_valid``,            | falls                                        |
+| ``lsu_rsp_valid`` and              |                                              |
+| ``lsu_done_valid``                 |                                              |
++------------------------------------+----------------------------------------------+
+| Ingress buffer, queues, access and | emptied                                      |
+| response buffers, pipelines,       |                                              |
+| landing registers                  |                                              |
++------------------------------------+----------------------------------------------+
+| Transfers accepted before the      | discarded: a load gets no response, a store  |
+| reset                              | or reduce may or may not have been written   |
++------------------------------------+----------------------------------------------+
+| Barriers                           | count 0, unarmed, no pending completions     |
++------------------------------------+----------------------------------------------+
+| Core-domain registers              | reset values (section 7.2)                   |
++------------------------------------+----------------------------------------------+
+| Credit counters                    | full                                         |
++------------------------------------+----------------------------------------------+
+| SRAM contents                      | kept                                         |
++------------------------------------+----------------------------------------------+
+| Fabric domain                      | keeps running (section 6.3)                  |
++------------------------------------+----------------------------------------------+
+
+The reset ends at the second or third edge after ``core_rst_n`` rises,
+when the synchronizer releases. ``net_in_ready`` and ``lsu_req_ready`` are
+first sampled high at the third, fourth or fifth edge after ``core_rst_n``
+rises. ``net_out_credit_valid`` is sampled high once with
+``net_out_credit_count`` = 4 in the same range of edges, and the network's
+credit count for the engine must be zero when it arrives. The first transfer
+accepted at either port after the reset is handled as any other.
+
+6.2 Fabric reset alone
+----------------------
+
+While ``fabric_rst_n`` is low, the AHB-Lite slave is idle with
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and it ignores every
+transfer. A core-domain access in flight is abandoned. Its read data is
+lost, and a write may or may not take effect in the core. The core and its
+ports keep running.
+
+The slave serves every transfer whose address phase is sampled at the
+fourth edge of ``fabric_clk`` after ``fabric_rst_n`` rises or later, and the
+master must drive IDLE until then. The first access to a core-domain
+register may then take extra wait states while the crossing returns to
+idle, because the slave raises a new request only once the acknowledge from
+the core is low.
+
+6.3 Core reset at the AHB-Lite port
+-----------------------------------
+
+The fabric side holds a synchronized copy of the core reset. It is asserted
+as soon as ``core_rst_n`` falls and released at the second or third edge of
+``fabric_clk`` after ``core_rst_n`` rises. Whether an access to a
+core-domain register ends with ERROR is decided once, in its address phase,
+from that copy. Counted from the rise of ``core_rst_n`` in ``fabric_clk``
+edges, an address phase sampled at the second edge or earlier ends with
+ERROR, one sampled at the fourth edge or later is served, and one at the
+third may have either outcome.
+
+A core-domain access already crossing when the core reset begins waits for
+the core to leave reset and then completes with OKAY. A read returns the
+register's value after the reset, and a write acts on the reset state. ID
+and CONFIG are served normally during a core reset.
+
+6.4 Summary
+-----------
+
+Each port's state during and after each reset is summarized below. Edges
+are those of the port's own clock, counted from the rise of the reset named
+in the column.
+
++------------------+--------------------+--------------------+--------------------+
+| Port             | During core reset  | After core reset   | Fabric reset       |
+|                  |                    |                    |                    |
++==================+====================+====================+====================+
+| ``net_in``       | ready low          | ready high at edge | unaffected         |
+|                  |                    | 3 to 5             |                    |
++------------------+--------------------+--------------------+--------------------+
+| ``lsu_req``      | ready low          | ready high at edge | unaffected         |
+|                  |                    | 3 to 5             |                    |
++------------------+--------------------+--------------------+--------------------+
+| ``net_out``      | no events          | 4 credits once,    | unaffected         |
+|                  |                    | edge 3 to 5        |                    |
++------------------+--------------------+--------------------+--------------------+
+| ``lsu_rsp``,     | no events          | normal             | unaffected         |
+| ``lsu_done``     |                    |                    |                    |
++------------------+--------------------+--------------------+--------------------+
+| AHB ID, CONFIG   | served             | served             | ignored, served    |
+|                  |                    |                    | from edge 4        |
++------------------+--------------------+--------------------+--------------------+
+| AHB core-domain  | ERROR              | served from edge 4 | ignored, served    |
+| registers        |                    |                    | from edge 4        |
++------------------+--------------------+--------------------+--------------------+
+
+7 Register map
+==============
+
+7.1 Transfers
+-------------
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready``
+and ``ahb_htrans[1]`` are high. ERROR is the two-cycle response of AHB-Lite:
+``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. The response
+to each case is listed below.
+
+============================================  ================================
+Case                                          Response
+============================================  ================================
+``ahb_hsel`` low, or htrans IDLE or BUSY      OKAY, no wait state
+``ahb_hsize`` other than 2                    ERROR
+``ahb_haddr[1:0]`` not zero                   ERROR
+Address not in the map                        ERROR
+Core-domain register during a core reset      ERROR (section 6.3)
+Write to a read-only register                 OKAY, write ignored
+Any other read or write                       OKAY
+============================================  ================================
+
+ID and CONFIG answer with no wait state. An access to a core-domain register
+holds ``ahb_hreadyout`` low while its request and acknowledge cross between
+the clocks, for at most 16 cycles of ``fabric_clk`` while the core is out of
+reset. A core-domain read returns the register as it stood in one core cycle
+during the access. ``ahb_hrdata`` is defined only in the last cycle of an
+OKAY read.
+
+7.2 Registers
+-------------
+
+The registers are listed below. Offsets are byte addresses on
+``ahb_haddr``, and every other address is unmapped.
+
+================  ============  ======  ======  ==========  ==================
+Offset            Name          Access  Domain  Reset       Content
+================  ============  ======  ======  ==========  ==================
+0x000             ID            RO      fabric  0x42524501  identification
+0x004             CONFIG        RO      fabric  0x00100804  sizes, below
+0x008             STATUS        RO      core    0           armed flags, busy
+0x00C             ERROR         RW1C    core    0           error flags, below
+0x010             ERROR_ADDR    RO      core    0           first unused-opcode
+                                                            flit address
+0x014             APPLIED       RO      core    0           applied words
+0x018             COMPLETED     RO      core    0           barrier completions
+0x040 + 4n        COUNT[n]      RO      core    0           count of barrier n,
+                                                            n = 0 to 15
+================  ============  ======  ======  ==========  ==================
+
+7.3 Fields
+----------
+
+The fields of CONFIG, STATUS and ERROR are listed below. Bits not listed
+read as 0.
+
+==========  =======  =========================================================
+Register    Bits     Field
+==========  =======  =========================================================
+CONFIG      [7:0]    ``LANES``, 4
+CONFIG      [15:8]   slices, 8
+CONFIG      [23:16]  barriers, 16
+STATUS      [15:0]   armed flag of barriers 15 to 0
+STATUS      [16]     busy, set while a buffer, queue or pipeline stage holds work
+ERROR       [0]      unused opcode
+ERROR       [1]      unused request kind
+ERROR       [2]      arm count not a multiple of 16
+==========  =======  =========================================================
+
+Writing 1 to an ERROR bit clears it, and writing 0 leaves it. When a new
+error of a kind and a write that clears its bit meet in one core cycle, the
+bit stays set. Bit 0 is set no later than the applied events of the
+offending flit's words.
+
+ERROR_ADDR[11:0] takes the flit address of a flit with an unused opcode
+while ERROR bit 0 is clear, and keeps it while the bit is set. APPLIED
+counts applied words over all slices, including the words of flits with
+unused opcodes, and COMPLETED counts barrier completions. Both wrap at
+2^32. COUNT[n] is barrier n's signed 22-bit count, sign-extended to 32 bits.
+
+8 Slice ports
+=============
+
+8.1 Ports
+---------
+
+The slice (``bre_slice``) is placed eight times in the top, with every
+input going to a register and every output coming from one, so no ready
+crosses its boundary. Its ports are listed below, all on ``core_clk``.
+
+=====================  ===  =====  ===========================================
+Port                   Dir  Width  Description
+=====================  ===  =====  ===========================================
+``core_clk``           in   1      core clock
+``core_rst_n``         in   1      registered core reset from the top,
+                                   synchronous
+``scan_en``            in   1      scan shift enable
+``test_mode``          in   1      scan test
+``scan_in``            in   6      chain inputs
+``scan_out``           out  6      chain outputs
+``reduce_valid``       in   1      flit from the crossbar
+``reduce_addr``        in   9      slice address g
+``reduce_opcode``      in   3      reduce operation
+``reduce_barrier``     in   4      barrier of the flit
+``reduce_data``        in   256    operand, half 0 in ``[127:0]``
+``reduce_credit``      out  1      one queue entry freed
+``access_valid``       in   1      LSU access from the top
+``access_store``       in   1      0 load, 1 store
+``access_addr``        in   9      slice address g
+``access_mask``        in   2      store halves
+``access_tag``         in   6      load tag
+``access_wdata``       in   256    store data
+``access_credit``      out  1      one access buffer entry freed
+``response_valid``     out  1      load response to the landing register
+``response_tag``       out  6      tag of the load
+``response_data``      out  256    whole flit
+``response_credit``    in   1      landing register entry taken by the merge
+``applied_valid``      out  1      one reduce word written
+``applied_barrier``    out  4      barrier of that word
+=====================  ===  =====  ===========================================
+
+8.2 Transfers
+-------------
+
+Each valid that is high at an edge is one transfer, and the slice never
+drops a transfer that the credits allow. The credit rules are these:
+
+- The top may send one flit per edge on ``reduce_*`` while it holds a queue
+  credit. It holds 4 after reset, uses one per flit and gets one back for
+  each cycle in which ``reduce_credit`` is high.
+- The top may send one access per edge on ``access_*`` while it holds an
+  access credit. It holds 2 after reset and gets one back for each cycle in
+  which ``access_credit`` is high.
+- The slice holds one response credit after reset. It raises
+  ``response_valid`` for one cycle per load only while it holds the credit,
+  and gets the credit back when ``response_credit`` is high.
+- ``applied_valid`` is high for one cycle for each word written by the W
+  stage, two per flit, and the top samples it at the edge that writes the
+  word or later.
+
+Loads and stores of one slice take effect in the order in which they arrive,
+and responses leave in that order. A flit with an unused opcode keeps both
+words and still gives two applied events. The slice select bits
+(``addr[2:0]``) are decoded at the top and do not reach the slice.
+
+Without contention, an access sampled at edge b reaches the SRAM at b+1, and
+a load's ``response_valid`` is sampled high at b+3. A flit sampled at edge a
+has word 0 read at a+1 and written at a+6, and word 1 read at a+2 and
+written at a+7.
+
+8.3 Windows at the slice ports
+------------------------------
+
+The ordering rules of section 5 hold at the slice with ``e = b - a`` in
+place of d, where a store, load or flit is sampled as in section 8.2. The
+uncontended outcomes for the word in half h are listed below.
+
++----------------------------------------+--------------------------------------+
+| Requests to one word                   | Uncontended outcome                  |
++========================================+======================================+
+| Store and reduce, e <= h               | reduce applies to the stored value   |
++----------------------------------------+--------------------------------------+
+| Store and reduce, h + 1 <= e <= h + 4  | base: store lost, ECO: store final   |
++----------------------------------------+--------------------------------------+
+| Store and reduce, e >= h + 5           | store final                          |
++----------------------------------------+--------------------------------------+
+| Load and reduce, e <= h + 4            | value before the reduce              |
++----------------------------------------+--------------------------------------+
+| Load and reduce, e >= h + 5            | value after the reduce               |
++----------------------------------------+--------------------------------------+
+
+The top adds two cycles more to the reduce path than to the access path,
+so d = e + 2.
+
+8.4 Slice reset
+---------------
+
+``core_rst_n`` at the slice is synchronous. At every edge at which it is
+sampled low, the queue, the access and response buffers and the pipeline are
+emptied, the response credit is set to one, and every output is low after
+that edge. SRAM contents are kept. The slice takes ``reduce_*``,
+``access_*`` and ``response_credit`` at every edge at which ``core_rst_n``
+is sampled high, including the first. The top must present no transfer and
+no credit at an edge at which the slice's reset is sampled low, and it sets
+its own queue and access credit counters to full. No credit is returned for
+entries that the reset empties.

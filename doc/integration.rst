@@ -186,14 +186,14 @@ activity. The chip's own drop down to the engine's M9 mesh is outside that
 7 Scan
 ======
 
-The engine has full scan with 56 chains, shifted at 100 MHz on both clocks.
+The engine has full scan with 66 chains, shifted at 100 MHz on both clocks.
 The chains are assigned to the ports as listed below.
 
 ==================  =====================  ======  ===========================
 Chains              Ports                  Count   Flops per chain
 ==================  =====================  ======  ===========================
-Slice i (0 to 7)    ``scan_in[6i+5:6i]``   6 each  about 550
-Top's own           ``scan_in[55:48]``     8       about 660 (estimate)
+Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  about 540
+Top's own           ``scan_in[65:56]``     10      about 540
 ==================  =====================  ======  ===========================
 
 ``scan_out`` follows the same order. Slice i is the slice that

@@ -41,9 +41,9 @@ Port                Dir  Width  Description
                                 assertion
 ``scan_en``         in   1      scan shift enable, also clock gate test enable
 ``test_mode``       in   1      1 in scan test, reset synchronizers bypassed
-``scan_in``         in   56     chain inputs, slice i on ``[6i+5:6i]``, top on
-                                ``[55:48]``
-``scan_out``        out  56     chain outputs, same order
+``scan_in``         in   66     chain inputs, slice i on ``[7i+6:7i]``, top on
+                                ``[65:56]``
+``scan_out``        out  66     chain outputs, same order
 ==================  ===  =====  ==============================================
 
 ``scan_en`` and ``test_mode`` must be low in functional operation.

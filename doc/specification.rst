@@ -110,10 +110,10 @@ Full scan uses ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` at
 both levels. The ports are declared in the RTL with outputs tied low until
 the flow stitches the chains. With ``test_mode`` high the reset
 synchronizers pass the port resets directly. The chain counts follow from a
-length of at most about 600 flops. A slice has about 3,300 flops, so it has
-6 chains of about 550. The top has 8 chains of its own, about 660 flops
-each at its estimate of 5,300 flops, and the engine carries 8 x 6 + 8 = 56
-at its ports. No chain ends on the first stage of a
+length of at most about 600 flops. A slice has about 3,750 flops, so it has
+7 chains of about 540. The top has 10 chains of its own, about 540 flops
+each for its 5,400 flops, and the engine carries 8 x 7 + 10 = 66 at its
+ports. No chain ends on the first stage of a
 synchronizer.
 
 4 Address map

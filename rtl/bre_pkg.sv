@@ -40,8 +40,8 @@ package bre_pkg;
   localparam int RESPONSE_DEPTH = 2;
 
   // Scan chains
-  localparam int SLICE_SCAN_CHAINS  = 6;
-  localparam int TOP_SCAN_CHAINS    = 8;
+  localparam int SLICE_SCAN_CHAINS  = 7;
+  localparam int TOP_SCAN_CHAINS    = 10;
   localparam int ENGINE_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Reduce opcodes

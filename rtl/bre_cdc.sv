@@ -1,0 +1,101 @@
+// ============================================================================
+// bre_cdc.sv
+// Register access crossing, fabric to core
+// ============================================================================
+
+module bre_cdc #(
+  parameter int INDEX_BITS = 5
+) (
+  // Fabric side
+  input  logic                  fabric_clk,
+  input  logic                  fabric_reset_n,
+  input  logic                  launch,
+  input  logic [INDEX_BITS-1:0] launch_index,
+  input  logic                  launch_write,
+  input  logic [31:0]           launch_wdata,
+  output logic                  done,
+  output logic [31:0]           done_rdata,
+
+  // Core side
+  input  logic                  core_clk,
+  input  logic                  core_reset_n,
+  output logic                  core_access,
+  output logic [INDEX_BITS-1:0] core_index,
+  output logic                  core_write,
+  output logic [31:0]           core_wdata,
+  input  logic [31:0]           core_rdata
+);
+
+  // ==========================================================================
+  // Fabric request
+  // ==========================================================================
+
+  logic request;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic start;
+
+  // The acknowledge synchronizer has no reset, so a request is raised only
+  // once it reads low. A stale acknowledge left by a fabric reset can then
+  // never complete a new request.
+  bre_sync u_acknowledge_sync (
+    .clk (fabric_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  assign start = launch & ~request & ~acknowledge_seen;
+  assign done  = request & acknowledge_seen;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset_n) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (done) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Held stable from the rise of the request to the fall of the acknowledge
+  always_ff @(posedge fabric_clk) begin
+    if (start) begin
+      core_index <= launch_index;
+      core_write <= launch_write;
+      core_wdata <= launch_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Core acknowledge
+  // ==========================================================================
+
+  logic request_synced;
+  logic request_seen;
+
+  bre_sync u_request_sync (
+    .clk (core_clk),
+    .d   (request),
+    .q   (request_synced)
+  );
+
+  // A request that meets a core reset waits here until the reset ends
+  assign request_seen = request_synced & core_reset_n;
+  assign core_access  = request_seen & ~acknowledge;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+    end
+  end
+
+  // Held stable while the acknowledge is up
+  always_ff @(posedge core_clk) begin
+    if (core_access) begin
+      done_rdata <= core_rdata;
+    end
+  end
+
+endmodule

@@ -80,7 +80,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/settings.mk",
+  "config": "flow/settings/bre_engine.tcl",
   "sdc": [
    "constraints/bre_engine.sdc"
   ]

@@ -68,7 +68,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/settings.mk",
+  "config": "flow/settings/bre_slice.tcl",
   "sdc": [
    "constraints/bre_slice.sdc"
   ]

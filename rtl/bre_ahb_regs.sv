@@ -189,7 +189,7 @@ module bre_ahb_regs
       error_addr  <= '0;
     end else begin
       error_flags <= (error_flags & ~error_clear) | {arm_error, kind_error, opcode_error};
-      if (opcode_error & ~error_flags[0]) begin
+      if (opcode_error & (~error_flags[0] | error_clear[0])) begin
         error_addr <= opcode_error_addr;
       end
     end

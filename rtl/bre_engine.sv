@@ -518,7 +518,7 @@ module bre_engine
 
   logic busy;
 
-  assign busy = ingress_busy | lsu_busy | crossbar_busy | barriers_busy;
+  assign busy = ingress_busy | lsu_busy | crossbar_busy | barriers_busy | net_out_done_valid;
 
   bre_ahb_regs u_ahb_regs (
     .fabric_clk          (fabric_clk),

@@ -35,8 +35,8 @@ testbench.
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 | D2  | A reduce stream with g[0] fixed reads    | serious  | A waiting LSU access blocks reduce   | ``+test=hazards``     |
 |     | sub-banks 0 and 1 in turn, so one of the |          | issue to its sub-banks, so it waits  |                       |
-|     | pair is written every cycle and a        |          | at most five cycles.                 |                       |
-|     | two-word load to it never wins.          |          |                                      |                       |
+|     | pair is written every cycle and a        |          | at most five cycles once its         |                       |
+|     | two-word load to it never wins.          |          | response buffer has room.            |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 | D3  | A load to slice 0 loses a cycle to a W   | serious  | One landing register per slice at    | ``+test=hazards``     |
 |     | write, and a load to slice 1 reaches the |          | the first merge level. A slice sends |                       |
@@ -110,10 +110,50 @@ testbench.
 |     | and the R stage as 850 ps.               |          | 800 ps.                              | top and the slice     |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 
-2 Open items
+2 RTL findings
+==============
+
+The RTL was reviewed in the same way against the Egersund-BRE Interface
+Specification. The faults it found are fixed in the RTL, and the weaknesses
+that remain are stated in the specifications. They are listed below in the
+same form.
+
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| ID  | Failing case                             | Severity | Fix                                  | Covered by            |
++=====+==========================================+==========+======================================+=======================+
+| R1  | A flit with an unused opcode reaches the | lesser   | ERROR_ADDR also captures the address | ``+test=unused``, no  |
+|     | registers in the same core cycle as a    |          | when the write clears bit 0 in the   | directed test of the  |
+|     | write that clears ERROR bit 0. The bit   |          | same cycle.                          | same cycle            |
+|     | stays set, but ERROR_ADDR kept the       |          |                                      |                       |
+|     | address of the older flit.               |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| R2  | STATUS busy fell one cycle before the    | lesser   | Busy also covers the egress          | ``+test=ahb``, no     |
+|     | last ``net_out_done`` post, because it   |          | completion register.                 | directed test of the  |
+|     | left out the egress register.            |          |                                      | last cycle            |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| R3  | A fabric reset that spans no             | lesser   | None in the RTL. ``fabric_rst_n``    | analysis only         |
+|     | ``fabric_clk`` edge comes just after the |          | must be low for at least four        |                       |
+|     | slave raised a request. The core's       |          | ``fabric_clk`` edges, which gives a  |                       |
+|     | acknowledge of the abandoned request can |          | margin of about 4 fabric cycles      |                       |
+|     | rise only about 0.4 ns before the        |          | (8.5 ns), as the Egersund-BRE        |                       |
+|     | slave first samples it for a new         |          | Integration Notes, section 4, state. |                       |
+|     | request, and a later rise would complete |          |                                      |                       |
+|     | the new request with no core access.     |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| R4  | Barrier 0 is armed with 0 bytes in every | lesser   | None in the RTL. The order and the   | analysis only         |
+|     | cycle and completes in every cycle. A    |          | bound of 2n cycles for barrier n,    |                       |
+|     | pending completion of barrier 5 is not   |          | once no lower barrier is armed       |                       |
+|     | posted on either output for as long as   |          | again, are stated in the             |                       |
+|     | that goes on, because the lowest pending |          | specification.                       |                       |
+|     | barrier is posted first.                 |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+
+3 Open items
 ============
 
 The ECO run has not been made, so D9 is open until the run shows its added
 and moved cells within the limits and the ECO revision passes sign-off at
-both levels. A later change to the architecture is reviewed in the same way
-and added to this table.
+both levels. No run yet forces the exact cycle of R1 or R2. R3 rests on
+metastability and clock phase, which simulation cannot show, so it is
+covered by the reset length that the chip provides. A later change to the
+architecture is reviewed in the same way and added to these tables.

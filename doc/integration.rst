@@ -94,13 +94,14 @@ listed below as a share of the 1.176 ns period.
 | ``scan_in``, ``scan_out``              |         |       |        |                  |
 +----------------------------------------+---------+-------+--------+------------------+
 
-The scan ports are held constant in the functional mode. The farthest slice pin lies about 290 um along the spine from the middle,
-where the crossbar, the LSU request register and the merge sit. A flit, a
-response credit or the reset leaves a top register that drives only buffers
-and wire. Its 412 ps covers the register's clock to output (about 105 ps at
-SS) and leaves about 290 ps, with 5% derate, for up to 290 um of buffered
-M4 or M6. An access leaves the LSU request register through the slice
-decode before the same wire, so it gets 588 ps.
+The scan ports are held constant in the functional mode. The farthest slice
+pin lies about 290 um along the spine from the middle, where the crossbar,
+the LSU request register and the merge sit. A flit, a response credit or the
+reset leaves a top register that drives only buffers and wire. Its 412 ps
+covers the register's clock to output (about 105 ps at SS) and leaves about
+290 ps, with 5% derate, for up to 290 um of buffered M4 or M6. An access
+leaves the LSU request register through the slice decode before the same
+wire, so it gets 588 ps.
 
 The slice keeps the rest of the period. From a ``reduce_*`` pin to the queue
 register it has about 660 ps, and from an ``access_*`` pin to the access
@@ -122,16 +123,28 @@ been written.
 The chip must also meet these conditions at a core reset:
 
 - The network's credit count for the engine is set to zero whenever
-  ``core_rst_n`` is asserted. The engine posts four credits once the reset
-  ends.
+  ``core_rst_n`` is asserted, by a means outside the engine's ports, because
+  the engine only posts four credits once the reset ends.
 - The LSU abandons every load in flight when ``core_rst_n`` is asserted,
   because no response will come.
 - Software treats stores and reduces accepted before the reset as possibly
-  unwritten.
+  unwritten, and a register write crossing at the time of the reset as
+  possibly performed twice.
 
-The AHB-Lite master must drive IDLE until the fourth ``fabric_clk`` edge
-after ``fabric_rst_n`` rises. While a core reset is in progress, accesses to
-core-domain registers end with ERROR, and ID and CONFIG remain readable.
+The chip must hold ``fabric_rst_n`` low for at least four ``fabric_clk``
+edges. A request abandoned by the reset can still raise an acknowledge in
+the core after the reset has been asserted, and the slave must see that
+acknowledge fall before it raises a new request. With four edges of reset,
+the latest stale acknowledge rises about 8.5 ns (4 fabric cycles) before the
+slave first samples it for a new request. A reset that spans no edge leaves
+only about 0.4 ns, and a stale acknowledge could then complete the new
+request without a core access.
+
+The AHB-Lite master must drive IDLE until the third ``fabric_clk`` edge
+after ``fabric_rst_n`` rises, or the fourth when the rise is close to an
+edge. A transfer sampled earlier completes with OKAY and has no effect.
+While a core reset is in progress, accesses to core-domain registers end
+with ERROR, and ID and CONFIG remain readable.
 ``test_mode`` and ``scan_en`` must be low in functional operation. With
 ``test_mode`` high, the reset synchronizers pass the port resets straight
 through, so scan test controls the resets directly from the ports.

@@ -135,9 +135,17 @@ Port                 Dir  Width  Description
 edge at which valid and ready are both high, one per edge at most. Once
 valid is high, the sender must hold it and the request unchanged until the
 transfer happens. Ready comes from a register and never depends on valid in
-the same cycle. Outside reset, ``net_in_ready`` falls only when the ingress
-buffer has no room for another flit, and ``lsu_req_ready`` only when the
-skid register has no room for another request.
+the same cycle.
+
+The port pins are captured straight into a buffer entry at every edge at
+which ready is high, and the entry is kept only when valid was high. Ready
+for the next edge is therefore computed as if that capture holds a transfer.
+Outside reset, ``net_in_ready`` is low while the ingress buffer is full, and
+``lsu_req_ready`` while the skid register is full. Ready can also be low for
+one cycle with one entry still free, when the ingress buffer held 3 flits or
+the skid register held one request and the capture turned out empty. No
+transfer is lost or duplicated in that case, and ready is high again after
+one cycle.
 
 ``lsu_rsp``, ``lsu_done``, ``net_out_credit`` and ``net_out_done`` have no
 ready. Each cycle in which one of their valids is high is one event, and the
@@ -198,8 +206,10 @@ A load accepted at edge k returns its response with ``lsu_rsp_valid``
 sampled high at edge k+6 when nothing else is in the way (section 5.1).
 Contention adds cycles. An access waits for earlier accesses to its slice,
 at most five cycles for writes already in the pipeline on its sub-banks,
-and at most seven cycles for the response merge. One slice returns at most
-one response every four cycles.
+and at most seven cycles for the response merge. A load also waits while
+its slice's response buffer has no room, and reduces keep using its
+sub-banks in that time, so the five cycles count from the cycle in which the
+buffer has room. One slice returns at most one response every four cycles.
 
 Every accepted load gets exactly one response, unless a core reset comes
 first. ``lsu_rsp_tag`` is the load's ``lsu_req_tag``, which the engine
@@ -215,11 +225,13 @@ The engine returns one credit for each ingress buffer entry that it frees.
 In normal operation ``net_out_credit_count`` is 1 whenever
 ``net_out_credit_valid`` is high, because at most one entry frees per cycle.
 After a core reset the engine posts count 4, once, for the whole buffer
-(section 6.1). The network's count starts at zero at reset, and it sends
-only while it holds a credit. ``net_in_ready`` still governs each transfer.
-A credit comes back four cycles after the flit that used it was accepted,
-counted to the next acceptance when the network sends in the cycle after it
-samples the credit, so four credits sustain one flit per cycle.
+(section 6.1). The network sends only while it holds a credit, and
+``net_in_ready`` still governs each transfer.
+
+When a flit accepted at edge k leaves the buffer at once, its credit is
+sampled by the network at k+2. A network that adds the credit to its count
+at that edge and raises valid for the next flit from the following edge has
+that flit accepted at k+4, so four credits sustain one flit per cycle.
 
 4.3 Completions
 ---------------
@@ -230,7 +242,15 @@ Egersund-BRE Specification, section 9). Each completion is posted once on
 and may post one completion in different cycles. Each output posts at most
 one completion per cycle, lowest-numbered pending barrier first. A barrier
 that completes again before its previous completion has been posted on an
-output is posted there only once.
+output is posted there only once, although COMPLETED counts both
+completions. A low barrier that completes in every cycle holds back every
+higher barrier on both outputs for as long as it does so. The bound on that
+wait is given in the Egersund-BRE Specification, section 9.
+
+Without contention at the outputs, ``lsu_done_valid`` and
+``net_out_done_valid`` are sampled high 4 cycles after the edge at which the
+last counted word is written. When that word is word 1 of a flit accepted
+uncontended at edge k, this is edge k+14 (section 5.1).
 
 A completion is posted only after every word that it counted has been
 written to its SRAM, so a load accepted at or after the edge at which
@@ -251,13 +271,13 @@ reduce accepted at ``net_in`` at edge k and an LSU access accepted at edge j.
 +----------------------------------------------+----------+----------------+
 | Point                                        | Reduce   | Store or load  |
 +==============================================+==========+================+
-| Port capture or skid register                | k        | j              |
+| Ingress buffer or skid register              | k        | j              |
 +----------------------------------------------+----------+----------------+
-| Ingress buffer                               | k+1      |                |
+| Crossbar broadcast register                  | k+1      |                |
 +----------------------------------------------+----------+----------------+
-| Crossbar broadcast register                  | k+2      |                |
+| Slice queue or access buffer                 | k+2      | j+1            |
 +----------------------------------------------+----------+----------------+
-| Slice queue or access buffer                 | k+3      | j+1            |
+| Queue head-word register                     | k+3      |                |
 +----------------------------------------------+----------+----------------+
 | SRAM read of word 0, or access to both words | k+4      | j+2            |
 +----------------------------------------------+----------+----------------+
@@ -324,7 +344,8 @@ other's data.
 Every cycle that a reduce waits (for a credit, in the ingress buffer or the
 queue, for its sub-bank, or on a hazard hold) moves its read and write one
 cycle later. Every cycle that an access waits (in the skid register, for an
-access credit, or for its sub-bank) moves its SRAM access one cycle later.
+access credit, for room in the response buffer, or for its sub-bank) moves
+its SRAM access one cycle later.
 The outcome of each word then follows from the order at its sub-bank:
 
 - A reduce that reaches I after the store has entered the slice's access
@@ -357,7 +378,8 @@ Resource                                  Outcome
 Sub-bank, in one cycle                    W write first, then LSU access,
                                           then reduce issue, loser waits
 Sub-bank, LSU access waiting              reduce issue to it blocked, access
-                                          waits at most 5 cycles
+                                          waits at most 5 cycles once its
+                                          response buffer has room
 Response merge                            round-robin over 8 landing
                                           registers, each response once
 Barrier count, in one cycle               all applied words and the arm of
@@ -406,28 +428,44 @@ runs. Its effect is listed below.
 +------------------------------------+----------------------------------------------+
 
 The reset ends at the second or third edge after ``core_rst_n`` rises,
-when the synchronizer releases. ``net_in_ready`` and ``lsu_req_ready`` are
-first sampled high at the third, fourth or fifth edge after ``core_rst_n``
-rises. ``net_out_credit_valid`` is sampled high once with
-``net_out_credit_count`` = 4 in the same range of edges, and the network's
-credit count for the engine must be zero when it arrives. The first transfer
-accepted at either port after the reset is handled as any other.
+when the synchronizer releases, and the slices leave reset one cycle after
+the rest of the core. ``net_in_ready`` and ``lsu_req_ready`` are first
+sampled high at the fourth or fifth edge after ``core_rst_n`` rises (the
+fourth when the rise is well clear of an edge). ``net_out_credit_valid`` is
+sampled high once with ``net_out_credit_count`` = 4 at the same edge. The
+first transfer accepted at either port after the reset is handled as any
+other.
+
+The engine posts those 4 credits once and has no other way to tell the
+network that its buffer was emptied. The network must therefore clear its
+own credit count for this engine when ``core_rst_n`` is asserted, by a means
+outside this interface, so that the count is zero when the 4 credits
+arrive.
 
 6.2 Fabric reset alone
 ----------------------
 
-While ``fabric_rst_n`` is low, the AHB-Lite slave is idle with
-``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, and it ignores every
-transfer. A core-domain access in flight is abandoned. Its read data is
-lost, and a write may or may not take effect in the core. The core and its
-ports keep running.
+The slave's outputs are registers with a synchronous reset behind the
+fabric reset synchronizer. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY
+from the first ``fabric_clk`` edge after ``fabric_rst_n`` falls until the
+reset ends, so a transfer in its data phase when the reset falls completes
+at that edge. The slave ignores every transfer while it is in reset. The
+core and its ports keep running.
 
-The slave serves every transfer whose address phase is sampled at the
-fourth edge of ``fabric_clk`` after ``fabric_rst_n`` rises or later, and the
-master must drive IDLE until then. The first access to a core-domain
-register may then take extra wait states while the crossing returns to
-idle, because the slave raises a new request only once the acknowledge from
-the core is low.
+A core-domain access in flight is abandoned. Its read data is lost. Its
+request may already have reached the core, so the core access may still be
+performed after the reset has been asserted, and a write (to ERROR, for
+example) may take effect.
+
+The first address phase that the slave samples is at the third edge of
+``fabric_clk`` after ``fabric_rst_n`` rises (the fourth when the rise is
+close to an edge). A transfer whose address phase comes earlier completes
+with OKAY, no wait state and no effect, and reads as zero. The first access
+to a core-domain register may take extra wait states while the crossing
+returns to idle, because the slave raises a new request only once it sees
+the acknowledge from the core low. The reset length for which a stale
+acknowledge is reliably drained first is given in the Egersund-BRE
+Integration Notes, section 4.
 
 6.3 Core reset at the AHB-Lite port
 -----------------------------------
@@ -441,10 +479,19 @@ edges, an address phase sampled at the second edge or earlier ends with
 ERROR, one sampled at the fourth edge or later is served, and one at the
 third may have either outcome.
 
-A core-domain access already crossing when the core reset begins waits for
-the core to leave reset and then completes with OKAY. A read returns the
-register's value after the reset, and a write acts on the reset state. ID
-and CONFIG are served normally during a core reset.
+A core-domain access already crossing when the core reset begins completes
+with OKAY. When the core had not yet performed the access, the access waits
+for the core to leave reset and is performed then. A read returns the
+register's value after the reset, and a write acts on the reset state. When
+the core had already performed the access, one of two things happens:
+
+- The fabric side had already caught the acknowledge, and a read returns
+  the value from before the reset.
+- The reset cleared the acknowledge first, and the access is performed
+  again after the reset, so a read returns the value after the reset and a
+  write can act twice.
+
+ID and CONFIG are served normally during a core reset.
 
 6.4 Summary
 -----------
@@ -458,22 +505,22 @@ in the column.
 |                  |                    |                    |                    |
 +==================+====================+====================+====================+
 | ``net_in``       | ready low          | ready high at edge | unaffected         |
-|                  |                    | 3 to 5             |                    |
+|                  |                    | 4 or 5             |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``lsu_req``      | ready low          | ready high at edge | unaffected         |
-|                  |                    | 3 to 5             |                    |
+|                  |                    | 4 or 5             |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``net_out``      | no events          | 4 credits once,    | unaffected         |
-|                  |                    | edge 3 to 5        |                    |
+|                  |                    | edge 4 or 5        |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``lsu_rsp``,     | no events          | normal             | unaffected         |
 | ``lsu_done``     |                    |                    |                    |
 +------------------+--------------------+--------------------+--------------------+
 | AHB ID, CONFIG   | served             | served             | ignored, served    |
-|                  |                    |                    | from edge 4        |
+|                  |                    |                    | from edge 3 or 4   |
 +------------------+--------------------+--------------------+--------------------+
 | AHB core-domain  | ERROR              | served from edge 4 | ignored, served    |
-| registers        |                    |                    | from edge 4        |
+| registers        |                    |                    | from edge 3 or 4   |
 +------------------+--------------------+--------------------+--------------------+
 
 7 Register map
@@ -495,7 +542,8 @@ Case                                          Response
 ``ahb_haddr[1:0]`` not zero                   ERROR
 Address not in the map                        ERROR
 Core-domain register during a core reset      ERROR (section 6.3)
-Write to a read-only register                 OKAY, write ignored
+Write to ID or CONFIG                         OKAY, no wait state, ignored
+Write to a read-only core-domain register     OKAY after the crossing, ignored
 Any other read or write                       OKAY
 ============================================  ================================
 
@@ -503,8 +551,8 @@ ID and CONFIG answer with no wait state. An access to a core-domain register
 holds ``ahb_hreadyout`` low while its request and acknowledge cross between
 the clocks, for at most 16 cycles of ``fabric_clk`` while the core is out of
 reset. A core-domain read returns the register as it stood in one core cycle
-during the access. ``ahb_hrdata`` is defined only in the last cycle of an
-OKAY read.
+during the access. ``ahb_hrdata`` is zero except in the last cycle of an
+OKAY read, where it carries the read data.
 
 7.2 Registers
 -------------
@@ -552,10 +600,15 @@ bit stays set. Bit 0 is set no later than the applied events of the
 offending flit's words.
 
 ERROR_ADDR[11:0] takes the flit address of a flit with an unused opcode
-while ERROR bit 0 is clear, and keeps it while the bit is set. APPLIED
-counts applied words over all slices, including the words of flits with
-unused opcodes, and COMPLETED counts barrier completions. Both wrap at
-2^32. COUNT[n] is barrier n's signed 22-bit count, sign-extended to 32 bits.
+while ERROR bit 0 is clear, and keeps it while the bit is set. The address
+is captured as the flit leaves the ingress buffer for its slice, so flits
+are seen in ``net_in`` acceptance order. A flit whose error meets a write
+that clears bit 0 in the same core cycle is captured, and the bit stays
+set. APPLIED counts applied words over all slices, including the words of
+flits with unused opcodes, and COMPLETED counts barrier completions,
+including those merged into one post (section 4.3). Both wrap at 2^32.
+COUNT[n] is barrier n's signed 22-bit byte count, whose four low bits are
+always zero, sign-extended to 32 bits.
 
 8 Slice ports
 =============
@@ -575,8 +628,8 @@ Port                   Dir  Width  Description
                                    synchronous
 ``scan_en``            in   1      scan shift enable
 ``test_mode``          in   1      scan test
-``scan_in``            in   6      chain inputs
-``scan_out``           out  6      chain outputs
+``scan_in``            in   7      chain inputs
+``scan_out``           out  7      chain outputs
 ``reduce_valid``       in   1      flit from the crossbar
 ``reduce_addr``        in   9      slice address g
 ``reduce_opcode``      in   3      reduce operation
@@ -615,7 +668,7 @@ drops a transfer that the credits allow. The credit rules are these:
   and gets the credit back when ``response_credit`` is high.
 - ``applied_valid`` is high for one cycle for each word written by the W
   stage, two per flit, and the top samples it at the edge that writes the
-  word or later.
+  word.
 
 Loads and stores of one slice take effect in the order in which they arrive,
 and responses leave in that order. A flit with an unused opcode keeps both
@@ -624,8 +677,20 @@ words and still gives two applied events. The slice select bits
 
 Without contention, an access sampled at edge b reaches the SRAM at b+1, and
 a load's ``response_valid`` is sampled high at b+3. A flit sampled at edge a
-has word 0 read at a+1 and written at a+6, and word 1 read at a+2 and
-written at a+7.
+is loaded into the queue's head-word register at a+1, so word 0 is read at
+a+2 and written at a+7, and word 1 is read at a+3 and written at a+8.
+
+The credits come back as listed below, each counted from the edge at which
+the slice samples the transfer, or the credit, to the edge at which the
+other side samples the answer.
+
+==================================  ===========================  ======
+From                                To                           Cycles
+==================================  ===========================  ======
+``reduce_valid``                    ``reduce_credit``            5
+``access_valid``                    ``access_credit``            2
+``response_credit``                 waiting ``response_valid``   2
+==================================  ===========================  ======
 
 8.3 Windows at the slice ports
 ------------------------------
@@ -637,19 +702,34 @@ uncontended outcomes for the word in half h are listed below.
 +----------------------------------------+--------------------------------------+
 | Requests to one word                   | Uncontended outcome                  |
 +========================================+======================================+
-| Store and reduce, e <= h               | reduce applies to the stored value   |
+| Store and reduce, e <= h + 1           | reduce applies to the stored value   |
 +----------------------------------------+--------------------------------------+
-| Store and reduce, h + 1 <= e <= h + 4  | base: store lost, ECO: store final   |
+| Store and reduce, h + 2 <= e <= h + 5  | base: store lost, ECO: store final   |
 +----------------------------------------+--------------------------------------+
-| Store and reduce, e >= h + 5           | store final                          |
+| Store and reduce, e >= h + 6           | store final                          |
 +----------------------------------------+--------------------------------------+
-| Load and reduce, e <= h + 4            | value before the reduce              |
+| Load and reduce, e <= h + 5            | value before the reduce              |
 +----------------------------------------+--------------------------------------+
-| Load and reduce, e >= h + 5            | value after the reduce               |
+| Load and reduce, e >= h + 6            | value after the reduce               |
 +----------------------------------------+--------------------------------------+
 
-The top adds two cycles more to the reduce path than to the access path,
-so d = e + 2.
+The top adds one cycle more to the reduce path than to the access path, so
+d = e + 1.
+
+A reduce that waits in the slice (behind other flits in the queue, behind a
+claim of an LSU access, or on a pending store) moves these edges later. Two
+rules hold under any traffic:
+
+- A store sampled at ``e <= h + 1`` comes first, and the reduce applies to
+  the stored value. Its pending bit is set at edge b and keeps the reduce
+  from reading from edge b+1 on, while word h is read at a+2+h or later, so
+  ``e <= 1`` covers both words of the flit.
+- A store or load sampled at or after the edge at which ``applied_valid``
+  of word h rises, one edge before the top samples it, comes after the
+  reduce. The store's value is final, and the load returns the value after
+  the reduce.
+
+Between the two, the order is free.
 
 8.4 Slice reset
 ---------------

@@ -33,7 +33,7 @@ Reduce operations              FP32 add, paired BF16 add, INT32 add, min, max
 Adder lanes per slice          4 (``LANES``), one 16-byte word per cycle
 Tile throughput                one flit per cycle
 Local load latency             6 core cycles, port to port, uncontended
-Same-word reduce spacing       3 cycles (at most 4 allowed)
+Same-word reduce loop          3 cycles (at most 4 allowed)
 Barriers                       16, signed 22-bit byte counts
 Core clock                     850 MHz (1.176 ns), SS 0.63 V 100 C
 Fabric clock                   500 MHz, asynchronous to the core clock
@@ -152,10 +152,10 @@ The top contains the shared logic on the spine. Its units are listed below.
 =====================  =======================================================
 Unit                   Function
 =====================  =======================================================
-``bre_ingress``        port capture register, 4-entry flit buffer,
+``bre_ingress``        4-entry flit buffer written straight from the port,
                        ``net_in_ready`` from a register
-``bre_crossbar``       slice decode, credit counter per slice and path,
-                       broadcast registers for flits and accesses
+``bre_crossbar``       slice decode, credit counter per slice and path, flit
+                       broadcast register per slice row, access decode
 ``bre_lsu_port``       2-entry request skid register without an enable mux,
                        arm decode, landing register per slice, two-level
                        round-robin response merge
@@ -176,8 +176,8 @@ serves them. Its units are listed below.
 =====================  =======================================================
 Unit                   Function
 =====================  =======================================================
-``bre_request_queue``  4-entry queue of network flits, one credit per freed
-                       entry
+``bre_request_queue``  4-entry queue of network flits, registered head word,
+                       one credit per freed entry
 ``bre_access``         2-entry buffer of LSU loads and stores, one credit per
                        freed entry, store-pending bit per sub-bank
 ``bre_issue``          sub-bank arbitration, same-word hazard detection, hold
@@ -196,35 +196,51 @@ Every sub-bank takes one access per cycle. The W-stage write has priority,
 then an LSU access, then a reduce issue from the queue. A loser waits in its
 own register. A waiting LSU access also blocks reduce issue to its
 sub-banks, so it waits at most five cycles for the writes already in the
-pipeline. A store in the access buffer sets the pending bit of each sub-bank
-that it writes, and a reduce to such a sub-bank is held at I until the store
-has written. The bit is set when the store enters the buffer and cleared when
-its word has been written.
+pipeline. A load at the head of the access buffer raises no claim while the
+response buffer has no room for it, and reduces keep issuing to its
+sub-banks in that time, so the five cycles count from the cycle in which the
+response buffer has room. A store in the access buffer sets the pending bit
+of each sub-bank that it writes, and a reduce to such a sub-bank is held at
+I until the store has written. The bit is set when the store enters the
+buffer and cleared when its words have been written.
 
 5.4 Credits
 -----------
 
 Every buffer that is fed across a register boundary is guarded by a credit
 counter at its sender. A core reset sets each counter to full. The following
-table gives each count against the length of its loop as designed, which
-is the number of cycles from the sender's use of a credit to the first
-transfer that can use the same credit again.
+table gives each count against the length of its loop, which is the number
+of cycles from the edge at which the sender uses a credit to the first edge
+at which a transfer can use the same credit again. The return time is
+counted from the edge at which the buffer samples the transfer to the edge
+at which the sender samples the credit.
 
-===================  =====  ==============  =====  ===========================
-Buffer               Count  Counter at      Loop   Rate sustained
-===================  =====  ==============  =====  ===========================
-Ingress buffer       4      network         4      one flit per cycle
-Slice request queue  4      crossbar        5      one flit per 1.25 cycles
-Slice access buffer  2      crossbar        3      two accesses per 3 cycles
-Landing register     1      slice           4      one response per 4 cycles
-===================  =====  ==============  =====  ===========================
+===================  =====  ==========  ======  =====  =======================
+Buffer               Count  Counter at  Return  Loop   Rate sustained
+===================  =====  ==========  ======  =====  =======================
+Ingress buffer       4      network     2       4      one flit per cycle
+Slice request queue  4      crossbar    5       7      4 flits per 7 cycles
+Slice access buffer  2      crossbar    2       3      2 accesses per 3 cycles
+Landing register     1      slice       2       4      one response per 4
+                                                       cycles
+===================  =====  ==========  ======  =====  =======================
 
-A slice applies one word per cycle at 4 lanes, which is one flit per two
-cycles, so four queue credits cover its rate with one to spare. The ingress
-loop of four cycles assumes that the network sends within one cycle of
-seeing a credit. One slice returns at most one load every four cycles, and a
-sequential load stream rotates over the eight slices, so the port still
-returns one load per cycle.
+A queue entry is freed when the second word of its flit leaves the R stage,
+because R reads the operand from the entry. The queue credit therefore
+returns 5 cycles after the slice samples ``reduce_valid``, and the crossbar
+sends again with it 2 cycles later. Four credits in 7 cycles carry 0.57 flit
+per cycle, above the 0.5 flit per cycle that a slice applies at 4 lanes.
+
+The ingress credit of a flit accepted at edge k is sampled by the network at
+k+2 when the flit leaves the buffer at once. The loop of four cycles holds
+for a network that counts the credit at that edge and raises valid for the
+next flit from the following edge. An access credit is sampled by the
+crossbar 2 cycles after the slice samples ``access_valid``. The landing
+register's credit reaches the slice 2 cycles after the slice's response is
+sampled, and a waiting response leaves 2 cycles after the credit, so one
+slice returns at most one load every four cycles. A sequential load stream
+rotates over the eight slices, so the port still returns one load per
+cycle.
 
 6 Pipelines
 ===========
@@ -263,6 +279,23 @@ into A1, and at four into the R capture. At a spacing of one or two cycles
 the younger reduce is held at I. The same-word loop is therefore three
 cycles. LSU accesses are never forwarded.
 
+At 2 lanes each word takes two passes through the lanes, the first element
+pair in the A1 cycle and the second in the A2 cycle, and a stage A4 is added
+ahead of W. The figures of the pipeline change as listed below.
+
+==================================  ===========  ===========
+Item                                4 lanes      2 lanes
+==================================  ===========  ===========
+Stages between I and W              R, A1 to A3  R, A1 to A4
+Read-to-write distance              5            6
+Issue rate                          one word     one word
+                                    per cycle    per 2 cycles
+Same-word hold at I, spacing        1 to 2       1 to 3
+Forward into A1, spacing            3            4
+Forward into the R capture          4            5
+Same-word loop                      3            4
+==================================  ===========  ===========
+
 6.2 Local load
 --------------
 
@@ -274,8 +307,8 @@ accepted.
 Cycle  Where         Work
 =====  ============  =========================================================
 0      top           ``lsu_req_*`` captured in the request skid register
-1      top to slice  slice decode, spine broadcast, access register in the
-                     slice
+1      top to slice  slice decode and credit check, spine wire, access
+                     buffer in the slice
 2      slice         sub-bank arbitration, SRAM address and enable for both
                      words of the flit
 3      slice         SRAM read, response register
@@ -293,17 +326,21 @@ order, and a response waits at most seven cycles for the merge.
 6.3 Network reduce path
 -----------------------
 
-Without contention a reduce accepted at ``net_in`` at edge k is captured in
-the port capture register at k, written to the ingress buffer at k+1, loaded
-into the crossbar broadcast register at k+2 and into the slice's queue at
-k+3. Word 0 is read at k+4 and written at k+9, and word 1 is read at k+5 and
-written at k+10.
+Without contention a reduce accepted at ``net_in`` at edge k is written
+straight into an ingress buffer entry at k, because the port has no separate
+capture register. It is loaded into the crossbar's broadcast register for
+its slice row at k+1, into the slice's queue at k+2 and into the queue's
+head-word register at k+3. Word 0 is read at k+4 and written at k+9, and
+word 1 is read at k+5 and written at k+10. An LSU access has no broadcast
+register, and it goes from the skid register through the slice decode
+straight to the slice's access buffer.
 
 A 4 KB tile is 128 flits. Its flits rotate over ``8 / LANES`` slices (two at
 4 lanes), each of which takes one flit per two cycles, so the tile streams
 at one flit per cycle. The last flit's second word is written 137 cycles
-after the first flit is accepted, and the barrier completes a few cycles
-later, within the target of 148 cycles for the tile.
+after the first flit is accepted, and ``lsu_done_valid`` for the tile's
+barrier is sampled 4 cycles later, at 141 cycles, within the target of 148
+cycles.
 
 7 Arithmetic
 ============
@@ -391,11 +428,26 @@ flag is then cleared, and one pending bit for ``lsu_done`` and one for
 An arm carries a 20-bit byte count, of which the low four bits are ignored.
 A tile's words can be applied before its arm, so the count must hold a
 deficit as large as the largest arm, 2^20 - 16 bytes, as well as that arm
-itself. That needs 21 bits with sign, and the count has one more.
+itself. That needs 21 bits with sign, and the count has one more. Every
+update is a multiple of 16 bytes, so the count is kept in 16-byte units and
+its four low bits, always zero, are not stored.
 
 Up to eight words (one per slice) and one arm reach the barriers in each
-cycle. Each output posts one completion per cycle, lowest-numbered pending
-barrier first, so completions of one cycle are all posted.
+cycle. The applied words are registered as they arrive, and their count per
+barrier is registered once more before the update, so a completion is
+posted on ``lsu_done`` and ``net_out_done`` 4 cycles after the top samples
+the last ``applied_valid`` that it counts.
+
+Each output posts one completion per cycle, lowest-numbered pending barrier
+first, so completions of one cycle are all posted. A completion whose
+pending bit is still set from an earlier completion of the same barrier is
+merged with it and posted once, although COMPLETED counts both. A low
+barrier that completes in every cycle (an arm of 0 bytes in every cycle)
+holds back every higher barrier for as long as it does so. When no barrier
+below n is armed after barrier n completes, each of them can post at most
+twice more, once for a pending completion and once for the arm that it
+holds, so barrier n is posted at most 2n cycles later than it would be
+alone.
 
 10 Floorplan
 ============
@@ -557,7 +609,8 @@ later local store to the same word. The ECO adds a hold term in
 ``bre_issue`` and ``bre_access``. While an incoming store matches a reduce
 in R to A3 by sub-bank and the low four row bits, the store and the request
 queue both wait. W needs no match, because its write wins the sub-bank, and
-a false match only delays the store.
+a false match only delays the store. At 2 lanes the match must also cover
+A4.
 
 The term is about 35 gates and 2 flops, joined to the hold through one gate
 at the end of the path. To keep it within 60 added and 300 moved cells, the

@@ -1,0 +1,365 @@
+===============================
+Egersund-BRE protocol models
+===============================
+
+1 Models
+========
+
+Two Murphi models check the engine's ordering and completion protocol. The
+message model follows every request, credit, applied word and completion
+between the network, the top and two slices, and treats a message that its
+receiver does not expect as an error. The pipeline model runs one slice cycle
+by cycle, with its request queue, access buffer, the stages I, R, A1, A2, A3
+and W, the response buffer and the landing credit. Both are checked with
+Rumur, which generates a C verifier from the model.
+
+Data is abstracted. A word holds the generation of the last store to it and a
+record of the reduces applied since that store, so that a lost store or a lost
+reduce changes the word. Both models run at the smallest size at which the
+requests still collide.
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The message model (``model/protocol.m``) contains the parts listed below. Each
+transfer between two parts is a rule of its own, so every interleaving of the
+loops is explored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Part
+     - Modelled behaviour
+   * - Network
+     - Sends two flits, each to either slice and counted by its own barrier,
+       only with an ingress credit. Expects one ``net_out_done`` per barrier.
+   * - Ingress and egress
+     - Ingress buffer, one credit posted per freed entry, the whole depth
+       posted after reset.
+   * - Crossbar
+     - Credit counter per slice for the request queue and for the access
+       buffer, credits returning as messages.
+   * - Slice
+     - Request queue (one credit per freed entry, after the second word
+       issues), in-order pipeline with the read-modify-write at W, access
+       buffer, store-pending hold of reduce issue, response buffer, landing
+       credit.
+   * - Merge
+     - Landing register per slice, landing credit returned when the merge
+       takes the entry.
+   * - Barriers
+     - Signed count, armed flag, a pending bit per barrier for ``lsu_done``
+       and for ``net_out_done``, lowest-numbered pending barrier posted first.
+   * - LSU
+     - Loads slice 0, stores slice 0, arms both barriers, and loads the flit
+       of each barrier after its ``lsu_done``.
+
+The network may start once the store is in the access buffer of slice 0,
+which is the point from which the ordering rule of the specification applies.
+The arms can therefore arrive before, between or after the applied words.
+
+2.2 Checks
+----------
+
+The message model checks these properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every credit loop is conserved (ingress, queue and access per slice,
+       landing per slice). A flit, access or response that reaches a full
+       buffer, and a credit beyond the loop's depth, are errors.
+   * - Completion
+     - ``lsu_done`` comes only for a barrier that the LSU armed and waits on,
+       ``net_out_done`` only after the barrier's flits were sent, each once.
+   * - Data
+     - The first load sees neither the later store nor any reduce. A load
+       issued after ``lsu_done`` sees the store and every word its barrier
+       counted.
+   * - Deadlock
+     - Every state ends in the state where all requests are complete
+       (Rumur's check for states with no enabled rule).
+
+2.3 Sizes and what is left out
+------------------------------
+
+The model runs with two slices, one flit address per slice (two words), two
+flits, two barriers of 32 bytes, an ingress buffer of one flit, a request queue
+of one flit, an access buffer of two entries, a response buffer of one entry
+and a pipeline of two words. Depths of one make every credit loop stall. These
+parts are left out: cycle timing and sub-bank arbitration (covered by the
+pipeline model), reduce order within a word, the register port, resets,
+unused opcodes and request kinds, arm counts that are not a multiple of 16,
+and the count's wrap at 22 bits.
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+The pipeline model (``model/pipeline.m``) advances one slice by one core cycle
+per rule. The environment chooses in each cycle whether the crossbar sends a
+flit (only with a queue credit), whether the LSU sends a load or a store (only
+with an access credit) and whether the merge takes the landing register. The
+slice is modelled register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Table or stage
+     - Modelled behaviour
+   * - Request queue
+     - Flits in arrival order, the head issuing half 0 then half 1, a credit
+       pulse when the entry is freed.
+   * - Access buffer
+     - Loads and stores in order, a credit pulse per granted entry. A store
+       pends on every sub-bank of its mask until its grant.
+   * - I
+     - Hold on the same word in R or A1, on a pending store, on an eligible
+       LSU access that uses the sub-bank and on the ECO match. Sub-bank
+       priority is W, then the LSU, then the reduce.
+   * - R, A1, A2, A3, W
+     - Sub-bank, row and operand per stage. R captures the SRAM word or the W
+       result of the same word. A1 takes the W result of the same word, checks
+       the operand and adds. W writes the SRAM.
+   * - Response path
+     - Response buffer, one landing credit, landing register, merge.
+
+The base revision assumes the software ordering rule and never sends a store
+to a word while a reduce to that word is issuing or in R, A1 or A2. The ECO
+revision drops that rule and adds the hold of the store and the whole queue
+while the store's sub-bank matches a reduce in R to A3. The model matches on
+the sub-bank alone, which is the worst case of false matches on the row.
+
+3.2 Checks
+----------
+
+The pipeline model checks these properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Check
+   * - Ownership
+     - Queue, access and landing credits are conserved in every cycle. A flit,
+       access or response that reaches a full buffer, and a landing credit
+       returned twice, are errors. Load responses return once each, in request
+       order.
+   * - Data and order
+     - Each reduce takes its place in its word's order when it issues at I.
+       At A1 its operand must equal the value left by the store and reduces
+       before it in that order. A load must see every store that entered the
+       access buffer before it. Once the slice is idle, memory equals the
+       reference.
+   * - Progress
+     - An eligible LSU access at the head waits at most 5 cycles. The queue
+       head issues within 2 cycles while no LSU access is buffered.
+
+3.3 Sizes and what is left out
+------------------------------
+
+The model runs with one slice, two rows and two sub-banks (``g[0]`` fixed, so
+a flit's two words go to sub-banks 0 and 1), a request queue of 2 flits, an
+access buffer of 2 entries, a response buffer of 1 entry and 4 lanes (one word
+per cycle). Only row 0 carries data. Row 1 is traffic that collides with it by
+sub-bank, loads go to row 0 only because a load reads both sub-banks whatever
+its row, and stores to row 1 write both words. The reduce count is kept modulo
+2 and the response sequence modulo 2, which still shows a single lost or
+repeated event at the point where it happens.
+
+These parts are left out: sub-banks 2 and 3, rows that differ only above the
+ECO's four compared bits, the 2-lane mode, the queue depth of 4 and response
+depth of 2, the cycle between a load's grant and its response register (the
+model reserves the response entry at the grant), the crossbar and spine
+latency, applied events and barriers (covered by the message model),
+arithmetic, resets and scan. Progress is checked with bounded wait counters
+instead of Rumur's liveness property, whose proof did not finish within
+minutes at this size. Reduce progress while the LSU keeps the access buffer
+busy is not bounded (see section 6).
+
+4 Results
+=========
+
+The correct models were run with 4 threads by ``model/run_models.sh``. The
+table gives the states explored and the run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 14
+
+   * - Run
+     - Verdict
+     - States
+     - Time (s)
+   * - ``protocol``
+     - pass
+     - 250,902
+     - 1
+   * - ``pipeline_base``
+     - pass
+     - 1,467,832
+     - 40
+   * - ``pipeline_eco``
+     - pass
+     - 4,114,752
+     - 85
+
+Both wait bounds are tight. With the LSU bound at 4 the pipeline model fails in
+both revisions, and with the reduce bound at 1 it fails in the base revision.
+Every run uses less than 0.5 GB.
+
+5 Counterexamples
+=================
+
+Each broken variant is a value of the constant ``VARIANT`` in its model. The
+checker must fail on every one of them, and ``run_models.sh --broken`` runs
+them all. The table gives the error each shows and the scenario written from
+it for the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 26 24
+
+   * - Variant
+     - Change
+     - Error found
+     - Scenario
+   * - ``NO_STORE_PENDING``
+     - Reduce issue ignores a buffered store
+     - Stale operand at A1 (store lost)
+     - ``model_store_behind_load``
+   * - ``NO_LSU_BLOCK``
+     - A waiting access does not hold reduce issue
+     - LSU access starved
+     - ``model_load_under_stream``
+   * - ``NO_HOLD_A1``
+     - No hold at a same-word spacing of two
+     - Stale operand at A1
+     - ``model_same_word_spacing``
+   * - ``NO_FORWARD_A1``
+     - No forward from W into A1
+     - Stale operand at A1
+     - ``model_same_word_spacing``
+   * - ``NO_FORWARD_R``
+     - No forward from W into the R capture
+     - Stale operand at A1
+     - ``model_same_word_spacing``
+   * - ``STORE_RACE``
+     - Base revision without the software rule
+     - Stale operand at A1 (store lost)
+     - ``model_reduce_then_store``
+   * - ``SHARED_LANDING``
+     - One landing register for two slices, no credit
+     - Response reaches a full landing register
+     - ``model_response_collision``
+   * - ``ARM_LOADS_COUNT``
+     - Arm loads the count
+     - Deadlock, barrier never completes
+     - ``model_arm_late``
+   * - ``NO_PENDING_BITS``
+     - One completion register per output
+     - Deadlock, completion overwritten
+     - ``model_two_completions``
+   * - ``EARLY_APPLIED``
+     - Applied word posted at issue
+     - Load after ``lsu_done`` misses a word
+     - ``model_load_after_done``
+   * - ``CREDIT_PER_WORD``
+     - Queue credit per issued word
+     - Queue credits not conserved
+     - ``model_credit_stream``
+
+The scenarios are kept in ``tests/cases`` as port sequences with their
+expected outcome.
+
+6 Rules the specification must state
+====================================
+
+The models had to fix the points below, which the plan leaves open. The
+specification and the RTL must follow them, or the models must be changed
+with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Point
+     - Rule used in the models
+   * - Store-pending bit
+     - The bit of a sub-bank is the OR over the access buffer's store entries
+       whose mask includes it. It is set in the cycle after the store enters
+       and cleared in the cycle the last such store is granted. A single set
+       and clear flag must not be used, because the first of two buffered
+       stores to one sub-bank clears it while the second still waits.
+   * - Order point of a reduce
+     - A reduce's place relative to a store is fixed when it issues at I. A
+       store that is in the access buffer before that cycle applies first. A
+       store entering in the issue cycle applies after it.
+   * - Hold at I
+     - A reduce is held while the same word is in R or A1. It issues with the
+       same word in A2 or A3, and waits on a same-word W only through the
+       sub-bank priority. Same-word issues are therefore at least 3 cycles
+       apart.
+   * - Forwarding
+     - The W result replaces the R capture when R holds the same word, and
+       the A1 operand when A1 holds the same word. The LSU path never
+       forwards.
+   * - LSU grant
+     - An access is granted in one cycle for every sub-bank it uses (both for
+       a load, the mask for a store) or not at all. A load is eligible only
+       when a response entry is free, counting loads already granted.
+   * - LSU block
+     - An eligible access at the buffer head holds reduce issue to each sub-bank
+       it uses from its first eligible cycle. It then waits at most 5 cycles.
+   * - Base software rule
+     - The store must not reach arbitration while a reduce to its word is in
+       R to A3. A reduce in A3 is safe because its W write wins the sub-bank
+       in the next cycle.
+   * - ECO hold
+     - While the head store matches a reduce in R to A3 on a sub-bank, the
+       store and the whole request queue wait. Both clear within 5 cycles.
+   * - Queue credit
+     - One credit per flit, returned when the second word issues.
+   * - Landing credit
+     - The slice's credit, a credit returning and the landing register's
+       entry always sum to one.
+   * - Applied word
+     - Posted to the barriers only after W has written the word, so that a
+       load issued after ``lsu_done`` sees it.
+   * - Completions
+     - Each barrier has its own pending bit per output. Each output posts
+       one completion per cycle, lowest-numbered barrier first.
+   * - Reduce progress
+     - LSU priority lets a continuous stream of accesses to a slice hold its
+       reduce issue. Reduce progress relies on gaps in the LSU traffic to that
+       slice, which the specification should state.
+
+7 Running the models
+====================
+
+``model/run_models.sh`` generates, compiles and runs the models into the
+folder given as its argument (``build/model`` by default) and prints one line
+per run with its verdict, states and time. It exits non-zero when a run fails,
+cannot be compiled or runs past 300 seconds.
+
+.. code-block:: sh
+
+   model/run_models.sh                                # correct models
+   model/run_models.sh --variant pipeline NO_LSU_BLOCK   # one broken variant
+   model/run_models.sh --broken                       # every variant must fail
+
+A broken variant run exits non-zero when the checker finds its error, which is
+the expected outcome. The models need the Debian package ``rumur`` and a C
+compiler.

@@ -69,7 +69,8 @@
    "+test=reset_fabric",
    "+test=ahb",
    "+test=unused",
-   "+test=arith"
+   "+test=arith",
+   "+test=model_cases"
   ]
  },
  "spec": "doc/specification.rst",

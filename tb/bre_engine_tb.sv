@@ -27,8 +27,16 @@ module bre_engine_tb;
   // Bounds in core cycles
   localparam int LOAD_LIMIT_UNDER_STREAM = 12;
   localparam int READY_AFTER_RESET_LIMIT = 6;
+  localparam int READY_FIRST_EDGE        = 4;
   localparam int CREDIT_AFTER_RESET_LIMIT = 8;
   localparam int AHB_WAIT_LIMIT          = 400;
+
+  // Uncontended latencies and contention limits at the ports, in core cycles
+  localparam int LOAD_LATENCY      = 6;
+  localparam int DONE_AFTER_FLIT   = 14;
+  localparam int WRITE_WAIT_LIMIT  = 5;
+  localparam int MERGE_WAIT_LIMIT  = 7;
+  localparam int SAME_WORD_LIMIT   = 4;
 
   localparam real FABRIC_PERIOD_NS = 2.0;
   localparam real FABRIC_PHASE_NS  = 0.37;
@@ -330,6 +338,7 @@ module bre_engine_tb;
 
   // Whole run
   longint lsu_done_cycle   [BARRIERS];
+  longint net_done_cycle   [BARRIERS];
   int     lsu_done_total   [BARRIERS];
   int     net_done_total   [BARRIERS];
   int     completions_total = 0;
@@ -441,6 +450,7 @@ module bre_engine_tb;
       return;
     end
     episode_net_posted[barrier] = 1'b1;
+    net_done_cycle[barrier]     = cycle;
     net_done_total[barrier]++;
     episode_close_if_done(barrier);
   endfunction
@@ -488,6 +498,12 @@ module bre_engine_tb;
   int       flits_accepted_total = 0;
   int       lsu_stall_cycles     = 0;
   int       network_credits      = 0;
+  longint   credits_posted_total = 0;
+
+  // A paced network offers a flit only while it holds an ingress credit
+  bit       network_paced        = 1'b0;
+  bit       net_ready_before     = 1'b0;
+  bit       net_valid_before     = 1'b0;
 
   // Load tags
   int             tag_state        [TAGS];
@@ -823,6 +839,15 @@ module bre_engine_tb;
     expect_reset_credit = 1'b1;
   endfunction
 
+  // The synchronizer releases at the second or third edge, so ready rises at
+  // the fourth or fifth. Test mode passes the reset straight through.
+  function automatic void check_first_ready(input string name);
+    if (!test_mode && (core_release_edges < READY_FIRST_EDGE || core_release_edges > READY_FIRST_EDGE + 1)) begin
+      report_error($sformatf("%s first high at edge %0d after core_rst_n rose, expected %0d or %0d", name,
+                             core_release_edges, READY_FIRST_EDGE, READY_FIRST_EDGE + 1));
+    end
+  endfunction
+
   // Ready must drop with the reset input, before any clock edge
   always @(negedge core_rst_n) begin
     #0.05;
@@ -836,7 +861,8 @@ module bre_engine_tb;
   // ==========================================================================
 
   task automatic net_present();
-    if (!net_presenting && net_queue.size() > 0 && net_queue[0].not_before <= cycle + 1) begin
+    if (!net_presenting && net_queue.size() > 0 && net_queue[0].not_before <= cycle + 1
+        && (!network_paced || network_credits > 0)) begin
       net_current    = net_queue.pop_front();
       net_presenting = 1'b1;
       net_in_addr    <= net_current.addr;
@@ -898,10 +924,12 @@ module bre_engine_tb;
     if (!net_ready_seen && net_in_ready) begin
       net_ready_seen        = 1'b1;
       net_first_ready_cycle = cycle;
+      check_first_ready("net_in_ready");
     end
     if (!lsu_ready_seen && lsu_req_ready) begin
       lsu_ready_seen        = 1'b1;
       lsu_first_ready_cycle = cycle;
+      check_first_ready("lsu_req_ready");
     end
     if (core_release_edges == READY_AFTER_RESET_LIMIT + 1 && (!net_ready_seen || !lsu_ready_seen)) begin
       report_error($sformatf("ready still low %0d cycles after core reset (net_in %0d, lsu %0d)",
@@ -922,14 +950,26 @@ module bre_engine_tb;
       net_done_seen(int'(net_out_done_barrier));
     end
 
+    // Ready may drop with a credit held only for one cycle after an empty capture
+    if (network_paced && network_credits > 0 && !net_in_ready && !(net_ready_before && !net_valid_before)) begin
+      report_error($sformatf("net_in_ready low while the network holds %0d credits", network_credits));
+    end
+    net_ready_before = net_in_ready;
+    net_valid_before = net_in_valid;
+
     // Credits
     if (net_out_credit_valid) begin
+      credits_posted_total += longint'(net_out_credit_count);
       if (net_out_credit_count == 0 || net_out_credit_count > INGRESS_DEPTH) begin
         report_error($sformatf("credit post with count %0d", net_out_credit_count));
       end
       if (expect_reset_credit) begin
         if (net_out_credit_count != INGRESS_DEPTH) begin
           report_error($sformatf("first credit post after reset has count %0d, expected %0d", net_out_credit_count, INGRESS_DEPTH));
+        end
+        if (!test_mode && (!net_ready_seen || net_first_ready_cycle != cycle)) begin
+          report_error($sformatf("first credit post after reset at edge %0d after the reset ended, apart from net_in_ready",
+                                 core_release_edges));
         end
         expect_reset_credit = 1'b0;
       end
@@ -2557,6 +2597,9 @@ module bre_engine_tb;
     logic [31:0] data;
     int          resp;
     int          id;
+    logic [31:0] before_reset;
+    bit          done_in_reset;
+    int          answered_in_reset;
 
     watchdog_cycles = 30000;
 
@@ -2706,6 +2749,37 @@ module bre_engine_tb;
       ahb_expect(REG_STATUS, 32'h0, "STATUS after a short core reset");
       drain("D6");
     end
+
+    // D6, a core reset as the acknowledge of a read crosses. A read that ends
+    // while the reset is still asserted was answered before it.
+    answered_in_reset = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      void'(push_arm(4, 32));
+      void'(push_flit(addresses[trial % 8], OP_IADD, 4, random_flit(OP_IADD)));
+      drain("D6 setup");
+      before_reset = 32'(applied_model);
+      id = ahb_push(1'b0, REG_APPLIED, 3'd2, HTRANS_NONSEQ, '0);
+      while (!(ahb_data_busy && ahb_data_item.id == id)) @(posedge fabric_clk);
+      wait_cycles(trial);
+      core_reset_begin();
+      done_in_reset = 1'b0;
+      repeat (20) begin
+        @(negedge core_clk);
+        done_in_reset |= ahb_result_done[id % SLOTS];
+      end
+      core_reset_end();
+      ahb_wait(id, data, resp);
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("D6: read crossing as a core reset began got %s", response_name(resp)));
+      end else if (done_in_reset && data != before_reset) begin
+        report_error($sformatf("D6: read ended during a core reset with 0x%08h, expected the value before it, 0x%08h", data, before_reset));
+      end else if (data != before_reset && data != 32'h0) begin
+        report_error($sformatf("D6: read across a core reset got 0x%08h, expected 0x%08h or 0", data, before_reset));
+      end
+      answered_in_reset += done_in_reset ? 1 : 0;
+      drain("D6");
+    end
+    $display("ahb: %0d of 12 reads crossing a core reset ended during it", answered_in_reset);
     check_registers("ahb end");
   endtask
 
@@ -2805,6 +2879,12 @@ module bre_engine_tb;
     logic [11:0]  addr;
     int           latency;
     int           model_differs;
+    int           positions;
+    logic [31:0]  old_pair [2];
+    logic [31:0]  operand_pair [2];
+    logic [11:0]  addresses [$];
+    logic [255:0] operands [$];
+    logic [255:0] expected [$];
 
     watchdog_cycles = 30000;
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -2875,7 +2955,560 @@ module bre_engine_tb;
       end
     end
     $display("arith: %0d vectors in %0d groups, bench arithmetic differs from the file in %0d", count, groups, model_differs);
+
+    // Cancellation at every normalize shift, on every lane of every slice
+    for (int format = 0; format < 2; format++) begin
+      opcode    = (format == 0) ? OP_FADD : OP_BFADD;
+      positions = (format == 0) ? 23 : 7;
+      addresses.delete();
+      operands.delete();
+      expected.delete();
+      for (int round = 0; round < positions; round++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int element = 0; element < 8; element++) begin
+            if (format == 0) begin
+              cancelling_pair(23, (round + element) % positions, old_pair[0], operand_pair[0]);
+              old_flit[element*32 +: 32]     = old_pair[0];
+              operand_flit[element*32 +: 32] = operand_pair[0];
+            end else begin
+              for (int half = 0; half < 2; half++) begin
+                cancelling_pair(7, (round + 2 * element + half) % positions, old_pair[half], operand_pair[half]);
+                old_flit[element*32 + 16*half +: 16]     = old_pair[half][15:0];
+                operand_flit[element*32 + 16*half +: 16] = operand_pair[half][15:0];
+              end
+            end
+          end
+          addr = flit_address(slice, 300 + round);
+          void'(push_store(addr, old_flit));
+          addresses.push_back(addr);
+          operands.push_back(operand_flit);
+          expected.push_back({reduce_word(opcode, old_flit[255:128], operand_flit[255:128]),
+                              reduce_word(opcode, old_flit[127:0], operand_flit[127:0])});
+        end
+      end
+      drain("cancellation stores");
+      void'(push_arm(0, 32 * addresses.size()));
+      foreach (addresses[index]) begin
+        void'(push_flit(addresses[index], opcode, 0, operands[index]));
+      end
+      wait_closed(0, "cancellation");
+      drain("cancellation");
+      foreach (addresses[index]) begin
+        load_expect(addresses[index], expected[index], (format == 0) ? "FP32 cancellation" : "BF16 cancellation");
+      end
+    end
     check_registers("arith end");
+  endtask
+
+  // ==========================================================================
+  // Model counterexample run
+  // ==========================================================================
+
+  function automatic void claim_tag(input int tag);
+    if (tag_state[tag] != TAG_FREE) begin
+      report_error($sformatf("tag %0d is still in use", tag));
+    end
+    tag_state[tag]   = TAG_QUEUED;
+    tag_dropped[tag] = 1'b0;
+    tag_waited[tag]  = 1'b1;
+  endfunction
+
+  // Every claimed tag must come back once
+  task automatic wait_tags(input int first, input int count, input string label, output int shortest, output int longest);
+    longint start;
+    bit     open;
+    start    = cycle;
+    shortest = 1000;
+    longest  = 0;
+    do begin
+      @(negedge core_clk);
+      open = 1'b0;
+      for (int tag = first; tag < first + count; tag++) begin
+        open |= tag_state[tag] != TAG_DONE;
+      end
+    end while (open && cycle - start < 500);
+    for (int tag = first; tag < first + count; tag++) begin
+      if (tag_state[tag] != TAG_DONE || tag_dropped[tag]) begin
+        report_error($sformatf("%s: load with tag %0d got no response", label, tag));
+      end else begin
+        shortest = (tag_latency[tag] < shortest) ? tag_latency[tag] : shortest;
+        longest  = (tag_latency[tag] > longest) ? tag_latency[tag] : longest;
+      end
+      tag_waited[tag] = 1'b0;
+      tag_state[tag]  = TAG_FREE;
+    end
+  endtask
+
+  function automatic void expect_posts(input int barrier, input int lsu_before, input int net_before, input string label);
+    if (lsu_done_total[barrier] != lsu_before + 1 || net_done_total[barrier] != net_before + 1) begin
+      report_error($sformatf("%s: barrier %0d posted %0d lsu_done and %0d net_out_done, expected one each", label, barrier,
+                             lsu_done_total[barrier] - lsu_before, net_done_total[barrier] - net_before));
+    end
+  endfunction
+
+  // Barrier armed late
+  task automatic model_arm_late();
+    logic [11:0] addresses [$];
+    int          last;
+    int          lsu_before;
+    int          net_before;
+    string       label;
+
+    for (int index = 0; index < 128; index++) begin
+      addresses.push_back(12'(index));
+    end
+    initialize(addresses, "arm late setup");
+
+    for (int variant = 0; variant < 3; variant++) begin
+      label      = (variant == 0) ? "arm after 76 words" : (variant == 1) ? "arm before the tile" : "arm after the tile";
+      lsu_before = lsu_done_total[5];
+      net_before = net_done_total[5];
+      if (variant == 1) begin
+        wait_request(push_arm(5, 4096));
+      end
+      foreach (addresses[index]) begin
+        last = push_flit(addresses[index], OP_FADD, 5, random_flit(OP_FADD));
+        if (variant == 0 && index == 37) begin
+          wait_flit(last);
+          wait_cycles(DONE_AFTER_FLIT);
+          ahb_expect(REG_COUNT + 12'(4 * 5), count_register(-1216), {label, ", COUNT[5] before the arm"});
+          void'(push_arm(5, 4096));
+        end
+      end
+      if (variant == 2) begin
+        wait_flit(last);
+        wait_cycles(DONE_AFTER_FLIT);
+        ahb_expect(REG_COUNT + 12'(4 * 5), count_register(-4096), {label, ", COUNT[5] before the arm"});
+        void'(push_arm(5, 4096));
+      end
+      wait_closed(5, label);
+      if (lsu_done_cycle[5] < net_accept_cycle[last] + DONE_AFTER_FLIT
+          || net_done_cycle[5] < net_accept_cycle[last] + DONE_AFTER_FLIT) begin
+        report_error($sformatf("%s: completion at cycles %0d and %0d, before the last flit (cycle %0d) can be written",
+                               label, lsu_done_cycle[5], net_done_cycle[5], net_accept_cycle[last]));
+      end
+      wait_cycles(20);
+      expect_posts(5, lsu_before, net_before, label);
+      ahb_expect(REG_COUNT + 12'(4 * 5), 32'h0, {label, ", COUNT[5] after completion"});
+      ahb_expect(REG_STATUS, status_model(), {label, ", STATUS after completion"});
+      foreach (addresses[index]) begin
+        while (!issue_load(addresses[index])) @(negedge core_clk);
+      end
+      drain(label);
+    end
+  endtask
+
+  // Reduce stream at the credit limit
+  task automatic model_credit_stream();
+    logic [11:0]  addresses [$];
+    logic [255:0] operands [$];
+    longint       credits_before;
+    int           flits_before;
+    int           lsu_before;
+    int           net_before;
+
+    for (int group = 0; group < 64; group++) begin
+      addresses.push_back(flit_address(2, group));
+      operands.push_back(random_flit(OP_IADD));
+      void'(push_store(addresses[group], '0));
+    end
+    drain("credit stream setup");
+
+    core_reset_begin();
+    wait_cycles(3);
+    core_reset_end();
+    credits_before = credits_posted_total;
+    flits_before   = flits_accepted_total;
+    lsu_before     = lsu_done_total[4];
+    net_before     = net_done_total[4];
+
+    // Offered from the reset on, sent from the first credit post
+    void'(push_arm(4, 2048));
+    foreach (addresses[index]) begin
+      void'(push_flit(addresses[index], OP_IADD, 4, operands[index]));
+    end
+    wait_closed(4, "credit stream");
+    drain("credit stream");
+    expect_posts(4, lsu_before, net_before, "credit stream");
+    if (credits_posted_total - credits_before != INGRESS_DEPTH + flits_accepted_total - flits_before) begin
+      report_error($sformatf("credit stream: %0d credits posted after the reset for %0d flits",
+                             credits_posted_total - credits_before, flits_accepted_total - flits_before));
+    end
+    foreach (addresses[index]) begin
+      load_expect(addresses[index], operands[index], "credit stream");
+    end
+  endtask
+
+  // Load in the cycle of lsu_done
+  task automatic model_load_after_done();
+    logic [255:0] data;
+    int           latency;
+    int           serial;
+    int           load_sequence;
+    longint       accepted;
+
+    for (int offset = 0; offset < 2; offset++) begin
+      store_now(12'h002, '0);
+      drain("load after done setup");
+      wait_request(push_arm(3, 32));
+      serial = push_flit(12'h002, OP_IADD, 3, fill_elements(32'd7));
+      wait_flit(serial);
+      accepted      = net_accept_cycle[serial];
+      load_sequence = lsu_pushed + 1;
+      load_flit(12'h002, data, latency, accepted + DONE_AFTER_FLIT + offset);
+      if (lsu_done_cycle[3] != accepted + DONE_AFTER_FLIT || net_done_cycle[3] != accepted + DONE_AFTER_FLIT) begin
+        report_error($sformatf("load after done: completion posted %0d and %0d cycles after the flit, expected %0d",
+                               lsu_done_cycle[3] - accepted, net_done_cycle[3] - accepted, DONE_AFTER_FLIT));
+      end
+      if (lsu_accept_cycle[load_sequence] != lsu_done_cycle[3] + offset) begin
+        report_error($sformatf("load after done: load accepted %0d cycles after lsu_done, offered for %0d",
+                               lsu_accept_cycle[load_sequence] - lsu_done_cycle[3], offset));
+      end
+      if (latency < 0 || data !== fill_elements(32'd7)) begin
+        report_error($sformatf("load after done: load %0d cycles after lsu_done got %064h", offset, data));
+      end
+      drain("load after done");
+    end
+  endtask
+
+  // Two-word load under a reduce stream
+  task automatic model_load_under_stream();
+    logic [11:0] stream [$];
+    int          first;
+    int          shortest;
+    int          longest;
+    string       latencies;
+
+    for (int index = 0; index < 64; index++) begin
+      stream.push_back(flit_address(index % 2, 2 * (index / 2)));
+    end
+    initialize(stream, "load under stream setup");
+    latencies = "";
+    for (int start = 20; start <= 27; start++) begin
+      wait_request(push_arm(1, 2048));
+      first = push_flit(stream[0], OP_IADD, 1, random_flit(OP_IADD));
+      for (int index = 1; index < 64; index++) begin
+        void'(push_flit(stream[index], OP_IADD, 1, random_flit(OP_IADD)));
+      end
+      wait_flit(first);
+      claim_tag(7);
+      void'(push_request(KIND_LOAD, 12'h100, 2'b11, 7, '0, net_accept_cycle[first] + start));
+      wait_tags(7, 1, "load under stream", shortest, longest);
+      if (longest > LOAD_LATENCY + WRITE_WAIT_LIMIT) begin
+        report_error($sformatf("load under stream at cycle %0d took %0d cycles, limit %0d", start, longest,
+                               LOAD_LATENCY + WRITE_WAIT_LIMIT));
+      end
+      if (net_queue.size() == 0) begin
+        report_error($sformatf("load under stream at cycle %0d: the stream ended before the response", start));
+      end
+      latencies = {latencies, $sformatf(" %0d", longest)};
+      wait_closed(1, "load under stream");
+      drain("load under stream");
+    end
+    $display("model_cases: load under a stream, latency for cycles 20 to 27:%s", latencies);
+  endtask
+
+  // Store behind a reduce to its word
+  task automatic model_reduce_then_store();
+    logic [127:0] applied_to_store;
+    logic [127:0] store_final;
+    logic [127:0] store_lost;
+    int           serial;
+    int           store_sequence;
+    longint       distance;
+    int           seen;
+    string        lost;
+
+    applied_to_store = {4{32'd51}};
+    store_final      = {4{32'd50}};
+    store_lost       = {4{32'd1}};
+    lost             = "";
+    for (int offset = 0; offset <= 12; offset++) begin
+      store_now(12'h005, '0);
+      drain("reduce then store setup");
+      wait_request(push_arm(7, 32));
+      serial         = push_flit(12'h005, OP_IADD, 7, fill_elements(32'd1), cycle + 4);
+      store_sequence = push_store(12'h005, fill_elements(32'd50), 2'b11, cycle + 4 + offset);
+      wait_closed(7, "reduce then store");
+      drain("reduce then store");
+      distance = lsu_accept_cycle[store_sequence] - net_accept_cycle[serial];
+      for (int half = 0; half < 2; half++) begin
+        if (distance <= STORE_LEADS_LIMIT + half) begin
+          load_expect_any(12'h005, half, applied_to_store, applied_to_store, applied_to_store,
+                          $sformatf("reduce then store at d = %0d", distance), seen);
+        end else if (distance >= STORE_FINAL_DISTANCE + half) begin
+          load_expect_any(12'h005, half, store_final, store_final, store_final,
+                          $sformatf("reduce then store at d = %0d", distance), seen);
+        end else begin
+          load_expect_any(12'h005, half, applied_to_store, store_final, store_lost,
+                          $sformatf("reduce then store at d = %0d", distance), seen);
+          if (seen == 2) begin
+            lost = {lost, $sformatf(" %0d/%0d", distance, half)};
+          end
+        end
+      end
+    end
+    $display("model_cases: reduce then store, store lost at d/half:%s", (lost == "") ? " none" : lost);
+  endtask
+
+  // Responses of two slices at the merge
+  task automatic model_response_collision();
+    logic [11:0] loads [$];
+    logic [11:0] stream [$];
+    longint      base;
+    int          count;
+    int          shortest;
+    int          longest;
+    int          delayed;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      loads.push_back(flit_address(slice, 0));
+    end
+    for (int index = 1; index <= 8; index++) begin
+      stream.push_back(flit_address(0, 2 * index));
+    end
+    initialize(loads, "response collision setup");
+    initialize(stream, "response collision setup");
+    delayed = 0;
+
+    // Loads to slices 0 and 1, then to all eight, behind a stream started lead cycles earlier
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      count = (pattern == 0) ? 2 : SLICES;
+      for (int lead = -1; lead <= 12; lead++) begin
+        base = cycle + 4;
+        if (lead >= 0) begin
+          void'(push_arm(8, 32 * stream.size()));
+          foreach (stream[index]) begin
+            void'(push_flit(stream[index], OP_IADD, 8, random_flit(OP_IADD), base));
+          end
+        end
+        for (int index = 0; index < count; index++) begin
+          claim_tag(10 + index);
+          void'(push_request(KIND_LOAD, loads[index], 2'b11, 10 + index, '0, base + ((lead < 0) ? 0 : lead) + index));
+        end
+        wait_tags(10, count, "response collision", shortest, longest);
+        if (lead < 0 && (shortest != LOAD_LATENCY || longest != LOAD_LATENCY)) begin
+          report_error($sformatf("response collision: back-to-back loads to %0d slices took %0d to %0d cycles, expected %0d",
+                                 count, shortest, longest, LOAD_LATENCY));
+        end
+        if (longest > LOAD_LATENCY + WRITE_WAIT_LIMIT + MERGE_WAIT_LIMIT) begin
+          report_error($sformatf("response collision: a load took %0d cycles behind a stream %0d cycles ahead", longest, lead));
+        end
+        if (lead >= 0 && tag_latency[10] > LOAD_LATENCY) begin
+          delayed++;
+        end
+        if (lead >= 0) begin
+          wait_closed(8, "response collision");
+        end
+        drain("response collision");
+      end
+    end
+    if (delayed == 0) begin
+      report_error("response collision: no W write ever delayed the load of tag 10");
+    end
+    $display("model_cases: response collision, the load of tag 10 was delayed in %0d of 26 trials", delayed);
+  endtask
+
+  // Same-word reduces at spacings of two to six
+  task automatic model_same_word_spacing();
+    logic [255:0] expected [3];
+    logic [255:0] operand;
+    logic [2:0]   opcode;
+    int           flits;
+    int           words;
+    int           word;
+    int           first;
+    int           serial;
+    real          per_flit;
+
+    for (int variant = 1; variant <= 4; variant++) begin
+      opcode = (variant == 4) ? OP_FADD : OP_IADD;
+      words  = (variant == 2) ? 2 : (variant == 3) ? 3 : 1;
+      flits  = 8 * words;
+      for (int index = 0; index < words; index++) begin
+        expected[index] = (variant == 4) ? fill_elements({1'b0, 8'd140, 23'($urandom())}) : random_flit(OP_IADD);
+        void'(push_store(flit_address(0, index), expected[index]));
+      end
+      drain("same-word setup");
+
+      // Slice 0 and slice 1 take turns, so slice 0 gets one word a cycle
+      wait_request(push_arm(6, 64 * flits));
+      for (int index = 0; index < flits; index++) begin
+        word    = index % words;
+        operand = (variant == 4) ? order_sensitive_flit(index) : random_flit(OP_IADD);
+        expected[word] = {reduce_word(opcode, expected[word][255:128], operand[255:128]),
+                          reduce_word(opcode, expected[word][127:0], operand[127:0])};
+        serial = push_flit(flit_address(0, word), opcode, 6, operand);
+        if (index == 0) begin
+          first = serial;
+        end
+        void'(push_flit(flit_address(1, 200 + index), OP_IADD, 6, random_flit(OP_IADD)));
+      end
+      wait_closed(6, "same-word spacing");
+      if (words == 1) begin
+        per_flit = real'(lsu_done_cycle[6] - net_accept_cycle[first] - DONE_AFTER_FLIT) / real'(flits - 1);
+        $display("model_cases: same word, opcode %0d, %0.2f cycles per flit", opcode, per_flit);
+        if (per_flit > real'(SAME_WORD_LIMIT)) begin
+          report_error($sformatf("same-word spacing: %0.2f cycles per flit to one address, limit %0d", per_flit, SAME_WORD_LIMIT));
+        end
+      end
+      for (int index = 0; index < words; index++) begin
+        load_expect(flit_address(0, index), expected[index], $sformatf("same-word spacing, variant %0d", variant));
+      end
+      drain("same-word spacing");
+    end
+  endtask
+
+  // Store behind a stalled load, then a reduce
+  task automatic model_store_behind_load();
+    logic [11:0]  ahead [$];
+    logic [127:0] applied_to_store;
+    logic [127:0] store_final;
+    logic [127:0] store_lost;
+    logic [255:0] stored;
+    longint       base;
+    longint       accepted;
+    int           store_sequence;
+    int           serial;
+    int           shortest;
+    int           longest;
+    int           seen;
+    string        outcomes;
+
+    ahead            = '{12'h00B, 12'h013, 12'h01B, 12'h023};
+    applied_to_store = {4{32'd101}};
+    store_final      = {4{32'd100}};
+    store_lost       = {4{32'd1}};
+    stored           = {{4{32'd999}}, store_final};
+    initialize(ahead, "store behind load setup");
+    outcomes = "";
+
+    // Offset 13 puts the flit behind a load of the word that was accepted after the store
+    for (int offset = 0; offset <= 13; offset++) begin
+      store_now(12'h003, '0);
+      drain("store behind load setup");
+      wait_request(push_arm(0, 32));
+      base = cycle + 4;
+      for (int index = 0; index < 4; index++) begin
+        claim_tag(1 + index);
+        void'(push_request(KIND_LOAD, ahead[index], 2'b11, 1 + index, '0, base + index));
+      end
+      store_sequence = push_store(12'h003, stored, 2'b01, base + 4);
+      if (offset == 13) begin
+        claim_tag(5);
+        void'(push_request(KIND_LOAD, 12'h003, 2'b11, 5, '0, base + 5));
+        wait_tags(5, 1, "store behind load", shortest, longest);
+        accepted = cycle;
+      end else begin
+        wait_request(store_sequence);
+        accepted = lsu_accept_cycle[store_sequence] + offset;
+      end
+      serial = push_flit(12'h003, OP_IADD, 0, fill_elements(32'd1), accepted);
+      wait_tags(1, 4, "store behind load", shortest, longest);
+      wait_closed(0, "store behind load");
+      drain("store behind load");
+      if (offset == 13) begin
+        load_expect_any(12'h003, 0, applied_to_store, applied_to_store, applied_to_store,
+                        "store behind load, reduce after a load that passed the store", seen);
+      end else begin
+        load_expect_any(12'h003, 0, applied_to_store, store_final, store_lost,
+                        $sformatf("store behind load, flit %0d cycles after the store",
+                                  net_accept_cycle[serial] - lsu_accept_cycle[store_sequence]), seen);
+        outcomes = {outcomes, $sformatf(" %0d", seen)};
+      end
+      load_expect_any(12'h003, 1, store_lost, store_lost, store_lost, "store behind load, half outside the mask", seen);
+    end
+    $display("model_cases: store behind load, half 0 outcome for offsets 0 to 12 (0 stored value reduced, 1 store final, 2 store lost):%s",
+             outcomes);
+  endtask
+
+  // Two completions in one cycle
+  task automatic model_two_completions();
+    logic [11:0] addresses [$];
+    int          serial;
+    int          arm_sequence;
+    longint      flit_done;
+    longint      arm_done;
+    longint      arm_latency;
+    int          coincident;
+
+    addresses = '{12'h004, 12'h006};
+    initialize(addresses, "two completions setup");
+
+    // Both armed, flits on consecutive cycles
+    wait_request(push_arm(2, 32));
+    wait_request(push_arm(1, 32));
+    serial = push_flit(addresses[0], OP_IADD, 2, random_flit(OP_IADD), cycle + 4);
+    void'(push_flit(addresses[1], OP_IADD, 1, random_flit(OP_IADD), cycle + 5));
+    wait_closed(2, "two completions");
+    wait_closed(1, "two completions");
+    flit_done = net_accept_cycle[serial] + DONE_AFTER_FLIT;
+    if (lsu_done_cycle[2] != flit_done || net_done_cycle[2] != flit_done
+        || lsu_done_cycle[1] != flit_done + 1 || net_done_cycle[1] != flit_done + 1) begin
+      report_error($sformatf("two completions: barrier 2 posted %0d and %0d, barrier 1 %0d and %0d cycles after its flit, expected %0d and %0d",
+                             lsu_done_cycle[2] - net_accept_cycle[serial], net_done_cycle[2] - net_accept_cycle[serial],
+                             lsu_done_cycle[1] - net_accept_cycle[serial] - 1, net_done_cycle[1] - net_accept_cycle[serial] - 1,
+                             DONE_AFTER_FLIT, DONE_AFTER_FLIT));
+    end
+    drain("two completions");
+
+    // Completion by an arm alone, for the arm's own latency
+    wait_flit(push_flit(addresses[1], OP_IADD, 1, random_flit(OP_IADD)));
+    wait_cycles(DONE_AFTER_FLIT + 6);
+    arm_sequence = push_arm(1, 32);
+    wait_closed(1, "completion by an arm");
+    arm_latency = lsu_done_cycle[1] - lsu_accept_cycle[arm_sequence];
+    if (net_done_cycle[1] != lsu_done_cycle[1]) begin
+      report_error($sformatf("completion by an arm: lsu_done at %0d, net_out_done at %0d", lsu_done_cycle[1], net_done_cycle[1]));
+    end
+    drain("completion by an arm");
+
+    // Arm of barrier 1 swept across the completion of barrier 2
+    coincident = 0;
+    for (int offset = 0; offset <= 10 || offset <= DONE_AFTER_FLIT - arm_latency + 1; offset++) begin
+      wait_flit(push_flit(addresses[1], OP_IADD, 1, random_flit(OP_IADD)));
+      wait_request(push_arm(2, 32));
+      wait_cycles(DONE_AFTER_FLIT + 6);
+      serial = push_flit(addresses[0], OP_IADD, 2, random_flit(OP_IADD), cycle + 4);
+      arm_sequence = push_arm(1, 32, cycle + 4 + offset);
+      wait_closed(2, "two completions swept");
+      wait_closed(1, "two completions swept");
+      flit_done = net_accept_cycle[serial] + DONE_AFTER_FLIT;
+      arm_done  = lsu_accept_cycle[arm_sequence] + arm_latency;
+      if (arm_done == flit_done) begin
+        coincident++;
+        if (lsu_done_cycle[1] != arm_done || net_done_cycle[1] != arm_done
+            || lsu_done_cycle[2] != arm_done + 1 || net_done_cycle[2] != arm_done + 1) begin
+          report_error($sformatf("two completions in one cycle: barrier 1 posted at %0d and %0d, barrier 2 at %0d and %0d, expected %0d then %0d",
+                                 lsu_done_cycle[1], net_done_cycle[1], lsu_done_cycle[2], net_done_cycle[2], arm_done, arm_done + 1));
+        end
+      end else if (lsu_done_cycle[1] != arm_done || net_done_cycle[1] != arm_done
+                   || lsu_done_cycle[2] != flit_done || net_done_cycle[2] != flit_done) begin
+        report_error($sformatf("two completions %0d cycles apart: barrier 1 posted at %0d and %0d, expected %0d, barrier 2 at %0d and %0d, expected %0d",
+                               arm_done - flit_done, lsu_done_cycle[1], net_done_cycle[1], arm_done,
+                               lsu_done_cycle[2], net_done_cycle[2], flit_done));
+      end
+      drain("two completions swept");
+    end
+    if (coincident == 0) begin
+      report_error("two completions: no arm offset completed both barriers in one cycle");
+    end
+  endtask
+
+  task automatic test_model_cases();
+    watchdog_cycles = 40000;
+    network_paced   = 1'b1;
+    model_arm_late();
+    model_credit_stream();
+    model_load_after_done();
+    model_load_under_stream();
+    model_reduce_then_store();
+    model_response_collision();
+    model_same_word_spacing();
+    model_store_behind_load();
+    model_two_completions();
+    network_paced = 1'b0;
+    check_registers("model_cases end");
   endtask
 
   // Simulators may start bench variables with random values
@@ -2889,6 +3522,7 @@ module bre_engine_tb;
       words_settled[barrier]   = 0;
       armed_model[barrier]     = 1'b0;
       lsu_done_cycle[barrier]  = 0;
+      net_done_cycle[barrier]  = 0;
       lsu_done_total[barrier]  = 0;
       net_done_total[barrier]  = 0;
       plan_active[barrier]     = 1'b0;
@@ -2946,7 +3580,7 @@ module bre_engine_tb;
     bench_init();
     power_on_reset();
     if (test_name inside {"workload", "random", "ordering", "hazards", "barriers", "reset_core", "reset_fabric",
-                          "ahb", "unused", "arith"}) begin
+                          "ahb", "unused", "arith", "model_cases"}) begin
       run_started = 1'b1;
     end else begin
       report_error($sformatf("no run named %s", test_name));
@@ -3031,6 +3665,14 @@ module bre_engine_tb;
     wait (run_started);
     if (test_name == "arith") begin
       test_arith();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "model_cases") begin
+      test_model_cases();
       finish_run();
     end
   end

@@ -247,6 +247,47 @@ package bre_tb_pkg;
     return flit;
   endfunction
 
+  function automatic logic [FLIT_BITS-1:0] fill_elements(input logic [31:0] value);
+    /*verilator no_inline_task*/
+    return {(FLIT_BITS / 32){value}};
+  endfunction
+
+  // Large and small magnitudes alternate, so the sum rounds differently in any other order
+  function automatic logic [FLIT_BITS-1:0] order_sensitive_flit(input int index);
+    /*verilator no_inline_task*/
+    logic [FLIT_BITS-1:0] flit;
+    for (int element = 0; element < FLIT_BITS / 32; element++) begin
+      if ((index + element) % 2 == 0) begin
+        flit[element*32 +: 32] = {1'($urandom_range(0, 1)), 8'($urandom_range(150, 156)), 23'($urandom())};
+      end else begin
+        flit[element*32 +: 32] = {1'b0, 8'($urandom_range(124, 130)), 23'($urandom())};
+      end
+    end
+    return flit;
+  endfunction
+
+  // Opposite signs and one exponent, with significands that differ by a
+  // number whose leading one is at the given bit, so the sum needs a
+  // normalize shift of fraction_bits - position
+  function automatic void cancelling_pair(input  int          fraction_bits,
+                                          input  int          position,
+                                          output logic [31:0] first,
+                                          output logic [31:0] second);
+    /*verilator no_inline_task*/
+    logic [31:0] difference;
+    logic [31:0] larger;
+    logic [31:0] exponent;
+    logic [31:0] fraction_mask;
+    logic        sign;
+    fraction_mask = (32'd1 << fraction_bits) - 1;
+    difference    = (32'd1 << position) | ($urandom() & ((32'd1 << position) - 1));
+    larger        = $urandom_range((1 << (fraction_bits + 1)) - 1, (1 << fraction_bits) + int'(difference));
+    exponent      = $urandom_range(100, 150);
+    sign          = 1'($urandom_range(0, 1));
+    first         = (32'(sign) << (8 + fraction_bits)) | (exponent << fraction_bits) | (larger & fraction_mask);
+    second        = (32'(!sign) << (8 + fraction_bits)) | (exponent << fraction_bits) | ((larger - difference) & fraction_mask);
+  endfunction
+
   // Opcodes 0 to 4 with FP32 add most often
   function automatic logic [2:0] random_opcode();
     /*verilator no_inline_task*/

@@ -10,19 +10,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "${1:-$root/build/bench}")
 period_ns=1.176
 
-runs=(
-  "+test=workload"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=ordering"
-  "+test=hazards"
-  "+test=barriers"
-  "+test=reset_core"
-  "+test=reset_fabric"
-  "+test=ahb"
-  "+test=unused"
-  "+test=arith"
-)
+# The runs are those of the design description
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/designs/bre_engine.json")
 
 # Build
 cd "$root"

@@ -22,6 +22,43 @@ name = "shift"
 sdc  = ["constraints/bre_slice.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets of the slice, derived in the integration notes from the top's
+# paths: access inputs follow the top's decode, the other inputs leave a top
+# register, and every output goes to a top register.
+[[timing.port]]
+name       = "access_*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "reduce_*"
+input_pct  = [0.0, 35.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "response_*"
+input_pct  = [0.0, 35.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "core_rst_n"
+input_pct  = [0.0, 35.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
 # Sub-bank SRAM
 [[macro]]
 name  = "fakeram_256x128"

@@ -1,0 +1,145 @@
+# ============================================================================
+# bre_engine.sdc
+# Engine top constraints, functional and scan shift modes
+# ============================================================================
+
+# Units are ps and fF, as in the ASAP7 Liberty. The mode (func or shift)
+# comes from the variable mode or from the sign-off mode name.
+if {[info exists ::mode]} {
+  set sdc_mode $::mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period   [dict get {func 1176 shift 10000} $sdc_mode]
+set fabric_period [dict get {func 2000 shift 10000} $sdc_mode]
+create_clock -name core_clk   -period $core_period   [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
+
+# ----------------------------------------------------------------------------
+# Test mode and scan
+# ----------------------------------------------------------------------------
+
+# Shift holds the scan enable and the test mode high, so the reset
+# synchronizers pass the port resets straight through.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# test_mode is tied low in functional operation. Without this, the reset
+# bypass mux would time test_mode through to net_in_ready and lsu_req_ready
+# as a port-to-port path that no budget can hold.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# The tester holds scan_en steady for two core cycles around every change
+# between shift and capture, so its tree to every flop of the engine and
+# the slices has two cycles to settle. Hold stays on the launch edge.
+if {$sdc_mode eq "func"} {
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold  1 -from [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Core clock interfaces
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Shift runs every interface at half of its 10 ns period.
+set budgets [dict create \
+  func  [list 765 530 1000] \
+  shift [list [expr {0.50 * $core_period}] [expr {0.50 * $core_period}] [expr {0.50 * $fabric_period}]]]
+lassign [dict get $budgets $sdc_mode] lsu_budget net_budget ahb_budget
+
+# LSU port, south edge
+set lsu_inputs  [get_ports {lsu_req_valid lsu_req_kind* lsu_req_addr* lsu_req_mask* lsu_req_tag* lsu_req_wdata*}]
+set lsu_outputs [get_ports {lsu_req_ready lsu_rsp_* lsu_done_*}]
+set_input_delay  {*}$core_outside -max $lsu_budget $lsu_inputs
+set_input_delay  {*}$core_outside -min 0   $lsu_inputs
+set_output_delay {*}$core_outside -max $lsu_budget $lsu_outputs
+set_output_delay {*}$core_outside -min 0   $lsu_outputs
+
+# Network ingress and egress, north edge
+set net_inputs  [get_ports {net_in_valid net_in_addr* net_in_opcode* net_in_barrier* net_in_data*}]
+set net_outputs [get_ports {net_in_ready net_out_*}]
+set_input_delay  {*}$core_outside -max $net_budget $net_inputs
+set_input_delay  {*}$core_outside -min 0   $net_inputs
+set_output_delay {*}$core_outside -max $net_budget $net_outputs
+set_output_delay {*}$core_outside -min 0   $net_outputs
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
+set_input_delay  {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Fabric clock interface
+# ----------------------------------------------------------------------------
+
+# AHB-Lite register port, west edge
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay  {*}$fabric_outside -max $ahb_budget $ahb_inputs
+set_input_delay  {*}$fabric_outside -min 0    $ahb_inputs
+set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both resets assert asynchronously, and the core reset also forces
+# net_in_ready and lsu_req_ready low through the synchronizer's clear, so
+# their arrival has no relation to either clock. They are timed from the pin
+# and bounded below, where a clocked budget would count the output delay of
+# the ready ports twice.
+set resets [get_ports {core_rst_n fabric_rst_n}]
+set_input_delay {*}$core_outside   0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+
+# Reset assertion reaches the synchronizers and the ready ports within one
+# nanosecond. Release is resynchronized, so it has no hold relation.
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The AHB-Lite slave crosses to the core by a four-phase request and
+# acknowledge through two-flop synchronizers. Each crossing is bounded to
+# one nanosecond so that the data settles before the request is seen, and
+# has no hold relation between the asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,69 @@
+# ============================================================================
+# bre_engine.tcl
+# Engine top level settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slice is a hardened partition, so the top sees it as a black box here
+# and through its abstract and timing models later.
+set clock_period     1176
+set synth_flavours   {L R}
+set keep_modules     {}
+set blackbox_modules {bre_slice}
+set block_master     bre_slice
+set block_views      build/bre_slice/views
+set block_lefs       [list $block_views/bre_slice.lef]
+set block_libs       [dict create \
+  SS [list $block_views/bre_slice_SS.lib] \
+  TT [list $block_views/bre_slice_TT.lib] \
+  FF [list $block_views/bre_slice_FF.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Two rows of four slices, the south row mirrored about the x axis so that
+# both rows face the spine.
+set slice_columns    4
+set slice_channel    10.0
+set spine_height     48.0
+set edge_margin      2.16
+set block_halo       {1.0 1.0}
+
+# Pins: network north, LSU south, register port, clocks, resets and test
+# west. Signals reach the edges over the slices on M6 and M7.
+set pin_layer_horizontal M6
+set pin_layer_vertical   M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set cell_padding     0
+set setup_margin     0
+
+# Top nets are long and cross the slices on M6 and M7, so placement
+# estimates them with the mean of M4 to M7 rather than the platform's
+# lower-layer figure.
+set signal_rc_layers {M4 M5 M6 M7}
+set padded_instances {}
+set instance_padding 0
+
+# The core reset synchronizer also gates net_in_ready and lsu_req_ready,
+# whose ports sit at the middle of the north and south edges, so it is
+# kept at the middle of the spine rather than beside the reset pin.
+set placement_guides {core_reset u_core_reset_sync.* {0.46 0.44 0.54 0.56}}
+
+# Until the chains are stitched, the slice's scan outputs are tied low and
+# its timing model has no arc to them, so these top outputs see no path.
+set unstitched_endpoints {scan_out*}

@@ -1,0 +1,70 @@
+# ============================================================================
+# bre_slice.tcl
+# Bank slice partition settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period     1176
+set synth_flavours   {L R}
+set keep_modules     {}
+set blackbox_modules {}
+set block_lefs       {}
+set block_libs       {SS {} TT {} FF {}}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells, taps and SRAMs over the core.
+set utilization      0.52
+set aspect_ratio     [expr {128.0 / 137.0}]
+set core_margin      1.08
+
+# Cell area that the netlist does not show yet: scan flops are counted
+# exactly, repair is a share of the logic, and every SRAM input is allowed
+# five hold buffers for the fast corner.
+set repair_growth    0.08
+set hold_buffers     5
+set hold_buffer_area 0.087
+
+# SRAMs along the north edge, pins on M4 at their west side.
+set sram_channel     13.0
+set sram_halo        {1.0 1.0}
+
+# Signal pins sit on M3, which carries no straps, so that the ordered pin
+# group is not broken by the M5 supply pins.
+set pin_layer        M3
+set pin_spacing      4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set strap_layer      M5
+set strap_width      0.120
+set strap_spacing    0.072
+set strap_pitch      2.976
+set strap_offset     1.500
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set cell_padding     0
+set setup_margin     0
+set signal_rc_layers {}
+
+set placement_guides {}
+
+# Endpoints that may stay unconstrained until the scan chains are stitched
+set unstitched_endpoints {}
+
+# Flops of the issue logic keep a site free on either side, which leaves
+# room for the store-hold term beside them.
+set padded_instances u_issue.*
+set instance_padding 1

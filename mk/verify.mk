@@ -1,0 +1,55 @@
+# ============================================================================
+# verify.mk
+# Tests, models, own checks and continuous integration
+# ============================================================================
+
+.PHONY: ci test test-bench test-model test-lane test-slice test-top model
+.PHONY: check-four-state check-floorplan check-vt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	THREADS=$(THREADS) tests/ci.sh
+
+# ----------------------------------------------------------------------------
+# Benches and unit tests
+# ----------------------------------------------------------------------------
+
+test: test-model test-lane test-slice test-top test-bench
+
+test-bench:
+	tb/run.sh build/tests/bench
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+test-lane:
+	tests/lane/run.sh build/tests/lane
+
+test-slice:
+	BUILD_DIR=build/tests/slice tests/slice/run.sh
+	BUILD_DIR=build/tests/slice2 LANES=2 tests/slice/run.sh
+
+test-top:
+	tests/top/run.sh build/tests/top
+
+# Murphi models, outside CI
+model:
+	model/run_models.sh build/model
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+check-four-state:
+	BUILD_DIR=build/checks/four_state checks/four_state.sh
+
+check-floorplan: build/bre_slice/place.odb
+	LEVEL=bre_slice ODB=build/bre_slice/place.odb openroad -exit -no_init checks/floorplan.tcl
+	tests/checks/floorplan_faults.sh build/bre_slice/place.odb build/checks/floorplan_faults
+
+check-vt: build/bre_slice/place.odb build/bre_engine/synth.v
+	ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl
+	NETLIST=build/bre_engine/synth.v yosys -q -c checks/vt_share.tcl

@@ -639,6 +639,7 @@ Run                       Content
 ``+test=ahb``             register map, ERROR cases, access after each reset
 ``+test=unused``          unused opcodes, request kinds and arm counts
 ``+test=arith``           rounding, flush, NaN and integer edge cases
+``+test=model_cases``     the Murphi counterexamples as port sequences
 ========================  ====================================================
 
 The workload run prints three figures against their targets, which are

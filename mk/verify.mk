@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: ci test test-bench test-model test-lane test-slice test-top model
-.PHONY: check-four-state check-floorplan check-vt
+.PHONY: check-four-state check-floorplan check-vt picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -53,3 +53,11 @@ check-floorplan: build/bre_slice/place.odb
 check-vt: build/bre_slice/place.odb build/bre_engine/synth.v
 	ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl
 	NETLIST=build/bre_engine/synth.v yosys -q -c checks/vt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Run pictures
+# ----------------------------------------------------------------------------
+
+# make picture RUN=r04 LEVEL=bre_slice scales the place stage's own picture
+picture:
+	convert build/$(LEVEL)/place.png -resize 640x640 -strip runs/images/$(RUN)_$(LEVEL)_place.png

@@ -32,7 +32,7 @@ model = ["sim/fakeram_256x128.v"]
 name = "bre_slice"
 lef  = "build/bre_slice/views/bre_slice.lef"
 gds  = "build/bre_slice/final/bre_slice.gds"
-lib  = { slow = "build/bre_slice/views/bre_slice_ss.lib", fast = "build/bre_slice/views/bre_slice_ff.lib", typical = "build/bre_slice/views/bre_slice_tt.lib" }
+lib  = { slow = "build/bre_slice/views/bre_slice_SS.lib", fast = "build/bre_slice/views/bre_slice_FF.lib", typical = "build/bre_slice/views/bre_slice_TT.lib" }
 
 # Scan
 [[inserted]]

@@ -57,6 +57,7 @@ function_group() {
 layout_group() {
   local tally=$log/layout.tally
   step "$tally" slice_place       make slice-place THREADS=$threads
+  step "$tally" slice_views       make slice-views THREADS=$threads
   step "$tally" engine_synth      make engine-synth THREADS=$threads
   step "$tally" early_slice       verdict build/signoff-ci/slice-early  signoff/bre_slice.toml  --early build/bre_slice/place.odb
   step "$tally" early_engine      verdict build/signoff-ci/engine-early signoff/bre_engine.toml --early build/bre_engine/synth.v
@@ -87,7 +88,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=15
+expected=16
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

@@ -1,0 +1,124 @@
+# Egersund-BRE
+
+Egersund-BRE is the cluster bulk-reduction engine of a GPU SM's shared memory.
+Other SMs of a thread-block cluster stream tiles into this SM's shared memory as
+reduce flits, and adders beside the banks apply each one as a read-modify-write
+(FP32 add, paired BF16 add, INT32 add, signed min and max). The engine also
+serves the SM's load/store unit, counts the bytes of 16 transaction barriers and
+posts their completion, and has an AHB-Lite register port on its own clock.
+Storage is 128 KB in 32 SRAMs of 256 x 128 bits. The design is built in ASAP7 at
+850 MHz as a top level (`bre_engine`) around eight copies of a hardened bank
+slice (`bre_slice`), each with four SRAMs and four adder lanes.
+
+![Placed bank slice: four SRAMs along the north edge, logic in the band that faces the spine](runs/images/r01_bre_slice_place.png)
+
+## Status
+
+Both levels are synthesized at full size and placed; nothing is routed or
+signed off yet. The testbench, the mutants and coverage pass on the RTL. The
+clock trees, routing, GDS, the full sign-off run and the ECO revision are open.
+
+The targets are listed below against what has been measured so far. Slack is at
+the SS corner with ideal clocks and wires estimated from placement, and rests on
+the SRAM's typical-only model, so every timing figure is an estimate.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, slice | 850 MHz at SS | WNS -6.1 ps, TNS -35.0 ps after placement | r01, deab732 |
+| Core clock, top | 850 MHz at SS | WNS -20.7 ps, TNS -73.3 ps after placement | r03, deab732 |
+| Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
+| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
+| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
+| Cells, slice | about 25,000 (ceiling 50,000) | 20,788 synthesized, 22,208 placed | r01, deab732 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,385 synthesized, 18,605 placed | r03, deab732 |
+| Slice utilization | 52% | 50.2% placed | r01, deab732 |
+| Channels between slices | at most 12 um | 9.936 um | r03, deab732 |
+| SLVT share | at most 32% | slice 5.6%, top 0.2% | r01, r03, deab732 |
+| LSU, network and AHB-Lite budgets | 765, 530 and 1,000 ps | constrained; early check passes | r01, r03, deab732 |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | not run | open |
+| Sign-off at both levels | SIGNOFF PASS | not run beyond the early checks | open |
+| ECO revision | 60 cells added, 300 moved | not started | open |
+
+`LANES` is 4: the slice then comes to 20,788 cells, nearer the planned 25,000
+than the 14,897 of two lanes.
+
+### Closed
+
+- The specification, the interface with its ordering windows, the integration
+  notes and the plan review (doc/).
+- The bit-exact Python reference model and its 2048 arithmetic vectors (model/,
+  tests/cases/).
+- Murphi models of the completion protocol and of the slice pipeline, both
+  revisions (model/, `make model`, outside CI).
+- The full RTL (rtl/).
+- The top-level testbench: 12 runs, all passing in about 2.5 s. Mutants are
+  caught at 30 of 30 and 19 of 20, and coverage passes.
+- Synthesis, floorplan, power grid, scan flop replacement and placement of both
+  levels, the top placed with the slice's abstract and timing model.
+
+### Open
+
+- Clock trees, hold repair, routing, antenna repair, GDS and the hand-off views
+  of the top.
+- Scan chain stitching and the scan shift simulation; the scan outputs are tied
+  low until then.
+- The full `signoff run` at both levels, flat timing across the hierarchy, and
+  IR drop.
+- The ECO revision and its sign-off.
+- The functional-mode multicycle path on `scan_en` at the top rests on the
+  tester holding `scan_en` for two cycles around each change. It has no proof
+  or assertion yet.
+- Known weaknesses, listed in doc/design_review.rst: a fabric reset shorter than
+  four `fabric_clk` edges can leave a stale acknowledge in the register
+  crossing, and barrier completions are posted lowest barrier first.
+- One mutant survives: it removes the reset term from a datapath register's
+  clock enable in the slice, which changes no output.
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's
+sign-off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Python 3
+with numpy and pytest, ImageMagick for the run pictures, and Debian's rumur for
+the Murphi models.
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on the top and
+`--only lock,design,bench` on the slice, the unit tests, the four-state reset
+simulation, the flow through placement of the slice, the synthesis of the top,
+`signoff run --early` on both levels, and the floorplan, scan and threshold
+checks, and ends with a line of passed and failed steps.
+
+| Target | Does |
+|---|---|
+| `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
+| `make slice-views` | abstract LEF and one Liberty model per corner of the placed slice |
+| `make test` | the testbench and the unit tests |
+| `make model` | the Murphi models |
+| `make check-floorplan`, `make check-vt`, `make check-four-state` | the project's own checks |
+| `make picture RUN=r04 LEVEL=bre_slice` | a run picture in runs/images, from the place stage |
+
+Thread count is set by `THREADS` (default 4), and results are repeatable at a
+fixed count. Build output goes to build/.
+
+## Layout
+
+| Folder | Holds |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench |
+| sim/ | simulation models of the SRAM and the clock gate cell |
+| model/ | reference model, vector generator, Murphi models |
+| tests/ | unit tests, test inputs (tests/cases) and CI steps |
+| constraints/ | SDC of each level, both modes |
+| flow/ | Yosys and OpenROAD scripts, settings by stage |
+| signoff/ | sign-off configurations and the specification's limits |
+| designs/ | design descriptions for the sign-off command |
+| checks/ | the project's own checks |
+| doc/ | specification, interface, integration notes, review, models |
+| runs/ | run table and records |

@@ -340,7 +340,7 @@ A 4 KB tile is 128 flits. Its flits rotate over ``8 / LANES`` slices (two at
 at one flit per cycle. The last flit's second word is written 137 cycles
 after the first flit is accepted, and ``lsu_done_valid`` for the tile's
 barrier is sampled 4 cycles later, at 141 cycles, within the target of 148
-cycles.
+cycles (``+test=workload`` at commit e4a855d).
 
 7 Arithmetic
 ============

@@ -34,6 +34,7 @@ STAGES := synth floorplan pdn scan place
 all: engine-place
 
 include mk/verify.mk
+include mk/backend.mk
 
 slice-synth:     build/bre_slice/synth.v
 slice-floorplan: build/bre_slice/floorplan.odb
@@ -83,7 +84,7 @@ build/%/pdn.hash: build/%/floorplan.odb flow/pdn.tcl flow/pdn_%.tcl constraints/
 build/%/scan.hash: build/%/pdn.odb flow/scan.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/place.hash: build/%/scan.odb flow/place.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/place.hash: build/%/scan.odb flow/place.tcl flow/stitch.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 build/%/views.hash: build/%/place.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE

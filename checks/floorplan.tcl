@@ -177,6 +177,7 @@ if {$level eq "bre_slice"} {
     pass "4 SRAMs, all [lindex $orientations 0]"
   }
 
+  source flow/platform.tcl
   source flow/settings/bre_slice.tcl
   check_keepouts $sram_halo
   check_sides {reduce_* access_* response_* applied_*} south
@@ -215,6 +216,7 @@ if {$level eq "bre_engine"} {
     }
   }
   pass "slice orientations and channels read"
+  source flow/platform.tcl
   source flow/settings/bre_engine.tcl
   check_keepouts $block_halo
   check_sides {net_*} north
@@ -264,6 +266,71 @@ if {[llength $loose]} {
   fail "scan enable: [llength $loose] scan flops not on scan_en, first [lindex $loose 0]"
 } else {
   pass "scan enable: every scan flop on scan_en"
+}
+
+# Chains written by the place stage: count, length and every scan flop once
+proc check_chains {expected} {
+  global block odb scan_flops
+  set path [file join [file dirname $odb] chains.txt]
+  if {![file exists $path]} {
+    fail "chains: $path is missing"
+    return
+  }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set longest 0
+  set chained {}
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    set length [expr {[llength $fields] - 1}]
+    if {$length > $longest} {
+      set longest $length
+    }
+    foreach name [lrange $fields 1 end] {
+      dict incr chained [string map {\\ {}} $name]
+    }
+  }
+  set repeated [llength [lsearch -all -not [dict values $chained] 1]]
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set net [[$inst findITerm SI] getNet]
+    if {![dict exists $chained $name] || $net eq "NULL" || [$net getName] eq "scan_in_tied_low"} {
+      incr tied
+    }
+  }
+  if {[llength $lines] != $expected} {
+    fail "chains: [llength $lines] in $path, expected $expected"
+  } elseif {$longest > 600} {
+    fail "chains: longest holds $longest flops, more than 600"
+  } elseif {$repeated || $tied || [dict size $chained] != $scan_flops} {
+    fail "chains: [dict size $chained] flops chained of $scan_flops, $repeated repeated, $tied scan flops unchained or tied"
+  } else {
+    pass "chains: $expected, longest $longest flops, all $scan_flops scan flops chained"
+  }
+}
+
+# Routing layers of the flow's settings
+proc check_signal_layers {top} {
+  global signal_layers
+  if {![info exists signal_layers]} {
+    fail "routing layers: the settings give no signal_layers"
+  } elseif {[lindex [split $signal_layers -] end] ne $top} {
+    fail "routing layers: signals routed on $signal_layers, top layer must be $top"
+  } else {
+    pass "routing layers: signals on $signal_layers"
+  }
+}
+
+if {$level eq "bre_slice"} {
+  check_chains 7
+  check_signal_layers M5
+}
+if {$level eq "bre_engine"} {
+  check_chains 10
+  check_signal_layers M7
 }
 
 set plain [expr {$flops - $scan_flops}]

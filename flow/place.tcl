@@ -75,6 +75,9 @@ foreach {name pattern fractions} $placement_guides {
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# Scan chains by location
+source flow/stitch.tcl
+
 # A first legalization lets the placement check judge the macros against
 # the cells, before repair changes the netlist.
 detailed_placement

@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: ci test test-bench test-model test-lane test-slice test-top model
-.PHONY: check-four-state check-floorplan check-vt picture
+.PHONY: check-four-state check-floorplan check-vt check-scan picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -49,6 +49,9 @@ check-four-state:
 check-floorplan: build/bre_slice/place.odb
 	LEVEL=bre_slice ODB=build/bre_slice/place.odb openroad -exit -no_init checks/floorplan.tcl
 	tests/checks/floorplan_faults.sh build/bre_slice/place.odb build/checks/floorplan_faults
+
+check-scan: build/bre_slice/place.odb
+	checks/scan_shift.sh bre_slice
 
 check-vt: build/bre_slice/place.odb build/bre_engine/synth.v
 	ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl

@@ -67,3 +67,36 @@ set placement_guides {core_reset u_core_reset_sync.* {0.46 0.44 0.54 0.56}}
 # Until the chains are stitched, the slice's scan outputs are tied low and
 # its timing model has no arc to them, so these top outputs see no path.
 set unstitched_endpoints {scan_out*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The slices stay on the macro tree, which allows for the clock latency
+# that their timing models give.
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_ndr           none
+set leaf_clock_masters  {}
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply mesh.
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler of each threshold flavour, because the placer keeps a flavour's
+# implant apart from the others.
+set fill_cells          {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set block_gds           [list build/$block_master/final/$block_master.gds]

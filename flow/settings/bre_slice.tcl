@@ -68,3 +68,38 @@ set unstitched_endpoints {}
 # room for the store-hold term beside them.
 set padded_instances u_issue.*
 set instance_padding 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One strong buffer for the whole tree keeps the insertion delay low on the
+# M5 clock wires.
+set clock_buffer        BUFx12_ASAP7_75t_L
+set clock_ndr           none
+set leaf_clock_masters  [list $sram_master]
+
+# Hold is repaired with a little room for the top's wires, which make it
+# 4 to 6 ps worse when the slice is timed in place.
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M5
+set clock_layers        M4-M5
+set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25}
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler of each threshold flavour, because the placer keeps a flavour's
+# implant apart from the others.
+set fill_cells          {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set block_gds           {}

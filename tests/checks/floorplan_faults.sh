@@ -9,6 +9,9 @@ odb=${1:-build/bre_slice/place.odb}
 out=${2:-build/checks/floorplan_faults}
 mkdir -p "$out"
 
+# The chain order stays beside the spoiled copies
+cp "$(dirname "$odb")/chains.txt" "$out/" 2>/dev/null
+
 
 passed=0
 failed=0
@@ -34,6 +37,7 @@ expect() {
 expect turned_sram     "SRAM orientations differ"
 expect cell_in_keepout "keep-outs"
 expect loose_enable    "scan enable"
+expect loose_chain     "chains"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -32,6 +32,9 @@ switch $spoil {
   loose_enable {
     [$flop findITerm SE] disconnect
   }
+  loose_chain {
+    [$flop findITerm SI] disconnect
+  }
 }
 
 write_db $out/$spoil.odb

@@ -1,0 +1,55 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing and final stages of both levels
+# ============================================================================
+
+BACKEND := cts route final
+
+.PHONY: $(addprefix slice-,$(BACKEND)) $(addprefix engine-,$(BACKEND))
+
+slice-cts:    build/bre_slice/cts.odb
+slice-route:  build/bre_slice/route.odb
+slice-final:  build/bre_slice/final/bre_slice.gds build/bre_slice/synth/bre_slice.v
+
+engine-cts:   build/bre_engine/cts.odb
+engine-route: build/bre_engine/route.odb
+engine-final: build/bre_engine/final/bre_engine.gds build/bre_engine/synth/bre_engine.v
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+
+build/%/cts.hash: build/%/place.odb flow/cts.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+	$(input_hash)
+
+build/%/route.hash: build/%/cts.odb flow/route.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+	$(input_hash)
+
+build/%/final.hash: build/%/route.odb flow/final.tcl $(SESSION) FORCE
+	$(input_hash)
+
+# The top streams the routed slice into its own GDS.
+build/bre_engine/final.hash: build/bre_slice/final/bre_slice.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+build/%/cts.odb: build/%/cts.hash
+	LEVEL=$* $(OPENROAD) flow/cts.tcl 2>&1 | tee build/$*/cts.log
+
+build/%/route.odb: build/%/route.hash
+	LEVEL=$* $(OPENROAD) flow/route.tcl 2>&1 | tee build/$*/route.log
+
+# The final files and the synthesized netlist go where sign-off reads them,
+# and the file name carries the level twice, so each level has its rules.
+define final_rules
+build/$(1)/final/$(1).gds: build/$(1)/final.hash
+	LEVEL=$(1) $$(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/final.log
+
+build/$(1)/synth/$(1).v: build/$(1)/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,bre_slice bre_engine,$(eval $(call final_rules,$(level))))

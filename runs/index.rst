@@ -22,10 +22,17 @@ Run    Level         Commit      Stage      WNS (ps)  TNS (ps)  Hold  Overflow  
 r01    bre_slice     deab732     place      -6.1      -35.0     --    --        --     18,328
 r02    bre_engine    deab732     place      -18.5     -18.5     --    --        --     186,233
 r03    bre_engine    deab732     place      -20.7     -73.3     --    --        --     186,233
+r04    bre_slice     28712e2     place      +1.1      0.0       --    --        --     18,328
+r05    bre_slice     28712e2     cts        -0.7      -0.7      +5.4  --        --     18,328
+r06    bre_slice     28712e2     groute     --        --        --    27,259    --     18,328
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
 region that holds the core reset synchronizer in the middle of the spine.
+Runs r04 to r06 were made in scratch copies with the scripts that commit
+28712e2 holds. Runs r05 and r06 started from the placed slice of r01,
+without the chains of r04.
+The hold column is the worst hold slack at FF, in ps.
 
 2 Records
 =========
@@ -35,6 +42,9 @@ Each run that decided something has a record of its own:
 - r01_bre_slice_place.rst, the first placement of the slice
 - r02_bre_engine_place_reset.rst, the top's reset path to the ready ports
 - r03_bre_engine_place.rst, the top placed with the slice's abstract
+- r04_bre_slice_place_chains.rst, the slice placed with its scan chains
+- r05_bre_slice_cts.rst, the slice's clock tree and repair at both corners
+- r06_bre_slice_global_route.rst, the slice's global route overflow
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), scaled down by

@@ -59,10 +59,11 @@ set signal_rc_layers {M4 M5 M6 M7}
 set padded_instances {}
 set instance_padding 0
 
-# The core reset synchronizer also gates net_in_ready and lsu_req_ready,
-# whose ports sit at the middle of the north and south edges, so it is
-# kept at the middle of the spine rather than beside the reset pin.
-set placement_guides {core_reset u_core_reset_sync.* {0.46 0.44 0.54 0.56}}
+# No guide region: a region around the two flops of the core reset
+# synchronizer made global placement diverge (GPL-0305) once the slices
+# carried scan chains, and without it the reset path to the ready ports
+# comes within 4 ps.
+set placement_guides {}
 
 # Until the chains are stitched, the slice's scan outputs are tied low and
 # its timing model has no arc to them, so these top outputs see no path.

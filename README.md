@@ -10,30 +10,35 @@ Storage is 128 KB in 32 SRAMs of 256 x 128 bits. The design is built in ASAP7 at
 850 MHz as a top level (`bre_engine`) around eight copies of a hardened bank
 slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
-![Placed bank slice: four SRAMs along the north edge, logic in the band that faces the spine](runs/images/r01_bre_slice_place.png)
+![Placed bank slice: four SRAMs along the north edge, logic in the band that faces the spine](runs/images/r04_bre_slice_place.png)
 
 ## Status
 
-Both levels are synthesized at full size and placed; nothing is routed or
-signed off yet. The testbench, the mutants and coverage pass on the RTL. The
-clock trees, routing, GDS, the full sign-off run and the ECO revision are open.
+Both levels are synthesized at full size and placed, and the slice has its
+scan chains and a clock tree. The slice does not route yet: global routing
+overflows in the SRAM row, because the floorplan lets logic into the SRAM
+channels (run r06), and the floorplan is the next change. Nothing is signed
+off. The testbench, the mutants and coverage pass on the RTL.
 
 The targets are listed below against what has been measured so far. Slack is at
-the SS corner with ideal clocks and wires estimated from placement, and rests on
-the SRAM's typical-only model, so every timing figure is an estimate.
+the SS corner with wires estimated from placement, and rests on the SRAM's
+typical-only model, so every timing figure is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 850 MHz at SS | WNS -6.1 ps, TNS -35.0 ps after placement | r01, deab732 |
-| Core clock, top | 850 MHz at SS | WNS -20.7 ps, TNS -73.3 ps after placement | r03, deab732 |
+| Core clock, slice, placed | 850 MHz at SS | WNS +1.1 ps, TNS 0 (ideal clock) | r04, 28712e2 |
+| Core clock, slice, clock tree | 850 MHz at SS | WNS -0.7 ps; hold +14.6 ps at SS, +5.4 ps at FF | r05, 28712e2 |
+| Core clock, top, placed | 850 MHz at SS | WNS -20.7 ps, TNS -73.3 ps (ideal clock) | r03, deab732 |
+| Slice routing | no overflow, no DRC | global route overflow 27,259 | r06, 28712e2 |
 | Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
-| Cells, slice | about 25,000 (ceiling 50,000) | 20,788 synthesized, 22,208 placed | r01, deab732 |
+| Cells, slice | about 25,000 (ceiling 50,000) | 20,788 synthesized, 22,210 placed | r04, 28712e2 |
 | Cells, top | about 17,000 (ceiling 34,000) | 14,385 synthesized, 18,605 placed | r03, deab732 |
-| Slice utilization | 52% | 50.2% placed | r01, deab732 |
+| Slice utilization | 52% | 50.2% placed | r04, 28712e2 |
 | Channels between slices | at most 12 um | 9.936 um | r03, deab732 |
-| SLVT share | at most 32% | slice 5.6%, top 0.2% | r01, r03, deab732 |
+| SLVT share | at most 32% | slice 5.1%, top 0.2% | r04, r03 |
+| Scan chains | at most about 600 flops | slice 7 x 545, shift simulation passes | r04, 28712e2 |
 | LSU, network and AHB-Lite budgets | 765, 530 and 1,000 ps | constrained; early check passes | r01, r03, deab732 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | not run | open |
 | Sign-off at both levels | SIGNOFF PASS | not run beyond the early checks | open |
@@ -53,15 +58,17 @@ than the 14,897 of two lanes.
 - The full RTL (rtl/).
 - The top-level testbench: 12 runs, all passing in about 2.5 s. Mutants are
   caught at 30 of 30 and 19 of 20, and coverage passes.
-- Synthesis, floorplan, power grid, scan flop replacement and placement of both
-  levels, the top placed with the slice's abstract and timing model.
+- Synthesis, floorplan, power grid, scan flop replacement, scan stitching and
+  placement of both levels, the top placed with the slice's abstract and timing
+  model (r03, before the chains).
 
 ### Open
 
-- Clock trees, hold repair, routing, antenna repair, GDS and the hand-off views
-  of the top.
-- Scan chain stitching and the scan shift simulation; the scan outputs are tied
-  low until then.
+- The slice floorplan: logic must stay out of the SRAM channels so that the
+  slice routes (r06). Then routing, antenna repair and GDS of the slice, its
+  views from the routed database, and the same stages at the top.
+- The top has not been placed with the stitched slice's views; that run
+  diverged in global placement (GPL-0305, r07).
 - The full `signoff run` at both levels, flat timing across the hierarchy, and
   IR drop.
 - The ECO revision and its sign-off.
@@ -90,17 +97,19 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants` on the top and
 `--only lock,design,bench` on the slice, the unit tests, the four-state reset
-simulation, the flow through placement of the slice, the synthesis of the top,
+simulation, the flow through placement of the slice with the scan shift
+simulation of its chains, the synthesis of the top,
 `signoff run --early` on both levels, and the floorplan, scan and threshold
 checks, and ends with a line of passed and failed steps.
 
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
+| `make slice-cts`, `slice-route`, `slice-final` (and `engine-`) | clock tree, routing, final database and GDS |
 | `make slice-views` | abstract LEF and one Liberty model per corner of the placed slice |
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
-| `make check-floorplan`, `make check-vt`, `make check-four-state` | the project's own checks |
+| `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the project's own checks |
 | `make picture RUN=r04 LEVEL=bre_slice` | a run picture in runs/images, from the place stage |
 
 Thread count is set by `THREADS` (default 4), and results are repeatable at a

@@ -25,6 +25,8 @@ r03    bre_engine    deab732     place      -20.7     -73.3     --    --        
 r04    bre_slice     28712e2     place      +1.1      0.0       --    --        --     18,328
 r05    bre_slice     28712e2     cts        -0.7      -0.7      +5.4  --        --     18,328
 r06    bre_slice     28712e2     groute     --        --        --    27,259    --     18,328
+r07    bre_engine    28712e2     gplace     --        --        --    --        --     186,233
+r08    bre_engine    7ab27ef     place      -3.6      -3.6      --    --        --     186,233
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -45,6 +47,8 @@ Each run that decided something has a record of its own:
 - r04_bre_slice_place_chains.rst, the slice placed with its scan chains
 - r05_bre_slice_cts.rst, the slice's clock tree and repair at both corners
 - r06_bre_slice_global_route.rst, the slice's global route overflow
+- r07_bre_engine_place_diverged.rst, the top's global placement diverged
+- r08_bre_engine_place_chains.rst, the top placed with its scan chains
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), scaled down by

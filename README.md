@@ -28,17 +28,17 @@ typical-only model, so every timing figure is an estimate.
 |---|---|---|---|
 | Core clock, slice, placed | 850 MHz at SS | WNS +1.1 ps, TNS 0 (ideal clock) | r04, 28712e2 |
 | Core clock, slice, clock tree | 850 MHz at SS | WNS -0.7 ps; hold +14.6 ps at SS, +5.4 ps at FF | r05, 28712e2 |
-| Core clock, top, placed | 850 MHz at SS | WNS -20.7 ps, TNS -73.3 ps (ideal clock) | r03, deab732 |
+| Core clock, top, placed | 850 MHz at SS | WNS -3.6 ps, TNS -3.6 ps (ideal clock) | r08, 7ab27ef |
 | Slice routing | no overflow, no DRC | global route overflow 27,259 | r06, 28712e2 |
 | Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
 | Cells, slice | about 25,000 (ceiling 50,000) | 20,788 synthesized, 22,210 placed | r04, 28712e2 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,385 synthesized, 18,605 placed | r03, deab732 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,385 synthesized, 18,552 placed | r08, 7ab27ef |
 | Slice utilization | 52% | 50.2% placed | r04, 28712e2 |
 | Channels between slices | at most 12 um | 9.936 um | r03, deab732 |
-| SLVT share | at most 32% | slice 5.1%, top 0.2% | r04, r03 |
-| Scan chains | at most about 600 flops | slice 7 x 545, shift simulation passes | r04, 28712e2 |
+| SLVT share | at most 32% | slice 5.1%, top 0.0% | r04, r08 |
+| Scan chains | at most about 600 flops | slice 7 x 545, top 10 x 538 at most; slice shift simulation passes | r04, r08 |
 | LSU, network and AHB-Lite budgets | 765, 530 and 1,000 ps | constrained; early check passes | r01, r03, deab732 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | not run | open |
 | Sign-off at both levels | SIGNOFF PASS | not run beyond the early checks | open |
@@ -59,16 +59,16 @@ than the 14,897 of two lanes.
 - The top-level testbench: 12 runs, all passing in about 2.5 s. Mutants are
   caught at 30 of 30 and 19 of 20, and coverage passes.
 - Synthesis, floorplan, power grid, scan flop replacement, scan stitching and
-  placement of both levels, the top placed with the slice's abstract and timing
-  model (r03, before the chains).
+  placement of both levels, the top placed with the stitched slice's abstract
+  and timing model (r08).
 
 ### Open
 
 - The slice floorplan: logic must stay out of the SRAM channels so that the
   slice routes (r06). Then routing, antenna repair and GDS of the slice, its
   views from the routed database, and the same stages at the top.
-- The top has not been placed with the stitched slice's views; that run
-  diverged in global placement (GPL-0305, r07).
+- The scan shift simulation of the whole engine has run only on a stand-in
+  top placement, not in CI.
 - The full `signoff run` at both levels, flat timing across the hierarchy, and
   IR drop.
 - The ECO revision and its sign-off.

@@ -69,8 +69,8 @@ testbench.
 |     |                                          |          | the acknowledge to be low.           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 | D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | placed timing of the  |
-|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | slice at SS,          |
-|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | ``+test=arith``       |
+|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | slice at SS (r04,     |
+|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | r05), ``+test=arith`` |
 |     | fit at SS, and missed setup by 300 to    |          | sum plus one, adjusts the exponent   |                       |
 |     | 450 ps.                                  |          | and packs.                           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
@@ -155,5 +155,13 @@ The ECO run has not been made, so D9 is open until the run shows its added
 and moved cells within the limits and the ECO revision passes sign-off at
 both levels. No run yet forces the exact cycle of R1 or R2. R3 rests on
 metastability and clock phase, which simulation cannot show, so it is
-covered by the reset length that the chip provides. A later change to the
-architecture is reviewed in the same way and added to these tables.
+covered by the reset length that the chip provides.
+
+The fix of D7 is only partly in the RTL. The lane forms the sum plus one
+inside A3, and the placed slice maps that increment as a chain of about 28
+gates on its worst path (run r01). The slice still meets setup after its
+clock tree (run r05), but the increment has yet to move ahead of A3 so that
+A3 only selects.
+
+A later change to the architecture is reviewed in the same way and added
+to these tables.

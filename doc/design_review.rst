@@ -159,9 +159,9 @@ covered by the reset length that the chip provides.
 
 The fix of D7 is only partly in the RTL. The lane forms the sum plus one
 inside A3, and the placed slice maps that increment as a chain of about 28
-gates on its worst path (run r01). The slice still meets setup after its
-clock tree (run r05), but the increment has yet to move ahead of A3 so that
-A3 only selects.
+gates on its worst path (run r01). The slice comes within 1 ps of setup
+after its clock tree (run r05), but the increment has yet to move ahead of
+A3 so that A3 only selects.
 
 A later change to the architecture is reviewed in the same way and added
 to these tables.

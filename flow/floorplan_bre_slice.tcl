@@ -95,7 +95,10 @@ foreach name $srams {
   place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0
   incr index
 }
-set halo $sram_halo
+# Rows are cut across each SRAM's pin channel, so that no logic is placed
+# there. Only M3 and M5 cross an SRAM, both vertical, so a net between
+# cells in two channels has no way across.
+set halo [list $sram_channel [lindex $sram_halo 1]]
 
 # ----------------------------------------------------------------------------
 # Pins

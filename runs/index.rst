@@ -27,6 +27,7 @@ r05    bre_slice     28712e2     cts        -0.7      -0.7      +5.4  --        
 r06    bre_slice     28712e2     groute     --        --        --    27,259    --     18,328
 r07    bre_engine    28712e2     gplace     --        --        --    --        --     186,233
 r08    bre_engine    7ab27ef     place      -3.6      -3.6      --    --        --     186,233
+r09    bre_slice     7f71768     groute     -2.6      -17.9     --    141       --     18,328
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -49,6 +50,7 @@ Each run that decided something has a record of its own:
 - r06_bre_slice_global_route.rst, the slice's global route overflow
 - r07_bre_engine_place_diverged.rst, the top's global placement diverged
 - r08_bre_engine_place_chains.rst, the top placed with its scan chains
+- r09_bre_slice_channels.rst, the slice with its SRAM channels kept clear
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), scaled down by

@@ -14,11 +14,12 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
 ## Status
 
-Both levels are synthesized at full size and placed, and the slice has its
-scan chains and a clock tree. The slice does not route yet: global routing
-overflows in the SRAM row, because the floorplan lets logic into the SRAM
-channels (run r06), and the floorplan is the next change. Nothing is signed
-off. The testbench, the mutants and coverage pass on the RTL.
+Both levels are synthesized at full size and placed with their scan chains,
+and the slice has had a clock tree. The slice does not route yet: its global
+routing overflowed in the SRAM row while logic stood in the SRAM channels
+(run r06). The rows are now cut across the channels, and the overflow fell
+to 141 after 10 iterations (run r09). Nothing is signed off. The testbench,
+the mutants and coverage pass on the RTL.
 
 The targets are listed below against what has been measured so far. Slack is at
 the SS corner with wires estimated from placement, and rests on the SRAM's
@@ -29,7 +30,7 @@ typical-only model, so every timing figure is an estimate.
 | Core clock, slice, placed | 850 MHz at SS | WNS +1.1 ps, TNS 0 (ideal clock) | r04, 28712e2 |
 | Core clock, slice, clock tree | 850 MHz at SS | WNS -0.7 ps; hold +14.6 ps at SS, +5.4 ps at FF | r05, 28712e2 |
 | Core clock, top, placed | 850 MHz at SS | WNS -3.6 ps, TNS -3.6 ps (ideal clock) | r08, 7ab27ef |
-| Slice routing | no overflow, no DRC | global route overflow 27,259 | r06, 28712e2 |
+| Slice routing | no overflow, no DRC | global route overflow 141 after 10 iterations (27,259 in r06) | r09, 7f71768 |
 | Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
@@ -64,9 +65,11 @@ than the 14,897 of two lanes.
 
 ### Open
 
-- The slice floorplan: logic must stay out of the SRAM channels so that the
-  slice routes (r06). Then routing, antenna repair and GDS of the slice, its
-  views from the routed database, and the same stages at the top.
+- Slice routing: the last 141 of global route overflow at the mouths of the
+  SRAM channels (r09), then the clock tree on this floorplan, detailed
+  routing, antenna repair and GDS, the slice's views from the routed
+  database, and the same stages at the top. The top has not been placed
+  with the views of the slice of r09.
 - The scan shift simulation of the whole engine has run only on a stand-in
   top placement, not in CI.
 - The full `signoff run` at both levels, flat timing across the hierarchy, and

@@ -27,7 +27,7 @@ r05    bre_slice     28712e2     cts        -0.7      -0.7      +5.4  --        
 r06    bre_slice     28712e2     groute     --        --        --    27,259    --     18,328
 r07    bre_engine    28712e2     gplace     --        --        --    --        --     186,233
 r08    bre_engine    7ab27ef     place      -3.6      -3.6      --    --        --     186,233
-r09    bre_slice     7f71768     groute     -2.6      -17.9     --    141       --     18,328
+r09    bre_slice     7f71768     groute     -2.6      -17.9     --    24        --     18,328
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide

@@ -26,7 +26,7 @@ Cells after placement              22,210          22,301
 Tap and end cells                  3,897           747
 Utilization                        50.2%           49.9%
 WNS, TNS at SS (ps)                +1.1, 0.0       -2.6, -17.9
-Global route overflow              27,259 (r06)    141 after 10 iterations
+Global route overflow              27,259 (r06)    24 (141 at 10)
 =================================  ==============  ==============
 
 2 Result
@@ -42,6 +42,13 @@ iterations, in 1 minute 37 seconds::
   M4              333392         99174           29.75%             5 /  0 / 58
   M5              301936         67127           22.23%             0 /  3 /  5
 
+A second try of the same database with 50 iterations took 12 minutes 28
+seconds and left 24, all horizontal, 5 on M2 and 19 on M4::
+
+  M2              297786         93473           31.39%             1 /  0 /  5
+  M4              333392         94629           28.38%             1 /  0 / 19
+  Total          1367446        438299           32.05%             2 /  0 / 24
+
 The overflow left lies at the top of the band, below the mouths of the
 channels of SRAMs 1 and 2 (x of 48 and 65 um, y of 39 to 47 um), where the
 read data comes down from the SRAM pins. The worst setup path now starts
@@ -52,6 +59,6 @@ at ``scan_en``. Utilization fell to 49.9% because fewer taps are placed.
 3 Not checked
 =============
 
-Global routing ran to 10 iterations here, not the flow's full stage, and no
+Global routing ran on the placed database alone, not in the flow's stage, and no
 clock tree, detailed routing or sign-off was run on this floorplan. The
 top has not been placed with this slice's views.

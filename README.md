@@ -18,7 +18,7 @@ Both levels are synthesized at full size and placed with their scan chains,
 and the slice has had a clock tree. The slice does not route yet: its global
 routing overflowed in the SRAM row while logic stood in the SRAM channels
 (run r06). The rows are now cut across the channels, and the overflow fell
-to 141 after 10 iterations (run r09). Nothing is signed off. The testbench,
+to 24 (run r09). Nothing is signed off. The testbench,
 the mutants and coverage pass on the RTL.
 
 The targets are listed below against what has been measured so far. Slack is at
@@ -30,7 +30,7 @@ typical-only model, so every timing figure is an estimate.
 | Core clock, slice, placed | 850 MHz at SS | WNS +1.1 ps, TNS 0 (ideal clock) | r04, 28712e2 |
 | Core clock, slice, clock tree | 850 MHz at SS | WNS -0.7 ps; hold +14.6 ps at SS, +5.4 ps at FF | r05, 28712e2 |
 | Core clock, top, placed | 850 MHz at SS | WNS -3.6 ps, TNS -3.6 ps (ideal clock) | r08, 7ab27ef |
-| Slice routing | no overflow, no DRC | global route overflow 141 after 10 iterations (27,259 in r06) | r09, 7f71768 |
+| Slice routing | no overflow, no DRC | global route overflow 24 after 50 iterations (27,259 in r06) | r09, 7f71768 |
 | Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
@@ -65,7 +65,7 @@ than the 14,897 of two lanes.
 
 ### Open
 
-- Slice routing: the last 141 of global route overflow at the mouths of the
+- Slice routing: the last 24 of global route overflow at the mouths of the
   SRAM channels (r09), then the clock tree on this floorplan, detailed
   routing, antenna repair and GDS, the slice's views from the routed
   database, and the same stages at the top. The top has not been placed

@@ -46,6 +46,12 @@ budget of 765 ps::
 An inverter driving 51 fF of wire takes 121 ps of it. The LSU response
 outputs of r03 now meet. The slack is within 5% of the period.
 
+The run was repeated in the main checkout at commit 7ab27ef with the same
+figures, and the scan shift simulation of the whole engine on that database
+(``checks/scan_shift.sh bre_engine``, with the placed slice of the same
+build) passed on all 66 chains, the slices' 56 and the top's 10, in about
+15 minutes.
+
 .. image:: images/r08_bre_engine_place.png
 
 3 Not checked

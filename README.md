@@ -39,7 +39,7 @@ typical-only model, so every timing figure is an estimate.
 | Slice utilization | 52% | 50.2% placed | r04, 28712e2 |
 | Channels between slices | at most 12 um | 9.936 um | r03, deab732 |
 | SLVT share | at most 32% | slice 5.1%, top 0.0% | r04, r08 |
-| Scan chains | at most about 600 flops | slice 7 x 545, top 10 x 538 at most; slice shift simulation passes | r04, r08 |
+| Scan chains | at most about 600 flops | slice 7 x 545, top 10 x 538 at most; shift simulation passes on all 66 | r04, r08 |
 | LSU, network and AHB-Lite budgets | 765, 530 and 1,000 ps | constrained; early check passes | r01, r03, deab732 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | not run | open |
 | Sign-off at both levels | SIGNOFF PASS | not run beyond the early checks | open |
@@ -70,8 +70,8 @@ than the 14,897 of two lanes.
   routing, antenna repair and GDS, the slice's views from the routed
   database, and the same stages at the top. The top has not been placed
   with the views of the slice of r09.
-- The scan shift simulation of the whole engine has run only on a stand-in
-  top placement, not in CI.
+- The scan shift simulation of the whole engine (66 chains, passing on r08)
+  takes about 15 minutes and is not in CI.
 - The full `signoff run` at both levels, flat timing across the hierarchy, and
   IR drop.
 - The ECO revision and its sign-off.

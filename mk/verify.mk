@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: ci test test-bench test-model test-lane test-slice test-top model
-.PHONY: check-four-state check-floorplan check-vt check-scan picture
+.PHONY: check-four-state check-floorplan check-vt check-scan check-scan-engine picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -52,6 +52,10 @@ check-floorplan: build/bre_slice/place.odb
 
 check-scan: build/bre_slice/place.odb
 	checks/scan_shift.sh bre_slice
+
+# The whole engine takes about 15 minutes, so it stays out of CI
+check-scan-engine: build/bre_engine/place.odb
+	checks/scan_shift.sh bre_engine
 
 check-vt: build/bre_slice/place.odb build/bre_engine/synth.v
 	ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl

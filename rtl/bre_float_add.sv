@@ -129,7 +129,7 @@ module bre_float_add #(
   end
 
   // ==========================================================================
-  // A2: add, anticipate leading zeros, normalize
+  // A2: add, normalize, round
   // ==========================================================================
 
   // Significand add
@@ -141,7 +141,32 @@ module bre_float_add #(
 
   assign addend_big   = {1'b0, big_a1, 3'b000};
   assign addend_small = {1'b0, aligned_a1, sticky_a1} ^ {WIDTH{subtract_a1}};
-  assign total        = addend_big + addend_small + WIDTH'(subtract_a1);
+
+  // Carry tree
+  // The add is written as a Kogge-Stone prefix tree, because the flow maps
+  // an operator to a ripple chain that alone takes most of the stage. The
+  // lowest position carries the complement's increment.
+  localparam int CARRY_LEVELS = $clog2(WIDTH + 1);
+
+  logic [CARRY_LEVELS:0][WIDTH:0] carry_generate;
+  logic [CARRY_LEVELS:0][WIDTH:0] carry_propagate;
+
+  assign carry_generate[0]  = {addend_big & addend_small, subtract_a1};
+  assign carry_propagate[0] = {addend_big ^ addend_small, 1'b0};
+
+  for (genvar level = 1; level <= CARRY_LEVELS; level++) begin : g_carry_level
+    for (genvar position = 0; position <= WIDTH; position++) begin : g_carry_position
+      if (position >= (1 << (level - 1))) begin : g_combine
+        assign carry_generate[level][position]  = carry_generate[level-1][position] || (carry_propagate[level-1][position] && carry_generate[level-1][position-(1<<(level-1))]);
+        assign carry_propagate[level][position] = carry_propagate[level-1][position] && carry_propagate[level-1][position-(1<<(level-1))];
+      end else begin : g_pass
+        assign carry_generate[level][position]  = carry_generate[level-1][position];
+        assign carry_propagate[level][position] = carry_propagate[level-1][position];
+      end
+    end
+  end
+
+  assign total = carry_propagate[0][WIDTH:1] ^ carry_generate[CARRY_LEVELS][WIDTH-1:0];
 
   // Leading-zero anticipation
   // The indicator marks the leading one of the difference or the position
@@ -190,70 +215,186 @@ module bre_float_add #(
     assign shift_step[level] = count[level] ? (shift_step[level+1] << (1 << level)) : shift_step[level+1];
   end
 
-  // Exponent before correction and rounding
-  logic [EXPONENT_BITS+1:0] exponent_normalized;
+  // Exponents of the shifted result
+  // A3 picks one of the two by the leading-zero correction. Each comes with
+  // its own underflow flag, tested on the count so as not to wait for the
+  // subtraction.
+  logic [EXPONENT_BITS-1:0] exponent_normalized;
+  logic [EXPONENT_BITS-1:0] exponent_below;
+  logic                     normalized_underflow;
+  logic                     below_underflow;
 
-  assign exponent_normalized = {2'b00, exponent_a1} + (EXPONENT_BITS + 2)'(1) - (EXPONENT_BITS + 2)'(count);
+  assign exponent_normalized  = exponent_a1 + EXPONENT_BITS'(1) - EXPONENT_BITS'(count);
+  assign exponent_below       = exponent_a1 - EXPONENT_BITS'(count);
+  assign normalized_underflow = EXPONENT_BITS'(count) > exponent_a1;
+  assign below_underflow      = EXPONENT_BITS'(count) >= exponent_a1;
+
+  // Rounding window
+  // Only a result whose leading one lies in the top three bits of the total
+  // can be inexact. Any other result is a difference of operands at most one
+  // exponent apart, which is exact and needs only the normalize shift. The
+  // window is therefore rounded here, straight from the total and beside the
+  // shift, so that A3 only selects.
+  logic                        windowed;
+  logic [SIGNIFICAND_BITS-1:0] window;
+  logic                        window_guard;
+  logic                        window_rest;
+
+  assign windowed = total[WIDTH-1:WIDTH-3] != '0;
+
+  always_comb begin
+    if (total[WIDTH-1]) begin
+      window       = total[WIDTH-1-:SIGNIFICAND_BITS];
+      window_guard = total[3];
+      window_rest  = total[2:0] != '0;
+    end else if (total[WIDTH-2]) begin
+      window       = total[WIDTH-2-:SIGNIFICAND_BITS];
+      window_guard = total[2];
+      window_rest  = total[1:0] != '0;
+    end else begin
+      window       = total[WIDTH-3-:SIGNIFICAND_BITS];
+      window_guard = total[1];
+      window_rest  = total[0];
+    end
+  end
+
+  // Window increment
+  logic [SIGNIFICAND_BITS:0] ones_below;
+  logic [SIGNIFICAND_BITS:0] window_incremented;
+
+  assign ones_below[0] = 1'b1;
+
+  for (genvar position = 1; position <= SIGNIFICAND_BITS; position++) begin : g_ones_below
+    assign ones_below[position] = &window[position-1:0];
+  end
+
+  assign window_incremented = {1'b0, window} ^ ones_below;
+
+  // Round to nearest even
+  logic                      round_up;
+  logic [SIGNIFICAND_BITS:0] rounded;
+  logic                      carry;
+
+  assign round_up = window_guard && (window_rest || window[0]);
+  assign rounded  = round_up ? window_incremented : {1'b0, window};
+  assign carry    = rounded[SIGNIFICAND_BITS];
+
+  // Window exponent and range
+  // Every candidate and its range flags come from the A1 exponent alone.
+  // Both the plain and the carried exponent are kept, and A3 picks one by
+  // the rounding carry, which comes too late here to steer a mux. Underflow
+  // is taken before the carry, because a result below the normal range is
+  // always exact.
+  logic [EXPONENT_BITS-1:0] exponent_minus_one;
+  logic [EXPONENT_BITS-1:0] exponent_plus_one;
+  logic [EXPONENT_BITS-1:0] exponent_plus_two;
+  logic                     overflow_same;
+  logic                     overflow_plus_one;
+  logic                     overflow_plus_two;
+  logic                     underflow_same;
+  logic                     underflow_minus_one;
+
+  assign exponent_minus_one  = exponent_a1 - EXPONENT_BITS'(1);
+  assign exponent_plus_one   = exponent_a1 + EXPONENT_BITS'(1);
+  assign exponent_plus_two   = exponent_a1 + EXPONENT_BITS'(2);
+  assign overflow_same       = exponent_a1 == MAX_EXPONENT;
+  assign overflow_plus_one   = exponent_a1 >= MAX_EXPONENT - EXPONENT_BITS'(1);
+  assign overflow_plus_two   = exponent_a1 >= MAX_EXPONENT - EXPONENT_BITS'(2);
+  assign underflow_same      = exponent_a1 == '0;
+  assign underflow_minus_one = exponent_a1 <= EXPONENT_BITS'(1);
+
+  logic [EXPONENT_BITS-1:0] window_exponent;
+  logic [EXPONENT_BITS-1:0] window_exponent_carried;
+  logic                     window_overflow;
+  logic                     window_overflow_carried;
+  logic                     window_underflow;
+
+  always_comb begin
+    if (total[WIDTH-1]) begin
+      window_exponent         = exponent_plus_one;
+      window_exponent_carried = exponent_plus_two;
+      window_overflow         = overflow_plus_one;
+      window_overflow_carried = overflow_plus_two;
+      window_underflow        = 1'b0;
+    end else if (total[WIDTH-2]) begin
+      window_exponent         = exponent_a1;
+      window_exponent_carried = exponent_plus_one;
+      window_overflow         = overflow_same;
+      window_overflow_carried = overflow_plus_one;
+      window_underflow        = underflow_same;
+    end else begin
+      window_exponent         = exponent_minus_one;
+      window_exponent_carried = exponent_a1;
+      window_overflow         = 1'b0;
+      window_overflow_carried = overflow_same;
+      window_underflow        = underflow_minus_one;
+    end
+  end
 
   // A2 register
-  logic                     nan_a2;
-  logic                     infinite_a2;
-  logic                     sign_a2;
-  logic                     subtract_a2;
-  logic [EXPONENT_BITS+1:0] exponent_a2;
-  logic [WIDTH-1:0]         normalized_a2;
+  // A rounded window is stored with its leading one on top, so that the
+  // correction in A3 leaves it in place. A carry out of the rounding leaves
+  // a zero fraction.
+  logic                      nan_a2;
+  logic                      infinite_a2;
+  logic                      sign_a2;
+  logic                      subtract_a2;
+  logic [SIGNIFICAND_BITS:0] significand_a2;
+  logic [EXPONENT_BITS-1:0]  exponent_high_a2;
+  logic [EXPONENT_BITS-1:0]  exponent_carried_a2;
+  logic [EXPONENT_BITS-1:0]  exponent_low_a2;
+  logic                      underflow_high_a2;
+  logic                      underflow_low_a2;
+  logic                      overflow_a2;
+  logic                      overflow_carried_a2;
+  logic                      carry_a2;
+  logic [SIGNIFICAND_BITS:0] window_on_top;
+
+  assign window_on_top = {carry || rounded[SIGNIFICAND_BITS-1], rounded[SIGNIFICAND_BITS-2:0], 1'b0};
 
   always_ff @(posedge a2_clk) begin
-    nan_a2        <= nan_a1;
-    infinite_a2   <= infinite_a1;
-    sign_a2       <= sign_a1;
-    subtract_a2   <= subtract_a1;
-    exponent_a2   <= exponent_normalized;
-    normalized_a2 <= shift_step[0];
+    nan_a2              <= nan_a1;
+    infinite_a2         <= infinite_a1;
+    sign_a2             <= sign_a1;
+    subtract_a2         <= subtract_a1;
+    significand_a2      <= windowed ? window_on_top : shift_step[0][WIDTH-1:3];
+    exponent_high_a2    <= windowed ? window_exponent : exponent_normalized;
+    exponent_carried_a2 <= window_exponent_carried;
+    exponent_low_a2     <= exponent_below;
+    underflow_high_a2   <= windowed ? window_underflow : normalized_underflow;
+    underflow_low_a2    <= below_underflow;
+    overflow_a2         <= windowed && window_overflow;
+    overflow_carried_a2 <= window_overflow_carried;
+    carry_a2            <= windowed && carry;
   end
 
   // ==========================================================================
-  // A3: correct, round, pack
+  // A3: select and pack
   // ==========================================================================
 
   // Leading-zero correction
   logic                        leading;
-  logic [WIDTH-1:0]            corrected;
-  logic [SIGNIFICAND_BITS-1:0] kept;
-  logic                        guard;
-  logic                        round_sticky;
   logic                        zero;
+  logic [FRACTION_BITS-1:0]    fraction;
+  logic [EXPONENT_BITS-1:0]    exponent_final;
+  logic                        underflow;
+  logic                        overflow;
 
-  assign leading      = normalized_a2[WIDTH-1];
-  assign corrected    = leading ? normalized_a2 : {normalized_a2[WIDTH-2:0], 1'b0};
-  assign kept         = corrected[WIDTH-1:4];
-  assign guard        = corrected[3];
-  assign round_sticky = corrected[2:0] != '0;
-  assign zero         = !leading && !normalized_a2[WIDTH-2];
+  assign leading        = significand_a2[SIGNIFICAND_BITS];
+  assign zero           = significand_a2[SIGNIFICAND_BITS:SIGNIFICAND_BITS-1] == '0;
+  assign fraction       = leading ? significand_a2[FRACTION_BITS:1] : significand_a2[FRACTION_BITS-1:0];
+  assign underflow      = leading ? underflow_high_a2 : underflow_low_a2;
+  assign overflow       = carry_a2 ? overflow_carried_a2 : overflow_a2;
 
-  // Round to nearest even
-  logic                      round_up;
-  logic [SIGNIFICAND_BITS:0] incremented;
-  logic [SIGNIFICAND_BITS:0] rounded;
-  logic                      carry;
-
-  assign round_up    = guard && (round_sticky || kept[0]);
-  assign incremented = {1'b0, kept} + (SIGNIFICAND_BITS + 1)'(1);
-  assign rounded     = round_up ? incremented : {1'b0, kept};
-  assign carry       = rounded[SIGNIFICAND_BITS];
-
-  // Exponent adjust
-  // A result below the normal range is always exact, so the underflow test
-  // does not wait for the rounding carry.
-  logic [EXPONENT_BITS+1:0] exponent_corrected;
-  logic [EXPONENT_BITS+1:0] exponent_final;
-  logic                     underflow;
-  logic                     overflow;
-
-  assign exponent_corrected = exponent_a2 - (EXPONENT_BITS + 2)'(!leading);
-  assign exponent_final     = exponent_corrected + (EXPONENT_BITS + 2)'(carry);
-  assign underflow          = exponent_corrected[EXPONENT_BITS+1] || (exponent_corrected == '0);
-  assign overflow           = !exponent_final[EXPONENT_BITS+1] && (exponent_final[EXPONENT_BITS:0] >= (EXPONENT_BITS + 1)'(MAX_EXPONENT));
+  always_comb begin
+    if (!leading) begin
+      exponent_final = exponent_low_a2;
+    end else if (carry_a2) begin
+      exponent_final = exponent_carried_a2;
+    end else begin
+      exponent_final = exponent_high_a2;
+    end
+  end
 
   // Special values and pack
   always_comb begin
@@ -266,7 +407,7 @@ module bre_float_add #(
     end else if (underflow) begin
       sum = {sign_a2, {(FORMAT_BITS - 1){1'b0}}};
     end else begin
-      sum = {sign_a2, exponent_final[EXPONENT_BITS-1:0], rounded[FRACTION_BITS-1:0]};
+      sum = {sign_a2, exponent_final, fraction};
     end
   end
 

@@ -377,8 +377,21 @@ void directed_fp32(Bench& bench, Random& random) {
     }
   }
 
-  // Exponent differences 0 to 40 for both orders and signs
+  // Rounding carries into the exponent, up to overflow
   Format fp32{23};
+  for (int exponent = 1; exponent <= 254; exponent++) {
+    uint32_t odd = fp32.pack(0, exponent, fp32.fraction_mask());
+    uint32_t power = fp32.pack(0, exponent, 0);
+    uint32_t half_step = fp32.pack(0, clamp_exponent(exponent - 24), 0);
+    uint32_t quarter_step = fp32.pack(1, clamp_exponent(exponent - 25), 0);
+    bench.apply(0, odd, half_step);
+    bench.apply(0, odd | 0x80000000u, half_step | 0x80000000u);
+    bench.apply(0, odd, odd);
+    bench.apply(0, power, quarter_step);
+    bench.apply(0, quarter_step, power | 0x80000000u);
+  }
+
+  // Exponent differences 0 to 40 for both orders and signs
   for (int difference = 0; difference <= 40; difference++) {
     for (int trial = 0; trial < 400; trial++) {
       int exponent = random.range(1 + difference, 254);
@@ -413,8 +426,18 @@ void directed_bf16(Bench& bench, Random& random) {
     }
   }
 
-  // Exponent differences 0 to 40
+  // Rounding carries into the exponent, up to overflow
   Format bf16{7};
+  for (int exponent = 1; exponent <= 254; exponent++) {
+    uint32_t odd = bf16.pack(0, exponent, bf16.fraction_mask());
+    uint32_t power = bf16.pack(0, exponent, 0);
+    uint32_t half_step = bf16.pack(0, clamp_exponent(exponent - 8), 0);
+    uint32_t quarter_step = bf16.pack(1, clamp_exponent(exponent - 9), 0);
+    bench.apply(1, (odd << 16) | power, (half_step << 16) | quarter_step);
+    bench.apply(1, (odd << 16) | quarter_step, (odd << 16) | (power | 0x8000u));
+  }
+
+  // Exponent differences 0 to 40
   for (int difference = 0; difference <= 40; difference++) {
     for (int trial = 0; trial < 400; trial++) {
       int exponent = random.range(1 + difference, 254);

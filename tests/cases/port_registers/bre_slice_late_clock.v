@@ -1,0 +1,38 @@
+// ============================================================================
+// bre_slice_late_clock.v
+// Slice whose credit register is clocked late
+// ============================================================================
+
+module bre_slice (core_clk, core_rst_n, scan_en, test_mode, scan_in, scan_out,
+                  reduce_valid, reduce_credit, applied_valid);
+  input core_clk;
+  input core_rst_n;
+  input scan_en;
+  input test_mode;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  input reduce_valid;
+  output reduce_credit;
+  output applied_valid;
+
+  wire valid_buffered;
+  wire valid_n;
+  wire applied_n;
+  wire clock_root;
+  wire clock_late1;
+  wire clock_late2;
+  wire clock_late3;
+  wire clock_late;
+
+  BUFx12_ASAP7_75t_R clock_buffer (.A(core_clk), .Y(clock_root));
+  BUFx2_ASAP7_75t_R clock_delay1 (.A(clock_root), .Y(clock_late1));
+  BUFx2_ASAP7_75t_R clock_delay2 (.A(clock_late1), .Y(clock_late2));
+  BUFx2_ASAP7_75t_R clock_delay3 (.A(clock_late2), .Y(clock_late3));
+  BUFx2_ASAP7_75t_R clock_delay4 (.A(clock_late3), .Y(clock_late));
+  BUFx2_ASAP7_75t_R valid_buffer (.A(reduce_valid), .Y(valid_buffered));
+  SDFHx1_ASAP7_75t_R valid_reg (.CLK(clock_root), .D(valid_buffered), .SE(scan_en), .SI(scan_in[0]), .QN(valid_n));
+  INVx2_ASAP7_75t_R credit_driver (.A(applied_n), .Y(reduce_credit));
+  SDFHx1_ASAP7_75t_R applied_reg (.CLK(clock_late), .D(valid_n), .SE(scan_en), .SI(valid_n), .QN(applied_n));
+  BUFx2_ASAP7_75t_R applied_driver (.A(applied_n), .Y(applied_valid));
+  BUFx2_ASAP7_75t_R scan_driver (.A(applied_n), .Y(scan_out[0]));
+endmodule

@@ -14,6 +14,11 @@ SHELL       := /bin/bash
 RTL := rtl/bre_pkg.sv $(filter-out rtl/bre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export RTL
 
+# The slice reads only its own units, so that a change at the top leaves
+# the slice's build alone.
+SLICE_RTL := rtl/bre_pkg.sv rtl/bre_clock_gate.sv rtl/bre_sram.sv rtl/bre_float_add.sv rtl/bre_lane.sv \
+  rtl/bre_request_queue.sv rtl/bre_access.sv rtl/bre_issue.sv rtl/bre_response.sv rtl/bre_slice.sv
+
 # save_image renders without a display
 export QT_QPA_PLATFORM := offscreen
 
@@ -29,12 +34,13 @@ SESSION  := flow/open.tcl $(COMMON)
 STAGES := synth floorplan pdn scan place
 
 .PHONY: all ci-slice clean-slice clean-engine FORCE
-.PHONY: $(addprefix slice-,$(STAGES) views) $(addprefix engine-,$(STAGES))
+.PHONY: $(addprefix slice-,$(STAGES) views views-placed) $(addprefix engine-,$(STAGES) views)
 
 all: engine-place
 
 include mk/verify.mk
 include mk/backend.mk
+include mk/signoff.mk
 
 slice-synth:     build/bre_slice/synth.v
 slice-floorplan: build/bre_slice/floorplan.odb
@@ -42,12 +48,14 @@ slice-pdn:       build/bre_slice/pdn.odb
 slice-scan:      build/bre_slice/scan.odb
 slice-place:     build/bre_slice/place.odb
 slice-views:     build/bre_slice/views.done
+slice-views-placed: build/bre_slice/views_placed.done
 
 engine-synth:     build/bre_engine/synth.v
 engine-floorplan: build/bre_engine/floorplan.odb
 engine-pdn:       build/bre_engine/pdn.odb
 engine-scan:      build/bre_engine/scan.odb
 engine-place:     build/bre_engine/place.odb
+engine-views:     build/bre_engine/views.done
 
 # Placement of the slice carries the checks that CI relies on: unmatched
 # constraints, unconstrained endpoints, macro legality and supply nets.
@@ -72,8 +80,13 @@ define input_hash
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-build/%/synth.hash: $(RTL) flow/synth.tcl $(COMMON) FORCE
+build/bre_slice/synth.hash: $(SLICE_RTL) flow/synth.tcl flow/platform.tcl flow/settings/bre_slice.tcl FORCE
 	$(input_hash)
+
+build/bre_engine/synth.hash: $(RTL) flow/synth.tcl flow/platform.tcl flow/settings/bre_engine.tcl FORCE
+	$(input_hash)
+
+build/bre_slice/synth.v: export RTL := $(SLICE_RTL)
 
 build/%/floorplan.hash: build/%/synth.v flow/floorplan.tcl flow/floorplan_%.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
@@ -87,7 +100,10 @@ build/%/scan.hash: build/%/pdn.odb flow/scan.tcl constraints/%.sdc $(SESSION) FO
 build/%/place.hash: build/%/scan.odb flow/place.tcl flow/stitch.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/views.hash: build/%/place.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/views.hash: build/%/route.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
+	$(input_hash)
+
+build/%/views_placed.hash: build/%/place.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 # The engine places the slice by its abstract and times it by its models.
@@ -117,6 +133,12 @@ build/%/place.odb: build/%/place.hash
 # corners gives every view the slow clock-to-output.
 build/%/views.done: build/%/views.hash
 	for corner in SS TT FF; do \
-	  LEVEL=$* CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee build/$*/views_$$corner.log || exit 1; \
+	  LEVEL=$* CORNER=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl 2>&1 | tee build/$*/views_$$corner.log || exit 1; \
 	done
 	sha256sum build/$*/views/* > $@
+
+build/%/views_placed.done: build/%/views_placed.hash
+	for corner in SS TT FF; do \
+	  LEVEL=$* CORNER=$$corner VIEWS_FROM=place $(OPENROAD) flow/views.tcl 2>&1 | tee build/$*/views_placed_$$corner.log || exit 1; \
+	done
+	sha256sum build/$*/views_placed/* > $@

@@ -42,12 +42,12 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# The tester holds scan_en steady for two core cycles around every change
-# between shift and capture, so its tree to every flop of the engine and
-# the slices has two cycles to settle. Hold stays on the launch edge.
-if {$sdc_mode eq "func"} {
-  set_multicycle_path -setup 2 -from [get_ports scan_en]
-  set_multicycle_path -hold  1 -from [get_ports scan_en]
+# Functional operation holds scan_en low, and the tester changes it only
+# between slow shift cycles, so sign-off holds it at 0. Flow sessions set
+# ::mode and leave it free, so that its tree is buffered and timed in one
+# core cycle and the shift paths get hold repair.
+if {$sdc_mode eq "func" && ![info exists ::mode]} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

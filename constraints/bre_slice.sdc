@@ -32,6 +32,14 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Functional operation holds scan_en low, and the tester changes it only
+# between slow shift cycles, so sign-off holds it at 0. Flow sessions set
+# ::mode and leave it free, so that its tree is buffered and timed in one
+# core cycle and the shift paths get hold repair.
+if {$sdc_mode eq "func" && ![info exists ::mode]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
-# route.tcl
-# Global and detailed routing with repair
+# groute.tcl
+# Global route, repair on it and antennas
 # ============================================================================
 
 source flow/open.tcl
@@ -56,7 +56,6 @@ global_route -end_incremental -congestion_report_file $out/route_congestion_repa
 check_placement -verbose
 estimate_parasitics -global_routing
 
-write_db $out/global_route.odb
 write_stage_report global_route
 write_corner_report global_route
 
@@ -70,42 +69,4 @@ if {[check_antennas -report_file $out/antenna_global_route.rpt]} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 10
 }
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set lower [lindex [split $signal_layers -] 0]
-set upper [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-  -bottom_routing_layer $lower -top_routing_layer $upper \
-  -droute_end_iter $route_end_iteration -verbose 1
-
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set violations [regexp -all {violation type:} [read [open $out/route_drc.rpt]]]
-}
-if {$violations} {
-  write_db $out/route_violations.odb
-  error "detailed route left $violations violations, see $out/route_drc.rpt"
-}
-if {[check_antennas -report_file $out/antenna_route.rpt]} {
-  error "antenna violations after detailed route, see $out/antenna_route.rpt"
-}
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-
-# The database is written ahead of extraction, which drops the router's
-# patches.
-write_db $out/route.odb
-write_stage_report route
-
-set rcx_rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/route.spef
-foreach corner $analysis_corners {
-  read_spef -corner $corner $out/route.spef
-}
-write_corner_report route
+write_db $out/groute.odb

@@ -1,17 +1,31 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing model of a placed block
+# Abstract and timing model of a routed or placed block
 # ============================================================================
 
 source flow/open.tcl
 set corner $::env(CORNER)
-open_views $out/place.odb $corner
-set_parasitics
-estimate_parasitics -placement
+set source $::env(VIEWS_FROM)
+
+# Placed views serve checks that run ahead of routing, such as CI's early
+# run of the top. Routed views carry the tree's own insertion delay, so that
+# the level above balances its tree against them.
+if {$source eq "route"} {
+  set folder $out/views
+  open_views $out/route.odb $corner
+  set_parasitics
+  read_spef $out/route.spef
+  set ::clock_tree_built 1
+} else {
+  set folder $out/views_placed
+  open_views $out/place.odb $corner
+  set_parasitics
+  estimate_parasitics -placement
+}
 read_constraints func 1
 
-file mkdir $out/views
+file mkdir $folder
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib

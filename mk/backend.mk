@@ -3,15 +3,17 @@
 # Clock tree, routing and final stages of both levels
 # ============================================================================
 
-BACKEND := cts route final
+BACKEND := cts groute route final
 
 .PHONY: $(addprefix slice-,$(BACKEND)) $(addprefix engine-,$(BACKEND))
 
 slice-cts:    build/bre_slice/cts.odb
+slice-groute: build/bre_slice/groute.odb
 slice-route:  build/bre_slice/route.odb
 slice-final:  build/bre_slice/final/bre_slice.gds build/bre_slice/synth/bre_slice.v
 
 engine-cts:   build/bre_engine/cts.odb
+engine-groute: build/bre_engine/groute.odb
 engine-route: build/bre_engine/route.odb
 engine-final: build/bre_engine/final/bre_engine.gds build/bre_engine/synth/bre_engine.v
 
@@ -22,7 +24,10 @@ engine-final: build/bre_engine/final/bre_engine.gds build/bre_engine/synth/bre_e
 build/%/cts.hash: build/%/place.odb flow/cts.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/route.hash: build/%/cts.odb flow/route.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/groute.hash: build/%/cts.odb flow/groute.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+	$(input_hash)
+
+build/%/route.hash: build/%/groute.odb flow/droute.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 build/%/final.hash: build/%/route.odb flow/final.tcl $(SESSION) FORCE
@@ -38,8 +43,11 @@ build/bre_engine/final.hash: build/bre_slice/final/bre_slice.gds
 build/%/cts.odb: build/%/cts.hash
 	LEVEL=$* $(OPENROAD) flow/cts.tcl 2>&1 | tee build/$*/cts.log
 
+build/%/groute.odb: build/%/groute.hash
+	LEVEL=$* $(OPENROAD) flow/groute.tcl 2>&1 | tee build/$*/groute.log
+
 build/%/route.odb: build/%/route.hash
-	LEVEL=$* $(OPENROAD) flow/route.tcl 2>&1 | tee build/$*/route.log
+	LEVEL=$* $(OPENROAD) flow/droute.tcl 2>&1 | tee build/$*/route.log
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

@@ -6,6 +6,11 @@
 include = "signoff/bre_engine.limits.toml"
 design  = "designs/bre_engine.json"
 
+# The slice's views come from its routed database. CI's early run of the
+# top, ahead of any routing, points this at the views of the placed slice.
+[vars]
+slice_views = "build/bre_slice/views"
+
 [files]
 synth = "build/bre_engine/synth/bre_engine.v"
 odb   = "build/bre_engine/final/bre_engine.odb"
@@ -30,9 +35,9 @@ model = ["sim/fakeram_256x128.v"]
 # Bank slice partition
 [[macro]]
 name = "bre_slice"
-lef  = "build/bre_slice/views/bre_slice.lef"
+lef  = "$slice_views/bre_slice.lef"
 gds  = "build/bre_slice/final/bre_slice.gds"
-lib  = { slow = "build/bre_slice/views/bre_slice_SS.lib", fast = "build/bre_slice/views/bre_slice_FF.lib", typical = "build/bre_slice/views/bre_slice_TT.lib" }
+lib  = { slow = "$slice_views/bre_slice_SS.lib", fast = "$slice_views/bre_slice_FF.lib", typical = "$slice_views/bre_slice_TT.lib" }
 
 # Scan
 [[inserted]]

@@ -48,6 +48,8 @@ function_group() {
   step "$tally" slice_unit        env BUILD_DIR=build/ci/slice tests/slice/run.sh
   step "$tally" top_smoke         tests/top/run.sh build/ci/top
   step "$tally" four_state        env BUILD_DIR=build/ci/four_state checks/four_state.sh
+  step "$tally" flat_faults       tests/checks/flat_timing_faults.sh build/ci/flat_timing_faults
+  step "$tally" port_faults       tests/checks/port_registers_faults.sh build/ci/port_registers_faults
 }
 
 # ----------------------------------------------------------------------------
@@ -57,11 +59,11 @@ function_group() {
 layout_group() {
   local tally=$log/layout.tally
   step "$tally" slice_place       make slice-place THREADS=$threads
-  step "$tally" slice_views       make slice-views THREADS=$threads
+  step "$tally" slice_views       make slice-views-placed THREADS=$threads
   step "$tally" scan_shift_slice  checks/scan_shift.sh bre_slice
   step "$tally" engine_synth      make engine-synth THREADS=$threads
   step "$tally" early_slice       verdict build/signoff-ci/slice-early  signoff/bre_slice.toml  --early build/bre_slice/place.odb
-  step "$tally" early_engine      verdict build/signoff-ci/engine-early signoff/bre_engine.toml --early build/bre_engine/synth.v
+  step "$tally" early_engine      verdict build/signoff-ci/engine-early signoff/bre_engine.toml --early build/bre_engine/synth.v -D slice_views=build/bre_slice/views_placed
   step "$tally" floorplan_slice   env LEVEL=bre_slice ODB=build/bre_slice/place.odb openroad -exit -no_init checks/floorplan.tcl
   step "$tally" floorplan_faults  tests/checks/floorplan_faults.sh build/bre_slice/place.odb build/ci/floorplan_faults
   step "$tally" vt_share_slice    env ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl
@@ -89,7 +91,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=17
+expected=19
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

@@ -89,7 +89,9 @@ set hold_margin         10
 
 set signal_layers       M2-M5
 set clock_layers        M4-M5
-set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25}
+# Every read bus crosses the band sideways below the SRAMs, so the
+# horizontal layers keep more of their tracks for the global router.
+set layer_adjustments   {M2 0.30 M3 0.25 M4 0.15 M5 0.25}
 set route_end_iteration 64
 
 # ----------------------------------------------------------------------------

@@ -131,12 +131,12 @@ same form.
 |     | last ``net_out_done`` post, because it   |          | completion register.                 | directed test of the  |
 |     | left out the egress register.            |          |                                      | last cycle            |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
-| R3  | A fabric reset that spans no             | lesser   | None in the RTL. ``fabric_rst_n``    | analysis only         |
-|     | ``fabric_clk`` edge comes just after the |          | must be low for at least four        |                       |
-|     | slave raised a request. The core's       |          | ``fabric_clk`` edges, which gives a  |                       |
-|     | acknowledge of the abandoned request can |          | margin of about 4 fabric cycles      |                       |
-|     | rise only about 0.4 ns before the        |          | (8.5 ns), as the Egersund-BRE        |                       |
-|     | slave first samples it for a new         |          | Integration Notes, section 4, state. |                       |
+| R3  | A fabric reset that spans no             | lesser   | After a fabric reset the slave       | ``+test=reset_fabric``|
+|     | ``fabric_clk`` edge comes just after the |          | raises no request for 7 fabric       | (S4)                  |
+|     | slave raised a request. The core's       |          | cycles (S4), which replaced the      |                       |
+|     | acknowledge of the abandoned request can |          | minimum reset length of four         |                       |
+|     | rise only about 0.4 ns before the        |          | ``fabric_clk`` edges first given     |                       |
+|     | slave first samples it for a new         |          | here.                                |                       |
 |     | request, and a later rise would complete |          |                                      |                       |
 |     | the new request with no core access.     |          |                                      |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
@@ -153,15 +153,62 @@ same form.
 
 The ECO run has not been made, so D9 is open until the run shows its added
 and moved cells within the limits and the ECO revision passes sign-off at
-both levels. No run yet forces the exact cycle of R1 or R2. R3 rests on
-metastability and clock phase, which simulation cannot show, so it is
-covered by the reset length that the chip provides.
+both levels. No run yet forces the exact cycle of R1 or R2.
 
-The fix of D7 is only partly in the RTL. The lane forms the sum plus one
-inside A3, and the placed slice maps that increment as a chain of about 28
-gates on its worst path (run r01). The slice comes within 1 ps of setup
-after its clock tree (run r05), but the increment has yet to move ahead of
-A3 so that A3 only selects.
+The fix of D7 is now whole in the RTL. A2 adds through a prefix carry
+tree and forms the rounded significand beside the normalize shift, and A3
+only selects and packs. In the slice's synthesized netlist at SS the A3
+path fell from 30 gate levels (1318 ps) to 9 (419 ps), and the slice grew
+from 20,792 to 23,511 cells.
 
 A later change to the architecture is reviewed in the same way and added
 to these tables.
+
+4 Second review
+===============
+
+The reset and credit behavior at the top was reviewed again in the same way.
+Each case below held for the plan, and the fix is now in the RTL and the
+specifications.
+
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| ID  | Failing case                             | Severity | Fix                                  | Covered by            |
++=====+==========================================+==========+======================================+=======================+
+| S1  | ``core_rst_n`` falls just before an      | serious  | The synchronizer output only closes  | ``+test=reset_core``  |
+|     | edge. The synchronizer output, used as   |          | the ports and event outputs. Every   | (six offsets and      |
+|     | the synchronous reset of every top flop, |          | top flop and clock gate takes a copy | lengths), and by      |
+|     | reaches some flops in time and others    |          | delayed by two flops, so all are     | construction          |
+|     | one edge later. The skid register's read |          | cleared at one edge, and the slices  |                       |
+|     | pointer clears but its count does not,   |          | a registered copy of that. Ports     |                       |
+|     | an old finished store is sent again, and |          | open at the edge at which the slices |                       |
+|     | the slice writes it over a reduced word. |          | leave reset.                         |                       |
+|     | Clock gate enables can give short        |          |                                      |                       |
+|     | pulses.                                  |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| S2  | A master that leaves reset with          | serious  | ``ahb_hreadyout`` is low while the   | ``+test=reset_fabric``|
+|     | ``fabric_rst_n`` presents a write at     |          | slave is in reset, until its own     |                       |
+|     | once. The slave is still in reset for    |          | reset is released, so the            |                       |
+|     | two edges, answers ready, and ignores    |          | transfer waits in its address phase. |                       |
+|     | the write.                               |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| S3  | A core reset alone empties the ingress   | lesser   | The network's counter is in the core | ``+test=reset_core``  |
+|     | buffer. The unit, start and return point |          | reset domain and is cleared by       | (paced network)       |
+|     | of the network's credits were not        |          | ``core_rst_n``. The engine posts     |                       |
+|     | defined, nor how the network learns of   |          | nothing from the fall of the reset   |                       |
+|     | the reset.                               |          | and then 4 once, so the network ends |                       |
+|     |                                          |          | with exactly 4.                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| S4  | A fabric reset shorter than a crossing   | serious  | After a fabric reset the slave       | ``+test=reset_fabric``|
+|     | round trip. The core's acknowledge of    |          | raises no request for 7 fabric       | (core at the fabric   |
+|     | the abandoned read completes the next    |          | cycles, which covers a core period   | period in half of the |
+|     | read, which returns the old data, or     |          | up to 1.5 fabric periods. This       | pulses)               |
+|     | counts a write done before the core has  |          | replaces the minimum reset length    |                       |
+|     | seen it.                                 |          | of R3.                               |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+
+S1 has a residual that the fix leaves by design. In the two or three edges
+before the delayed reset acts, a store presented while ``lsu_req_ready`` is
+already low is captured and can still be written with its own data, as the
+Egersund-BRE Interface Specification, section 6.1, states. A race between
+flops cannot be shown in RTL simulation, so the fix of S1 rests on its
+construction and the run shows that nothing is lost or duplicated around it.

@@ -122,29 +122,37 @@ been written.
 
 The chip must also meet these conditions at a core reset:
 
-- The network's credit count for the engine is set to zero whenever
-  ``core_rst_n`` is asserted, by a means outside the engine's ports, because
-  the engine only posts four credits once the reset ends.
+- The network's credit counter for the engine is reset by the same
+  ``core_rst_n``, so it is zero from the fall of the reset, because the
+  engine only posts four credits once the reset ends.
 - The LSU abandons every load in flight when ``core_rst_n`` is asserted,
   because no response will come.
 - Software treats stores and reduces accepted before the reset as possibly
   unwritten, and a register write crossing at the time of the reset as
   possibly performed twice.
 
-The chip must hold ``fabric_rst_n`` low for at least four ``fabric_clk``
-edges. A request abandoned by the reset can still raise an acknowledge in
-the core after the reset has been asserted, and the slave must see that
-acknowledge fall before it raises a new request. With four edges of reset,
-the latest stale acknowledge rises about 8.5 ns (4 fabric cycles) before the
-slave first samples it for a new request. A reset that spans no edge leaves
-only about 0.4 ns, and a stale acknowledge could then complete the new
-request without a core access.
+Either reset may be a pulse of any length. After a fabric reset the slave
+raises no new request for 7 ``fabric_clk`` edges, which covers a stale
+acknowledge from the core for any core period up to 1.5 fabric periods.
 
-The AHB-Lite master must drive IDLE until the third ``fabric_clk`` edge
-after ``fabric_rst_n`` rises, or the fourth when the rise is close to an
-edge. A transfer sampled earlier completes with OKAY and has no effect.
-While a core reset is in progress, accesses to core-domain registers end
-with ERROR, and ID and CONFIG remain readable.
+The AHB-Lite master may present a transfer as soon as ``fabric_rst_n``
+rises, provided its ``ahb_hready`` follows the engine's ``ahb_hreadyout``,
+as in a system with one slave. ``ahb_hreadyout`` is low from the first
+``fabric_clk`` edge of the reset until the slave's own reset is released. With other slaves on the bus, the
+interconnect must pass this wait state to the master. While a core reset is
+in progress, accesses to core-domain registers end with ERROR, and ID and
+CONFIG remain readable.
+
+Some outputs are gated by a reset synchronizer or a reset port, and the
+constraints must time these paths as well as the register paths:
+
+- ``net_in_ready``, ``lsu_req_ready``, ``lsu_rsp_valid``,
+  ``lsu_done_valid``, ``net_out_credit_valid`` and ``net_out_done_valid``
+  are gated by a second core reset synchronizer (``u_port_core_reset_sync``),
+  whose flops are cleared asynchronously through the first one. The path
+  therefore starts at ``core_rst_n`` as well as at those flops, and in
+  ``test_mode`` it runs straight from ``core_rst_n``.
+
 ``test_mode`` and ``scan_en`` must be low in functional operation. With
 ``test_mode`` high, the reset synchronizers pass the port resets straight
 through, so scan test controls the resets directly from the ports.

@@ -13,8 +13,10 @@ Egersund-BRE Interface Specification
 The engine (``bre_engine``) has three interfaces on ``core_clk``: network
 ingress on the north edge, network egress beside it, and the load/store unit
 (LSU) port on the south edge. The AHB-Lite register port on the west edge
-runs on ``fabric_clk``. Every output port is driven from a register, and
-``net_in_ready`` and ``lsu_req_ready`` are also gated by the core reset.
+runs on ``fabric_clk``. Every output port is driven from a register. The
+core reset also gates ``net_in_ready``, ``lsu_req_ready`` and the four event
+valids, and ``ahb_hreadyout`` is low while the AHB-Lite slave is in reset
+(section 6).
 
 Throughout this document an edge is a rising edge of the port's clock. A
 transfer is accepted at the edge at which its valid and ready are both
@@ -221,12 +223,19 @@ fewer than the 64 tags, so the LSU can keep every tag unique.
 4.2 Ingress credits
 -------------------
 
-The engine returns one credit for each ingress buffer entry that it frees.
-In normal operation ``net_out_credit_count`` is 1 whenever
-``net_out_credit_valid`` is high, because at most one entry frees per cycle.
-After a core reset the engine posts count 4, once, for the whole buffer
-(section 6.1). The network sends only while it holds a credit, and
-``net_in_ready`` still governs each transfer.
+The network keeps a credit counter for the engine. One credit is one entry
+of the 4-entry ingress buffer, which holds one flit. The counter is in the
+core reset domain, so ``core_rst_n`` clears it to zero and holds it there
+while asserted, at power-up and at a core reset alone alike. The engine
+returns a credit when it frees an entry, which is when the flit leaves the
+buffer for its slice. In normal operation ``net_out_credit_count`` is 1
+whenever ``net_out_credit_valid`` is high, because at most one entry frees
+per cycle. Once every core reset ends, the engine posts count 4, once, for
+the whole buffer (section 6.1), and it posts nothing between the fall of
+``core_rst_n`` and that post. The network therefore holds at most 4
+credits, and exactly 4 whenever the engine has no flit in its buffer. It
+sends a flit only while it holds a credit, and ``net_in_ready`` still
+governs each transfer.
 
 When a flit accepted at edge k leaves the buffer at once, its credit is
 sampled by the network at k+2. A network that adds the credit to its count
@@ -404,13 +413,13 @@ runs. Its effect is listed below.
 | ``net_in_ready`` and               | low from the moment ``core_rst_n`` falls,    |
 | ``lsu_req_ready``                  | without waiting for an edge                  |
 +------------------------------------+----------------------------------------------+
-| ``net_out_credit_valid``,          | low from the first edge after ``core_rst_n`` |
-| ``net_out_done_valid``,            | falls                                        |
+| ``net_out_credit_valid``,          | low from the moment ``core_rst_n`` falls,    |
+| ``net_out_done_valid``,            | without waiting for an edge                  |
 | ``lsu_rsp_valid`` and              |                                              |
 | ``lsu_done_valid``                 |                                              |
 +------------------------------------+----------------------------------------------+
-| Ingress buffer, queues, access and | emptied                                      |
-| response buffers, pipelines,       |                                              |
+| Ingress buffer, queues, access and | emptied, and the credits of flits in the     |
+| response buffers, pipelines,       | ingress buffer are not returned one by one   |
 | landing registers                  |                                              |
 +------------------------------------+----------------------------------------------+
 | Transfers accepted before the      | discarded: a load gets no response, a store  |
@@ -427,45 +436,70 @@ runs. Its effect is listed below.
 | Fabric domain                      | keeps running (section 6.3)                  |
 +------------------------------------+----------------------------------------------+
 
-The reset ends at the second or third edge after ``core_rst_n`` rises,
-when the synchronizer releases, and the slices leave reset one cycle after
-the rest of the core. ``net_in_ready`` and ``lsu_req_ready`` are first
-sampled high at the fourth or fifth edge after ``core_rst_n`` rises (the
-fourth when the rise is well clear of an edge). ``net_out_credit_valid`` is
-sampled high once with ``net_out_credit_count`` = 4 at the same edge. The
-first transfer accepted at either port after the reset is handled as any
-other.
+Inside the engine the reset acts at an edge. The output of the reset
+synchronizer passes through two more flops, and every register of the top
+is cleared at the same edge, the third or fourth after ``core_rst_n`` falls.
+Each slice is cleared one edge later. In the edges before that, the ports
+and the event valids are already held low, so no transfer is accepted and
+no event is posted. A flit presented in those edges never reaches an SRAM.
+A store presented in those edges is not accepted, but it can still be
+written to its SRAM with the data presented, so an LSU that offers it again
+after the reset leaves the same value.
 
-The engine posts those 4 credits once and has no other way to tell the
-network that its buffer was emptied. The network must therefore clear its
-own credit count for this engine when ``core_rst_n`` is asserted, by a means
-outside this interface, so that the count is zero when the 4 credits
-arrive.
+The reset ends in the same order. The synchronizer releases at the second
+or third edge after ``core_rst_n`` rises, the top leaves reset two edges
+later, and the slices one edge after the top. ``net_in_ready`` and
+``lsu_req_ready`` are first sampled high at the sixth or seventh edge after
+``core_rst_n`` rises (the sixth when the rise is well clear of an edge),
+which is the edge at which the slices leave reset, so no transfer is
+accepted while any logic behind a port is still in reset.
+``net_out_credit_valid`` is sampled high once with ``net_out_credit_count``
+= 4 at the same edge. The first transfer accepted at either port after the
+reset is handled as any other. These edges hold for a pulse of any length,
+including one that spans no edge of ``core_clk``.
+
+The network learns of the reset from ``core_rst_n`` itself, because its
+credit counter for the engine is reset by the same signal (section 4.2).
+Its counter is zero from the fall of ``core_rst_n``, the engine posts
+nothing until the post of 4, and the counter ends at 4.
 
 6.2 Fabric reset alone
 ----------------------
 
 The slave's outputs are registers with a synchronous reset behind the
-fabric reset synchronizer. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY
-from the first ``fabric_clk`` edge after ``fabric_rst_n`` falls until the
-reset ends, so a transfer in its data phase when the reset falls completes
-at that edge. The slave ignores every transfer while it is in reset. The
-core and its ports keep running.
+fabric reset synchronizer. From the first ``fabric_clk`` edge after
+``fabric_rst_n`` falls until the slave's own reset is released,
+``ahb_hreadyout`` is low and ``ahb_hresp`` OKAY. The core and its ports keep
+running.
+
+A master that leaves reset with ``fabric_rst_n`` may present a transfer at
+once. In a system with this one slave its ``ahb_hready`` follows
+``ahb_hreadyout``, so the address phase is held until the slave can take
+it. The first address phase that the slave samples is at the third edge of
+``fabric_clk`` after ``fabric_rst_n`` rises (the fourth when the rise is
+close to an edge). AHB-Lite prefers a slave to drive ``ahb_hreadyout`` high
+in reset. That would need a path from ``fabric_rst_n`` to the port, and the
+1.0 ns output budget of the port leaves no time for one, so the slave waits
+instead. A
+master must keep ``ahb_htrans`` IDLE while ``fabric_rst_n`` is low.
 
 A core-domain access in flight is abandoned. Its read data is lost. Its
 request may already have reached the core, so the core access may still be
 performed after the reset has been asserted, and a write (to ERROR, for
 example) may take effect.
 
-The first address phase that the slave samples is at the third edge of
-``fabric_clk`` after ``fabric_rst_n`` rises (the fourth when the rise is
-close to an edge). A transfer whose address phase comes earlier completes
-with OKAY, no wait state and no effect, and reads as zero. The first access
-to a core-domain register may take extra wait states while the crossing
-returns to idle, because the slave raises a new request only once it sees
-the acknowledge from the core low. The reset length for which a stale
-acknowledge is reliably drained first is given in the Egersund-BRE
-Integration Notes, section 4.
+The core may still answer the abandoned request after the reset. To keep
+that acknowledge from completing a new access, the slave raises no request
+for 7 edges of ``fabric_clk`` after it leaves reset, and then only once it
+sees the acknowledge low. An acknowledge of the old request is low in the
+core 4 core cycles after the request falls, at the latest, and is seen low
+by the slave 3 fabric cycles after that. The request falls at the first
+edge of the reset, and the slave raises a new one 9 edges later at the
+earliest, so the hold covers a core period of up to 1.5 fabric periods.
+That bound includes both modes (1.176 ns against 2.0 ns, and 10 ns against
+10 ns). The first access to a core-domain register after a fabric reset
+therefore takes up to 7 more wait states, and the fabric reset may be of any
+length, including a pulse that spans no edge of ``fabric_clk``.
 
 6.3 Core reset at the AHB-Lite port
 -----------------------------------
@@ -480,8 +514,10 @@ ERROR, one sampled at the fourth edge or later is served, and one at the
 third may have either outcome.
 
 A core-domain access already crossing when the core reset begins completes
-with OKAY. When the core had not yet performed the access, the access waits
-for the core to leave reset and is performed then. A read returns the
+with OKAY. The core can still perform it in the edges before its own reset
+acts (section 6.1), on the state from before the reset. When the core had
+not yet performed the access, the access waits for the core to leave reset
+and is performed then. A read returns the
 register's value after the reset, and a write acts on the reset state. When
 the core had already performed the access, one of two things happens:
 
@@ -505,22 +541,25 @@ in the column.
 |                  |                    |                    |                    |
 +==================+====================+====================+====================+
 | ``net_in``       | ready low          | ready high at edge | unaffected         |
-|                  |                    | 4 or 5             |                    |
+|                  |                    | 6 or 7             |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``lsu_req``      | ready low          | ready high at edge | unaffected         |
-|                  |                    | 4 or 5             |                    |
+|                  |                    | 6 or 7             |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``net_out``      | no events          | 4 credits once,    | unaffected         |
-|                  |                    | edge 4 or 5        |                    |
+|                  |                    | edge 6 or 7        |                    |
 +------------------+--------------------+--------------------+--------------------+
 | ``lsu_rsp``,     | no events          | normal             | unaffected         |
 | ``lsu_done``     |                    |                    |                    |
 +------------------+--------------------+--------------------+--------------------+
-| AHB ID, CONFIG   | served             | served             | ignored, served    |
-|                  |                    |                    | from edge 3 or 4   |
+| AHB ID, CONFIG   | served             | served             | held from the      |
+|                  |                    |                    | rise, served from  |
+|                  |                    |                    | edge 3 or 4        |
 +------------------+--------------------+--------------------+--------------------+
-| AHB core-domain  | ERROR              | served from edge 4 | ignored, served    |
-| registers        |                    |                    | from edge 3 or 4   |
+| AHB core-domain  | ERROR              | served from edge 4 | held from the      |
+| registers        |                    |                    | rise, served from  |
+|                  |                    |                    | edge 3 or 4, up to |
+|                  |                    |                    | 7 more wait states |
 +------------------+--------------------+--------------------+--------------------+
 
 7 Register map
@@ -550,8 +589,9 @@ Any other read or write                       OKAY
 ID and CONFIG answer with no wait state. An access to a core-domain register
 holds ``ahb_hreadyout`` low while its request and acknowledge cross between
 the clocks, for at most 16 cycles of ``fabric_clk`` while the core is out of
-reset. A core-domain read returns the register as it stood in one core cycle
-during the access. ``ahb_hrdata`` is zero except in the last cycle of an
+reset, and 7 more for the first such access after a fabric reset. A
+core-domain read returns the register as it stood in one core cycle during
+the access. ``ahb_hrdata`` is zero except in the last cycle of an
 OKAY read, where it carries the read data.
 
 7.2 Registers

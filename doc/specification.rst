@@ -91,20 +91,36 @@ variation on cells and nets, and the SRAM, which has only a typical view, is
 derated by 10%.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released
-through a ``bre_reset_sync`` in each domain at the top. Each slice receives
-the core reset from a register behind the top's synchronizer and uses it as
-a synchronous reset. Every other flop has a synchronous reset or none,
-because no ASAP7 scan flop has an asynchronous reset. The output of the core
-synchronizer also forces ``net_in_ready`` and ``lsu_req_ready`` low, so that
-no transfer is accepted from the moment the reset is asserted. Every clock
-gate's enable includes the reset, so gated registers are cleared too.
+through a ``bre_reset_sync`` in each domain at the top. Apart from those
+synchronizers every flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous reset.
+
+The core synchronizer's output falls at any time in the cycle, so it drives
+no flop's reset. It passes through two more flops (a ``bre_sync``) to give
+``top_reset_n``, which asserts and releases at an edge and is the reset of
+every other top flop and the reset term of every clock gate enable. Each
+slice receives ``top_reset_n`` through its own register and uses it as a
+synchronous reset, one edge after the top. The core synchronizer's output
+also clears a second ``bre_reset_sync``, whose output closes
+``net_in_ready``, ``lsu_req_ready`` and the four event valids
+(``lsu_rsp_valid``, ``lsu_done_valid``, ``net_out_credit_valid``,
+``net_out_done_valid``) from the moment ``core_rst_n`` falls until the edge
+at which ``top_reset_n`` is released. The ready registers rise one edge
+after that release, so the first transfer is accepted at the edge at which
+the slices leave reset.
 
 A core reset alone clears the queues, buffers, pipelines and barriers, and
-sets every credit counter to full. SRAM contents are kept through a core
-reset and are not defined after power-up. A fabric reset alone returns the
-AHB-Lite slave to idle while the core keeps running. The behavior of each
-port during and after each reset is given in the Egersund-BRE Interface
-Specification, section 6.
+sets every credit counter to full. Flits in the ingress buffer are
+discarded, and the network's counter for the engine, which the same
+``core_rst_n`` clears, receives the whole buffer back as one post of 4 once
+the reset ends. SRAM contents are kept through a core reset and are not
+defined after power-up. A fabric reset alone returns the AHB-Lite slave to
+idle while the core keeps running. The slave holds ``ahb_hreadyout`` low
+while it is in reset, until its own synchronized reset is released, and
+raises no request for 7 fabric cycles after that, so that the core's
+acknowledge of an abandoned request cannot complete a new one. The behavior
+of each port during and after each reset is given in the Egersund-BRE
+Interface Specification, section 6.
 
 Full scan uses ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` at
 both levels. The ports are declared in the RTL with outputs tied low until
@@ -634,8 +650,12 @@ Run                       Content
 ``+test=hazards``         store behind a stalled load, LSU starvation,
                           colliding responses
 ``+test=barriers``        late arm, simultaneous completions
-``+test=reset_core``      core reset in mid-traffic, access after it
-``+test=reset_fabric``    fabric reset in mid-traffic, access after it
+``+test=reset_core``      core reset in mid-traffic at six offsets and
+                          lengths, paced network credits, store and load in
+                          the first ready cycle, untouched words kept
+``+test=reset_fabric``    fabric reset in mid-traffic, short pulses during a
+                          crossing, access presented as the master leaves
+                          reset
 ``+test=ahb``             register map, ERROR cases, access after each reset
 ``+test=unused``          unused opcodes, request kinds and arm counts
 ``+test=arith``           rounding, flush, NaN and integer edge cases

@@ -88,6 +88,7 @@ module bre_ahb_regs
   } slave_state_t;
 
   slave_state_t state;
+  logic         ready;
   logic [4:0]   held_index;
   logic         held_write;
   logic         done;
@@ -96,13 +97,13 @@ module bre_ahb_regs
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset_n) begin
       state         <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ready         <= 1'b0;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
     end else begin
       case (state)
         IDLE: begin
-          ahb_hreadyout <= 1'b1;
+          ready         <= 1'b1;
           ahb_hresp     <= 1'b0;
           ahb_hrdata    <= '0;
           if (address_phase) begin
@@ -111,22 +112,22 @@ module bre_ahb_regs
                 ahb_hrdata <= (word == ID_WORD) ? ID_VALUE : CONFIG_VALUE;
               end
             end else if (well_formed & core_register & fabric_core_reset_n) begin
-              ahb_hreadyout <= 1'b0;
+              ready         <= 1'b0;
               state         <= CROSSING;
             end else begin
-              ahb_hreadyout <= 1'b0;
+              ready         <= 1'b0;
               ahb_hresp     <= 1'b1;
               state         <= ERROR_LAST;
             end
           end
         end
         ERROR_LAST: begin
-          ahb_hreadyout <= 1'b1;
+          ready         <= 1'b1;
           state         <= IDLE;
         end
         CROSSING: begin
           if (done) begin
-            ahb_hreadyout <= 1'b1;
+            ready         <= 1'b1;
             ahb_hrdata    <= held_write ? '0 : done_rdata;
             state         <= IDLE;
           end
@@ -137,6 +138,12 @@ module bre_ahb_regs
       endcase
     end
   end
+
+  // The bus waits while the slave is in reset, so that a master already out
+  // of reset cannot start a transfer that the slave would not see. Holding
+  // it high in reset, as AHB-Lite prefers, would need a path from
+  // fabric_rst_n to the port, which the port budget leaves no time for.
+  assign ahb_hreadyout = ready;
 
   always_ff @(posedge fabric_clk) begin
     if (state == IDLE) begin

@@ -36,15 +36,33 @@ module bre_cdc #(
   logic start;
 
   // The acknowledge synchronizer has no reset, so a request is raised only
-  // once it reads low. A stale acknowledge left by a fabric reset can then
-  // never complete a new request.
+  // once it reads low.
   bre_sync u_acknowledge_sync (
     .clk (fabric_clk),
     .d   (acknowledge),
     .q   (acknowledge_seen)
   );
 
-  assign start = launch & ~request & ~acknowledge_seen;
+  // After a fabric reset the core may still answer the abandoned request,
+  // later than the synchronizer above can show. The first new request waits
+  // until such an acknowledge has fallen and its fall has crossed back.
+  // Seven cycles cover a core period of up to 1.5 fabric periods.
+  localparam int SETTLE_CYCLES = 7;
+
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 3'd0;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset_n) begin
+      settle_count <= 3'(SETTLE_CYCLES);
+    end else if (!settled) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign start = launch & ~request & ~acknowledge_seen & settled;
   assign done  = request & acknowledge_seen;
 
   always_ff @(posedge fabric_clk) begin

@@ -87,6 +87,32 @@ module bre_engine
     .synced_rst_n (fabric_core_reset_n)
   );
 
+  // The synchronizer output can fall anywhere in the cycle, so no flop takes
+  // it as a reset. Two more flops give top_reset_n, which every top flop and
+  // clock gate enable uses, so all of them are cleared at the same edge.
+  logic reset_delayed_n;
+  logic top_reset_n;
+  logic port_open;
+
+  bre_sync u_core_reset_delay (
+    .clk (core_clk),
+    .d   (core_reset_n),
+    .q   (reset_delayed_n)
+  );
+
+  assign top_reset_n = test_mode ? core_rst_n : reset_delayed_n;
+
+  // Ports and event outputs close as core_rst_n falls and open as
+  // top_reset_n is released. They take a second synchronizer rather than
+  // core_reset_n, because after a short pulse core_reset_n can rise before
+  // top_reset_n has cleared the top.
+  bre_reset_sync u_port_core_reset_sync (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
+    .synced_rst_n (port_open)
+  );
+
   // Each slice gets its own reset register, placed beside it, and sees the
   // reset one cycle after the top. The keep attribute stops synthesis from
   // merging the eight equal registers.
@@ -95,7 +121,7 @@ module bre_engine
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      slice_reset_n[slice] <= core_reset_n;
+      slice_reset_n[slice] <= top_reset_n;
     end
   end
 
@@ -113,7 +139,8 @@ module bre_engine
 
   bre_ingress u_ingress (
     .core_clk       (core_clk),
-    .core_reset_n   (core_reset_n),
+    .core_reset_n   (top_reset_n),
+    .port_open      (port_open),
     .scan_en        (scan_en),
     .net_in_valid   (net_in_valid),
     .net_in_ready   (net_in_ready),
@@ -150,10 +177,12 @@ module bre_engine
   logic [SLICES-1:0][FLIT_BITS-1:0]    response_data;
   logic [SLICES-1:0]                   response_credit;
   logic                                lsu_busy;
+  logic                                response_event;
 
   bre_lsu_port u_lsu_port (
     .core_clk        (core_clk),
-    .core_reset_n    (core_reset_n),
+    .core_reset_n    (top_reset_n),
+    .port_open       (port_open),
     .scan_en         (scan_en),
     .lsu_req_valid   (lsu_req_valid),
     .lsu_req_ready   (lsu_req_ready),
@@ -177,7 +206,7 @@ module bre_engine
     .response_tag    (response_tag),
     .response_data   (response_data),
     .response_credit (response_credit),
-    .lsu_rsp_valid   (lsu_rsp_valid),
+    .lsu_rsp_valid   (response_event),
     .lsu_rsp_tag     (lsu_rsp_tag),
     .lsu_rsp_rdata   (lsu_rsp_rdata),
     .busy            (lsu_busy)
@@ -202,7 +231,7 @@ module bre_engine
 
   bre_crossbar u_crossbar (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (top_reset_n),
     .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_addr         (head_addr),
@@ -476,15 +505,16 @@ module bre_engine
   logic [31:0]                         applied_total;
   logic [31:0]                         completed_total;
   logic                                barriers_busy;
+  logic                                lsu_done_event;
 
   bre_barriers u_barriers (
     .core_clk         (core_clk),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (top_reset_n),
     .applied_valid    (applied_valid),
     .applied_barrier  (applied_barrier),
     .arm_select       (arm_select),
     .arm_units        (arm_units),
-    .lsu_done_valid   (lsu_done_valid),
+    .lsu_done_valid   (lsu_done_event),
     .lsu_done_barrier (lsu_done_barrier),
     .net_post_valid   (net_post_valid),
     .net_post_barrier (net_post_barrier),
@@ -500,17 +530,31 @@ module bre_engine
   // Network egress
   // ==========================================================================
 
+  logic credit_event;
+  logic net_done_event;
+
   bre_egress u_egress (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (top_reset_n),
     .entry_freed          (head_taken),
     .post_valid           (net_post_valid),
     .post_barrier         (net_post_barrier),
-    .net_out_credit_valid (net_out_credit_valid),
+    .net_out_credit_valid (credit_event),
     .net_out_credit_count (net_out_credit_count),
-    .net_out_done_valid   (net_out_done_valid),
+    .net_out_done_valid   (net_done_event),
     .net_out_done_barrier (net_out_done_barrier)
   );
+
+  // ==========================================================================
+  // Event outputs
+  // ==========================================================================
+
+  // Events are held off with the ports, so none leaves between the fall of
+  // core_rst_n and the edge at which top_reset_n clears their registers.
+  assign lsu_rsp_valid        = response_event & port_open;
+  assign lsu_done_valid       = lsu_done_event & port_open;
+  assign net_out_credit_valid = credit_event & port_open;
+  assign net_out_done_valid   = net_done_event & port_open;
 
   // ==========================================================================
   // Register port
@@ -518,7 +562,7 @@ module bre_engine
 
   logic busy;
 
-  assign busy = ingress_busy | lsu_busy | crossbar_busy | barriers_busy | net_out_done_valid;
+  assign busy = ingress_busy | lsu_busy | crossbar_busy | barriers_busy | net_done_event;
 
   bre_ahb_regs u_ahb_regs (
     .fabric_clk          (fabric_clk),
@@ -535,7 +579,7 @@ module bre_engine
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hresp           (ahb_hresp),
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (top_reset_n),
     .opcode_error        (opcode_error),
     .opcode_error_addr   (opcode_error_addr),
     .kind_error          (kind_error),

@@ -8,6 +8,7 @@ module bre_ingress
 (
   input  logic                    core_clk,
   input  logic                    core_reset_n,
+  input  logic                    port_open,
   input  logic                    scan_en,
 
   // Network port
@@ -139,8 +140,8 @@ module bre_ingress
     end
   end
 
-  // The synchronizer output drops asynchronously with core_rst_n
-  assign net_in_ready = ready & core_reset_n;
+  // Port closes asynchronously with core_rst_n
+  assign net_in_ready = ready & port_open;
 
   // ==========================================================================
   // Head

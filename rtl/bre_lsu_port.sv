@@ -8,6 +8,7 @@ module bre_lsu_port
 (
   input  logic                                core_clk,
   input  logic                                core_reset_n,
+  input  logic                                port_open,
   input  logic                                scan_en,
 
   // LSU requests
@@ -158,8 +159,8 @@ module bre_lsu_port
     end
   end
 
-  // The synchronizer output drops asynchronously with core_rst_n
-  assign lsu_req_ready = ready & core_reset_n;
+  // Port closes asynchronously with core_rst_n
+  assign lsu_req_ready = ready & port_open;
 
   // ==========================================================================
   // Head

@@ -52,3 +52,30 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+# The AHB-Lite slave reaches core-domain registers by a four-phase request
+# and acknowledge, each through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_cdc.request"]
+modes  = ["func"]
+reason = "four-phase request, fabric to core, held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_cdc.acknowledge"]
+modes  = ["func"]
+reason = "four-phase acknowledge, core to fabric, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_cdc.core_index", "u_ahb_regs.u_cdc.core_write", "u_ahb_regs.u_cdc.core_wdata"]
+modes  = ["func"]
+reason = "held from the rise of the request to the fall of the acknowledge; the core reads them only behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_cdc.done_rdata"]
+modes  = ["func"]
+reason = "held while the acknowledge is up; the fabric reads it only behind the acknowledge synchronizer"
+

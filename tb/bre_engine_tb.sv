@@ -24,11 +24,15 @@ module bre_engine_tb;
   localparam int AHB_CORE_RELEASE_CYCLES   = 4;
   localparam int AHB_FABRIC_RELEASE_CYCLES = 3;
 
+  // Fabric edges after fabric_rst_n rises for which the slave may hold the bus
+  // with no transfer in its data phase
+  localparam int AHB_WAKE_EDGES = 3;
+
   // Bounds in core cycles
   localparam int LOAD_LIMIT_UNDER_STREAM = 12;
-  localparam int READY_AFTER_RESET_LIMIT = 6;
-  localparam int READY_FIRST_EDGE        = 4;
-  localparam int CREDIT_AFTER_RESET_LIMIT = 8;
+  localparam int READY_AFTER_RESET_LIMIT = 8;
+  localparam int READY_FIRST_EDGE        = 6;
+  localparam int CREDIT_AFTER_RESET_LIMIT = 10;
   localparam int AHB_WAIT_LIMIT          = 400;
 
   // Uncontended latencies and contention limits at the ports, in core cycles
@@ -663,6 +667,9 @@ module bre_engine_tb;
       error_model[0]      = 1'b1;
       error_address_model = flit.addr;
     end
+    if (network_paced && network_credits <= 0) begin
+      report_error($sformatf("flit %0d accepted beyond the credits granted", flit.serial));
+    end
     net_accept_cycle[flit.serial] = cycle;
     net_accepted_seq                = flit.serial;
     flits_accepted_total++;
@@ -795,6 +802,7 @@ module bre_engine_tb;
   // ==========================================================================
 
   int     core_reset_edges      = 0;
+  bit     core_reset_pulse      = 1'b0;
   int     core_release_edges    = 1000;
   bit     expect_reset_credit   = 1'b0;
   bit     net_ready_seen        = 1'b1;
@@ -839,8 +847,9 @@ module bre_engine_tb;
     expect_reset_credit = 1'b1;
   endfunction
 
-  // The synchronizer releases at the second or third edge, so ready rises at
-  // the fourth or fifth. Test mode passes the reset straight through.
+  // The synchronizer releases at the second or third edge and the top reset
+  // two edges later, so ready rises at the sixth or seventh. Test mode passes
+  // the reset straight through.
   function automatic void check_first_ready(input string name);
     if (!test_mode && (core_release_edges < READY_FIRST_EDGE || core_release_edges > READY_FIRST_EDGE + 1)) begin
       report_error($sformatf("%s first high at edge %0d after core_rst_n rose, expected %0d or %0d", name,
@@ -848,8 +857,30 @@ module bre_engine_tb;
     end
   endfunction
 
+  // The network's counter for this engine is cleared by the same core_rst_n,
+  // and a paced network withdraws its flit with it.
+  function automatic void network_reset();
+    network_credits = 0;
+    if (network_paced) begin
+      foreach (net_queue[index]) begin
+        reduce_offers[word_of(net_queue[index].addr, 0)]--;
+        reduce_offers[word_of(net_queue[index].addr, 1)]--;
+      end
+      if (net_presenting) begin
+        reduce_offers[word_of(net_current.addr, 0)]--;
+        reduce_offers[word_of(net_current.addr, 1)]--;
+      end
+      net_queue.delete();
+      net_presenting  = 1'b0;
+      net_dropped_seq = net_pushed;
+      net_in_valid    <= 1'b0;
+    end
+  endfunction
+
   // Ready must drop with the reset input, before any clock edge
   always @(negedge core_rst_n) begin
+    core_reset_pulse = 1'b1;
+    network_reset();
     #0.05;
     if (net_in_ready || lsu_req_ready) begin
       report_error($sformatf("ready high after core_rst_n fell (net_in_ready %0d, lsu_req_ready %0d)", net_in_ready, lsu_req_ready));
@@ -889,30 +920,27 @@ module bre_engine_tb;
   task automatic core_edge();
     logic [15:0] armed_now;
 
-    // Reset in progress
-    if (!core_rst_n) begin
+    // Reset in progress, or a pulse that ended between two edges
+    if (!core_rst_n || core_reset_pulse) begin
+      core_reset_pulse = 1'b0;
       core_reset_edges++;
       core_release_edges = 0;
       if (net_in_ready || lsu_req_ready) begin
         report_error("ready high at a clock edge during core reset");
       end
       if (core_reset_edges == 1) begin
-        if (lsu_rsp_valid) begin
-          response_seen(int'(lsu_rsp_tag), lsu_rsp_rdata);
-        end
-        if (lsu_done_valid) begin
-          lsu_done_seen(int'(lsu_done_barrier));
-        end
-        if (net_out_done_valid) begin
-          net_done_seen(int'(net_out_done_barrier));
-        end
         core_reset_model();
-      end else if (lsu_rsp_valid || lsu_done_valid || net_out_done_valid || net_out_credit_valid) begin
-        report_error($sformatf("output active during core reset (rsp %0d, lsu_done %0d, net_out_done %0d, credit %0d)",
-                               lsu_rsp_valid, lsu_done_valid, net_out_done_valid, net_out_credit_valid));
+      end
+      if (lsu_rsp_valid || lsu_done_valid || net_out_done_valid || net_out_credit_valid) begin
+        report_error($sformatf("output active at edge %0d of core reset (rsp %0d, lsu_done %0d, net_out_done %0d, credit %0d)",
+                               core_reset_edges, lsu_rsp_valid, lsu_done_valid, net_out_done_valid, net_out_credit_valid));
       end
       net_ready_seen = 1'b0;
       lsu_ready_seen = 1'b0;
+      if (core_rst_n) begin
+        core_reset_edges   = 0;
+        core_release_edges = 1;
+      end
       net_present();
       lsu_present();
       return;
@@ -1037,6 +1065,7 @@ module bre_engine_tb;
   int          ahb_next_id          = 0;
   int          ahb_transfers        = 0;
   int          fabric_reset_edges   = 0;
+  int          fabric_awake_edges   = 0;
   logic [31:0] ahb_result_data [SLOTS];
   int          ahb_result_resp [SLOTS];
   bit          ahb_result_done [SLOTS];
@@ -1066,27 +1095,39 @@ module bre_engine_tb;
     end
   endfunction
 
+  // The master is reset by the same fabric_rst_n, at once, so a pulse that
+  // spans no edge also abandons its transfers.
+  function automatic void ahb_master_reset();
+    if (ahb_address_busy) begin
+      ahb_finish(ahb_address_item, '0, RESP_ABANDONED);
+    end
+    if (ahb_data_busy) begin
+      ahb_finish(ahb_data_item, '0, RESP_ABANDONED);
+    end
+    while (ahb_queue.size() > 0) begin
+      ahb_finish(ahb_queue.pop_front(), '0, RESP_ABANDONED);
+    end
+    ahb_address_busy   = 1'b0;
+    ahb_data_busy      = 1'b0;
+    fabric_awake_edges = 0;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= HTRANS_IDLE;
+  endfunction
+
+  always @(negedge fabric_rst_n) begin
+    ahb_master_reset();
+  end
+
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       fabric_reset_edges++;
-      if (ahb_address_busy) begin
-        ahb_finish(ahb_address_item, '0, RESP_ABANDONED);
-      end
-      if (ahb_data_busy) begin
-        ahb_finish(ahb_data_item, '0, RESP_ABANDONED);
-      end
-      while (ahb_queue.size() > 0) begin
-        ahb_finish(ahb_queue.pop_front(), '0, RESP_ABANDONED);
-      end
-      ahb_address_busy = 1'b0;
-      ahb_data_busy    = 1'b0;
-      ahb_hsel   <= 1'b0;
-      ahb_htrans <= HTRANS_IDLE;
-      if (checking && fabric_reset_edges >= 2 && (!ahb_hreadyout || ahb_hresp)) begin
-        report_error($sformatf("AHB slave not idle during fabric reset (hreadyout %0d, hresp %0d)", ahb_hreadyout, ahb_hresp));
+      ahb_master_reset();
+      if (checking && fabric_reset_edges >= 2 && (ahb_hreadyout || ahb_hresp)) begin
+        report_error($sformatf("AHB slave not waiting during fabric reset (hreadyout %0d, hresp %0d)", ahb_hreadyout, ahb_hresp));
       end
     end else begin
       fabric_reset_edges = 0;
+      fabric_awake_edges++;
       if (ahb_hreadyout) begin
 
         // Data phase ends
@@ -1129,10 +1170,14 @@ module bre_engine_tb;
         end
       end else begin
 
-        // Wait state
+        // Wait state, in which a master may turn IDLE into a transfer
         if (!ahb_data_busy) begin
-          if (checking) begin
-            report_error("AHB hreadyout low with no transfer in its data phase");
+          if (checking && fabric_awake_edges > AHB_WAKE_EDGES) begin
+            report_error($sformatf("AHB hreadyout low with no transfer in its data phase, %0d edges after fabric reset",
+                                   fabric_awake_edges));
+          end
+          if (!ahb_address_busy && ahb_queue.size() > 0) begin
+            ahb_present();
           end
         end else begin
           ahb_wait_cycles++;
@@ -1147,6 +1192,17 @@ module bre_engine_tb;
       end
     end
   end
+
+  // Drives the next queued transfer as an address phase at once
+  function automatic void ahb_present();
+    ahb_address_item = ahb_queue.pop_front();
+    ahb_address_busy = 1'b1;
+    ahb_hsel   <= ahb_address_item.select;
+    ahb_haddr  <= ahb_address_item.addr;
+    ahb_htrans <= ahb_address_item.trans;
+    ahb_hwrite <= ahb_address_item.write;
+    ahb_hsize  <= ahb_address_item.size;
+  endfunction
 
   task automatic ahb_wait(input int id, output logic [31:0] data, output int resp);
     while (!ahb_result_done[id % SLOTS]) begin
@@ -2472,6 +2528,8 @@ module bre_engine_tb;
     drain("after core reset");
     check_registers("after core reset");
 
+    core_reset_trials(kept, busy);
+
     // Scan test mode takes the reset ports past the synchronizers
     test_mode = 1'b1;
     core_reset_begin();
@@ -2498,6 +2556,100 @@ module bre_engine_tb;
     drain("test mode");
     test_mode = 1'b0;
     check_registers("reset_core end");
+  endtask
+
+  // Core resets at several offsets in the cycle and of several lengths, with
+  // reduces and stores in flight, each followed by a store and a load of its
+  // flit in the first cycles that lsu_req_ready is high. The network is paced
+  // by its credits throughout.
+  task automatic core_reset_trials(input logic [11:0] kept [$], input logic [11:0] busy [$]);
+    real          fall_phase [6] = '{0.03, 0.5, 0.97, 0.21, 0.74, 0.37};
+    real          pulse      [6] = '{0.4, 1.0, 2.6, 5.0, 0.8, 12.0};
+    logic [11:0]  recent [$];
+    logic [11:0]  after_store;
+    logic [255:0] stored;
+    int           store_sequence;
+    int           load_sequence;
+    int           load_tag;
+
+    for (int index = 0; index < SLICES; index++) begin
+      recent.push_back(flit_address(index, 80));
+    end
+    network_paced = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+
+      // Words stored and reduced to completion, which the reset must not touch
+      initialize(recent, "trial setup");
+      void'(push_arm(4, SLICES * 32));
+      foreach (recent[index]) begin
+        void'(push_flit(recent[index], OP_IADD, 4, random_flit(OP_IADD)));
+      end
+      wait_closed(4, "trial reduces");
+      drain("trial reduces");
+
+      // Reduces in flight, and stores and loads in every other trial. The
+      // trials without LSU traffic aim at one slice, so the ingress buffer
+      // is full when the reset comes.
+      footprint = busy;
+      if (trial % 2 == 0) begin
+        footprint = '{busy[0], busy[SLICES]};
+      end
+      traffic_reduce_percent = 90;
+      traffic_lsu_percent    = (trial % 2 == 0) ? 0 : 90;
+      traffic_store_percent  = 40;
+      traffic_episodes       = 4;
+      fork
+        random_traffic(300, 1'b0);
+      join_none
+      wait_cycles(9 + 4 * trial);
+      traffic_abort = 1'b1;
+      while (traffic_running) begin
+        @(negedge core_clk);
+      end
+
+      @(posedge core_clk);
+      #(core_period_ns * fall_phase[trial]);
+      core_rst_n = 1'b0;
+      driver_flush();
+      traffic_abort = 1'b0;
+
+      // Offered through the reset
+      stored               = random_flit(OP_IADD);
+      after_store          = flit_address(trial, 90);
+      store_sequence       = push_store(after_store, stored);
+      load_tag             = allocate_tag();
+      tag_waited[load_tag] = 1'b1;
+      load_sequence        = push_request(KIND_LOAD, after_store, 2'b11, load_tag, '0);
+      #(core_period_ns * pulse[trial]);
+      core_rst_n = 1'b1;
+
+      wait_request(store_sequence);
+      wait_request(load_sequence);
+      if (!lsu_accept_cycle.exists(store_sequence) || lsu_accept_cycle[store_sequence] != lsu_first_ready_cycle) begin
+        report_error($sformatf("trial %0d: store offered through the reset not taken in the first ready cycle", trial));
+      end
+      while (tag_state[load_tag] != TAG_DONE) @(negedge core_clk);
+      if (tag_dropped[load_tag] || tag_data[load_tag] !== stored) begin
+        report_error($sformatf("trial %0d: load after the reset did not return the store taken before it", trial));
+      end
+      tag_waited[load_tag] = 1'b0;
+      tag_state[load_tag]  = TAG_FREE;
+      drain("after trial reset");
+      if (network_credits != INGRESS_DEPTH) begin
+        report_error($sformatf("trial %0d: network holds %0d credits after the reset, expected %0d", trial,
+                               network_credits, INGRESS_DEPTH));
+      end
+
+      // Words outside the traffic keep their values
+      foreach (recent[index]) begin
+        void'(issue_load(recent[index]));
+      end
+      foreach (kept[index]) begin
+        void'(issue_load(kept[index]));
+      end
+      drain("bystanders after trial reset");
+    end
+    network_paced = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2567,6 +2719,7 @@ module bre_engine_tb;
       plan_active[barrier] = 1'b0;
     end
     drain("fabric reset traffic");
+    fabric_reset_trials();
 
     // Close the two standing barriers
     for (int index = 0; index < 9; index++) begin
@@ -2582,6 +2735,70 @@ module bre_engine_tb;
     wait_closed(10, "standing barrier");
     drain("fabric reset end");
     check_registers("reset_fabric end");
+  endtask
+
+  // Short fabric resets while a core-domain read crosses, each followed by a
+  // read, a write and a read that the master presents as it leaves reset,
+  // at once or at the first edge. Barriers 9 and 10 hold 288 and 64 bytes.
+  task automatic fabric_reset_trials();
+    real         pulse [8] = '{0.3, 1.7, 2.0, 4.0, 6.0, 8.0, 0.9, 3.1};
+    int          id;
+    int          read_id;
+    int          write_id;
+    int          check_id;
+    logic [31:0] data;
+    int          resp;
+    real         functional_period_ns;
+
+    functional_period_ns = core_period_ns;
+    for (int trial = 0; trial < 16; trial++) begin
+
+      // The second half runs the core at the fabric period, the slowest
+      // ratio of the two clocks in any mode, where a stale acknowledge comes
+      // latest.
+      if (trial == 8) begin
+        core_period_ns = FABRIC_PERIOD_NS;
+      end
+
+      // ERROR bit 1 for the write to clear
+      void'(push_request(2'd3, flit_address(0, 70), 2'b00, 0, '0));
+      drain("fabric trial setup");
+
+      id = ahb_push(1'b0, REG_COUNT + 12'(4 * 10), 3'd2, HTRANS_NONSEQ, '0);
+      while (!(ahb_data_busy && ahb_data_item.id == id)) @(posedge fabric_clk);
+      wait_fabric(trial % 4);
+      #(0.1 + 0.23 * (trial % 8));
+      fabric_rst_n = 1'b0;
+      #(pulse[trial % 8]);
+      fabric_rst_n = 1'b1;
+      read_id  = ahb_push(1'b0, REG_COUNT + 12'(4 * 9), 3'd2, HTRANS_NONSEQ, '0);
+      write_id = ahb_push(1'b1, REG_ERROR, 3'd2, HTRANS_NONSEQ, 32'h2);
+      check_id = ahb_push(1'b0, REG_ERROR, 3'd2, HTRANS_NONSEQ, '0);
+      if (trial % 2 == 0) begin
+        ahb_present();
+      end
+
+      ahb_wait(id, data, resp);
+      if (resp == RESP_ERROR || (resp == RESP_OKAY && data != count_register(2 * 32))) begin
+        report_error($sformatf("fabric trial %0d: read crossing at the reset got %s 0x%08h", trial, response_name(resp), data));
+      end
+      ahb_wait(read_id, data, resp);
+      if (resp != RESP_OKAY || data != count_register(9 * 32)) begin
+        report_error($sformatf("fabric trial %0d: first read after the reset got %s 0x%08h, expected 0x%08h", trial,
+                               response_name(resp), data, count_register(9 * 32)));
+      end
+      ahb_wait(write_id, data, resp);
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("fabric trial %0d: write after the reset got %s", trial, response_name(resp)));
+      end
+      error_model[1] = 1'b0;
+      ahb_wait(check_id, data, resp);
+      if (resp != RESP_OKAY || data != {29'd0, error_model}) begin
+        report_error($sformatf("fabric trial %0d: ERROR after the write reads %s 0x%08h, expected 0x%08h", trial,
+                               response_name(resp), data, {29'd0, error_model}));
+      end
+    end
+    core_period_ns = functional_period_ns;
   endtask
 
   // ==========================================================================

@@ -157,6 +157,12 @@ constraints must time these paths as well as the register paths:
 ``test_mode`` high, the reset synchronizers pass the port resets straight
 through, so scan test controls the resets directly from the ports.
 
+Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift,
+so its own changes are not timed there. The tester must change ``scan_en``
+only between shift cycles, with the 10 ns shift period for its tree to
+settle before the next edge. The flow times the tree in one core cycle
+(588 ps after the port's 50% budget), which is far stricter.
+
 5 Slice views
 =============
 

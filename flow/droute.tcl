@@ -15,10 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set lower [lindex [split $signal_layers -] 0]
-set upper [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
-  -bottom_routing_layer $lower -top_routing_layer $upper \
   -droute_end_iter $route_end_iteration -verbose 1
 
 set violations 0

@@ -94,10 +94,15 @@ set_input_delay  {*}$core_outside -min 0   $net_inputs
 set_output_delay {*}$core_outside -max $net_budget $net_outputs
 set_output_delay {*}$core_outside -min 0   $net_outputs
 
-# Test ports
+# Test ports. Flow sessions time scan_en from the clock edge, so that its
+# tree at the top and the slices' own trees share one whole cycle; sign-off
+# holds it constant in both modes, where the 50% budget stands.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay  {*}$core_outside -min 0 $test_inputs
+if {[info exists ::mode]} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

@@ -148,8 +148,9 @@ constraints must time these paths as well as the register paths:
 
 - ``net_in_ready``, ``lsu_req_ready``, ``lsu_rsp_valid``,
   ``lsu_done_valid``, ``net_out_credit_valid`` and ``net_out_done_valid``
-  are gated by a second core reset synchronizer (``u_port_core_reset_sync``),
-  whose flops are cleared asynchronously through the first one. The path
+  are gated by a second core reset synchronizer, one beside each edge
+  (``u_net_port_core_reset_sync``, ``u_lsu_port_core_reset_sync``), whose
+  flops are cleared asynchronously through the first one. The path
   therefore starts at ``core_rst_n`` as well as at those flops, and in
   ``test_mode`` it runs straight from ``core_rst_n``.
 
@@ -161,7 +162,8 @@ Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in shift,
 so its own changes are not timed there. The tester must change ``scan_en``
 only between shift cycles, with the 10 ns shift period for its tree to
 settle before the next edge. The flow times the tree in one core cycle
-(588 ps after the port's 50% budget), which is far stricter.
+from the clock edge at the top and after the port's 50% budget (588 ps)
+at the slice, which is far stricter.
 
 5 Slice views
 =============

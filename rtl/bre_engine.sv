@@ -92,7 +92,8 @@ module bre_engine
   // clock gate enable uses, so all of them are cleared at the same edge.
   logic reset_delayed_n;
   logic top_reset_n;
-  logic port_open;
+  logic net_port_open;
+  logic lsu_port_open;
 
   bre_sync u_core_reset_delay (
     .clk (core_clk),
@@ -105,12 +106,21 @@ module bre_engine
   // Ports and event outputs close as core_rst_n falls and open as
   // top_reset_n is released. They take a second synchronizer rather than
   // core_reset_n, because after a short pulse core_reset_n can rise before
-  // top_reset_n has cleared the top.
-  bre_reset_sync u_port_core_reset_sync (
+  // top_reset_n has cleared the top. The north and south ports have a
+  // synchronizer each, placed beside them, since one flop cannot reach both
+  // edges within the port budgets.
+  bre_reset_sync u_net_port_core_reset_sync (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .test_mode    (test_mode),
-    .synced_rst_n (port_open)
+    .synced_rst_n (net_port_open)
+  );
+
+  bre_reset_sync u_lsu_port_core_reset_sync (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
+    .synced_rst_n (lsu_port_open)
   );
 
   // Each slice gets its own reset register, placed beside it, and sees the
@@ -140,7 +150,7 @@ module bre_engine
   bre_ingress u_ingress (
     .core_clk       (core_clk),
     .core_reset_n   (top_reset_n),
-    .port_open      (port_open),
+    .port_open      (net_port_open),
     .scan_en        (scan_en),
     .net_in_valid   (net_in_valid),
     .net_in_ready   (net_in_ready),
@@ -182,7 +192,7 @@ module bre_engine
   bre_lsu_port u_lsu_port (
     .core_clk        (core_clk),
     .core_reset_n    (top_reset_n),
-    .port_open       (port_open),
+    .port_open       (lsu_port_open),
     .scan_en         (scan_en),
     .lsu_req_valid   (lsu_req_valid),
     .lsu_req_ready   (lsu_req_ready),
@@ -551,10 +561,10 @@ module bre_engine
 
   // Events are held off with the ports, so none leaves between the fall of
   // core_rst_n and the edge at which top_reset_n clears their registers.
-  assign lsu_rsp_valid        = response_event & port_open;
-  assign lsu_done_valid       = lsu_done_event & port_open;
-  assign net_out_credit_valid = credit_event & port_open;
-  assign net_out_done_valid   = net_done_event & port_open;
+  assign lsu_rsp_valid        = response_event & lsu_port_open;
+  assign lsu_done_valid       = lsu_done_event & lsu_port_open;
+  assign net_out_credit_valid = credit_event & net_port_open;
+  assign net_out_done_valid   = net_done_event & net_port_open;
 
   // ==========================================================================
   // Register port

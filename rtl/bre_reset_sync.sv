@@ -13,6 +13,8 @@ module bre_reset_sync (
   logic first_stage;
   logic second_stage;
 
+  // Kept apart from equal synchronizers, which are placed at other edges
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage  <= 1'b0;

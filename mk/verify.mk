@@ -65,6 +65,11 @@ check-vt: build/bre_slice/place.odb build/bre_engine/synth.v
 # Run pictures
 # ----------------------------------------------------------------------------
 
-# make picture RUN=r04 LEVEL=bre_slice scales the place stage's own picture
+# make picture RUN=r04 LEVEL=bre_slice scales the place stage's own picture;
+# STAGE=final (or cts, groute, route) renders that stage's database first
+STAGE ?= place
 picture:
-	convert build/$(LEVEL)/place.png -resize 640x640 -strip runs/images/$(RUN)_$(LEVEL)_place.png
+	if [ "$(STAGE)" != place ]; then \
+	  LEVEL=$(LEVEL) STAGE=$(STAGE) $(OPENROAD) flow/picture.tcl; \
+	fi
+	convert build/$(LEVEL)/$(STAGE).png -resize 640x640 -strip runs/images/$(RUN)_$(LEVEL)_$(STAGE).png

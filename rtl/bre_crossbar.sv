@@ -197,13 +197,4 @@ module bre_crossbar
 
   assign busy = (words_pending != '0) | accesses_pending;
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    reduce_credit_bound : assert property (@(posedge core_clk) disable iff (!core_reset_n) reduce_credits[slice] <= 3'(QUEUE_DEPTH));
-    access_credit_bound : assert property (@(posedge core_clk) disable iff (!core_reset_n) access_credits[slice] <= 2'(ACCESS_DEPTH));
-  end
-
 endmodule

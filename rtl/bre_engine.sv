@@ -601,4 +601,17 @@ module bre_engine
     .completed_total     (completed_total)
   );
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Checked only while the ports are open. The top's reset passes through
+  // flops without a reset of their own, so its state is not defined in the
+  // first edges of a power-up reset, while the port synchronizers are
+  // cleared at once.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit_check
+    reduce_credit_bound : assert property (@(posedge core_clk) disable iff (!net_port_open) u_crossbar.reduce_credits[slice] <= 3'(QUEUE_DEPTH));
+    access_credit_bound : assert property (@(posedge core_clk) disable iff (!net_port_open) u_crossbar.access_credits[slice] <= 2'(ACCESS_DEPTH));
+  end
+
 endmodule

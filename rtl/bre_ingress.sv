@@ -169,7 +169,7 @@ module bre_ingress
   // Assertions
   // ==========================================================================
 
-  take_only_head : assert property (@(posedge core_clk) disable iff (!core_reset_n) !head_taken || head_valid);
-  never_overwrite : assert property (@(posedge core_clk) disable iff (!core_reset_n) ~|(capture & held));
+  take_only_head : assert property (@(posedge core_clk) disable iff (!port_open) !head_taken || head_valid);
+  never_overwrite : assert property (@(posedge core_clk) disable iff (!port_open) ~|(capture & held));
 
 endmodule

@@ -342,8 +342,8 @@ module bre_lsu_port
   // Assertions
   // ==========================================================================
 
-  take_only_access : assert property (@(posedge core_clk) disable iff (!core_reset_n) !access_taken || access_request);
-  landing_free     : assert property (@(posedge core_clk) disable iff (!core_reset_n) ~|(response_valid & landing_valid & ~take));
-  one_grant        : assert property (@(posedge core_clk) disable iff (!core_reset_n) (take & (take - 1'b1)) == '0);
+  take_only_access : assert property (@(posedge core_clk) disable iff (!port_open) !access_taken || access_request);
+  landing_free     : assert property (@(posedge core_clk) disable iff (!port_open) ~|(response_valid & landing_valid & ~take));
+  one_grant        : assert property (@(posedge core_clk) disable iff (!port_open) (take & (take - 1'b1)) == '0);
 
 endmodule

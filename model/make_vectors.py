@@ -134,6 +134,28 @@ def infinities(fmt, rng):
     ]
 
 
+def infinity_against_finite(fmt, rng):
+    """Infinity against a large finite of the other sign.
+
+    The aligned difference of the two operands is finite here, so only the
+    special-value path gives the infinite result. Each pair fills four
+    neighbouring elements, so that it reaches every lane.
+    """
+    plus = fmt.infinity
+    minus = fmt.negate(plus)
+    largest = fmt.pack(0, 254, rng.getrandbits(fmt.fraction_bits))
+    second = fmt.pack(0, 253, rng.getrandbits(fmt.fraction_bits))
+    middle = fmt.pack(0, 254 - fmt.precision // 2, rng.getrandbits(fmt.fraction_bits))
+    lowest = fmt.pack(0, 255 - fmt.precision, rng.getrandbits(fmt.fraction_bits))
+    pairs = [
+        (plus, fmt.negate(largest)),
+        (fmt.negate(second), plus),
+        (minus, middle),
+        (lowest, minus),
+    ]
+    return [pair for pair in pairs for _ in range(4)]
+
+
 def nans(fmt, rng):
     partners = [fmt.normal(rng), 0, fmt.negate(0), fmt.infinity, fmt.negate(fmt.infinity), 1]
     pairs = []
@@ -278,6 +300,7 @@ FLOAT_CASES = [
     ("subnormal inputs, flushed", subnormal_inputs),
     ("subnormal results, flushed", subnormal_results),
     ("infinities", infinities),
+    ("infinity against a large finite of the other sign", infinity_against_finite),
     ("NaN inputs of every kind", nans),
     ("overflow to infinity", overflow),
     ("ties to even at every rounding position", ties),

@@ -35,6 +35,13 @@ module bre_engine_tb;
   localparam int CREDIT_AFTER_RESET_LIMIT = 10;
   localparam int AHB_WAIT_LIMIT          = 400;
 
+  // Latest edge, counted from the first, at which each load of a burst to
+  // one idle slice is accepted. The slice grants a load in every cycle while
+  // its response buffer has room, and the skid register and the access
+  // credits then give these edges.
+  localparam int BURST_LOADS = 8;
+  localparam int BURST_ACCEPT_LIMIT [BURST_LOADS] = '{0, 1, 2, 3, 5, 6, 8, 11};
+
   // Uncontended latencies and contention limits at the ports, in core cycles
   localparam int LOAD_LATENCY      = 6;
   localparam int DONE_AFTER_FLIT   = 14;
@@ -2218,7 +2225,11 @@ module bre_engine_tb;
     int           loads_ahead;
     logic [255:0] stored;
     logic [255:0] operand;
+    int           shortest;
     int           longest;
+    int           burst_serials [BURST_LOADS];
+    longint       accepted;
+    longint       answered;
 
     watchdog_cycles = 40000;
 
@@ -2325,6 +2336,57 @@ module bre_engine_tb;
       while (!issue_load(addresses[$urandom_range(0, addresses.size() - 1)])) @(negedge core_clk);
     end
     drain("D3");
+
+    // Load burst to one idle slice, on every slice
+    for (int target = 0; target < SLICES; target++) begin
+      addresses.delete();
+      for (int index = 0; index < BURST_LOADS; index++) begin
+        addresses.push_back(flit_address(target, 2 * index + 40));
+      end
+      initialize(addresses, "burst setup");
+      wait_cycles(20);
+      for (int index = 0; index < BURST_LOADS; index++) begin
+        claim_tag(20 + index);
+        burst_serials[index] = push_request(KIND_LOAD, addresses[index], 2'b11, 20 + index, '0);
+      end
+      wait_tags(20, BURST_LOADS, "load burst", shortest, longest);
+      for (int index = 0; index < BURST_LOADS; index++) begin
+        accepted = lsu_accept_cycle[burst_serials[index]] - lsu_accept_cycle[burst_serials[0]];
+        answered = tag_accept_cycle[20 + index] + tag_latency[20 + index] - lsu_accept_cycle[burst_serials[0]];
+        if (accepted > BURST_ACCEPT_LIMIT[index]) begin
+          report_error($sformatf("load burst to slice %0d: load %0d accepted at edge %0d, limit %0d",
+                                 target, index, accepted, BURST_ACCEPT_LIMIT[index]));
+        end
+        if (answered > LOAD_LATENCY + 4 * index) begin
+          report_error($sformatf("load burst to slice %0d: response %0d at edge %0d, limit %0d",
+                                 target, index, answered, LOAD_LATENCY + 4 * index));
+        end
+      end
+    end
+
+    // Words one row bit apart
+    // Reduces alternate between two words of one sub-bank whose rows differ
+    // in a single bit, so that neither the hazard compare nor a faulty SRAM
+    // address bit can merge them unseen.
+    for (int row_bit = 0; row_bit < ROW_BITS; row_bit++) begin
+      addresses.delete();
+      for (int other = 0; other < SLICES; other++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          addresses.push_back(flit_address(other, pair));
+          addresses.push_back(flit_address(other, pair + (2 << row_bit)));
+        end
+      end
+      initialize(addresses, "row bit setup");
+      void'(push_arm(15, 32 * addresses.size()));
+      foreach (addresses[index]) begin
+        void'(push_flit(addresses[index], OP_IADD, 15, random_flit(OP_IADD)));
+      end
+      wait_closed(15, $sformatf("row bit %0d", row_bit));
+      foreach (addresses[index]) begin
+        while (!issue_load(addresses[index])) @(negedge core_clk);
+      end
+      drain($sformatf("row bit %0d loads", row_bit));
+    end
     check_registers("hazards end");
   endtask
 
@@ -3094,7 +3156,9 @@ module bre_engine_tb;
     logic [255:0] data;
     logic [31:0]  model;
     logic [11:0]  addr;
-    int           latency;
+    int           chunk;
+    int           shortest;
+    int           longest;
     int           model_differs;
     int           positions;
     logic [31:0]  old_pair [2];
@@ -3122,20 +3186,24 @@ module bre_engine_tb;
     groups        = count / 8;
     model_differs = 0;
 
+    // Every group runs on every slice with its elements turned by the slice
+    // number, so each vector reaches every lane in both halves of a flit.
     for (batch_start = 0; batch_start < groups; batch_start += 64) begin
       batch_size = (groups - batch_start < 64) ? groups - batch_start : 64;
 
       // Old values
       for (int group = 0; group < batch_size; group++) begin
-        for (int element = 0; element < 8; element++) begin
-          old_flit[element*32 +: 32] = vectors[8 * (batch_start + group) + element][95:64];
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int element = 0; element < 8; element++) begin
+            old_flit[((element + slice) % 8)*32 +: 32] = vectors[8 * (batch_start + group) + element][95:64];
+          end
+          void'(push_store(flit_address(slice, 200 + group), old_flit));
         end
-        void'(push_store(flit_address(group % SLICES, 200 + group / SLICES), old_flit));
       end
       drain("arith stores");
 
-      // One reduce a group. The file is the reference here, not the bench's own model.
-      void'(push_arm(0, 32 * batch_size));
+      // One reduce a group and slice. The file is the reference here, not the bench's own model.
+      void'(push_arm(0, 32 * SLICES * batch_size));
       for (int group = 0; group < batch_size; group++) begin
         opcode = vectors[8 * (batch_start + group)][98:96];
         for (int element = 0; element < 8; element++) begin
@@ -3143,32 +3211,50 @@ module bre_engine_tb;
             report_error($sformatf("vector %0d has opcode %0d in a group of opcode %0d",
                                    8 * (batch_start + group) + element, vectors[8 * (batch_start + group) + element][103:96], opcode));
           end
-          operand_flit[element*32 +: 32] = vectors[8 * (batch_start + group) + element][63:32];
         end
-        void'(push_flit(flit_address(group % SLICES, 200 + group / SLICES), opcode, 0, operand_flit, 0, 1'b1));
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int element = 0; element < 8; element++) begin
+            operand_flit[((element + slice) % 8)*32 +: 32] = vectors[8 * (batch_start + group) + element][63:32];
+          end
+          void'(push_flit(flit_address(slice, 200 + group), opcode, 0, operand_flit, 0, 1'b1));
+        end
       end
       wait_closed(0, "arith reduces");
       drain("arith reduces");
 
-      // Results
-      for (int group = 0; group < batch_size; group++) begin
-        addr = flit_address(group % SLICES, 200 + group / SLICES);
-        load_flit(addr, data, latency);
-        for (int element = 0; element < 8; element++) begin
-          logic [103:0] vector;
-          vector = vectors[8 * (batch_start + group) + element];
-          if (latency < 0 || data[element*32 +: 32] !== vector[31:0]) begin
-            report_error($sformatf("vector %0d: opcode %0d, old %08h, operand %08h: got %08h, expected %08h",
-                                   8 * (batch_start + group) + element, vector[103:96], vector[95:64], vector[63:32],
-                                   data[element*32 +: 32], vector[31:0]));
-          end
-          model = reduce_element(vector[98:96], vector[95:64], vector[63:32]);
-          if (model !== vector[31:0]) begin
-            model_differs++;
-            report_note($sformatf("vector %0d: bench arithmetic gives %08h, the file %08h",
-                                  8 * (batch_start + group) + element, model, vector[31:0]));
+      // Results, eight groups at a time on all tags
+      for (int first = 0; first < batch_size; first += 8) begin
+        chunk = (batch_size - first < 8) ? batch_size - first : 8;
+        for (int group = first; group < first + chunk; group++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            claim_tag(SLICES * (group - first) + slice);
+            void'(push_request(KIND_LOAD, flit_address(slice, 200 + group), 2'b11, SLICES * (group - first) + slice, '0));
           end
         end
+        wait_tags(0, SLICES * chunk, "arith loads", shortest, longest);
+        for (int group = first; group < first + chunk; group++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            data = tag_data[SLICES * (group - first) + slice];
+            for (int element = 0; element < 8; element++) begin
+              logic [103:0] vector;
+              vector = vectors[8 * (batch_start + group) + element];
+              if (data[((element + slice) % 8)*32 +: 32] !== vector[31:0]) begin
+                report_error($sformatf("vector %0d on slice %0d: opcode %0d, old %08h, operand %08h: got %08h, expected %08h",
+                                       8 * (batch_start + group) + element, slice, vector[103:96], vector[95:64], vector[63:32],
+                                       data[((element + slice) % 8)*32 +: 32], vector[31:0]));
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // Bench arithmetic against the file
+    for (int index = 0; index < count; index++) begin
+      model = reduce_element(vectors[index][98:96], vectors[index][95:64], vectors[index][63:32]);
+      if (model !== vectors[index][31:0]) begin
+        model_differs++;
+        report_note($sformatf("vector %0d: bench arithmetic gives %08h, the file %08h", index, model, vectors[index][31:0]));
       end
     end
     $display("arith: %0d vectors in %0d groups, bench arithmetic differs from the file in %0d", count, groups, model_differs);

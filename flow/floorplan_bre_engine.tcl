@@ -19,8 +19,10 @@ set band    2.16
 set channel [expr {$column * round($slice_channel / $column)}]
 set spine   [expr {$band * round($spine_height / $band)}]
 
-set core_width  [expr {$slice_columns * $slice_width + ($slice_columns - 1) * $channel}]
-set core_height [expr {2 * $slice_height + $spine}]
+# A strip of rows between the slices and each die edge holds the port
+# buffers beside their pins.
+set core_width  [expr {$slice_columns * $slice_width + ($slice_columns - 1) * $channel + 2 * $port_strip}]
+set core_height [expr {2 * $slice_height + $spine + 2 * $port_strip}]
 set die_width   [expr {$core_width + 2 * $edge_margin}]
 set die_height  [expr {$core_height + 2 * $edge_margin}]
 set core_right  [expr {$die_width - $edge_margin}]
@@ -46,12 +48,12 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -dictionary $slices]
 
-set north_y [expr {$core_top - $slice_height}]
-set south_y $edge_margin
+set north_y [expr {$core_top - $port_strip - $slice_height}]
+set south_y [expr {$edge_margin + $port_strip}]
 set index 0
 foreach name $slices {
   set column_index [expr {$index % $slice_columns}]
-  set x [expr {$edge_margin + $column_index * ($slice_width + $channel)}]
+  set x [expr {$edge_margin + $port_strip + $column_index * ($slice_width + $channel)}]
   if {$index < $slice_columns} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation R0
   } else {
@@ -82,4 +84,6 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -region top:*    -pin_names $north
 set_io_pin_constraint -region bottom:* -pin_names $south
 set_io_pin_constraint -region left:*   -pin_names $west
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Pins are spread along their edges, since the LSU bus packed into the
+# middle of the south edge overflowed the global router there.
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing

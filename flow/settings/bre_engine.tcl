@@ -29,14 +29,19 @@ set block_libs       [dict create \
 # both rows face the spine.
 set slice_columns    4
 set slice_channel    10.0
-set spine_height     48.0
+# The return merge and the crossbar run all their buses along the spine
+# toward its middle. At 48 um its horizontal layers overflowed by 20,704 in
+# a trial global route, so it is a third taller.
+set spine_height     64.0
 set edge_margin      2.16
+set port_strip       4.32
 set block_halo       {1.0 1.0}
 
 # Pins: network north, LSU south, register port, clocks, resets and test
 # west. Signals reach the edges over the slices on M6 and M7.
 set pin_layer_horizontal M6
 set pin_layer_vertical   M7
+set pin_spacing        0.4
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -87,7 +92,10 @@ set hold_margin         10
 # M8 and M9 carry only the supply mesh.
 set signal_layers       M2-M7
 set clock_layers        M4-M7
-set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Logic fills an eighth of the spine's rows, so the router may take more
+# of each layer's tracks than in the slice. The vertical layers were
+# hardly used in that trial (M7 at 4%), the horizontal ones are the limit.
+set layer_adjustments   {M2 0.25 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
 set route_end_iteration 64
 
 # ----------------------------------------------------------------------------

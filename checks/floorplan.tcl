@@ -271,7 +271,11 @@ if {[llength $loose]} {
 # Chains written by the place stage: count, length and every scan flop once
 proc check_chains {expected} {
   global block odb scan_flops
+  # The final database lies one folder below the place stage's chain file
   set path [file join [file dirname $odb] chains.txt]
+  if {![file exists $path] && [file tail [file dirname $odb]] eq "final"} {
+    set path [file join [file dirname [file dirname $odb]] chains.txt]
+  }
   if {![file exists $path]} {
     fail "chains: $path is missing"
     return

@@ -41,8 +41,8 @@ verdict() {
 
 function_group() {
   local tally=$log/function.tally
-  step "$tally" signoff_engine    verdict build/signoff-ci/engine signoff/bre_engine.toml --only lock,design,bench,mutants
-  step "$tally" signoff_slice     verdict build/signoff-ci/slice  signoff/bre_slice.toml  --only lock,design,bench
+  step "$tally" signoff_engine    verdict build/signoff-ci/engine signoff/bre_engine.toml --only lock,design,bench,coverage,mutants
+  step "$tally" signoff_slice     verdict build/signoff-ci/slice  signoff/bre_slice.toml  --only lock,design,bench,coverage
   step "$tally" model_tests       python3 -m pytest -q -p no:cacheprovider tests/model
   step "$tally" lane_unit         tests/lane/run.sh build/ci/lane
   step "$tally" slice_unit        env BUILD_DIR=build/ci/slice tests/slice/run.sh

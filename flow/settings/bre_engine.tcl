@@ -85,6 +85,21 @@ set clock_ndr           none
 set leaf_clock_masters  {}
 set hold_margin         10
 
+# The port registers along the die edges and the spine's registers stand
+# far apart on the top's tree, and hold repair of the shift paths between
+# them stopped at the resizer's default of 20% new buffers (RSZ-0060, 6,560
+# buffers, hold still 15 ps short). The top has room, so its hold repair
+# may add up to 60%.
+if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing] eq ""} {
+  rename repair_timing resizer_repair_timing
+  proc repair_timing {args} {
+    if {"-hold" in $args} {
+      lappend args -max_buffer_percent 60
+    }
+    uplevel 1 [list resizer_repair_timing {*}$args]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

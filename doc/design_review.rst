@@ -68,9 +68,9 @@ testbench.
 |     |                                          |          | reset, and a new request waits for   |                       |
 |     |                                          |          | the acknowledge to be low.           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
-| D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | placed timing of the  |
-|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | slice at SS (r04,     |
-|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | r05), ``+test=arith`` |
+| D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | sign-off of r11:      |
+|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | setup -32 ps (open),  |
+|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | ``+test=arith``       |
 |     | fit at SS, and missed setup by 300 to    |          | sum plus one, adjusts the exponent   |                       |
 |     | 450 ps.                                  |          | and packs.                           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
@@ -160,6 +160,19 @@ tree and forms the rounded significand beside the normalize shift, and A3
 only selects and packs. In the slice's synthesized netlist at SS the A3
 path fell from 30 gate levels (1318 ps) to 9 (419 ps), and the slice grew
 from 20,792 to 23,511 cells.
+
+D8's outlines were corrected again at RTL freeze: the slice is 141.696 um
+by 133.920 um from its synthesized netlist at 52%, and the top 609.552 um
+by 345.600 um, whose spine grew to 64.8 um after the top's global route
+overflowed along it (run r12).
+
+Five slice mutants survive without any change at a port. The term that
+keeps a second response entry from filling while a load is in flight is
+redundant, since the two never hold together. Two mutants of the lanes'
+A3 enable and one of the issue logic's A2 enable only change when a
+register without reset loads a value that nothing reads. One makes idle
+sub-banks read, and read data is used only in the cycle after a granted
+read.
 
 A later change to the architecture is reviewed in the same way and added
 to these tables.

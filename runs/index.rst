@@ -28,6 +28,10 @@ r06    bre_slice     28712e2     groute     --        --        --    27,259    
 r07    bre_engine    28712e2     gplace     --        --        --    --        --     186,233
 r08    bre_engine    7ab27ef     place      -3.6      -3.6      --    --        --     186,233
 r09    bre_slice     7f71768     groute     -2.6      -17.9     --    24        --     18,328
+r10    bre_slice     fab004f     groute     +1.0      0.0       met   89        --     --
+r11    bre_slice     a36ad54     route      -32.4     -406.8    -5.4  0         0      18,976
+r12    bre_engine    2b7fd11     groute     +1.5      0.0       -8.0  20,704    --     192,100
+r12    bre_engine    4af1018     groute     --        --        --    0         --     210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -35,7 +39,13 @@ region that holds the core reset synchronizer in the middle of the spine.
 Runs r04 to r06 were made in scratch copies with the scripts that commit
 28712e2 holds. Runs r05 and r06 started from the placed slice of r01,
 without the chains of r04.
-The hold column is the worst hold slack at FF, in ps.
+The hold column is the worst hold slack at FF, in ps. Run r10 used an
+intermediate version of the lane adder with the flow of fab004f, and its
+slack is after the clock tree. The figures of r11 are sign-off's, on the
+routed database with extracted parasitics. Both rows of r12 ran in scratch
+clones with the flow's scripts called stage by stage: the first on views
+of the r11 slice's global route database, with slack after the tree, the
+second on its placed database only.
 
 2 Records
 =========
@@ -51,7 +61,10 @@ Each run that decided something has a record of its own:
 - r07_bre_engine_place_diverged.rst, the top's global placement diverged
 - r08_bre_engine_place_chains.rst, the top placed with its scan chains
 - r09_bre_slice_channels.rst, the slice with its SRAM channels kept clear
+- r10_bre_slice_hold_congestion.rst, hold buffers at the SRAM channel mouths
+- r11_bre_slice_routed.rst, the slice routed to GDS and signed off open
+- r12_bre_engine_spine.rst, the top's global route overflow along the spine
 
 The layout pictures in images/ are the place stage's own picture
-(``save_image`` in flow/place.tcl, supply nets hidden), scaled down by
-``make picture``.
+(``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's
+drawn by flow/picture.tcl, scaled down by ``make picture``.

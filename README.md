@@ -10,79 +10,103 @@ Storage is 128 KB in 32 SRAMs of 256 x 128 bits. The design is built in ASAP7 at
 850 MHz as a top level (`bre_engine`) around eight copies of a hardened bank
 slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
-![Placed bank slice: four SRAMs along the north edge, logic in the band that faces the spine](runs/images/r04_bre_slice_place.png)
+![Routed bank slice: four SRAMs along the north edge with their pin channels, logic in the band that faces the spine](runs/images/r11_bre_slice_final.png)
 
 ## Status
 
-Both levels are synthesized at full size and placed with their scan chains,
-and the slice has had a clock tree. The slice does not route yet: its global
-routing overflowed in the SRAM row while logic stood in the SRAM channels
-(run r06). The rows are now cut across the channels, and the overflow fell
-to 24 (run r09). Nothing is signed off. The testbench,
-the mutants and coverage pass on the RTL.
+The slice has been through the whole flow to GDS and a full `signoff run`
+(r11, figures below). Its verdict is SIGNOFF OPEN: 27 checks pass, and
+setup, hold, pin slew and clock slew miss by the figures that
+signoff/pending lists. The top is being taken through the same stages
+with the routed slice's views; its trial placement overflowed the global
+router along the spine, and the floorplan of r12 clears that. Nothing is
+signed off.
 
-The targets are listed below against what has been measured so far. Slack is at
-the SS corner with wires estimated from placement, and rests on the SRAM's
-typical-only model, so every timing figure is an estimate.
+RTL is frozen at commit 9ff07bf (section below). The figures in the table
+come from the runs it names; the slice's sign-off figures come from the
+database of r11 (built at fab004f and a36ad54, whose slice inputs equal
+those of 4af1018). Figures that rest on the SRAM's typical-only model are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, placed | 850 MHz at SS | WNS +1.1 ps, TNS 0 (ideal clock) | r04, 28712e2 |
-| Core clock, slice, clock tree | 850 MHz at SS | WNS -0.7 ps; hold +14.6 ps at SS, +5.4 ps at FF | r05, 28712e2 |
-| Core clock, top, placed | 850 MHz at SS | WNS -3.6 ps, TNS -3.6 ps (ideal clock) | r08, 7ab27ef |
-| Slice routing | no overflow, no DRC | global route overflow 24 after 50 iterations (27,259 in r06) | r09, 7f71768 |
-| Local load latency | at most 6 cycles | 6 | bench workload, e4a855d |
-| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, e4a855d |
-| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, e4a855d |
-| Cells, slice | about 25,000 (ceiling 50,000) | 20,788 synthesized, 22,210 placed | r04, 28712e2 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,385 synthesized, 18,552 placed | r08, 7ab27ef |
-| Slice utilization | 52% | 50.2% placed | r04, 28712e2 |
-| Channels between slices | at most 12 um | 9.936 um | r03, deab732 |
-| SLVT share | at most 32% | slice 5.1%, top 0.0% | r04, r08 |
-| Scan chains | at most about 600 flops | slice 7 x 545, top 10 x 538 at most; shift simulation passes on all 66 | r04, r08 |
-| LSU, network and AHB-Lite budgets | 765, 530 and 1,000 ps | constrained; early check passes | r01, r03, deab732 |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | not run | open |
-| Sign-off at both levels | SIGNOFF PASS | not run beyond the early checks | open |
+| Core clock, slice, routed | 850 MHz at SS | setup -32 ps on 32 endpoints; hold -5.4 ps at FF | sign-off of r11, a36ad54 |
+| Core clock, top | 850 MHz at SS | clock tree trial: setup +1.5 ps, hold -8.0 ps at FF (slice views from global route) | r12, 2b7fd11 |
+| Slice routing | no overflow, no DRC | global route 0, router 0, deck 0 beyond the stock classes | r11 |
+| Top routing | no overflow, no DRC | 20,704 overflow before the r12 floorplan, 0 after (placed) | r12, 4af1018 |
+| Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
+| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
+| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
+| Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r11 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,411 placed | r12, 4af1018 |
+| Slice utilization | 52% | 51.9% routed | r11 |
+| Channels between slices | at most 12 um | 9.936 um | r12 |
+| SLVT share | at most 32% | slice 2.6% routed, top 0.4% placed | r11, r12 |
+| Scan chains | at most about 600 flops | slice 7 x 573 at most; shift simulation passes on the routed slice | r11 |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r11 |
+| Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r11 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (5 items pending); top not run | r11 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
-`LANES` is 4: the slice then comes to 20,788 cells, nearer the planned 25,000
-than the 14,897 of two lanes.
+### RTL freeze
+
+RTL is frozen at commit 9ff07bf; the slice's own units last changed at
+8776fd1. Later changes need a reason from a report, a review or a failing
+test. The slice's outline follows from its synthesized netlist at
+52% utilization:
+
+| Item | Slice | Top |
+|---|---|---|
+| Placed cells (area) | 25,154 (3,527.8 um2) | 18,411 (3,387.4 um2) |
+| Macro area | 5,617.9 um2 (4 SRAMs) | 151,807.4 um2 (8 slices) |
+| Die | 141.696 um x 133.920 um (18,975.9 um2) | 609.552 um x 345.600 um (210,661 um2) |
+| Core | 139.536 um x 131.760 um (18,385.3 um2) | 605.232 um x 341.280 um (206,553.6 um2) |
 
 ### Closed
 
-- The specification, the interface with its ordering windows, the integration
-  notes and the plan review (doc/).
-- The bit-exact Python reference model and its 2048 arithmetic vectors (model/,
-  tests/cases/).
-- Murphi models of the completion protocol and of the slice pipeline, both
-  revisions (model/, `make model`, outside CI).
-- The full RTL (rtl/).
-- The top-level testbench: 12 runs, all passing in about 2.5 s. Mutants are
-  caught at 30 of 30 and 19 of 20, and coverage passes.
-- Synthesis, floorplan, power grid, scan flop replacement, scan stitching and
-  placement of both levels, the top placed with the stitched slice's abstract
-  and timing model (r08).
+- The specification, the interface with its ordering windows and the
+  behavior of each reset alone, the integration notes and the plan review
+  with two rounds of findings (doc/).
+- The bit-exact reference model and its arithmetic vectors, and the Murphi
+  models of the completion protocol and the slice pipeline (model/).
+- The full RTL, frozen as above, with the D7 fix whole: A3 only selects
+  and packs.
+- The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
+  (in CI since this freeze); slice mutants are caught at 29 of 30 and 16
+  of 20, top mutants at 28 of 30 and 19 of 20 (CI at 2b7fd11).
+- The slice through routing, GDS and a full `signoff run`: placement,
+  grid, routing, DRC, LVS, equivalence, crossings, power, IR drop, gate
+  simulation, coverage and mutants pass.
+- The project's own checks: flat timing across the hierarchy
+  (checks/flat_timing.sh) and port registers (checks/port_registers.tcl),
+  each with spoiled cases in CI; the floorplan, scan shift, threshold and
+  port-register checks pass on the routed slice.
 
 ### Open
 
-- Slice routing: the last 24 of global route overflow at the mouths of the
-  SRAM channels (r09), then the clock tree on this floorplan, detailed
-  routing, antenna repair and GDS, the slice's views from the routed
-  database, and the same stages at the top. The top has not been placed
-  with the views of the slice of r09.
-- The scan shift simulation of the whole engine (66 chains, passing on r08)
-  takes about 15 minutes and is not in CI.
-- The full `signoff run` at both levels, flat timing across the hierarchy, and
-  IR drop.
+- Slice sign-off items in signoff/pending: setup -32 ps on the lanes' A1
+  alignment path, hold -5.4 ps on five shift paths, slew of the scan
+  enable pins (0.52 ns against 0.32 ns) and clock slew at 5 pins (105 ps
+  against 60 ps). The flow has no working repair on the routed database:
+  one tried locked the placed cells and legalized new ones far from their
+  drivers (r11, section 4).
+- The top: clock tree, routing, GDS, `signoff run`, flat timing, IR drop
+  with the slices' power (the command takes each slice's own run) and the
+  top's own checks. `make signoff` runs them all.
+- The top's scan chains change between `core_clk` and `fabric_clk` 22
+  times in chain 56 with no lockup latch (trial placement of r12): the
+  stitcher knows no clock domains yet.
+- The clock tree of the slice is unbalanced between gated and free
+  registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
+  cells; freeing the kit's hold delay cells for hold repair alone cut them
+  to 2,309 in a trial (r11).
 - The ECO revision and its sign-off.
-- The functional-mode multicycle path on `scan_en` at the top rests on the
-  tester holding `scan_en` for two cycles around each change. It has no proof
-  or assertion yet.
-- Known weaknesses, listed in doc/design_review.rst: a fabric reset shorter than
-  four `fabric_clk` edges can leave a stale acknowledge in the register
-  crossing, and barrier completions are posted lowest barrier first.
-- One mutant survives: it removes the reset term from a datapath register's
-  clock enable in the slice, which changes no output.
+- Known weaknesses, listed in doc/design_review.rst: after a core reset,
+  a store offered while the ready port is already low may still be written
+  in the two or three edges before the delayed reset acts; barrier
+  completions are posted lowest barrier first; five slice mutants survive
+  without any port-visible change. The bench's load-burst check holds the
+  slice to the grant timing it has today, which the interface leaves open.
 
 ## Tools
 
@@ -98,22 +122,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and
-`--only lock,design,bench` on the slice, the unit tests, the four-state reset
-simulation, the flow through placement of the slice with the scan shift
-simulation of its chains, the synthesis of the top,
-`signoff run --early` on both levels, and the floorplan, scan and threshold
-checks, and ends with a line of passed and failed steps.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
+and `--only lock,design,bench,coverage` on the slice, the unit tests, the
+four-state reset simulation, the spoiled cases of the flat timing and
+port-register checks, the flow through placement of the slice with its
+placed views and the scan shift simulation of its chains, the synthesis of
+the top, `signoff run --early` on both levels, and the floorplan, scan and
+threshold checks, and ends with a line of passed and failed steps.
 
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
-| `make slice-cts`, `slice-route`, `slice-final` (and `engine-`) | clock tree, routing, final database and GDS |
-| `make slice-views` | abstract LEF and one Liberty model per corner of the placed slice |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, final database and GDS |
+| `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
+| `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
+| `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (`make -k` shows every verdict) |
+| `make signoff-record` | the same sign-off runs with `--record`, renewing runs/signoff.csv |
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
-| `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the project's own checks |
-| `make picture RUN=r04 LEVEL=bre_slice` | a run picture in runs/images, from the place stage |
+| `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
+| `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
+| `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
 Thread count is set by `THREADS` (default 4), and results are repeatable at a
 fixed count. Build output goes to build/.

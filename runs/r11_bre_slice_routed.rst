@@ -95,7 +95,7 @@ record and of sign-off come from the detailed route without it.
 ==========
 
 ``signoff run signoff/bre_slice.toml`` ran in full on this database at
-commit 9ff07bf (``--record``, four cores, 33 minutes). Of its checks, 24
+commit 4af1018 (``--record``, four cores, 33 minutes). Of its checks, 24
 pass, six have nothing to judge, and three fail by the items that
 signoff/pending lists. A run of those three alone with the pending list
 in place marks them OPEN::

@@ -98,7 +98,8 @@ record and of sign-off come from the detailed route without it.
 commit 4af1018 (``--record``, four cores, 33 minutes). Of its checks, 24
 pass, six have nothing to judge, and three fail by the items that
 signoff/pending lists. A run of those three alone with the pending list
-in place marks them OPEN::
+in place marks them OPEN, and a second full run at commit 2b8fa24 gave
+SIGNOFF OPEN with 25 checks passing, the record among them::
 
   FAIL  slack        33 of 36 items passed
         fail setup/func/SS: -0.032373 ns (at least 0), u_issue.a1_forward$_SDFF_PN0_/QN

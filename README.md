@@ -15,9 +15,9 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 ## Status
 
 The slice has been through the whole flow to GDS and a full `signoff run`
-(r11, figures below). Its verdict is SIGNOFF OPEN: 27 checks pass, and
-setup, hold, pin slew and clock slew miss by the figures that
-signoff/pending lists. The top is being taken through the same stages
+(r11, figures below). Its verdict is SIGNOFF OPEN: 25 checks pass, six
+have nothing to judge, and setup, hold, pin slew and clock slew miss by
+the figures that signoff/pending lists. The top is being taken through the same stages
 with the routed slice's views; its trial placement overflowed the global
 router along the spine, and the floorplan of r12 clears that. Nothing is
 signed off.

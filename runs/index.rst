@@ -32,6 +32,7 @@ r10    bre_slice     fab004f     groute     +1.0      0.0       met   89        
 r11    bre_slice     a36ad54     route      -32.4     -406.8    -5.4  0         0      18,976
 r12    bre_engine    2b7fd11     groute     +1.5      0.0       -8.0  20,704    --     192,100
 r12    bre_engine    4af1018     groute     --        --        --    0         --     210,661
+r13    bre_engine    6d726d8     groute     -437.1    --        --    0         --     210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -45,7 +46,8 @@ slack is after the clock tree. The figures of r11 are sign-off's, on the
 routed database with extracted parasitics. Both rows of r12 ran in scratch
 clones with the flow's scripts called stage by stage: the first on views
 of the r11 slice's global route database, with slack after the tree, the
-second on its placed database only.
+second on its placed database only. The slack of r13 is at global route
+before its repair, where the worst hold at SS was -115.7 ps.
 
 2 Records
 =========
@@ -64,6 +66,7 @@ Each run that decided something has a record of its own:
 - r10_bre_slice_hold_congestion.rst, hold buffers at the SRAM channel mouths
 - r11_bre_slice_routed.rst, the slice routed to GDS and signed off open
 - r12_bre_engine_spine.rst, the top's global route overflow along the spine
+- r13_bre_engine_routing.rst, the top's clock tree and global route
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

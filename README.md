@@ -18,9 +18,10 @@ The slice has been through the whole flow to GDS and a full `signoff run`
 (r11, figures below). Its verdict is SIGNOFF OPEN: 25 checks pass, six
 have nothing to judge, and setup, hold, pin slew and clock slew miss by
 the figures that signoff/pending lists. The top is being taken through the same stages
-with the routed slice's views; its trial placement overflowed the global
-router along the spine, and the floorplan of r12 clears that. Nothing is
-signed off.
+with the routed slice's views: it routes globally with no overflow on the
+floorplan of r12, but its tree clocks the slices well ahead of its own
+registers and misses setup and hold by hundreds of picoseconds (r13). It
+has not been detail-routed or signed off. Nothing is signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the table
 come from the runs it names; the slice's sign-off figures come from the
@@ -31,17 +32,17 @@ estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | setup -32 ps on 32 endpoints; hold -5.4 ps at FF | sign-off of r11, a36ad54 |
-| Core clock, top | 850 MHz at SS | clock tree trial: setup +1.5 ps, hold -8.0 ps at FF (slice views from global route) | r12, 2b7fd11 |
+| Core clock, top | 850 MHz at SS | global route, before its repair: -437 ps on a scan path from core to fabric registers, -257 ps into the slices; hold -116 ps at SS | r13, 6d726d8 |
 | Slice routing | no overflow, no DRC | global route 0, router 0, deck 0 beyond the stock classes | r11 |
-| Top routing | no overflow, no DRC | 20,704 overflow before the r12 floorplan, 0 after (placed) | r12, 4af1018 |
+| Top routing | no overflow, no DRC | global route overflow 0 (20,704 before the r12 floorplan); not detail-routed | r13, 6d726d8 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r11 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,411 placed | r12, 4af1018 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,411 placed, 25,826 after the tree (6,782 hold buffers) | r13, 6d726d8 |
 | Slice utilization | 52% | 51.9% routed | r11 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.6% routed, top 0.4% placed | r11, r12 |
+| SLVT share | at most 32% | slice 2.6% routed, top 0.5% after the tree | r11, r13 |
 | Scan chains | at most about 600 flops | slice 7 x 573 at most; shift simulation passes on the routed slice | r11 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r11 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r11 |
@@ -90,12 +91,18 @@ test. The slice's outline follows from its synthesized netlist at
   against 60 ps). The flow has no working repair on the routed database:
   one tried locked the placed cells and legalized new ones far from their
   drivers (r11, section 4).
-- The top: clock tree, routing, GDS, `signoff run`, flat timing, IR drop
-  with the slices' power (the command takes each slice's own run) and the
-  top's own checks. `make signoff` runs them all.
+- The top: its tree clocks the slices' pins at about 300 ps and its own
+  registers at up to 710 ps, so paths into the slices miss setup (-257 ps
+  at global route) and paths out of them hold (-116 ps); the slices' clock
+  pins need hanging at the point of the tree that balances their own
+  insertion (r13). Detailed routing, GDS, `signoff run`, flat timing, IR
+  drop with the slices' power (the command takes each slice's own run,
+  32.9 mW) and the top's own checks are not done. `make signoff` runs them
+  all.
 - The top's scan chains change between `core_clk` and `fabric_clk` 22
   times in chain 56 with no lockup latch (trial placement of r12): the
-  stitcher knows no clock domains yet.
+  stitcher knows no clock domains yet, and the shift paths between the
+  domains miss the 1 ns crossing bound by 437 ps (r13).
 - The clock tree of the slice is unbalanced between gated and free
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them

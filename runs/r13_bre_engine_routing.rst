@@ -27,6 +27,8 @@ iterations::
 
   Total         13770952       2172903           15.78%             0 /  0 /  0
 
+.. image:: images/r13_bre_engine_cts.png
+
 Timing after the tree misses in three ways, all from the same causes.
 
 ==============================================  ============  ============

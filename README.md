@@ -74,7 +74,7 @@ test. The slice's outline follows from its synthesized netlist at
   and packs.
 - The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
   (in CI since this freeze); slice mutants are caught at 29 of 30 and 16
-  of 20, top mutants at 28 of 30 and 19 of 20 (CI at 2b7fd11).
+  of 20, top mutants at 28 of 30 and 19 of 20 (at a894e20).
 - The slice through routing, GDS and a full `signoff run`: placement,
   grid, routing, DRC, LVS, equivalence, crossings, power, IR drop, gate
   simulation, coverage and mutants pass.
@@ -114,6 +114,10 @@ test. The slice's outline follows from its synthesized netlist at
   completions are posted lowest barrier first; five slice mutants survive
   without any port-visible change. The bench's load-burst check holds the
   slice to the grant timing it has today, which the interface leaves open.
+- Three top mutants survive and still need better tests: the LSU port
+  synchronizer's first stage stuck at 1 (the bench accepts the first ready
+  at either of two edges), a BF16 window-underflow term in a lane, and the
+  reset term of a slice's new-entry enable.
 
 ## Tools
 

@@ -3,7 +3,7 @@
 # Implementation flow of the slice and the engine top
 # ============================================================================
 
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 
 SHELL       := /bin/bash

@@ -33,9 +33,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level may add steps of its own around the tree, in cts_LEVEL.tcl:
+# before_tree ahead of the builder, after_tree once the macros hang on it.
+if {[file exists flow/cts_$level.tcl]} {
+  source flow/cts_$level.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+
+if {[info procs before_tree] ne ""} {
+  before_tree
+}
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr $clock_ndr -dont_use_dummy_load
@@ -84,6 +94,10 @@ foreach {iterm root} $leaf_pins {
   }
   $iterm connect $leaf
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+if {[info procs after_tree] ne ""} {
+  after_tree
 }
 
 detailed_placement

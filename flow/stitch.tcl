@@ -176,6 +176,91 @@ for {set slab 0} {$slab < $chain_count} {incr slab} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+# A flop's domain is the port that its clock comes from, traced back
+# through clock gates and buffers.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return unclocked
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$gate findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      set net [[$gate findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  error "clock of [$inst getName] not traced to a port"
+}
+
+# A chain that holds flops of several domains takes them domain by domain,
+# the largest first, each in its serpentine order, so that it changes
+# clock as few times as it can. A lockup latch stands at each change.
+set domain_of [dict create]
+set reordered {}
+foreach chain $chains {
+  lassign $chain index order
+  set groups [dict create]
+  foreach inst $order {
+    set domain [clock_domain $inst]
+    dict set domain_of $inst $domain
+    dict lappend groups $domain $inst
+  }
+  set sizes {}
+  dict for {domain members} $groups {
+    lappend sizes [list $domain [llength $members]]
+  }
+  set order {}
+  foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
+    lappend order {*}[dict get $groups [lindex $entry 0]]
+  }
+  lappend reordered [list $index $order]
+}
+set chains $reordered
+
+set lockup_cells {DLLx1_ASAP7_75t_L DLLx1_ASAP7_75t_R}
+set lockup_master NULL
+foreach name $lockup_cells {
+  set lockup_master [[ord::get_db] findMaster $name]
+  if {$lockup_master ne "NULL"} {
+    break
+  }
+}
+
+# The latch is open while its launching flop's clock is low, so the next
+# flop, on the other clock, sees the bit half a cycle later.
+proc insert_lockup {index count launch net} {
+  global block lockup_master
+  if {$lockup_master eq "NULL"} {
+    error "no lockup latch master for a change of clock in scan chain $index"
+  }
+  set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${index}_$count"]
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set out [odb::dbNet_create $block "scan_lockup_${index}_${count}_Q"]
+  [$latch findITerm Q] connect $out
+  return [list $latch $out]
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 
@@ -183,7 +268,9 @@ set tied_low [$block findNet scan_in_tied_low]
 $tied_low setDoNotTouch 0
 
 set chain_file [open $out/chains.txt w]
+set lockup_file [open $out/lockups.txt w]
 set total_wire 0
+set lockup_count 0
 foreach chain $chains {
   lassign $chain index order
 
@@ -208,7 +295,16 @@ foreach chain $chains {
   }
   set previous [center $scan_in]
   set wire 0
+  set launch NULL
+  set count 0
   foreach inst $order {
+    if {$launch ne "NULL" && [dict get $domain_of $launch] ne [dict get $domain_of $inst]} {
+      lassign [insert_lockup $index $count $launch $net] latch net
+      puts $lockup_file "$index [$latch getName] [$launch getName] [$inst getName]"
+      incr count
+      incr lockup_count
+    }
+    set launch $inst
     set iterm [$inst findITerm SI]
     $iterm disconnect
     $iterm connect $net
@@ -228,6 +324,10 @@ foreach chain $chains {
   puts [format "scan chain %2d  %4d flops  %8.1f um" $index [llength $order] [ord::dbu_to_microns $wire]]
 }
 close $chain_file
+close $lockup_file
+if {$lockup_count} {
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Tie removal and checks
@@ -247,8 +347,8 @@ if {$chained != $flop_count} {
   error "$chained of $flop_count scan flops are in chains"
 }
 set longest [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]
-puts [format "scan chains %d, flops %d, longest %d, wire %.1f um" $chain_count $flop_count \
-  $longest [ord::dbu_to_microns $total_wire]]
+puts [format "scan chains %d, flops %d, longest %d, wire %.1f um, lockup latches %d" $chain_count $flop_count \
+  $longest [ord::dbu_to_microns $total_wire] $lockup_count]
 
 # Chain length limit
 if {$longest > 600} {

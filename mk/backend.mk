@@ -61,3 +61,6 @@ build/$(1)/synth/$(1).v: build/$(1)/synth.v
 endef
 
 $(foreach level,bre_slice bre_engine,$(eval $(call final_rules,$(level))))
+
+# The top's own steps around its clock tree
+build/bre_engine/cts.hash: flow/cts_bre_engine.tcl

@@ -46,6 +46,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by placement"
 
+# A scan chain that changes clock passes a lockup latch, open while the
+# launching flop's clock is low (placement's stitching adds them).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain changes from one clock to another"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

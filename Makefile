@@ -100,7 +100,7 @@ build/%/scan.hash: build/%/pdn.odb flow/scan.tcl constraints/%.sdc $(SESSION) FO
 build/%/place.hash: build/%/scan.odb flow/place.tcl flow/stitch.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/views.hash: build/%/route.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/views.hash: build/%/eco.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 build/%/views_placed.hash: build/%/place.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
@@ -133,7 +133,7 @@ build/%/place.odb: build/%/place.hash
 # corners gives every view the slow clock-to-output.
 build/%/views.done: build/%/views.hash
 	for corner in SS TT FF; do \
-	  LEVEL=$* CORNER=$$corner VIEWS_FROM=route $(OPENROAD) flow/views.tcl 2>&1 | tee build/$*/views_$$corner.log || exit 1; \
+	  LEVEL=$* CORNER=$$corner VIEWS_FROM=eco $(OPENROAD) flow/views.tcl 2>&1 | tee build/$*/views_$$corner.log || exit 1; \
 	done
 	sha256sum build/$*/views/* > $@
 

@@ -148,3 +148,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk]   -to [get_
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Flow sessions time scan_en from the core clock edge, and its tree reaches
+# the fabric registers' scan enables too. Those get the same core cycle as
+# the rest of the tree rather than the crossing bound, which the tree alone
+# exceeds. Sign-off holds scan_en constant.
+if {[info exists ::mode]} {
+  set_max_delay $core_period -from [get_ports scan_en] -to [get_clocks fabric_clk]
+}

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/open.tcl
-open_views $out/route.odb
+open_views $out/eco.odb
 
 set final $out/final
 file mkdir $final

@@ -10,11 +10,11 @@ set source $::env(VIEWS_FROM)
 # Placed views serve checks that run ahead of routing, such as CI's early
 # run of the top. Routed views carry the tree's own insertion delay, so that
 # the level above balances its tree against them.
-if {$source eq "route"} {
+if {$source eq "eco"} {
   set folder $out/views
-  open_views $out/route.odb $corner
+  open_views $out/eco.odb $corner
   set_parasitics
-  read_spef $out/route.spef
+  read_spef $out/eco.spef
   set ::clock_tree_built 1
 } else {
   set folder $out/views_placed

@@ -3,18 +3,20 @@
 # Clock tree, routing and final stages of both levels
 # ============================================================================
 
-BACKEND := cts groute route final
+BACKEND := cts groute route eco final
 
 .PHONY: $(addprefix slice-,$(BACKEND)) $(addprefix engine-,$(BACKEND))
 
 slice-cts:    build/bre_slice/cts.odb
 slice-groute: build/bre_slice/groute.odb
 slice-route:  build/bre_slice/route.odb
+slice-eco:    build/bre_slice/eco.odb
 slice-final:  build/bre_slice/final/bre_slice.gds build/bre_slice/synth/bre_slice.v
 
 engine-cts:   build/bre_engine/cts.odb
 engine-groute: build/bre_engine/groute.odb
 engine-route: build/bre_engine/route.odb
+engine-eco:   build/bre_engine/eco.odb
 engine-final: build/bre_engine/final/bre_engine.gds build/bre_engine/synth/bre_engine.v
 
 # ----------------------------------------------------------------------------
@@ -30,7 +32,10 @@ build/%/groute.hash: build/%/cts.odb flow/groute.tcl flow/corners.tcl constraint
 build/%/route.hash: build/%/groute.odb flow/droute.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/final.hash: build/%/route.odb flow/final.tcl $(SESSION) FORCE
+build/%/eco.hash: build/%/route.odb flow/eco.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+	$(input_hash)
+
+build/%/final.hash: build/%/eco.odb flow/final.tcl $(SESSION) FORCE
 	$(input_hash)
 
 # The top streams the routed slice into its own GDS.
@@ -48,6 +53,9 @@ build/%/groute.odb: build/%/groute.hash
 
 build/%/route.odb: build/%/route.hash
 	LEVEL=$* $(OPENROAD) flow/droute.tcl 2>&1 | tee build/$*/route.log
+
+build/%/eco.odb: build/%/eco.hash
+	LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

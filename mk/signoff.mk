@@ -35,8 +35,8 @@ check-flat-timing: engine-final
 	checks/flat_timing.sh
 
 check-port-registers: slice-final engine-final
-	LEVEL=bre_slice ODB=build/bre_slice/final/bre_slice.odb SPEF=build/bre_slice/route.spef openroad -exit -no_init checks/port_registers.tcl
-	LEVEL=bre_engine ODB=build/bre_engine/final/bre_engine.odb SPEF=build/bre_engine/route.spef openroad -exit -no_init checks/port_registers.tcl
+	LEVEL=bre_slice ODB=build/bre_slice/final/bre_slice.odb SPEF=build/bre_slice/eco.spef openroad -exit -no_init checks/port_registers.tcl
+	LEVEL=bre_engine ODB=build/bre_engine/final/bre_engine.odb SPEF=build/bre_engine/eco.spef openroad -exit -no_init checks/port_registers.tcl
 
 check-final-floorplan: slice-final engine-final
 	LEVEL=bre_slice ODB=build/bre_slice/final/bre_slice.odb openroad -exit -no_init checks/floorplan.tcl

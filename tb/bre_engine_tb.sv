@@ -32,6 +32,7 @@ module bre_engine_tb;
   localparam int LOAD_LIMIT_UNDER_STREAM = 12;
   localparam int READY_AFTER_RESET_LIMIT = 8;
   localparam int READY_FIRST_EDGE        = 6;
+  localparam real RISE_CLEAR_FRACTION    = 0.1;
   localparam int CREDIT_AFTER_RESET_LIMIT = 10;
   localparam int AHB_WAIT_LIMIT          = 400;
 
@@ -854,11 +855,32 @@ module bre_engine_tb;
     expect_reset_credit = 1'b1;
   endfunction
 
+  // Phase of the last rise of core_rst_n in the core cycle
+  realtime core_edge_time  = 0;
+  real     core_rise_phase = 0.5;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_phase = ($realtime - core_edge_time) / core_period_ns;
+  end
+
   // The synchronizer releases at the second or third edge and the top reset
-  // two edges later, so ready rises at the sixth or seventh. Test mode passes
-  // the reset straight through.
+  // two edges later, so ready rises at the sixth or seventh. A rise well clear
+  // of both edges of its cycle must give the sixth. Test mode passes the reset
+  // straight through.
   function automatic void check_first_ready(input string name);
-    if (!test_mode && (core_release_edges < READY_FIRST_EDGE || core_release_edges > READY_FIRST_EDGE + 1)) begin
+    bit rise_clear;
+    rise_clear = core_rise_phase >= RISE_CLEAR_FRACTION && core_rise_phase <= 1.0 - RISE_CLEAR_FRACTION;
+    if (test_mode) begin
+      return;
+    end
+    if (rise_clear && core_release_edges != READY_FIRST_EDGE) begin
+      report_error($sformatf("%s first high at edge %0d after core_rst_n rose at %.2f of a cycle, expected %0d", name,
+                             core_release_edges, core_rise_phase, READY_FIRST_EDGE));
+    end else if (core_release_edges < READY_FIRST_EDGE || core_release_edges > READY_FIRST_EDGE + 1) begin
       report_error($sformatf("%s first high at edge %0d after core_rst_n rose, expected %0d or %0d", name,
                              core_release_edges, READY_FIRST_EDGE, READY_FIRST_EDGE + 1));
     end

@@ -10,11 +10,13 @@
 # are legalized, and only the nets that touch a changed cell are routed
 # again.
 
-# Margins over the sign-off limits, for the gap between this extraction
-# and sign-off's: slew in percent, setup and hold in ps.
+# Margins over the sign-off limits: slew in percent, setup and hold in ps.
+# Hold keeps room for the top's wires, which make a block's hold a few ps
+# worse when it is timed in place. A margin of 15 ps took 1,202 buffers
+# in the slice and left 21,008 routing violations after the first pass.
 set eco_slew_margin  10
 set eco_setup_margin 15
-set eco_hold_margin  15
+set eco_hold_margin  8
 
 source flow/open.tcl
 source flow/corners.tcl

@@ -78,12 +78,19 @@ set unstitched_endpoints {scan_out*}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The slices stay on the macro tree, which allows for the clock latency
-# that their timing models give.
+# The slices' clock pins hang on lines of their own from the register
+# tree, balanced against their models' insertion (cts_bre_engine.tcl).
 set clock_buffer        BUFx12_ASAP7_75t_L
 set clock_ndr           none
 set leaf_clock_masters  {}
-set hold_margin         10
+
+# The top's tree came out up to 75 ps slower on global routes than on the
+# placement estimate, which took the slices' outputs into the spine 78 ps
+# short of hold. Hold repair inside the incremental global route then ran
+# for over an hour at the top, so the tree's repair keeps a wide margin,
+# global route repairs only what still fails, and the routed database gets
+# the rest (eco.tcl).
+set hold_margin         50
 
 # The port registers along the die edges and the spine's registers stand
 # far apart on the top's tree, and hold repair of the shift paths between
@@ -95,6 +102,10 @@ if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing]
   proc repair_timing {args} {
     if {"-hold" in $args} {
       lappend args -max_buffer_percent 60
+      set margin [lsearch -exact $args -hold_margin]
+      if {$margin >= 0 && [string match *groute.tcl [info script]]} {
+        lset args [expr {$margin + 1}] 0
+      }
     }
     uplevel 1 [list resizer_repair_timing {*}$args]
   }

@@ -174,6 +174,23 @@ register without reset loads a value that nothing reads. One makes idle
 sub-banks read, and read data is used only in the cycle after a granted
 read.
 
+The three top mutants that survive change no port either in functional
+operation. The first stage of the LSU port's reset synchronizer stuck at
+1 opens the port one edge early, but ``lsu_req_ready`` is also gated by a
+ready register that rises two edges later, and the event registers clear
+by the same edge, so the first ready stays at the sixth edge. It shows
+only when ``test_mode`` is raised during a reset release, which the
+interface leaves undefined. A BF16 window-underflow term stuck at 0 is
+selected only when both exponents are zero, and both significands are
+then flushed, so the sum is zero either way. The reset term of a slice's
+new-operand enable only loads registers without reset that the lanes read
+in the next cycle, and only behind reset valid bits. A side-by-side run
+of each mutant against the design, over 300 core resets of 0.4 to 12
+cycles with BF16 operands at exponents 0 to 3, gave no difference at any
+port with ``test_mode`` low. The bench now holds the first LSU ready to
+the sixth edge wherever the reset rises at least a tenth of a period from
+a clock edge, as the interface states.
+
 A later change to the architecture is reviewed in the same way and added
 to these tables.
 

@@ -1,32 +1,30 @@
 # ============================================================================
 # eco.tcl
-# Timing and slew repair on the routed database, then incremental routing
+# Threshold swaps for setup on the routed database
 # ============================================================================
 
-# The routed block is timed on its own extraction at both corners. Repair
-# may size cells, swap their threshold flavour and add buffers, but it
-# clones no gate, so that nothing lands far from the cell it copies. The
-# cells that repair leaves alone are locked while the new and resized ones
-# are legalized, and only the nets that touch a changed cell are routed
-# again.
+# The routed block is timed on its own extraction at both corners, as
+# sign-off times the functional mode. Repair may only swap a cell for its
+# twin of another threshold flavour, which has the same outline and pins,
+# so every wire stays as routed. An ECO that also sized cells and added
+# buffers (243 cells, 549 nets routed again in the slice) was still at
+# 671 routing violations after seven passes of the router, 60 minutes in.
 
-# Margins over the sign-off limits: slew in percent, setup and hold in ps.
-# Hold keeps room for the top's wires, which make a block's hold a few ps
-# worse when it is timed in place. A margin of 15 ps took 1,202 buffers
-# in the slice and left 21,008 routing violations after the first pass.
-set eco_slew_margin  10
 set eco_setup_margin 15
-set eco_hold_margin  8
 
 source flow/open.tcl
 source flow/corners.tcl
 open_corners $out/route.odb
 set_parasitics
-set ::clock_tree_built 1
-read_constraints func
 foreach corner $analysis_corners {
   read_spef -corner $corner $out/route.spef
 }
+
+# Sign-off's view of the functional mode holds scan_en low, where the
+# flow's own view times it within one cycle.
+unset -nocomplain ::mode ::views
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
 
 set block [ord::get_db_block]
 write_corner_report eco_before
@@ -37,127 +35,114 @@ write_corner_report eco_before
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# A swap outside an incremental global route crashes in the router's
+# callback (signal 11 in addDirtyNet), so repair runs inside one. Its
+# guides are not used again: the wires stay as routed.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 
-# Slew and load with scan_en free, so that its tree is repaired too
-repair_design -slew_margin $eco_slew_margin
-
-# Setup as sign-off times the functional mode, with scan_en held low. The
-# flow's own view times scan_en within one cycle, and its tree would take
-# the repair that the functional paths need.
-proc read_signoff_view {} {
-  global level
-  unset -nocomplain ::mode ::views
-  read_sdc constraints/$level.sdc
-}
-read_signoff_view
-write_corner_report eco_before_signoff_view
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
-
-# Hold with scan_en free again, so that the shift paths are seen
-unset_case_analysis [get_ports scan_en]
-read_constraints func
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-
-# ----------------------------------------------------------------------------
-# Legalization of the changed cells alone
-# ----------------------------------------------------------------------------
-
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM COVER}} {
-    continue
+# Hold: the cell that drives a missing endpoint takes the next slower
+# flavour, while setup stays met. In the slice these are scan inputs,
+# driven straight from the previous flop of the chain.
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set slowed 0
+for {set round 0} {$round < 4} {incr round} {
+  # Path ends go stale once a cell is swapped, so only their pins' names
+  # are kept.
+  set ends [lmap end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+    string map {[ \\[ ] \\]} [get_full_name [$end pin]]
+  }]
+  if {![llength $ends]} {
+    break
   }
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    lappend kept $inst
-  } else {
-    lappend changed $inst
-  }
-}
-set removed 0
-dict for {name record} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-if {$removed} {
-  error "repair removed $removed cells, which the routed database still wires"
-}
-
-foreach inst $kept {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-foreach inst $kept {
-  lassign [dict get $before [$inst getName]] master x y
-  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
-    incr moved
-    lappend changed $inst
-  }
-}
-if {$moved} {
-  error "$moved unchanged cells moved in legalization"
-}
-
-# ----------------------------------------------------------------------------
-# Incremental routing
-# ----------------------------------------------------------------------------
-
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  set changed 0
+  foreach end $ends {
+    # Back from the endpoint through buffers to the first cell that has a
+    # slower twin
+    set pin [get_pins $end]
+    set inst NULL
+    set twin NULL
+    for {set depth 0} {$depth < 4 && $twin eq "NULL"} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set name [get_full_name $driver]
+      set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      if {$inst eq "NULL"} {
+        break
+      }
+      set master [$inst getMaster]
+      foreach {from to} $slower {
+        if {[string match *$from [$master getName]]} {
+          set twin [[ord::get_db] findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+          break
+        }
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells [string map {[ \\[ ] \\]} $cell]] -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set pin $inputs
+    }
+    if {$twin eq "NULL"} {
       continue
     }
-    dict set rerouted [$net getName] $net
+    $inst swapMaster $twin
+    if {[sta::worst_slack -max] < 0} {
+      $inst swapMaster $master
+      continue
+    }
+    incr slowed
+    incr changed
+  }
+  if {!$changed} {
+    break
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: $slowed cells slowed for hold"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Swaps only
+# ----------------------------------------------------------------------------
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "repair added $name"
+  }
+  lassign [dict get $before $name] master x y
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    error "repair moved $name"
+  }
+  set now [$inst getMaster]
+  if {$now ne $master} {
+    if {[$now getWidth] != [$master getWidth] || [$now getHeight] != [$master getHeight]} {
+      error "repair resized $name from [$master getName] to [$now getName]"
+    }
+    incr swapped
   }
 }
-puts [format "eco: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $rerouted]]
-
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log \
-  -droute_end_iter $route_end_iteration -verbose 1
-
-set violations 0
-if {[file exists $out/eco_drc.rpt]} {
-  set violations [regexp -all {violation type:} [read [open $out/eco_drc.rpt]]]
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "repair removed cells"
 }
-if {$violations} {
-  write_db $out/eco_violations.odb
-  error "detailed route after the ECO left $violations violations, see $out/eco_drc.rpt"
-}
-if {[check_antennas -report_file $out/antenna_eco.rpt]} {
-  error "antenna violations after the ECO, see $out/antenna_eco.rpt"
-}
+puts "eco: $swapped cells swapped to another threshold flavour"
 
 write_db $out/eco.odb
 write_stage_report eco
@@ -174,5 +159,3 @@ foreach corner $analysis_corners {
   read_spef -corner $corner $out/eco.spef
 }
 write_corner_report eco
-read_signoff_view
-write_corner_report eco_signoff_view

@@ -87,9 +87,8 @@ set leaf_clock_masters  {}
 # The top's tree came out up to 75 ps slower on global routes than on the
 # placement estimate, which took the slices' outputs into the spine 78 ps
 # short of hold. Hold repair inside the incremental global route then ran
-# for over an hour at the top, so the tree's repair keeps a wide margin,
-# global route repairs only what still fails, and the routed database gets
-# the rest (eco.tcl).
+# for over an hour at the top, so the tree's repair keeps a wide margin
+# and global route repairs only what still fails.
 set hold_margin         50
 
 # The port registers along the die edges and the spine's registers stand

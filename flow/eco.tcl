@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Threshold swaps for setup on the routed database
+# Threshold swaps for setup and hold, chosen on the routed database
 # ============================================================================
 
 # The routed block is timed on its own extraction at both corners, as
@@ -43,8 +43,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A swap outside an incremental global route crashes in the router's
-# callback (signal 11 in addDirtyNet), so repair runs inside one. Its
-# guides are not used again: the wires stay as routed.
+# callback (signal 11 in addDirtyNet), so repair runs inside one. That
+# route takes the wires off the nets of every swapped cell (185 nets in the
+# slice), so this session only chooses the swaps, and eco_apply.tcl makes
+# them on the routed database afresh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -115,8 +117,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $slowed cells slowed for hold"
 
-global_route -end_incremental
-
 # ----------------------------------------------------------------------------
 # Swaps only
 # ----------------------------------------------------------------------------
@@ -144,18 +144,11 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 puts "eco: $swapped cells swapped to another threshold flavour"
 
-write_db $out/eco.odb
-write_stage_report eco
-
-# ----------------------------------------------------------------------------
-# Extraction and timing
-# ----------------------------------------------------------------------------
-
-set rcx_rules $platform/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/eco.spef
-foreach corner $analysis_corners {
-  read_spef -corner $corner $out/eco.spef
+set swaps [open $out/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [lindex [dict get $before [$inst getName]] 0]
+  if {[$inst getMaster] ne $master} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+  }
 }
-write_corner_report eco
+close $swaps

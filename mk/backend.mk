@@ -32,7 +32,7 @@ build/%/groute.hash: build/%/cts.odb flow/groute.tcl flow/corners.tcl constraint
 build/%/route.hash: build/%/groute.odb flow/droute.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/eco.hash: build/%/route.odb flow/eco.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/eco.hash: build/%/route.odb flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 build/%/final.hash: build/%/eco.odb flow/final.tcl $(SESSION) FORCE
@@ -54,8 +54,11 @@ build/%/groute.odb: build/%/groute.hash
 build/%/route.odb: build/%/route.hash
 	LEVEL=$* $(OPENROAD) flow/droute.tcl 2>&1 | tee build/$*/route.log
 
+# The swaps are chosen in one session and made in another, on the routed
+# database as it was read.
 build/%/eco.odb: build/%/eco.hash
 	LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
+	LEVEL=$* $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee build/$*/eco_apply.log
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

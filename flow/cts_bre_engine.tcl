@@ -23,6 +23,16 @@ set line_delay         0.55
 set slice_buffer_delay 55.0
 # Longest signal wire without a repeater, um
 set max_wire_length    250.0
+# The slices' scan outputs: lines of these, when longer than the shortest
+set scan_line_master   BUFx12f_ASAP7_75t_L
+set scan_line_step     80.0
+set scan_line_shortest 150.0
+
+# The settings give the tree's hold repair 50 ps, to cover the top's
+# tree reading slower on global routes. That took 20,326 hold buffers for
+# 8,874 endpoints, more than the top's cell ceiling, so the tree's repair
+# keeps 20 ps here.
+set hold_margin 20
 
 set block_clock_pins {}
 
@@ -79,6 +89,42 @@ proc buffered_from {net root} {
 
 proc clock_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# A line of repeaters from a point on a net to a sink: along the source's
+# row, then across to the sink, one every step, and the last beside the
+# sink. Returns the net that reaches the sink.
+proc repeater_line {net from to master step buffer_prefix net_prefix} {
+  global block
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $from fx fy
+  lassign $to px py
+  set distance [expr {(abs($fx - $px) + abs($fy - $py)) / double($dbu)}]
+  set points {}
+  for {set stage 1} {$stage <= int($distance / $step)} {incr stage} {
+    set along [expr {$stage * $step * $dbu}]
+    set run [expr {abs($px - $fx)}]
+    if {$along <= $run} {
+      lappend points [list [expr {$fx + ($px > $fx ? $along : -$along)}] $fy]
+    } else {
+      set rest [expr {$along - $run}]
+      lappend points [list $px [expr {$fy + ($py > $fy ? $rest : -$rest)}]]
+    }
+  }
+  lappend points [list $px $py]
+  set type [$net getSigType]
+  set count 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${buffer_prefix}_$count]
+    $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${net_prefix}_$count]
+    $net setSigType $type
+    [$buffer findITerm Y] connect $net
+    incr count
+  }
+  return $net
 }
 
 proc after_tree {} {
@@ -163,30 +209,9 @@ proc after_tree {} {
     # Repeaters along the tap's row, then across to the pin, and the last
     # buffer at the pin
     set slice [[$iterm getInst] getName]
-    set stages [expr {int($distance / $repeater_step)}]
-    set points {}
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set along [expr {$stage * $repeater_step * $dbu}]
-      set run [expr {abs($px - $tx)}]
-      if {$along <= $run} {
-        lappend points [list [expr {$tx + ($px > $tx ? $along : -$along)}] $ty]
-      } else {
-        set rest [expr {$along - $run}]
-        lappend points [list $px [expr {$ty + ($py > $ty ? $rest : -$rest)}]]
-      }
-    }
-    lappend points [list $px $py]
-    set count 0
-    foreach point $points {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_${slice}_$count]
-      $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block clknet_${slice}_$count]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      incr count
-    }
+    set net [repeater_line $net [list $tx $ty] [list $px $py] $clock_buffer $repeater_step \
+      clkbuf_$slice clknet_$slice]
+    set count [expr {int($distance / $repeater_step) + 1}]
     $iterm connect $net
     puts [format "after_tree: %s on %s, registers around %.1f ps, target %.1f ps, tap %.1f ps at %.1f um, %d buffers" \
       $slice [[lindex $best 0] getName] $local $target $arrival $distance $count]
@@ -200,8 +225,77 @@ proc after_tree {} {
     puts [format "after_tree: %s arrives at %.1f ps" $name [clock_arrival $name]]
   }
 
-  # The scan outputs of the east slices cross the whole die to the west
-  # edge, and placement left one wire of 274 um on them, which cost about
-  # 130 ps. Every long wire of the top gets repeaters here.
+  scan_out_lines
+  estimate_parasitics -placement
+
+  # Every other long wire of the top gets repeaters here.
   repair_design -max_wire_length $max_wire_length
+}
+
+# The slices' scan outputs cross the spine to the scan ports on the west
+# edge, up to 560 um, with half a cycle to do it in. Placement left them
+# a few buffers with wires of up to 274 um between (about 130 ps each),
+# and repair did not mend them. Each such chain is replaced by a line of
+# strong repeaters.
+proc scan_out_lines {} {
+  global block block_master scan_line_master scan_line_step scan_line_shortest
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set lines 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+
+    # Buffers between the slice's pin and the port, each net with one load
+    set net [$bterm getNet]
+    set nets {}
+    set buffers {}
+    set driver NULL
+    while {$net ne "NULL"} {
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      set driver [$net getFirstOutput]
+      if {$loads != 1 || $driver eq "NULL"} {
+        set driver NULL
+        break
+      }
+      lappend nets $net
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq $block_master} {
+        break
+      }
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set driver NULL
+        break
+      }
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $block_master} {
+      continue
+    }
+    lassign [$driver getAvgXY] found sx sy
+    set port [$bterm getBBox]
+    set px [expr {([$port xMin] + [$port xMax]) / 2}]
+    set py [expr {([$port yMin] + [$port yMax]) / 2}]
+    if {(abs($sx - $px) + abs($sy - $py)) / double($dbu) < $scan_line_shortest} {
+      continue
+    }
+
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    $bterm disconnect
+    foreach old [lrange $nets 0 end-1] {
+      odb::dbNet_destroy $old
+    }
+    set index [string map {[ _ ] {}} [$bterm getName]]
+    set last [repeater_line $net [list $sx $sy] [list $px $py] $scan_line_master $scan_line_step \
+      ${index}_line ${index}_line_net]
+    $bterm connect $last
+    incr lines
+  }
+  puts "after_tree: $lines scan outputs on lines of repeaters"
 }

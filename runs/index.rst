@@ -33,6 +33,9 @@ r11    bre_slice     a36ad54     route      -32.4     -406.8    -5.4  0         
 r12    bre_engine    2b7fd11     groute     +1.5      0.0       -8.0  20,704    --     192,100
 r12    bre_engine    4af1018     groute     --        --        --    0         --     210,661
 r13    bre_engine    6d726d8     groute     -437.1    --        --    0         --     210,661
+r14    bre_engine    ca4610d     groute     -316.1    -42405.7  --    0         --     210,661
+r15    bre_slice     66095b3     eco        +15.0     0.0       +0.2  0         0      18,976
+r16    bre_engine    66095b3     groute     -380.4    -65823.1  --    0         --     210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -47,7 +50,11 @@ routed database with extracted parasitics. Both rows of r12 ran in scratch
 clones with the flow's scripts called stage by stage: the first on views
 of the r11 slice's global route database, with slack after the tree, the
 second on its placed database only. The slack of r13 is at global route
-before its repair, where the worst hold at SS was -115.7 ps.
+before its repair, where the worst hold at SS was -115.7 ps. Run r14 ran
+in a scratch clone on the slice's tree-stage views, and its slack is at
+global route before repair. The figures of r15 are the flow's own in
+sign-off's view after the ECO stage, and sign-off passed setup and hold
+on that database. The slack of r16 is at global route before its repair.
 
 2 Records
 =========
@@ -67,6 +74,9 @@ Each run that decided something has a record of its own:
 - r11_bre_slice_routed.rst, the slice routed to GDS and signed off open
 - r12_bre_engine_spine.rst, the top's global route overflow along the spine
 - r13_bre_engine_routing.rst, the top's clock tree and global route
+- r14_bre_engine_slice_clocks.rst, the top's trial with the slices on lines of their own
+- r15_bre_slice_eco.rst, the slice rebuilt, with threshold swaps on the routed database
+- r16_bre_engine_global_route.rst, the top's tree and global route on the final slice
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

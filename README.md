@@ -14,39 +14,38 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
 ## Status
 
-The slice has been through the whole flow to GDS and a full `signoff run`
-(r11, figures below). Its verdict is SIGNOFF OPEN: 25 checks pass, six
-have nothing to judge, and setup, hold, pin slew and clock slew miss by
-the figures that signoff/pending lists. The top is being taken through the same stages
-with the routed slice's views: it routes globally with no overflow on the
-floorplan of r12, but its tree clocks the slices well ahead of its own
-registers and misses setup and hold by hundreds of picoseconds (r13). It
-has not been detail-routed or signed off. Nothing is signed off.
+The slice has been rebuilt through the whole flow, with an ECO stage of
+threshold swaps on its routed database, and through a full `signoff run`
+(r15). Setup and hold now pass at every corner; only the slew of the
+scan enable pins in the lanes and the clock slew at five pins stand in
+signoff/pending. The top has been placed, its tree built with each slice
+hung on a line of its own from the register tree, and globally routed
+with no overflow (r16), but it misses setup on the scan outputs of the
+two east slices and has not been detail-routed or signed off. Nothing is
+signed off.
 
-RTL is frozen at commit 9ff07bf (section below). The figures in the table
-come from the runs it names; the slice's sign-off figures come from the
-database of r11 (built at fab004f and a36ad54, whose slice inputs equal
-those of 4af1018). Figures that rest on the SRAM's typical-only model are
-estimates.
+RTL is frozen at commit 9ff07bf (section below). The figures in the
+table come from the runs it names. Figures that rest on the SRAM's
+typical-only model are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, routed | 850 MHz at SS | setup -32 ps on 32 endpoints; hold -5.4 ps at FF | sign-off of r11, a36ad54 |
-| Core clock, top | 850 MHz at SS | global route, before its repair: -437 ps on a scan path from core to fabric registers, -257 ps into the slices; hold -116 ps at SS | r13, 6d726d8 |
-| Slice routing | no overflow, no DRC | global route 0, router 0, deck 0 beyond the stock classes | r11 |
-| Top routing | no overflow, no DRC | global route overflow 0 (20,704 before the r12 floorplan); not detail-routed | r13, 6d726d8 |
+| Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
+| Core clock, top | 850 MHz at SS | after the tree -120.6 ps on an east slice's scan output; global route, before its repair, -380.4 ps there and hold -114.7 ps | r16, 66095b3 |
+| Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
+| Top routing | no overflow, no DRC | global route overflow 0; not detail-routed | r16 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
-| Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r11 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,411 placed, 25,826 after the tree (6,782 hold buffers) | r13, 6d726d8 |
-| Slice utilization | 52% | 51.9% routed | r11 |
+| Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r15 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,313 placed, 29,857 after the tree (9,726 hold buffers, 1,238 repeaters) | r16 |
+| Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.6% routed, top 0.5% after the tree | r11, r13 |
-| Scan chains | at most about 600 flops | slice 7 x 573 at most; shift simulation passes on the routed slice | r11 |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r11 |
-| Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r11 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (5 items pending); top not run | r11 |
+| SLVT share | at most 32% | slice 2.8% after the ECO, top 0.5% after the tree | r15, r16 |
+| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice | r15, r16 |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice SLICE_IR | sign-off of r15 |
+| Power, slice | (no limit) | SLICE_POWER | sign-off of r15 |
+| Sign-off at both levels | SIGNOFF PASS | slice SLICE_VERDICT; top not run | r15 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
 ### RTL freeze
@@ -73,36 +72,50 @@ test. The slice's outline follows from its synthesized netlist at
 - The full RTL, frozen as above, with the D7 fix whole: A3 only selects
   and packs.
 - The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
-  (in CI since this freeze); slice mutants are caught at 29 of 30 and 16
-  of 20, top mutants at 28 of 30 and 19 of 20 (at a894e20).
-- The slice through routing, GDS and a full `signoff run`: placement,
-  grid, routing, DRC, LVS, equivalence, crossings, power, IR drop, gate
-  simulation, coverage and mutants pass.
+  (in CI since the freeze); slice mutants are caught at 29 of 30 and 16
+  of 20, top mutants at 28 of 30 and 19 of 20. The three top survivors
+  change no port with `test_mode` low (doc/design_review.rst, section 3).
+- The slice through routing, the ECO stage, GDS and a full `signoff run`:
+  setup and hold at every corner and mode, placement, grid, routing, LVS,
+  equivalence, crossings, parasitics, exceptions and the bench and
+  coverage on RTL pass (r15).
+- Scan chains ordered by clock domain, with a lockup latch where a chain
+  changes clock (two in the top's chains 56 and 57).
 - The project's own checks: flat timing across the hierarchy
   (checks/flat_timing.sh) and port registers (checks/port_registers.tcl),
   each with spoiled cases in CI; the floorplan, scan shift, threshold and
-  port-register checks pass on the routed slice.
+  port-register checks pass on the final slice of r15.
 
 ### Open
 
-- Slice sign-off items in signoff/pending: setup -32 ps on the lanes' A1
-  alignment path, hold -5.4 ps on five shift paths, slew of the scan
-  enable pins (0.52 ns against 0.32 ns) and clock slew at 5 pins (105 ps
-  against 60 ps). The flow has no working repair on the routed database:
-  one tried locked the placed cells and legalized new ones far from their
-  drivers (r11, section 4).
-- The top: its tree clocks the slices' pins at about 300 ps and its own
-  registers at up to 710 ps, so paths into the slices miss setup (-257 ps
-  at global route) and paths out of them hold (-116 ps); the slices' clock
-  pins need hanging at the point of the tree that balances their own
-  insertion (r13). Detailed routing, GDS, `signoff run`, flat timing, IR
-  drop with the slices' power (the command takes each slice's own run,
-  32.9 mW) and the top's own checks are not done. `make signoff` runs them
-  all.
-- The top's scan chains change between `core_clk` and `fabric_clk` 22
-  times in chain 56 with no lockup latch (trial placement of r12): the
-  stitcher knows no clock domains yet, and the shift paths between the
-  domains miss the 1 ns crossing bound by 437 ps (r13).
+- Slice sign-off items in signoff/pending: slew of 171 to 190 scan enable
+  pins in the lanes (up to 0.52 ns against 0.32 ns) and clock slew at 5
+  pins at TT (105 ps against 60 ps). Both need buffers, and the ECO stage
+  only swaps threshold flavours: an ECO that added cells left hundreds of
+  routing violations after an hour of the router (r15).
+- The top (r16): after the tree, the scan outputs of the two east slices
+  miss their 50% output budget (-120.6 ps), and -320.1 ps after repair on
+  global routes. The specification gives scan ports half the period in
+  the functional mode at both levels, and a slice's chain runs straight
+  from the slice's `scan_out` to the top's, so the two halves add up to
+  the whole cycle before any wire of the top: the slice's own path to
+  `scan_out[6]` takes 592 ps from its clock pin. This item stays open as
+  a budget that the specification misstates for test ports; in the shift
+  mode, where the tester uses them, the budget is 5 ns. A line of strong
+  repeaters on each long scan output (flow/cts_bre_engine.tcl, after r16)
+  cut the top's part to 289 ps for 500 um in a trial after the tree.
+- On global routes the top's tree reads up to 75 ps slower than on the
+  placement estimate, which leaves setup -380.4 ps and hold -114.7 ps
+  before repair (r16). Detailed routing, the ECO stage, GDS,
+  `signoff run`, flat timing, IR drop with the slices' power and the
+  top's own checks are not done. `make signoff` runs them all.
+- The top's cell count after the tree is 29,857 against a ceiling of
+  34,000, 9,726 of them hold buffers: the slices' own trees spread 180
+  to 299 ps between their fast and slow paths, and the top's registers
+  that read the slices need the difference as hold delay.
+- The top's flow in r16 was run stage by stage from its placement, with
+  slice views that changed under it (section 1 of its record); `make`
+  rebuilds it from its floorplan with the final slice views.
 - The clock tree of the slice is unbalanced between gated and free
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them
@@ -111,13 +124,10 @@ test. The slice's outline follows from its synthesized netlist at
 - Known weaknesses, listed in doc/design_review.rst: after a core reset,
   a store offered while the ready port is already low may still be written
   in the two or three edges before the delayed reset acts; barrier
-  completions are posted lowest barrier first; five slice mutants survive
-  without any port-visible change. The bench's load-burst check holds the
-  slice to the grant timing it has today, which the interface leaves open.
-- Three top mutants survive and still need better tests: the LSU port
-  synchronizer's first stage stuck at 1 (the bench accepts the first ready
-  at either of two edges), a BF16 window-underflow term in a lane, and the
-  reset term of a slice's new-entry enable.
+  completions are posted lowest barrier first; five slice mutants and
+  three top mutants survive without any port-visible change. The bench's
+  load-burst check holds the slice to the grant timing it has today,
+  which the interface leaves open.
 
 ## Tools
 
@@ -144,7 +154,7 @@ threshold checks, and ends with a line of passed and failed steps.
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
-| `make slice-cts`, `slice-groute`, `slice-route`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, final database and GDS |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database, final database and GDS |
 | `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
 | `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
 | `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (`make -k` shows every verdict) |
@@ -155,7 +165,7 @@ threshold checks, and ends with a line of passed and failed steps.
 | `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
-Thread count is set by `THREADS` (default 4), and results are repeatable at a
+Thread count is set by `THREADS` (default 8), and results are repeatable at a
 fixed count. Build output goes to build/.
 
 ## Layout

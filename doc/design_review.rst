@@ -68,10 +68,10 @@ testbench.
 |     |                                          |          | reset, and a new request waits for   |                       |
 |     |                                          |          | the acknowledge to be low.           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
-| D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | sign-off of r11:      |
-|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | setup -32 ps (open),  |
-|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | ``+test=arith``       |
-|     | fit at SS, and missed setup by 300 to    |          | sum plus one, adjusts the exponent   |                       |
+| D7  | Stage A3 held leading-zero count,        | serious  | A2 adds with leading-zero            | sign-off of r15:      |
+|     | normalize shift, round increment and     |          | anticipation and normalizes. A3      | setup met after the   |
+|     | pack, about 26 gates against the 18 that |          | rounds by selecting the sum or the   | ECO stage,            |
+|     | fit at SS, and missed setup by 300 to    |          | sum plus one, adjusts the exponent   | ``+test=arith``       |
 |     | 450 ps.                                  |          | and packs.                           |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 | D8  | The slice outline left out about 3,300   | serious  | The slice is 137 um by 128 um and    | floorplan check in    |

@@ -67,3 +67,20 @@ SLVT share               2.6%            2.8%
 The figures are the flow's, in sign-off's view. Slew at the scan enable
 pins of the lanes (up to 0.52 ns against 0.32 ns) needs buffers, which
 the ECO no longer adds.
+
+4 Sign-off
+==========
+
+``signoff run signoff/bre_slice.toml --record`` on the final database of
+this run gave SIGNOFF OPEN: 25 checks pass and two stand open in
+signoff/pending::
+
+  setup_slack_func_SS_ns   0.015014     hold_slack_func_FF_ns   0.000224
+  ir_drop_pct              0.1409       power_mw                32.898
+  router_violations        0            drc_violations          0
+  clock_slew_ps            105.448      utilisation_pct         51.94
+
+The open items are the slew at 171 to 190 scan enable pins in the lanes
+(up to 0.524 ns against 0.32 ns) and the clock slew at 5 pins at TT
+(105.4 ps against 60 ps). The project's own floorplan, scan shift,
+threshold share and port-register checks pass on the final slice.

@@ -16,7 +16,8 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
 The slice has been rebuilt through the whole flow, with an ECO stage of
 threshold swaps on its routed database, and through a full `signoff run`
-(r15). Setup and hold now pass at every corner; only the slew of the
+(r15). Its verdict is SIGNOFF OPEN: 25 checks pass, setup and hold
+among them at every corner and in both modes, and only the slew of the
 scan enable pins in the lanes and the clock slew at five pins stand in
 signoff/pending. The top has been placed, its tree built with each slice
 hung on a line of its own from the register tree, and globally routed
@@ -43,9 +44,9 @@ typical-only model are estimates.
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.8% after the ECO, top 0.5% after the tree | r15, r16 |
 | Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice | r15, r16 |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice SLICE_IR | sign-off of r15 |
-| Power, slice | (no limit) | SLICE_POWER | sign-off of r15 |
-| Sign-off at both levels | SIGNOFF PASS | slice SLICE_VERDICT; top not run | r15 |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
+| Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top not run | r15 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
 ### RTL freeze

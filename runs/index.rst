@@ -36,6 +36,7 @@ r13    bre_engine    6d726d8     groute     -437.1    --        --    0         
 r14    bre_engine    ca4610d     groute     -316.1    -42405.7  --    0         --     210,661
 r15    bre_slice     66095b3     eco        +15.0     0.0       +0.2  0         0      18,976
 r16    bre_engine    66095b3     groute     -380.4    -65823.1  --    0         --     210,661
+r17    bre_engine    c67486b     cts        -94.9     -504.3    --    --        --     210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -55,6 +56,10 @@ in a scratch clone on the slice's tree-stage views, and its slack is at
 global route before repair. The figures of r15 are the flow's own in
 sign-off's view after the ECO stage, and sign-off passed setup and hold
 on that database. The slack of r16 is at global route before its repair.
+Run r17 is ``make engine-groute`` on the final slice of r15, with the
+lines of repeaters on the slices' scan outputs; its slack is after the
+tree, where r16 read -120.6 ps and TNS -1295.0 ps, and it is described in
+section 4 of r16's record.
 
 2 Records
 =========

@@ -83,3 +83,11 @@ brought the top's part to 289 ps for 500 um::
 The misses that remain are the specification's budget, which counts the
 scan ports in the functional mode, where no tester reads them. In the
 shift mode they have 5 ns.
+
+Run r17 then rebuilt the top with ``make engine-groute`` from its
+floorplan on the final slice views, with those lines in the flow. After
+the tree it had 29,300 cells (9,108 hold buffers for 6,356 endpoints),
+the slices' pins at the same arrivals as here (231.5 to 366.6 ps), and::
+
+  core_clk   scan_out[27] (output)    -94.9 ps    TNS -504.3 ps
+  hold, SS   u_ingress.g_entry[2].addr[2]/D   +21.2 ps

@@ -32,14 +32,14 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | after the tree -120.6 ps on an east slice's scan output; global route, before its repair, -380.4 ps there and hold -114.7 ps | r16, 66095b3 |
+| Core clock, top | 850 MHz at SS | after the tree -94.9 ps on an east slice's scan output (r17); global route, before its repair, -380.4 ps there and hold -114.7 ps (r16) | r16, 66095b3; r17, c67486b |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
 | Top routing | no overflow, no DRC | global route overflow 0; not detail-routed | r16 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r15 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,313 placed, 29,857 after the tree (9,726 hold buffers, 1,238 repeaters) | r16 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,313 placed, 29,300 after the tree (9,108 hold buffers) | r17 |
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.8% after the ECO, top 0.5% after the tree | r15, r16 |
@@ -94,9 +94,9 @@ test. The slice's outline follows from its synthesized netlist at
   pins at TT (105 ps against 60 ps). Both need buffers, and the ECO stage
   only swaps threshold flavours: an ECO that added cells left hundreds of
   routing violations after an hour of the router (r15).
-- The top (r16): after the tree, the scan outputs of the two east slices
-  miss their 50% output budget (-120.6 ps), and -320.1 ps after repair on
-  global routes. The specification gives scan ports half the period in
+- The top: after the tree, the scan outputs of the two east slices miss
+  their 50% output budget (-94.9 ps in r17), and missed by -320.1 ps after
+  repair on global routes in r16, before they had repeater lines. The specification gives scan ports half the period in
   the functional mode at both levels, and a slice's chain runs straight
   from the slice's `scan_out` to the top's, so the two halves add up to
   the whole cycle before any wire of the top: the slice's own path to
@@ -110,13 +110,14 @@ test. The slice's outline follows from its synthesized netlist at
   before repair (r16). Detailed routing, the ECO stage, GDS,
   `signoff run`, flat timing, IR drop with the slices' power and the
   top's own checks are not done. `make signoff` runs them all.
-- The top's cell count after the tree is 29,857 against a ceiling of
-  34,000, 9,726 of them hold buffers: the slices' own trees spread 180
-  to 299 ps between their fast and slow paths, and the top's registers
-  that read the slices need the difference as hold delay.
-- The top's flow in r16 was run stage by stage from its placement, with
-  slice views that changed under it (section 1 of its record); `make`
-  rebuilds it from its floorplan with the final slice views.
+- The top's cell count after the tree is 29,300 against a ceiling of
+  34,000, 9,108 of them hold buffers (r17): the slices' own trees spread
+  180 to 299 ps between their fast and slow paths, and the top's
+  registers that read the slices need the difference as hold delay.
+- The tree and global route of r16 were run stage by stage from its
+  placement, with slice views that changed under it (section 1 of its
+  record). Run r17 rebuilt the top with `make` on the final slice views
+  and reached the tree; its global route had not finished at this commit.
 - The clock tree of the slice is unbalanced between gated and free
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them

@@ -91,3 +91,11 @@ the slices' pins at the same arrivals as here (231.5 to 366.6 ps), and::
 
   core_clk   scan_out[27] (output)    -94.9 ps    TNS -504.3 ps
   hold, SS   u_ingress.g_entry[2].addr[2]/D   +21.2 ps
+
+Its global route had no overflow (15.97% of the resources used). Before
+repair the flow's view read -435.9 ps at the scan enable of
+``u_lsu_port.g_landing[0].data[248]``, a path that exists only because
+flow sessions time ``scan_en`` within one cycle (sign-off holds it
+constant), and hold -74.2 ps at SS on a shift path into
+``u_lsu_port.g_landing[4]``. Its repair was still running when this
+record was written.

@@ -117,7 +117,8 @@ test. The slice's outline follows from its synthesized netlist at
 - The tree and global route of r16 were run stage by stage from its
   placement, with slice views that changed under it (section 1 of its
   record). Run r17 rebuilt the top with `make` on the final slice views
-  and reached the tree; its global route had not finished at this commit.
+  and reached the tree and global route (overflow 0); the repair on
+  global routes had not finished at this commit.
 - The clock tree of the slice is unbalanced between gated and free
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them

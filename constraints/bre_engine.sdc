@@ -94,9 +94,8 @@ set_input_delay  {*}$core_outside -min 0   $net_inputs
 set_output_delay {*}$core_outside -max $net_budget $net_outputs
 set_output_delay {*}$core_outside -min 0   $net_outputs
 
-# Test ports. Flow sessions time scan_en from the clock edge, so that its
-# tree at the top and the slices' own trees share one whole cycle; sign-off
-# holds it constant in both modes, where the 50% budget stands.
+# Test ports. Sign-off holds scan_en constant in both modes, where the 50%
+# budget stands; flow sessions bound its tree separately (below).
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay  {*}$core_outside -min 0 $test_inputs
@@ -149,10 +148,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# Flow sessions time scan_en from the core clock edge, and its tree reaches
-# the fabric registers' scan enables too. Those get the same core cycle as
-# the rest of the tree rather than the crossing bound, which the tree alone
-# exceeds. Sign-off holds scan_en constant.
+# Flow sessions leave scan_en free, so that its tree is buffered and the
+# shift paths get hold repair. The tester changes scan_en only between
+# cycles of the 10 ns shift clock, and sign-off holds it constant in both
+# modes, so no core-cycle path starts at it. The flow bounds its tree, to
+# the scan enables of both clocks' registers, by the shift mode's test-input
+# budget of half the shift period. Timed in one core cycle instead, the
+# tree across the top came to 1.5 ns at global route (run r17), and setup
+# repair spent its moves on those pins.
 if {[info exists ::mode]} {
-  set_max_delay $core_period -from [get_ports scan_en] -to [get_clocks fabric_clk]
+  set_max_delay 5000 -from [get_ports scan_en]
 }

@@ -127,13 +127,139 @@ proc repeater_line {net from to master step buffer_prefix net_prefix} {
   return $net
 }
 
+# The top's tree reads slower on global routes than on the placement
+# estimate. In a probe on the tree of run r17, the gated branches of the
+# LSU port's registers and of the crossbar rows, under the crowded south
+# edge and spine, read up to 2.6 times their estimated wire capacitance,
+# the clock tree's nets 1.2 times on the whole, and the landing registers
+# 90 ps later, while the slices' lines read 1.07 times. The slice's own
+# tree read within 7 ps of its global routes once routed. So the standing
+# tree is routed globally here, and each of its cells and nets gets the
+# derate that brings its delay on the placement estimate to its delay on
+# global routes. The slices' balance and the tree's repair then see the
+# tree as global routing will. Derates stay in this session only.
+set calibrate_clamp {0.8 3.0}
+
+# Clock pins in the tree: {net driver_pin {sink_pin ...}} of each clock net
+# driven by a cell, and {instance input output} of each cell that drives one.
+proc tree_pins {} {
+  global block
+  set nets {}
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    lappend nets [list [$net getName] [$inst getName]/[[$driver getMTerm] getName] $sinks]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$input ne ""} {
+      lappend cells [list [$inst getName] $input [$inst getName]/[[$driver getMTerm] getName]]
+    }
+  }
+  return [list $nets $cells]
+}
+
+proc tree_arrivals {pins} {
+  set arrivals {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set value [get_property $pin arrival_max_rise]
+      if {[string is double -strict $value]} {
+        dict set arrivals $name $value
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc calibrate_tree {} {
+  global signal_layers clock_layers layer_adjustments calibrate_clamp
+  lassign [tree_pins] nets cells
+  set pins {}
+  foreach net $nets {
+    lappend pins [lindex $net 1] {*}[lindex $net 2]
+  }
+  set pins [lsort -unique $pins]
+  estimate_parasitics -placement
+  set before [tree_arrivals $pins]
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route
+  estimate_parasitics -global_routing
+  set after [tree_arrivals $pins]
+  estimate_parasitics -placement
+
+  lassign $calibrate_clamp low high
+  set delays {}
+  foreach cell $cells {
+    lassign $cell inst input output
+    if {![dict exists $before $input] || ![dict exists $before $output] || ![dict exists $after $input] || ![dict exists $after $output]} {
+      continue
+    }
+    set old [expr {[dict get $before $output] - [dict get $before $input]}]
+    set new [expr {[dict get $after $output] - [dict get $after $input]}]
+    if {$old > 1.0} {
+      lappend delays cell [get_cells $inst] [expr {min($high, max($low, $new / $old))}]
+    }
+  }
+  foreach net $nets {
+    lassign $net name driver sinks
+    set old 0.0
+    set new 0.0
+    foreach sink $sinks {
+      if {[dict exists $before $sink] && [dict exists $after $sink] && [dict exists $before $driver] && [dict exists $after $driver]} {
+        set old [expr {$old + [dict get $before $sink] - [dict get $before $driver]}]
+        set new [expr {$new + [dict get $after $sink] - [dict get $after $driver]}]
+      }
+    }
+    if {$old > 1.0} {
+      lappend delays net [get_nets $name] [expr {min($high, max($low, $new / $old))}]
+    }
+  }
+  # STA warns of each derate over 2; the branches under the crowded edge
+  # reach 3.
+  suppress_message STA 469
+  set cell_count 0
+  set net_count 0
+  foreach {kind object ratio} $delays {
+    set option [dict get {cell -cell_delay net -net_delay} $kind]
+    set_timing_derate -clock $option -early [expr {0.95 * $ratio}] $object
+    set_timing_derate -clock $option -late  [expr {1.05 * $ratio}] $object
+    incr ${kind}_count
+  }
+  set ratios [lsort -real [lmap {kind object ratio} $delays {set ratio}]]
+  puts [format "calibrate_tree: %d cells and %d nets derated, %.2f to %.2f, median %.2f" \
+    $cell_count $net_count [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]]]
+}
+
 proc after_tree {} {
   global block block_clock_pins clock_buffer balance_radius balance_clock repeater_step line_delay slice_buffer_delay max_wire_length
   set balance_root [lindex $block_clock_pins 1]
   estimate_parasitics -placement
   set ::clock_tree_built 1
   read_constraints func
-  estimate_parasitics -placement
+  calibrate_tree
 
   set insertion [block_insertion]
   puts [format "after_tree: slice insertion delay %.1f ps (slow model)" $insertion]

@@ -210,6 +210,14 @@ proc calibrate_tree {} {
   set after [tree_arrivals $pins]
   estimate_parasitics -placement
 
+  # This routing's guides would otherwise be written with the tree's
+  # database, and the incremental routing of the global route stage then
+  # stopped on an edge whose usage had wrapped below zero (GRT-0228).
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+  grt::clear_route_guides
+
   lassign $calibrate_clamp low high
   set delays {}
   foreach cell $cells {

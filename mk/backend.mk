@@ -38,6 +38,10 @@ build/%/eco.hash: build/%/route.odb flow/eco.tcl flow/eco_apply.tcl flow/corners
 build/%/final.hash: build/%/eco.odb flow/final.tcl $(SESSION) FORCE
 	$(input_hash)
 
+# The settings source the top's options for repair on global routes, which
+# act in that stage alone.
+build/bre_engine/groute.hash: flow/groute_bre_engine.tcl
+
 # The top streams the routed slice into its own GDS.
 build/bre_engine/final.hash: build/bre_slice/final/bre_slice.gds
 

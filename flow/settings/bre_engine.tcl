@@ -106,9 +106,16 @@ if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing]
         lset args [expr {$margin + 1}] 0
       }
     }
+    if {[string match *groute.tcl [info script]]} {
+      lappend args {*}[groute_repair_options {*}$args]
+    }
     uplevel 1 [list resizer_repair_timing {*}$args]
   }
 }
+
+# Further options of repair on global routes, kept apart so that they
+# change the global route stage alone
+source flow/groute_bre_engine.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -6,6 +6,10 @@
 include = "signoff/bre_engine.limits.toml"
 design  = "designs/bre_engine.json"
 
+# The top is eleven times the slice's area, so every tool's time-out is
+# tripled for it.
+patience = 3
+
 # The slice's views come from its routed database. CI's early run of the
 # top, ahead of any routing, points this at the views of the placed slice.
 [vars]

@@ -37,6 +37,7 @@ r14    bre_engine    ca4610d     groute     -316.1    -42405.7  --    0         
 r15    bre_slice     66095b3     eco        +15.0     0.0       +0.2  0         0      18,976
 r16    bre_engine    66095b3     groute     -380.4    -65823.1  --    0         --     210,661
 r17    bre_engine    c67486b     cts        -94.9     -504.3    --    --        --     210,661
+r18    bre_engine    7720833     groute     -274.2    -10601.6  -21.1 0         --     210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -59,7 +60,9 @@ on that database. The slack of r16 is at global route before its repair.
 Run r17 is ``make engine-groute`` on the final slice of r15, with the
 lines of repeaters on the slices' scan outputs; its slack is after the
 tree, where r16 read -120.6 ps and TNS -1295.0 ps, and it is described in
-section 4 of r16's record.
+section 4 of r16's record. Run r18 is ``make engine-groute`` from
+synthesis with the tree calibrated to its global-route delays; its slack
+is the global route stage's own after repair.
 
 2 Records
 =========
@@ -82,6 +85,7 @@ Each run that decided something has a record of its own:
 - r14_bre_engine_slice_clocks.rst, the top's trial with the slices on lines of their own
 - r15_bre_slice_eco.rst, the slice rebuilt, with threshold swaps on the routed database
 - r16_bre_engine_global_route.rst, the top's tree and global route on the final slice
+- r18_bre_engine_routed.rst, the top's tree repaired on global-route delays, and its routing
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

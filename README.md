@@ -19,11 +19,12 @@ threshold swaps on its routed database, and through a full `signoff run`
 (r15). Its verdict is SIGNOFF OPEN: 25 checks pass, setup and hold
 among them at every corner and in both modes, and only the slew of the
 scan enable pins in the lanes and the clock slew at five pins stand in
-signoff/pending. The top has been placed, its tree built with each slice
-hung on a line of its own from the register tree, and globally routed
-with no overflow (r16), but it misses setup on the scan outputs of the
-two east slices and has not been detail-routed or signed off. Nothing is
-signed off.
+signoff/pending. The top was rebuilt with its tree repaired on the
+delays that global routing gives it, and went through global routing
+with no overflow and its repair (r18, commit 7720833): setup -274.2 ps
+on an east slice's scan output, hold -21.1 ps at FF. Its detailed route
+had not finished at this commit, so the top has no GDS and no sign-off
+run yet. Nothing is signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the
 table come from the runs it names. Figures that rest on the SRAM's
@@ -32,17 +33,17 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | after the tree -94.9 ps on an east slice's scan output (r17); global route, before its repair, -380.4 ps there and hold -114.7 ps (r16) | r16, 66095b3; r17, c67486b |
+| Core clock, top | 850 MHz at SS | global route after repair: setup -274.2 ps at SS on `scan_out[54]` (TNS -10,601.6 ps), -82.5 ps at FF on `lsu_rsp_valid`; hold -11.7 ps at SS, -21.1 ps at FF | r18, 7720833 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
-| Top routing | no overflow, no DRC | global route overflow 0; not detail-routed | r16 |
+| Top routing | no overflow, no DRC | global route overflow 0; detailed route not finished at this commit | r18 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r15 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,313 placed, 29,300 after the tree (9,108 hold buffers) | r17 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,551 placed, 33,903 after the tree (13,558 hold buffers), 34,370 after global route | r18 |
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.8% after the ECO, top 0.5% after the tree | r15, r16 |
+| SLVT share | at most 32% | slice 2.8% after the ECO, top 2.1% after global route | r15, r18 |
 | Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice | r15, r16 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
@@ -94,9 +95,10 @@ test. The slice's outline follows from its synthesized netlist at
   pins at TT (105 ps against 60 ps). Both need buffers, and the ECO stage
   only swaps threshold flavours: an ECO that added cells left hundreds of
   routing violations after an hour of the router (r15).
-- The top: after the tree, the scan outputs of the two east slices miss
-  their 50% output budget (-94.9 ps in r17), and missed by -320.1 ps after
-  repair on global routes in r16, before they had repeater lines. The specification gives scan ports half the period in
+- The top: the scan outputs of the east slices miss their 50% output
+  budget, by -274.2 ps on `scan_out[54]` after repair on global routes
+  (r18; -94.9 ps after the tree in r17). The specification gives scan
+  ports half the period in
   the functional mode at both levels, and a slice's chain runs straight
   from the slice's `scan_out` to the top's, so the two halves add up to
   the whole cycle before any wire of the top: the slice's own path to
@@ -105,20 +107,34 @@ test. The slice's outline follows from its synthesized netlist at
   mode, where the tester uses them, the budget is 5 ns. A line of strong
   repeaters on each long scan output (flow/cts_bre_engine.tcl, after r16)
   cut the top's part to 289 ps for 500 um in a trial after the tree.
-- On global routes the top's tree reads up to 75 ps slower than on the
-  placement estimate, which leaves setup -380.4 ps and hold -114.7 ps
-  before repair (r16). Detailed routing, the ECO stage, GDS,
-  `signoff run`, flat timing, IR drop with the slices' power and the
-  top's own checks are not done. `make signoff` runs them all.
-- The top's cell count after the tree is 29,300 against a ceiling of
-  34,000, 9,108 of them hold buffers (r17): the slices' own trees spread
-  180 to 299 ps between their fast and slow paths, and the top's
-  registers that read the slices need the difference as hold delay.
-- The tree and global route of r16 were run stage by stage from its
-  placement, with slice views that changed under it (section 1 of its
-  record). Run r17 rebuilt the top with `make` on the final slice views
-  and reached the tree and global route (overflow 0); the repair on
-  global routes had not finished at this commit.
+- The top's tree reads slower on global routes than on the placement
+  estimate, most under the crowded south edge and spine (clock nets up to
+  2.6 times their estimated capacitance). The tree stage now routes the
+  tree globally and derates each tree cell and net to its global-route
+  delay before the slices are balanced and the tree repaired, which left
+  96 hold endpoints for repair on global routes instead of 819 (r18
+  against r17). The tree still spreads the top's registers over about
+  175 ps (486 to 662 ps at SS), and the lines to slices 2, 3, 6 and 7
+  reach them 80 to 150 ps later than the registers around them ask; the
+  LSU port's inputs and outputs carry the cost in hold buffers and setup.
+- Setup repair inside the incremental global route of the top stopped
+  twice on a gcell edge whose usage had wrapped below zero (GRT-0228);
+  with buffer removal left out (flow/groute_bre_engine.tcl) it runs
+  through. The cause in the router is not known.
+- The top's detailed route, ECO stage, GDS, `signoff run`, flat timing,
+  IR drop with the slices' power and the top's own checks had not run at
+  this commit. `make signoff` runs them all.
+- The top's ECO stage swaps a cell to a slower flavour for hold only
+  while the design's worst setup slack stays at or above zero. The top's
+  scan outputs miss setup by the specification's budget, so at the top
+  that step can keep no swap while they miss, and hold is left to repair
+  on global routes.
+- The top's cell count after global route is 34,370 (r18), 13,749 of
+  them hold buffers: the slices' own trees spread 180 to 299 ps between
+  their fast and slow paths, and the top's registers that read the
+  slices need the difference as hold delay. The specification's cell
+  figure for the top is 34,000; sign-off bounds the synthesized cells
+  at 1.5 times it.
 - The clock tree of the slice is unbalanced between gated and free
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them

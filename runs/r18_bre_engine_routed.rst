@@ -94,5 +94,20 @@ With the routes made whole again, the stage's report reads::
 4 Detailed route and after
 ==========================
 
-Detailed routing was still running when this record was first written:
-its first pass took 26 minutes and left 20,627 violations.
+Detailed routing (``make engine-final``, 8 threads, at most 64 passes)
+converged slowly. Violations after each pass (the router's own count),
+and the pass's time::
+
+  pass 0   23,818   26 min      pass 4   3,120   6 min
+  pass 1   11,231   28 min      pass 5   2,435   5 min
+  pass 2   10,138   12 min      pass 6   2,010   4 min
+  pass 3    4,080    9 min      pass 7   1,821   4 min
+                                pass 8   1,436   5 min
+                                pass 9   1,330   7 min
+
+After pass 2 they were spacing, end-of-line keep-out and shorts on M2 to
+M4 above all (eolKeepOut 1,236 on M2, 899 on M3 and 1,826 on M4; shorts
+597, 552 and 688), the layers that carry the spine's buses and reach the
+cells' pins. Global routing had found room for every net with the
+top's layer adjustments (M2 0.25, M3 0.20, M4 0.10), which leave the
+detailed router less slack than the slice's (0.30, 0.25, 0.15).

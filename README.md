@@ -23,8 +23,9 @@ signoff/pending. The top was rebuilt with its tree repaired on the
 delays that global routing gives it, and went through global routing
 with no overflow and its repair (r18, commit 7720833): setup -274.2 ps
 on an east slice's scan output, hold -21.1 ps at FF. Its detailed route
-had not finished at this commit, so the top has no GDS and no sign-off
-run yet. Nothing is signed off.
+converges slowly on the spine's lower layers (1,330 violations after ten
+passes, which were still going on at this commit), so the top has no GDS
+and no sign-off run yet. Nothing is signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the
 table come from the runs it names. Figures that rest on the SRAM's
@@ -35,7 +36,7 @@ typical-only model are estimates.
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
 | Core clock, top | 850 MHz at SS | global route after repair: setup -274.2 ps at SS on `scan_out[54]` (TNS -10,601.6 ps), -82.5 ps at FF on `lsu_rsp_valid`; hold -11.7 ps at SS, -21.1 ps at FF | r18, 7720833 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
-| Top routing | no overflow, no DRC | global route overflow 0; detailed route not finished at this commit | r18 |
+| Top routing | no overflow, no DRC | global route overflow 0; detailed route at 1,330 violations after 10 passes, not finished | r18 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |

@@ -37,7 +37,7 @@ r14    bre_engine    ca4610d     groute     -316.1    -42405.7  --    0         
 r15    bre_slice     66095b3     eco        +15.0     0.0       +0.2  0         0      18,976
 r16    bre_engine    66095b3     groute     -380.4    -65823.1  --    0         --     210,661
 r17    bre_engine    c67486b     cts        -94.9     -504.3    --    --        --     210,661
-r18    bre_engine    7720833     groute     -274.2    -10601.6  -21.1 0         --     210,661
+r18    bre_engine    7720833     route      -281.9    -14941.9  -21.9 0         0      210,661
 =====  ============  ==========  =========  ========  ========  ====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -61,8 +61,10 @@ Run r17 is ``make engine-groute`` on the final slice of r15, with the
 lines of repeaters on the slices' scan outputs; its slack is after the
 tree, where r16 read -120.6 ps and TNS -1295.0 ps, and it is described in
 section 4 of r16's record. Run r18 is ``make engine-groute`` from
-synthesis with the tree calibrated to its global-route delays; its slack
-is the global route stage's own after repair.
+synthesis with the tree calibrated to its global-route delays, then
+``make engine-final``; its slack is the route stage's own on extracted
+routes, in the flow's view, before the ECO stage, and its DRC column is
+the router's count.
 
 2 Records
 =========

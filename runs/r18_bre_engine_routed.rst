@@ -95,15 +95,18 @@ With the routes made whole again, the stage's report reads::
 ==========================
 
 Detailed routing (``make engine-final``, 8 threads, at most 64 passes)
-converged slowly. Violations after each pass (the router's own count),
-and the pass's time::
+converged slowly at first, then came clean after 22 passes in 2 hours 42
+minutes. Violations after each pass (the router's own count), and the
+pass's time::
 
-  pass 0   23,818   26 min      pass 4   3,120   6 min
-  pass 1   11,231   28 min      pass 5   2,435   5 min
-  pass 2   10,138   12 min      pass 6   2,010   4 min
-  pass 3    4,080    9 min      pass 7   1,821   4 min
-                                pass 8   1,436   5 min
-                                pass 9   1,330   7 min
+  pass 0   23,818   26 min      pass 8    1,436   5 min    pass 16   16   1 min
+  pass 1   11,231   28 min      pass 9    1,330   7 min    pass 17   16   5 min
+  pass 2   10,138   12 min      pass 10     844   7 min    pass 18   12   0 min
+  pass 3    4,080    9 min      pass 11     552   9 min    pass 19   12   0 min
+  pass 4    3,120    6 min      pass 12     384   8 min    pass 20   12   0 min
+  pass 5    2,435    5 min      pass 13     230   4 min    pass 21    0   6 min
+  pass 6    2,010    4 min      pass 14     232   7 min
+  pass 7    1,821    4 min      pass 15      89   6 min
 
 After pass 2 they were spacing, end-of-line keep-out and shorts on M2 to
 M4 above all (eolKeepOut 1,236 on M2, 899 on M3 and 1,826 on M4; shorts
@@ -111,3 +114,15 @@ M4 above all (eolKeepOut 1,236 on M2, 899 on M3 and 1,826 on M4; shorts
 cells' pins. Global routing had found room for every net with the
 top's layer adjustments (M2 0.25, M3 0.20, M4 0.10), which leave the
 detailed router less slack than the slice's (0.30, 0.25, 0.15).
+
+The antenna check found no violation. On the extracted routes, in the
+flow's view (scan_en free), the route stage's report reads::
+
+  setup SS  scan_out[27] (output)                   -281.9 ps
+  setup FF  scan_out[55] (output)                    -58.7 ps
+  hold  SS  u_lsu_port.g_landing[5].data[84]/SI      -10.5 ps
+  hold  FF  u_lsu_port.g_landing[0].data[9]/SI       -21.9 ps
+  TNS (max)                                       -14,941.9 ps
+
+The ECO stage, the final database and GDS, the views and the top's
+sign-off followed in the same make; see section 5 where they finished.

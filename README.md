@@ -23,9 +23,10 @@ signoff/pending. The top was rebuilt with its tree repaired on the
 delays that global routing gives it, and went through global routing
 with no overflow and its repair (r18, commit 7720833): setup -274.2 ps
 on an east slice's scan output, hold -21.1 ps at FF. Its detailed route
-converges slowly on the spine's lower layers (1,330 violations after ten
-passes, which were still going on at this commit), so the top has no GDS
-and no sign-off run yet. Nothing is signed off.
+came clean after 22 passes (2 h 42 min), with no antenna violation; on
+the extracted routes setup is -281.9 ps on `scan_out[27]` and hold
+-21.9 ps at FF. The top's ECO stage, GDS and sign-off run had not
+finished at this commit. Nothing is signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the
 table come from the runs it names. Figures that rest on the SRAM's
@@ -34,9 +35,9 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | global route after repair: setup -274.2 ps at SS on `scan_out[54]` (TNS -10,601.6 ps), -82.5 ps at FF on `lsu_rsp_valid`; hold -11.7 ps at SS, -21.1 ps at FF | r18, 7720833 |
+| Core clock, top | 850 MHz at SS | routed, extracted, flow's view before the ECO stage: setup -281.9 ps at SS on `scan_out[27]`, -58.7 ps at FF on `scan_out[55]`; hold -10.5 ps at SS, -21.9 ps at FF | r18, 7720833 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
-| Top routing | no overflow, no DRC | global route overflow 0; detailed route at 1,330 violations after 10 passes, not finished | r18 |
+| Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off's routing and DRC checks not run | r18 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
@@ -122,9 +123,15 @@ test. The slice's outline follows from its synthesized netlist at
   twice on a gcell edge whose usage had wrapped below zero (GRT-0228);
   with buffer removal left out (flow/groute_bre_engine.tcl) it runs
   through. The cause in the router is not known.
-- The top's detailed route, ECO stage, GDS, `signoff run`, flat timing,
-  IR drop with the slices' power and the top's own checks had not run at
-  this commit. `make signoff` runs them all.
+- The top's ECO stage, GDS, views, `signoff run`, flat timing, IR drop
+  with the slices' power and the top's own checks had not finished at
+  this commit. `make signoff` runs them all. Hold at the top misses by
+  up to 21.9 ps at FF on scan inputs of the LSU port's landing registers
+  after routing.
+- The top's detailed route took 2 h 42 min: 23,818 violations after its
+  first pass and over a thousand until its tenth, on M2 to M4 under the
+  spine's buses, whose global-route adjustments (M2 0.25, M3 0.20, M4
+  0.10) are looser than the slice's.
 - The top's ECO stage swaps a cell to a slower flavour for hold only
   while the design's worst setup slack stays at or above zero. The top's
   scan outputs miss setup by the specification's budget, so at the top

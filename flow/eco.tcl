@@ -51,9 +51,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Where violations remain, the resizer's last-gasp phase sized 76 of the
+# top's cells up despite the sequence (r18), so it is left out.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp
 
 # Hold: the cell that drives a missing endpoint takes the next slower
 # flavour, while setup stays met. In the slice these are scan inputs,

@@ -468,7 +468,12 @@ proc group_registers {prefix} {
   }
   set registers {}
   foreach cell $cells {
+    # A port-to-port path brings the top's own instance among the start
+    # points; it has no database instance and is no register.
     set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} {
+      continue
+    }
     if {[kind $inst] eq "flop"} {
       dict set registers [$inst getName] $cell
     }

@@ -124,5 +124,82 @@ flow's view (scan_en free), the route stage's report reads::
   hold  FF  u_lsu_port.g_landing[0].data[9]/SI       -21.9 ps
   TNS (max)                                       -14,941.9 ps
 
-The ECO stage, the final database and GDS, the views and the top's
-sign-off followed in the same make; see section 5 where they finished.
+.. image:: images/r18_bre_engine_route.png
+
+5 ECO stage, final and views
+============================
+
+The ECO stage first stopped the make. In sign-off's view (scan_en held
+low) it found 541 setup endpoints, the worst ``scan_out[27]`` at
+-289.7 ps, and hold -13.9 ps at SS and -21.9 ps at FF. Its repair, told
+to use only threshold swaps (``-sequence vt_swap``; the resizer reported
+the move sequence as VTSwapSpeed alone), changed 920 cells: 844 swaps,
+but in a last phase after the swaps (the resizer's last-gasp moves, which
+the slice's repair, with every endpoint met, never reached) it also
+sized 61 cells up and 15 to a matching footprint. The stage's own guard
+stopped it on the first new outline (``place9893``, BUFx10 to BUFx12f).
+
+Commit a9395ff leaves that phase out. ``make engine-final engine-views``
+then ran the slice's ECO stage again, which gave the same 63 swaps and
+the same views as before, and the top's: 842 threshold swaps and no
+other change, TNS -3,480.2 ps at the ends against -13,716.5 ps before,
+and the worst setup and hold unchanged (-289.7 ps at ``scan_out[27]``,
+-13.9 ps at SS and -21.9 ps at FF), since the scan outputs' paths have
+no faster flavour left and the hold step keeps no swap while the design
+misses setup. SLVT rose to 4.5% of the top's cells. The final stage
+then wrote the top's database, netlist, DEF and GDS with the slices'
+GDS, and the views stage its abstract and timing views.
+
+6 Checks on the final top
+=========================
+
+Each ran on the final database, netlist and extraction of this run:
+
+- Flat timing (checks/flat_timing.sh: the top's netlist with each
+  slice's netlist and extraction, in sta, one corner a session), in the
+  functional mode::
+
+    SS  setup -286.4 ps at scan_out[27], TNS -17,085.7 ps
+        hold  -17.1 ps at u_ingress.g_entry[3].data[119]/D
+    FF  setup  -69.3 ps at scan_out[55], TNS -307.7 ps
+        hold  -22.9 ps at u_lsu_port.g_landing[0].data[17]/D
+
+  In the shift mode it reads -5,115.3 ps at SS and -4,763.6 ps at FF,
+  both on ``lsu_rsp_valid`` (TNS -248,102.1 ps at SS), with the same
+  hold as above. There the test mode passes the core reset straight
+  through the synchronizers to the ready and valid ports, and the
+  constraints bound that path by the reset's 1 ns maximum delay while
+  the port keeps the shift mode's 5 ns output delay, which no path can
+  meet. All four sessions fail.
+- Port registers (checks/port_registers.tcl) fail on insertion delay.
+  Its first run on the top stopped with a script error: a port-to-port
+  path brings the top's own instance among the start points, which has
+  no database instance. The check now passes over that instance, and
+  reads (SS, ps)::
+
+    group      registers   mean    min     max    spread
+    net_in_         1106   574.0   550.0   603.0   53.1
+    net_out_           9   568.8   549.1   591.4   42.3
+    lsu_             828   568.2   452.5   605.9  153.4   over 60
+    ahb_              46   167.5   158.0   220.1   62.2   over 60
+
+  Its structure part passes (ready ports, 558 skid flops for 279 LSU
+  inputs).
+- Floorplan (checks/floorplan.tcl) passes: 10 chains, the longest 538
+  flops, all 5,376 scan flops chained, every scan flop on scan_en,
+  signals on M2 to M7.
+- Threshold share (checks/vt_share.tcl) passes: SLVT 1,547 of 34,370
+  cells, 4.5%, against 32%.
+- Scan shift simulation of the final netlist (checks/scan_shift.sh): still
+  running in Icarus when this record was written, so not judged.
+
+7 Partial sign-off
+==================
+
+``signoff run signoff/bre_engine.toml --only placement,macros,grid,
+routing,antenna,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,corners`` on the final top, in a folder of its own, was still
+running when this record was written. Placement passed (4 of 4 items),
+and antenna is not applicable (the kit has no antenna rules). A full
+run, with the function groups, power, IR drop, the DRC deck and LVS,
+has not been made.

@@ -19,14 +19,16 @@ threshold swaps on its routed database, and through a full `signoff run`
 (r15). Its verdict is SIGNOFF OPEN: 25 checks pass, setup and hold
 among them at every corner and in both modes, and only the slew of the
 scan enable pins in the lanes and the clock slew at five pins stand in
-signoff/pending. The top was rebuilt with its tree repaired on the
-delays that global routing gives it, and went through global routing
-with no overflow and its repair (r18, commit 7720833): setup -274.2 ps
-on an east slice's scan output, hold -21.1 ps at FF. Its detailed route
-came clean after 22 passes (2 h 42 min), with no antenna violation; on
-the extracted routes setup is -281.9 ps on `scan_out[27]` and hold
--21.9 ps at FF. The top's ECO stage, GDS and sign-off run had not
-finished at this commit. Nothing is signed off.
+signoff/pending. The top has now been built by make through the whole
+flow too (r18, commits 7720833 and a9395ff): its tree repaired on the
+delays that global routing gives it, global route overflow 0, detailed
+route clean after 22 passes, 842 threshold swaps in the ECO stage, GDS
+with the slices' GDS, and views. It misses setup on the east slices'
+scan outputs by the specification's scan-port budget (-289.7 ps) and
+hold by up to 21.9 ps at FF. Flat timing has run and fails on those
+misses. The top's `signoff run` has not run in full; a partial run of
+its layout and timing groups is described in r18's record. Nothing is
+signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the
 table come from the runs it names. Figures that rest on the SRAM's
@@ -35,17 +37,17 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | routed, extracted, flow's view before the ECO stage: setup -281.9 ps at SS on `scan_out[27]`, -58.7 ps at FF on `scan_out[55]`; hold -10.5 ps at SS, -21.9 ps at FF | r18, 7720833 |
+| Core clock, top | 850 MHz at SS | ECO stage's report, scan_en held low as in sign-off: setup -289.7 ps at SS on `scan_out[27]`, -67.0 ps at FF on `scan_out[55]`; hold -13.9 ps at SS, -21.9 ps at FF; flat: setup -286.4 ps (SS), hold -17.1 ps (SS) and -22.9 ps (FF) | r18, a9395ff |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
 | Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off's routing and DRC checks not run | r18 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,511 synthesized, 29,236 routed | r15 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,551 placed, 33,903 after the tree (13,558 hold buffers), 34,370 after global route | r18 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,551 placed, 33,903 after the tree (13,558 hold buffers), 34,370 routed | r18 |
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.8% after the ECO, top 2.1% after global route | r15, r18 |
+| SLVT share | at most 32% | slice 2.8%, top 4.5%, each after its ECO stage (own check) | r15, r18 |
 | Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice | r15, r16 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
@@ -98,10 +100,9 @@ test. The slice's outline follows from its synthesized netlist at
   only swaps threshold flavours: an ECO that added cells left hundreds of
   routing violations after an hour of the router (r15).
 - The top: the scan outputs of the east slices miss their 50% output
-  budget, by -274.2 ps on `scan_out[54]` after repair on global routes
-  (r18; -94.9 ps after the tree in r17). The specification gives scan
-  ports half the period in
-  the functional mode at both levels, and a slice's chain runs straight
+  budget, by -289.7 ps on `scan_out[27]` after the ECO stage (r18). The
+  specification gives scan ports half the period in the functional mode
+  at both levels, and a slice's chain runs straight
   from the slice's `scan_out` to the top's, so the two halves add up to
   the whole cycle before any wire of the top: the slice's own path to
   `scan_out[6]` takes 592 ps from its clock pin. This item stays open as
@@ -123,15 +124,25 @@ test. The slice's outline follows from its synthesized netlist at
   twice on a gcell edge whose usage had wrapped below zero (GRT-0228);
   with buffer removal left out (flow/groute_bre_engine.tcl) it runs
   through. The cause in the router is not known.
-- The top's ECO stage, GDS, views, `signoff run`, flat timing, IR drop
-  with the slices' power and the top's own checks had not finished at
-  this commit. `make signoff` runs them all. Hold at the top misses by
-  up to 21.9 ps at FF on scan inputs of the LSU port's landing registers
-  after routing.
+- The top's `signoff run` has not run in full, so its IR drop with the
+  slices' power, its power, its DRC deck and LVS are not measured; `make
+  signoff` runs them. Hold at the top misses by up to 21.9 ps at FF on
+  scan inputs of the LSU port's landing registers (ECO stage's report),
+  and flat timing reads -17.1 ps at SS and -22.9 ps at FF (r18).
+- In the shift mode, flat timing reads -5,115.3 ps on `lsu_rsp_valid`
+  at the top (r18): the test mode passes the core reset straight to the
+  ready and valid ports, and the constraints bound that path by the
+  reset's 1 ns maximum delay while the port keeps the shift mode's 5 ns
+  output delay. The top's constraints need a bound for that path that
+  counts the port's budget; not yet changed.
+- The top's own port-register check fails on insertion delay: the LSU
+  port's 828 registers spread 153.4 ps (452.5 to 605.9 ps) and the AHB
+  port's 46 spread 62.2 ps, against 60 ps (r18, on the final database
+  with its extraction). The floorplan and threshold checks pass on it.
 - The top's detailed route took 2 h 42 min: 23,818 violations after its
   first pass and over a thousand until its tenth, on M2 to M4 under the
   spine's buses, whose global-route adjustments (M2 0.25, M3 0.20, M4
-  0.10) are looser than the slice's.
+  0.10) hold back fewer tracks than the slice's (0.30, 0.25, 0.15).
 - The top's ECO stage swaps a cell to a slower flavour for hold only
   while the design's worst setup slack stays at or above zero. The top's
   scan outputs miss setup by the specification's budget, so at the top

@@ -48,10 +48,10 @@ typical-only model are estimates.
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.8%, top 4.5%, each after its ECO stage (own check) | r15, r18 |
-| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice | r15, r16 |
+| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice, not judged on the final top | r15, r18 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top not run | r15 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top: a partial run of its layout and timing groups only, full run not made | r15, r18 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
 ### RTL freeze

@@ -190,8 +190,15 @@ Each ran on the final database, netlist and extraction of this run:
   signals on M2 to M7.
 - Threshold share (checks/vt_share.tcl) passes: SLVT 1,547 of 34,370
   cells, 4.5%, against 32%.
-- Scan shift simulation of the final netlist (checks/scan_shift.sh): still
-  running in Icarus when this record was written, so not judged.
+- Scan shift simulation of the final netlist (checks/scan_shift.sh, 21
+  minutes in Icarus) fails: 63 of 66 chains pass (the slices' 56 and
+  seven of the top's ten), and three of the top's fail, chain 57 with 296
+  of 701 bits wrong from pattern bit 53, chain 58 with 340 from bit 0
+  and chain 59 with 323 from bit 55. Chain 57 is the one of the two with
+  a lockup latch that fails; 56 passes. The cause has not been looked
+  into: the simulation has no delays, so threshold swaps and hold
+  buffers change no bit of it, and the top's shift simulation had not
+  been run on a routed netlist before.
 
 7 Partial sign-off
 ==================

@@ -48,7 +48,7 @@ typical-only model are estimates.
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.8%, top 4.5%, each after its ECO stage (own check) | r15, r18 |
-| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice, not judged on the final top | r15, r18 |
+| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice, fails on 3 of the top's 10 chains on the final top | r15, r18 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
 | Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top: a partial run of its layout and timing groups only, full run not made | r15, r18 |
@@ -135,6 +135,10 @@ test. The slice's outline follows from its synthesized netlist at
   reset's 1 ns maximum delay while the port keeps the shift mode's 5 ns
   output delay. The top's constraints need a bound for that path that
   counts the port's budget; not yet changed.
+- The scan shift simulation of the final top fails on three of the
+  top's ten chains (57, 58 and 59: 296, 340 and 323 of 701 bits wrong);
+  the slices' 56 chains and the other seven pass (r18). Cause not yet
+  looked into.
 - The top's own port-register check fails on insertion delay: the LSU
   port's 828 registers spread 153.4 ps (452.5 to 605.9 ps) and the AHB
   port's 46 spread 62.2 ps, against 60 ps (r18, on the final database

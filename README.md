@@ -26,7 +26,8 @@ route clean after 22 passes, 842 threshold swaps in the ECO stage, GDS
 with the slices' GDS, and views. It misses setup on the east slices'
 scan outputs by the specification's scan-port budget (-289.7 ps) and
 hold by up to 21.9 ps at FF. Flat timing has run and fails on those
-misses. The top's `signoff run` has not run in full; a partial run of
+misses, and the scan shift simulation of the final top fails on three
+of its ten chains. The top's `signoff run` has not run in full; a partial run of
 its layout and timing groups is described in r18's record. Nothing is
 signed off.
 

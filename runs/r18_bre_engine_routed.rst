@@ -205,8 +205,30 @@ Each ran on the final database, netlist and extraction of this run:
 
 ``signoff run signoff/bre_engine.toml --only placement,macros,grid,
 routing,antenna,parasitics,slack,clocks,electrical,sdc,constrained,
-exceptions,corners`` on the final top, in a folder of its own, was still
-running when this record was written. Placement passed (4 of 4 items),
-and antenna is not applicable (the kit has no antenna rules). A full
-run, with the function groups, power, IR drop, the DRC deck and LVS,
-has not been made.
+exceptions,corners -j 8`` ran on the final top, in a folder of its own.
+What it had printed when this record was written (the routing, clocks,
+sdc, constrained and exceptions checks were still running)::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4
+  PASS  grid         7 of 7
+  PASS  macros       7 of 7
+  PASS  parasitics   3 of 3
+  PASS  corners      11 of 11
+  FAIL  electrical   7 of 13: slew, 801 pins over at SS (458 at FF), worst
+                     0.607 ns against 0.32 ns at u_ingress.g_entry[1].data[34]/D
+  FAIL  slack        24 of 39:
+        setup/func/SS          -96.6 ps  u_lsu_port.above_last[1] to lsu_rsp_rdata[2], 20 endpoints
+        output_setup/func/SS  -289.3 ps  u_slice3/scan_out[6] to scan_out[27], 21 endpoints
+        output_setup/func/TT  -152.5 ps  scan_out[55];  FF -68.6 ps
+        hold/func/SS           -13.3 ps  net_in_data[119] to u_ingress.g_entry[3].data[119], 96 endpoints
+        hold/func/TT           -16.2 ps  105 endpoints
+        hold/func/FF           -21.9 ps  u_crossbar.g_row[1].data[122] to g_landing[0].data[9]/SI, 345 endpoints
+        output_setup/shift/SS -5118.4 ps  core_rst_n to lsu_rsp_valid, 8 endpoints
+        setup/shift/SS        -486.3 ps  core_rst_n to u_crossbar.g_row[0].u_gate ENA, 711 endpoints
+
+The shift-mode misses are the reset bound of section 6. The functional
+setup miss inside the top, -96.6 ps on the LSU response data, did not
+show in the ECO stage's report, which lists the worst endpoint of each
+group only. The function groups, power, IR drop, the DRC deck and LVS
+were not part of this run.

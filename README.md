@@ -38,7 +38,7 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | ECO stage's report, scan_en held low as in sign-off: setup -289.7 ps at SS on `scan_out[27]`, -67.0 ps at FF on `scan_out[55]`; hold -13.9 ps at SS, -21.9 ps at FF; flat: setup -286.4 ps (SS), hold -17.1 ps (SS) and -22.9 ps (FF) | r18, a9395ff |
+| Core clock, top | 850 MHz at SS | sign-off (partial run): setup -96.6 ps at SS inside the top (20 endpoints), -289.3 ps on `scan_out[27]`; hold -13.3 ps at SS, -21.9 ps at FF (345 endpoints); flat: setup -286.4 ps, hold -22.9 ps at FF | r18, a9395ff |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
 | Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off's routing and DRC checks not run | r18 |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
@@ -52,7 +52,7 @@ typical-only model are estimates.
 | Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice, fails on 3 of the top's 10 chains on the final top | r15, r18 |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top: a partial run of its layout and timing groups only, full run not made | r15, r18 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top: partial run only, placement, grid, macros, parasitics and corners pass, slack and electrical fail | r15, r18 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
 ### RTL freeze
@@ -136,6 +136,11 @@ test. The slice's outline follows from its synthesized netlist at
   reset's 1 ns maximum delay while the port keeps the shift mode's 5 ns
   output delay. The top's constraints need a bound for that path that
   counts the port's budget; not yet changed.
+- The top's partial sign-off run (r18) fails slack and electrical: slew
+  at 801 pins at SS, up to 0.607 ns against 0.32 ns on the ingress
+  entries' data inputs; setup -96.6 ps inside the top on the LSU
+  response data; hold at 96 to 345 endpoints. Routing, clocks and the
+  constraint checks had not finished at this commit.
 - The scan shift simulation of the final top fails on three of the
   top's ten chains (57, 58 and 59: 296, 340 and 323 of 701 bits wrong);
   the slices' 56 chains and the other seven pass (r18). Cause not yet

@@ -7,7 +7,9 @@
 # Usage, from the repository root:
 #   checks/scan_shift.sh LEVEL              netlist written from build/LEVEL/place.odb
 #   checks/scan_shift.sh LEVEL NETLIST      a given netlist of LEVEL
-# The engine also needs the slice's placed database and chain file.
+# The engine also needs the slice's chain file, and the slice's netlist:
+# BLOCK_NETLIST names one (the final slice's, for the final engine), or it
+# is written from the slice's placed database.
 # BUILD_DIR moves the build output (default build/checks/scan_shift/LEVEL).
 
 set -e
@@ -43,6 +45,9 @@ for name in $levels; do
   if [ "$name" = "$level" ] && [ -n "$given" ]; then
     [ -f "$given" ] || fail "no netlist $given"
     source=$given
+  elif [ "$name" != "$level" ] && [ -n "$BLOCK_NETLIST" ]; then
+    [ -f "$BLOCK_NETLIST" ] || fail "no netlist $BLOCK_NETLIST"
+    source=$BLOCK_NETLIST
   else
     [ -f "build/$name/place.odb" ] || fail "no placed database build/$name/place.odb"
     source=$build/$name.placed.v
@@ -53,9 +58,56 @@ EOF
     openroad -no_init -exit -threads 1 "$build/write_$name.tcl" >"$build/write_$name.log" 2>&1 \
       || fail "netlist of $name not written, see $build/write_$name.log"
   fi
-  sed -E 's/^([[:space:]]*[A-Za-z0-9]+_ASAP7_75t_)(L|SL)([[:space:]])/\1R\3/' "$source" >"$netlist"
+  sed -E -e 's/^([[:space:]]*[A-Za-z0-9]+_ASAP7_75t_)(L|SL)([[:space:]])/\1R\3/' \
+    -e 's/^([[:space:]]*(SDF|DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_R)([[:space:]])/\1_unit\3/' \
+    "$source" >"$netlist"
   netlists="$netlists $netlist"
 done
+
+# ----------------------------------------------------------------------------
+# Register outputs one step late
+# ----------------------------------------------------------------------------
+
+# The kit's models have no delay, so a register whose clock passes more
+# tree buffers than its neighbour's sees its neighbour's new value in the
+# same time step and takes it a cycle early: a chain then loses a bit. On
+# the final top, whose tree is deeper on some lines than on others, three
+# of ten chains did so (r18). Each flop and latch of the copies above is
+# therefore named with _unit, and the wrapper written here places the kit's
+# own cell and passes its output on 20 ps later. This simulation checks
+# the order and the inversions of the chains; their timing is static
+# timing's in the shift mode.
+seq_model=$(ls $stdcell/asap7sc7p5t_SEQ_RVT_*.v | head -1)
+[ -f "$seq_model" ] || fail "no sequential model in $stdcell"
+wrappers=$build/unit_delay.v
+masters=$(grep -ohE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_R_unit[[:space:]]' $netlists | tr -d ' \t' | sort -u)
+[ -n "$masters" ] || fail "no register in the netlists"
+echo '`timescale 1ns / 1ps' >"$wrappers"
+for wrapped in $masters; do
+  master=${wrapped%_unit}
+  awk -v master="$master" '
+    $1 == "module" && $2 == master { inside = 1; sub(/^[^(]*\(/, ""); sub(/\).*$/, ""); gsub(/[ \t]/, ""); ports = $0; next }
+    inside && $1 == "output" { sub(/;.*$/, "", $2); outputs[$2] = 1 }
+    inside && $1 == "endmodule" { inside = 0; found = 1 }
+    END {
+      if (!found) exit 1
+      count = split(ports, port, ",")
+      printf "module %s_unit (%s);\n", master, ports
+      connections = ""
+      for (i = 1; i <= count; i++) {
+        name = port[i]
+        if (name in outputs) {
+          printf "  output %s;\n  wire %s_cell;\n  assign #0.02 %s = %s_cell;\n", name, name, name, name
+          connections = connections sprintf("%s.%s(%s_cell)", connections == "" ? "" : ", ", name, name)
+        } else {
+          printf "  input %s;\n", name
+          connections = connections sprintf("%s.%s(%s)", connections == "" ? "" : ", ", name, name)
+        }
+      }
+      printf "  %s base (%s);\nendmodule\n\n", master, connections
+    }' "$seq_model" >>"$wrappers" || fail "no model of $master in $seq_model"
+done
+netlists="$netlists $wrappers"
 
 # ----------------------------------------------------------------------------
 # Chain lengths

@@ -44,7 +44,7 @@ check-final-floorplan: slice-final engine-final
 
 check-final-scan: slice-final engine-final
 	BUILD_DIR=build/checks/final_scan/bre_slice checks/scan_shift.sh bre_slice build/bre_slice/final/bre_slice.v
-	BUILD_DIR=build/checks/final_scan/bre_engine checks/scan_shift.sh bre_engine build/bre_engine/final/bre_engine.v
+	BUILD_DIR=build/checks/final_scan/bre_engine BLOCK_NETLIST=build/bre_slice/final/bre_slice.v checks/scan_shift.sh bre_engine build/bre_engine/final/bre_engine.v
 
 check-final-vt: slice-final engine-final
 	ODB=build/bre_slice/final/bre_slice.odb openroad -exit -no_init checks/vt_share.tcl

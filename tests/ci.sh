@@ -61,6 +61,7 @@ layout_group() {
   step "$tally" slice_place       make slice-place THREADS=$threads
   step "$tally" slice_views       make slice-views-placed THREADS=$threads
   step "$tally" scan_shift_slice  checks/scan_shift.sh bre_slice
+  step "$tally" scan_faults       tests/checks/scan_shift_faults.sh build/ci/scan_shift_faults
   step "$tally" engine_synth      make engine-synth THREADS=$threads
   step "$tally" early_slice       verdict build/signoff-ci/slice-early  signoff/bre_slice.toml  --early build/bre_slice/place.odb
   step "$tally" early_engine      verdict build/signoff-ci/engine-early signoff/bre_engine.toml --early build/bre_engine/synth.v -D slice_views=build/bre_slice/views_placed
@@ -91,7 +92,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=19
+expected=20
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

@@ -185,15 +185,36 @@ if {[llength $sdc_faults] || ![llength $derates]} {
 # Annotation and constrained endpoints
 # ----------------------------------------------------------------------------
 
+# An input port that drives nothing has no wire, so the extraction writes
+# no net for it and the report lists it as unannotated. Such ports are
+# named and counted apart; any other unannotated driver fails.
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set unloaded {}
+if {![regexp {Found (\d+) unannotated drivers\.\n((?:[^\n]+\n)*?)Found (\d+) partially unannotated drivers} \
+        $annotation -> unannotated listed partial]
+    || [llength [split [string trim $listed] "\n"]] != $unannotated} {
   fail "report_parasitic_annotation: unread output"
-} elseif {$unannotated + $partial > 0} {
-  fail "$unannotated nets without parasitics, $partial partly annotated"
 } else {
-  pass "every net annotated"
+  foreach name [split [string trim $listed] "\n"] {
+    set name [string trim $name]
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+      set net [get_nets -quiet $name]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] == 0} {
+        lappend unloaded $name
+      }
+    }
+  }
+  set wired [expr {$unannotated - [llength $unloaded]}]
+  if {[llength $unloaded]} {
+    puts "note: [llength $unloaded] input ports drive nothing and have no parasitics: [join $unloaded { }]"
+  }
+  if {$wired + $partial > 0} {
+    fail "$wired nets without parasitics, $partial partly annotated"
+  } else {
+    pass "every net with a load annotated ([llength $unloaded] input ports without load)"
+  }
 }
 
 set unconstrained [captured {check_setup -verbose -unconstrained_endpoints}]

@@ -20,6 +20,8 @@ export SDC=$case_dir/bre_engine.sdc
 grep -v "u_slice7" $TOP_NETLIST > "$out/seven_slices.v"
 sed 's/{func 1176 shift 10000}/{func 100 shift 10000}/' $SDC > "$out/short_clock.sdc"
 awk '/^\*D_NET out_data /{skip = 1} !skip {print} /^\*END/{skip = 0}' $TOP_SPEF > "$out/net_left_out.spef"
+sed -e 's/^module bre_engine (core_clk, in_data, out_data);/module bre_engine (core_clk, in_data, spare_in, out_data);/' \
+    -e 's/^  input in_data;/  input in_data;\n  input spare_in;/' $TOP_NETLIST > "$out/unloaded_port.v"
 
 passed=0
 failed=0
@@ -55,6 +57,7 @@ expect seven_slices   "u_slice7 is missing"       $one TOP_NETLIST="$out/seven_s
 expect foreign_spef   "read_spef"                 $one TOP_SPEF="$BLOCK_SPEF"
 expect net_left_out   "nets without parasitics"   $one TOP_SPEF="$out/net_left_out.spef"
 expect short_clock    "setup func SS"             $one SDC="$out/short_clock.sdc"
+expect unloaded_port  ""                          $one TOP_NETLIST="$out/unloaded_port.v"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1907,7 +1907,16 @@ module bre_engine_tb;
   // Resets
   // ==========================================================================
 
+  // Sign-off's netlist simulation starts every register at a random value.
+  // The top passes the reset to each slice through registers without an
+  // asynchronous clear, so a slice's reset input can stand high for its
+  // first few edges while the slice's state is still random, and the
+  // slice's own assertions, gated by that input, would judge a state that
+  // no reset has set (all 24 netlist runs stopped at the first edge in the
+  // first full sign-off run of the top). Assertions are therefore held
+  // off from power-up until the reset has been low for 14 core cycles.
   task automatic power_on_reset();
+    $assertoff;
     #0.3;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
@@ -1917,6 +1926,7 @@ module bre_engine_tb;
     core_reset_model();
     checking = 1'b1;
     wait_cycles(14);
+    $asserton;
     #0.21;
     fabric_rst_n = 1'b1;
     wait_cycles(2);

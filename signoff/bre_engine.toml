@@ -57,6 +57,27 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain changes from one clock to another"
 
+# Ports that the design reads in part or drives constant
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]",
+  "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]",
+  "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+  "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+  "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the only register that the AHB-Lite port writes is the error register, whose three write-one-to-clear bits take hwdata[2:0], and a transfer is active when htrans[1] is set, NONSEQ and SEQ alike; the ports keep the bus's full width"
+
+[[allow]]
+what   = "constant_output"
+names  = ["net_out_credit_count[1]"]
+reason = "the egress returns one credit for each freed ingress entry, or the whole ingress depth of four in the first cycle after a core reset, so the count is 0, 1 or 4 and its bit 1 is never set; the port keeps the interface's three-bit width"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -59,10 +59,17 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
   -skip_last_gasp
 
 # Hold: the cell that drives a missing endpoint takes the next slower
-# flavour, while setup stays met. In the slice these are scan inputs,
-# driven straight from the previous flop of the chain.
+# flavour, while setup stays where it was. In the slice these are scan
+# inputs, driven straight from the previous flop of the chain. A swap is
+# kept when the worst setup slack stays at or above zero, or at its value
+# before the hold swaps where that was below zero, and the total negative
+# setup slack does not grow: at the top, whose scan outputs miss the
+# specification's functional budget, a guard on the worst slack alone had
+# undone every swap (r18).
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set slowed 0
+set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+set setup_total [sta::total_negative_slack -max]
 for {set round 0} {$round < 4} {incr round} {
   # Path ends go stale once a cell is swapped, so only their pins' names
   # are kept.
@@ -107,7 +114,7 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     $inst swapMaster $twin
-    if {[sta::worst_slack -max] < 0} {
+    if {[sta::worst_slack -max] < $setup_floor || [sta::total_negative_slack -max] < $setup_total} {
       $inst swapMaster $master
       continue
     }

@@ -15,3 +15,195 @@ proc groute_repair_options {args} {
   }
   return {}
 }
+
+# ----------------------------------------------------------------------------
+# Ports and slew after the timing repairs
+# ----------------------------------------------------------------------------
+
+# Sign-off of r18 read slew over the limit at 801 pins at SS, up to
+# 0.607 ns against 0.32 ns, and the global route stage had left 167 of
+# them after its repair:
+# - test_mode is held by case analysis, so the placement stage's port
+#   buffers pass it by, and the port's own drive reached the eight slices
+#   over 140 fF of wire (0.553 ns at the port);
+# - setup repair had taken the buffer off some output ports, so that a
+#   logic buffer drove net_out_credit_count[1] across the die (88 fF);
+# - setup and hold repair resize and add cells without looking at slew
+#   again, and the extracted wires of r18 read more than the global
+#   route's estimate (the ingress entries' data[34], 34 fF estimated and
+#   44 fF extracted, 0.424 ns and 0.607 ns at the flops).
+# Before the hold repair, every port whose net does not meet a buffer by
+# its pin gets one there, and slew and capacitance are repaired once more
+# with a margin for the extraction. On the global routes of r18 the same
+# repair at a margin of 20% left 12 of 167 violations, 9 of them on the
+# port nets and the tree nets that it does not touch.
+set groute_design_margin 30
+set groute_port_reach    20.0
+
+proc groute_port_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc groute_buffer_ports {} {
+  global port_buffer groute_port_reach
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$name in $clock_ports || [$net getITermCount] == 0} {
+      continue
+    }
+    lassign [groute_port_location $bterm] px py
+    # A port is buffered when its net's only cell pin is a buffer's, close by.
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set cell [[lindex $iterms 0] getInst]
+      lassign [$cell getLocation] ix iy
+      set distance [expr {abs([ord::dbu_to_microns $ix] - $px) + abs([ord::dbu_to_microns $iy] - $py)}]
+      if {[string match BUF* [[$cell getMaster] getName]] && $distance <= $groute_port_reach} {
+        continue
+      }
+    }
+    # The buffer and its new net are named here: unnamed, insert_buffer
+    # crashed in naming the new cell (signal 11). It legalizes the buffer
+    # with the detailed placer, which has to have been set up by a run of
+    # its own first (groute_after_hold).
+    set names [list -buffer_name groute_port_buffer_$added -net_name groute_port_net_$added]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [lmap iterm $iterms {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] {*}$names \
+        -load_pins [get_pins [lmap pin $loads {string map {[ \\[ ] \\]} $pin}]] -location [list $px $py]
+    } else {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] {*}$names -location [list $px $py]
+    }
+    puts "groute: port buffer on $name"
+    incr added
+  }
+  puts "groute: $added port buffers added"
+}
+
+# An output that the logic holds constant is driven from a tie cell through
+# a buffer, across the die for net_out_credit_count[1] in r18, and the
+# resizer does not repair a constant net. Such a port gets a tie cell of
+# its own beside it, and the buffer that drove it goes if nothing else
+# reads it. These cells are made in the database after the resizer's last
+# repair (made before it, they left its parasitics inconsistent, EST-0104);
+# the stage's detailed placement legalizes them.
+proc groute_tie_ports {} {
+  set block [ord::get_db_block]
+  set tied 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    # Back through buffers to a tie cell
+    set cell [$driver getInst]
+    set tie NULL
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set master [[$cell getMaster] getName]
+      if {[string match TIE* $master]} {
+        set tie [$cell getMaster]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set input [[$cell findITerm A] getNet]
+      if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+        break
+      }
+      set cell [[$input getFirstOutput] getInst]
+    }
+    if {$tie eq "NULL"} {
+      continue
+    }
+    set name [$bterm getName]
+    lassign [groute_port_location $bterm] px py
+    set own [odb::dbInst_create $block $tie groute_port_tie_$tied]
+    $own setLocation [ord::microns_to_dbu $px] [ord::microns_to_dbu $py]
+    $own setPlacementStatus PLACED
+    set side [odb::dbNet_create $block groute_port_tie_net_$tied]
+    $side setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $side
+    foreach iterm [$own getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $side
+      }
+    }
+    # The old net and its buffers, while nothing else reads them
+    set old $net
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      set source [[lindex [$old getITerms] 0] getInst]
+      if {![string match BUF* [[$source getMaster] getName]]} {
+        break
+      }
+      set next [[$source findITerm A] getNet]
+      odb::dbInst_destroy $source
+      odb::dbNet_destroy $old
+      set old $next
+    }
+    puts "groute: tie cell beside $name"
+    incr tied
+  }
+  puts "groute: $tied outputs tied beside their ports"
+  if {$tied} {
+    global_connect
+  }
+}
+
+# Ahead of the hold repair, the detailed placer legalizes the setup
+# repair's cells, which also sets it up for the port buffers' insertion,
+# and slew and capacitance are repaired with a margin. The functional mode
+# holds test_mode at 0 by case analysis, and the resizer does not repair a
+# constant net, so the case is lifted for that repair alone; the port
+# reached the eight slices over 140 fF of wire in r18. Hold repair then
+# sees the new buffers' delays.
+proc groute_before_hold {} {
+  global groute_design_margin
+  detailed_placement
+  groute_buffer_ports
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Hold met inside the incremental route of r18 (+0.026 ns) and read
+# -21.1 ps at FF once that route had closed and the hold buffers' nets
+# were estimated on their routes. A margin of 25 ps instead put 2,438
+# endpoints into the repair, which had not passed its first report after
+# 20 minutes in a trial. So the route is closed here, the parasitics
+# estimated on it, and a second incremental route repairs what hold still
+# misses; the stage closes that one as it closed the first.
+proc groute_after_hold {} {
+  global groute_hold_repeat_args
+  groute_tie_ports
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  puts "groute: hold repair again on the closed route"
+  resizer_repair_timing {*}$groute_hold_repeat_args
+}

@@ -209,8 +209,21 @@ proc clock_domain {inst} {
 }
 
 # A chain that holds flops of several domains takes them domain by domain,
-# the largest first, each in its serpentine order, so that it changes
-# clock as few times as it can. A lockup latch stands at each change.
+# each in its serpentine order, so that it changes clock as few times as
+# it can. A lockup latch stands at each change. The scan ports are timed
+# against the scan clock's domain, so a chain begins and ends in that
+# domain: the other domains' flops go between two parts of its own, cut
+# where the detour to them is shortest. A chain of r18 that ended in the
+# fabric domain drove its scan output across the crossing, which sign-off's
+# crossing check fails.
+set scan_domain core_clk
+
+proc flop_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
 set domain_of [dict create]
 set reordered {}
 foreach chain $chains {
@@ -223,13 +236,41 @@ foreach chain $chains {
   }
   set sizes {}
   dict for {domain members} $groups {
-    lappend sizes [list $domain [llength $members]]
+    if {$domain ne $scan_domain} {
+      lappend sizes [list $domain [llength $members]]
+    }
   }
-  set order {}
+  set others {}
   foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
-    lappend order {*}[dict get $groups [lindex $entry 0]]
+    lappend others {*}[dict get $groups [lindex $entry 0]]
   }
-  lappend reordered [list $index $order]
+  if {![dict exists $groups $scan_domain]} {
+    error "scan chain $index holds no flop of $scan_domain"
+  }
+  set own [dict get $groups $scan_domain]
+  if {![llength $others]} {
+    lappend reordered [list $index $own]
+    continue
+  }
+  if {[llength $own] < 2} {
+    error "scan chain $index holds [llength $own] flop of $scan_domain, too few to begin and end it"
+  }
+  # The cut after own flop k costs the two jumps into and out of the others
+  # less the step from flop k to flop k + 1 that they replace.
+  set best 0
+  set best_cost {}
+  set first [lindex $others 0]
+  set last [lindex $others end]
+  for {set k 0} {$k < [llength $own] - 1} {incr k} {
+    set before [lindex $own $k]
+    set after [lindex $own [expr {$k + 1}]]
+    set cost [expr {[flop_distance $before $first] + [flop_distance $last $after] - [flop_distance $before $after]}]
+    if {$best_cost eq {} || $cost < $best_cost} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  lappend reordered [list $index [concat [lrange $own 0 $best] $others [lrange $own [expr {$best + 1}] end]]]
 }
 set chains $reordered
 

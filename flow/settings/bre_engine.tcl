@@ -96,20 +96,32 @@ set hold_margin         50
 # them stopped at the resizer's default of 20% new buffers (RSZ-0060, 6,560
 # buffers, hold still 15 ps short). The top has room, so its hold repair
 # may add up to 60%.
+#
+# Around the hold repair on global routes, the ports are buffered and
+# tied, slew is repaired again, and hold is repaired a second time once
+# the route has closed (flow/groute_bre_engine.tcl).
 if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing] eq ""} {
   rename repair_timing resizer_repair_timing
   proc repair_timing {args} {
+    set groute [string match *groute.tcl [info script]]
     if {"-hold" in $args} {
       lappend args -max_buffer_percent 60
       set margin [lsearch -exact $args -hold_margin]
-      if {$margin >= 0 && [string match *groute.tcl [info script]]} {
+      if {$margin >= 0 && $groute} {
         lset args [expr {$margin + 1}] 0
       }
     }
-    if {[string match *groute.tcl [info script]]} {
+    if {$groute} {
       lappend args {*}[groute_repair_options {*}$args]
     }
+    if {"-hold" in $args && $groute} {
+      set ::groute_hold_repeat_args $args
+      uplevel 1 groute_before_hold
+    }
     uplevel 1 [list resizer_repair_timing {*}$args]
+    if {"-hold" in $args && $groute} {
+      uplevel 1 groute_after_hold
+    }
   }
 }
 

@@ -190,7 +190,7 @@ proc groute_before_hold {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Hold met inside the incremental route of r18 (+0.026 ns) and read
+# Hold met inside the incremental route of r18 (+0.026 ps) and read
 # -21.1 ps at FF once that route had closed and the hold buffers' nets
 # were estimated on their routes. A margin of 25 ps instead put 2,438
 # endpoints into the repair, which had not passed its first report after

@@ -232,3 +232,116 @@ setup miss inside the top, -96.6 ps on the LSU response data, did not
 show in the ECO stage's report, which lists the worst endpoint of each
 group only. The function groups, power, IR drop, the DRC deck and LVS
 were not part of this run.
+
+8 Full sign-off
+===============
+
+``signoff run signoff/bre_engine.toml -j 8 --record`` ran on the final top
+of r18 in a folder of its own, at commit e30591c (the top's constraints
+of that commit, and the bench, design description and sign-off settings
+of 65d3552 and before). It took 1 h 55 min. Verdict: SIGNOFF FAIL,
+21 checks pass; gatesim, structure, crossings, slack, clocks,
+electrical and sdc fail; levels is OPEN (the slice's own verdict). Its
+figures are in runs/signoff.csv (rows ``bre_engine``). Excerpt::
+
+  PASS  lock, size, design, bench, equiv, coverage, rtl, mutants
+  PASS  lvs          7 of 7   (asap7 has no LVS deck: metal and vias
+                              traced to the cells' pins, slices not
+                              looked into)
+  PASS  power        4 of 4   275.1 mW at TT on the workload, 263.2 mW
+                              of it the eight slices at 32.9 mW each
+  PASS  ir           2 of 2   VDD 0.84%, VSS 0.88% (5.9 and 6.2 mV, at
+                              most 2%), at u_slice3
+  PASS  grid 7 of 7, placement 4 of 4, parasitics 3 of 3, corners 11 of
+        11, macros 7 of 7, exceptions 3 of 3, constrained 19 of 19
+  PASS  routing      6 of 6   0 opens of 37,265 nets, 0 shorts, 0
+                              violations, 1,292,933 um of wire
+  PASS  drc          3 of 3   258 rules on 427 of 2,135 windows, 0
+                              judged markers (234,185 in 18 rules that
+                              stock blocks break too)
+  FAIL  structure    5 of 7   net_out_credit_count[1] constant;
+                              ahb_hwdata[31:3], ahb_htrans[0] unread
+  FAIL  gatesim      0 of 24  every run on both netlists stopped at the
+                              first edge in a slice's assertion
+  FAIL  crossings    6 of 7   scan_out[56] and [57] take fabric-domain
+                              flops with no qualifier
+  FAIL  sdc          22 of 23 limits/shift: a 10 ns set_max_delay (at
+                              most 1 ns)
+  FAIL  clocks       11 of 16 port skew at SS 110.1 ps at
+                              u_lsu_port.lsu_rsp_rdata[2] (at most
+                              58.8 ps, 18 of 1,948 port registers);
+                              clock slew at TT 202 ps at
+                              u_ahb_regs.u_cdc.core_wdata[0] (28 of
+                              5,394 pins over 60 ps)
+  FAIL  electrical   7 of 13  slew at 801 pins at SS (505 TT, 458 FF),
+                              worst 0.607 ns at the ingress entries'
+                              data[34]
+  FAIL  slack        29 of 39 func: setup -96.6 ps at SS inside the top
+                              (20 endpoints), scan outputs -289.3 ps SS,
+                              -152.5 ps TT, -68.6 ps FF; hold -13.3 ps
+                              SS (96 endpoints), -16.2 ps TT, -21.9 ps FF
+                              (345); shift: hold as in func, setup met
+
+What each failure was, and what was done:
+
+- structure: the AHB-Lite port writes only the error register's three
+  write-one-to-clear bits, so hwdata[31:3] is unread, htrans[1] alone
+  tells an active transfer, and the credit count is 0, 1 or 4. Listed
+  under [[allow]] with those reasons (73b4658).
+- gatesim: the netlist runs start every register at a random value. The
+  top passes the reset to each slice through registers without an
+  asynchronous clear, so a slice's reset input stood high over its first
+  edges with a random state, and the slice's assertions, gated by it,
+  fired. The bench now holds assertions off until the power-on reset has
+  been low for 14 core cycles (b3d8d79). The 48 runs of the synthesized
+  netlist (12 tests from four starts), repeated by hand from sign-off's
+  own commands, then pass; the final netlist's runs were not repeated by
+  hand.
+- crossings: the stitcher put each chain's largest domain first, so two
+  chains ended in the fabric domain. Chains now begin and end in the core
+  domain (d218774); this needs a rebuild of the top.
+- sdc: e30591c had bounded the resets and one scan path in the shift mode
+  by 5 and 10 ns, which the specification's 1 ns limit on any maximum
+  delay forbids. The shift mode now holds both resets released by case
+  analysis, as the tester does, and the other bound is gone (629ef1c).
+- clocks, electrical, slack: the top's tree and the repair on global
+  routes; see section 9.
+
+9 Causes found on the r18 databases
+===================================
+
+Probes on r18's global-route and final databases (their scripts are not
+in the repository; they ran the flow's own commands on copies):
+
+- Slew: the global route stage repaired slew before its setup and hold
+  repair and not after, with no margin for extraction. Its own view
+  still had 167 violations when the stage ended, and the extraction read
+  more than its estimate (ingress data[34]: 34 fF and 0.424 ns estimated,
+  44 fF and 0.607 ns extracted). test_mode, held by case analysis, has
+  no port buffer, and its port drove the eight slices over 140 fF
+  (0.553 ns); an output held constant by the logic
+  (net_out_credit_count[1]) was driven across the die from a tie cell
+  through one buffer, which the resizer does not repair. The scan enable
+  tree's last buffers in the LSU landing registers drive 70 pins each.
+- Hold: hold met inside the incremental global route (+0.026 ps)
+  and read -21.1 ps at FF once the route had closed and
+  the hold buffers' nets were estimated on their routes; detailed routing
+  left it at -21.9 ps. The ECO stage's hold swaps were all undone by
+  their guard, which asked for a worst setup slack of zero while the scan
+  outputs miss.
+- Setup inside the top, -96.6 ps: a priority chain of seven OA21 cells
+  from ``u_lsu_port.above_last[1]``, two long wires (168 and 164 ps) and
+  a capture register on the response gate, whose clock arrives 160 ps
+  before the launching register's (395 against 554 ps at SS).
+- Port skew: the same response gate's registers (``lsu_rsp_rdata``)
+  stand 110 ps before the port registers' mean at SS.
+
+On a copy of r18's global route, the repair that d218774 adds (ports
+buffered or tied, slew repaired at a 30% margin with test_mode's case
+lifted, hold repaired, the route closed and hold repaired again) left 9
+slew violations of 167 in the stage's own view, 7 of them on the input
+pins of one gated clock's leaf buffers (``u_lsu_port.g_landing[0]``, up
+to 372 ps), and hold at +0.04 ps, with 1,196 buffers for slew and 80
+then 42 for hold. On r18's routed top, the ECO stage's new hold guard
+kept 69 hold swaps. These are probes, not a run of the flow: r19 is the
+top rebuilt with them.

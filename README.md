@@ -19,17 +19,18 @@ threshold swaps on its routed database, and through a full `signoff run`
 (r15). Its verdict is SIGNOFF OPEN: 25 checks pass, setup and hold
 among them at every corner and in both modes, and only the slew of the
 scan enable pins in the lanes and the clock slew at five pins stand in
-signoff/pending. The top has now been built by make through the whole
-flow too (r18, commits 7720833 and a9395ff): its tree repaired on the
-delays that global routing gives it, global route overflow 0, detailed
-route clean after 22 passes, 842 threshold swaps in the ECO stage, GDS
-with the slices' GDS, and views. It misses setup on the east slices'
-scan outputs by the specification's scan-port budget (-289.7 ps) and
-hold by up to 21.9 ps at FF. Flat timing has run and fails on those
-misses, and the scan shift simulation of the final top fails on three
-of its ten chains. The top's `signoff run` has not run in full; a partial run of
-its layout and timing groups is described in r18's record. Nothing is
-signed off.
+signoff/pending. The top has been built by make through the whole flow
+(r18, commits 7720833 and a9395ff) and through a full `signoff run`
+(at e30591c): SIGNOFF FAIL, 21 checks pass, LVS, DRC, routing, power,
+IR drop and the grid among them. Of its failures, the structure,
+netlist simulation and shift-mode constraint checks pass on the same
+database after later commits (a partial run at 629ef1c, section below);
+the crossing check needs chains that end in the core domain, and slew,
+hold, setup inside the top and port skew need the flow changes of
+d218774, which the top is being rebuilt with (r19, not finished at
+this commit). The scan outputs of the east slices miss the
+specification's functional scan-port budget by -289.3 ps. Flat timing
+has run on r18. Nothing is signed off.
 
 RTL is frozen at commit 9ff07bf (section below). The figures in the
 table come from the runs it names. Figures that rest on the SRAM's
@@ -38,9 +39,9 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | sign-off (partial run): setup -96.6 ps at SS inside the top (20 endpoints), -289.3 ps on `scan_out[27]`; hold -13.3 ps at SS, -21.9 ps at FF (345 endpoints); flat: setup -286.4 ps, hold -22.9 ps at FF | r18, a9395ff |
+| Core clock, top | 850 MHz at SS | sign-off: setup -96.6 ps at SS inside the top (20 endpoints), -289.3 ps on `scan_out[27]` (the functional scan-port budget); hold -13.3 ps at SS (96 endpoints), -21.9 ps at FF (345); shift mode: setup met but on the two scan outputs whose chains end in the fabric domain (-4,327.3 ps); flat: setup -286.4 ps, hold -22.9 ps at FF | r18 (a9395ff), sign-off at e30591c and 629ef1c |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
-| Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off's routing and DRC checks not run | r18 |
+| Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off: 0 opens in 37,265 nets, 0 shorts, 0 violations; DRC deck 0 judged markers on 427 of 2,135 windows | r18, sign-off at e30591c |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, 4af1018 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, 4af1018 |
@@ -49,10 +50,11 @@ typical-only model are estimates.
 | Slice utilization | 52% | 51.9% routed | r15 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.8%, top 4.5%, each after its ECO stage (own check) | r15, r18 |
-| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice, fails on 3 of the top's 10 chains on the final top | r15, r18 |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14% | sign-off of r15 |
+| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most with 2 lockup latches; shift simulation passes on the final slice and on all 66 chains of the final top | r15, r18 (check at 5624756) |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.14%, top 0.88% (VSS; VDD 0.84%) | sign-off of r15, sign-off of r18 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r15 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top: partial run only, placement, grid, macros, parasitics and corners pass, slack and electrical fail | r15, r18 |
+| Power, top | (no limit) | 275.1 mW at the workload at TT, 263.2 mW of it in the eight slices | sign-off of r18 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (21 checks pass; gatesim, structure, crossings, slack, clocks, electrical and sdc fail, of which gatesim, structure and sdc pass at 629ef1c on the same database) | r15, r18 |
 | ECO revision | 60 cells added, 300 moved | not started | open |
 
 ### RTL freeze
@@ -88,6 +90,16 @@ test. The slice's outline follows from its synthesized netlist at
   coverage on RTL pass (r15).
 - Scan chains ordered by clock domain, with a lockup latch where a chain
   changes clock (two in the top's chains 56 and 57).
+- The scan shift simulation of the final top passes on all 66 chains
+  (r18). Its first run failed three of the top's chains: the kit's
+  models have no delay, so a register whose clock passes more tree
+  buffers than its neighbour's took its neighbour's new bit. The check
+  now gives each flop and latch of its netlist copy a 20 ps output delay
+  (checks/scan_shift.sh), and CI runs it on a cut and a crossed chain,
+  which must fail.
+- The top's full `signoff run` (r18, at e30591c): LVS, DRC, routing,
+  power, IR drop, grid, placement, macros, parasitics, corners,
+  exceptions, equivalence, the bench, coverage and mutants pass.
 - The project's own checks: flat timing across the hierarchy
   (checks/flat_timing.sh) and port registers (checks/port_registers.tcl),
   each with spoiled cases in CI; the floorplan, scan shift, threshold and
@@ -125,26 +137,33 @@ test. The slice's outline follows from its synthesized netlist at
   twice on a gcell edge whose usage had wrapped below zero (GRT-0228);
   with buffer removal left out (flow/groute_bre_engine.tcl) it runs
   through. The cause in the router is not known.
-- The top's `signoff run` has not run in full, so its IR drop with the
-  slices' power, its power, its DRC deck and LVS are not measured; `make
-  signoff` runs them. Hold at the top misses by up to 21.9 ps at FF on
-  scan inputs of the LSU port's landing registers (ECO stage's report),
-  and flat timing reads -17.1 ps at SS and -22.9 ps at FF (r18).
-- In the shift mode, flat timing reads -5,115.3 ps on `lsu_rsp_valid`
-  at the top (r18): the test mode passes the core reset straight to the
-  ready and valid ports, and the constraints bound that path by the
-  reset's 1 ns maximum delay while the port keeps the shift mode's 5 ns
-  output delay. The top's constraints need a bound for that path that
-  counts the port's budget; not yet changed.
-- The top's partial sign-off run (r18) fails slack and electrical: slew
-  at 801 pins at SS, up to 0.607 ns against 0.32 ns on the ingress
-  entries' data inputs; setup -96.6 ps inside the top on the LSU
-  response data; hold at 96 to 345 endpoints. Routing, clocks and the
-  constraint checks had not finished at this commit.
-- The scan shift simulation of the final top fails on three of the
-  top's ten chains (57, 58 and 59: 296, 340 and 323 of 701 bits wrong);
-  the slices' 56 chains and the other seven pass (r18). Cause not yet
-  looked into.
+- Hold at the top misses by up to 21.9 ps at FF on scan inputs of the
+  LSU port's landing registers (345 endpoints, sign-off of r18), and
+  flat timing reads -17.1 ps at SS and -22.9 ps at FF (r18). Hold met
+  inside r18's incremental global route and missed once that route had
+  closed; the global route stage now closes it and repairs hold a second
+  time, and the ECO stage's hold swaps are kept while setup stays where
+  it was (d218774, not yet through a run).
+- Slew at the top: 801 pins over the limit at SS in sign-off of r18, up
+  to 0.607 ns against 0.32 ns on the ingress entries' data inputs. The
+  global route stage had repaired slew only ahead of its setup and hold
+  repair, with no margin for extraction, and left test_mode and a
+  constant output undriven across the die. It now buffers or ties such
+  ports and repairs slew again at a 30% margin (d218774); on a copy of
+  r18's global route that left 9 of 167 violations in the stage's view,
+  7 on one gated clock's tree nets (`u_lsu_port.g_landing[0]`), which
+  the tree stage leaves at up to 372 ps.
+- Setup inside the top: -96.6 ps at SS on `u_lsu_port.lsu_rsp_rdata`
+  (20 endpoints, r18): a priority chain, two long wires and a capture
+  register on the response gate, whose clock arrives 160 ps before the
+  launching register's. The same registers stand 110 ps before the port
+  registers' mean (sign-off's port skew, 18 of 1,948 port registers over
+  58.8 ps at SS), and 28 clock pins in the AHB port's crossing exceed
+  60 ps of slew at TT (202 ps).
+- Crossings at the top: two of r18's chains ended in the fabric domain,
+  so their scan outputs took fabric registers in the functional mode.
+  Chains now begin and end in the core domain, with a lockup latch at
+  each change (four in r19's placement); sign-off has not yet seen it.
 - The top's own port-register check fails on insertion delay: the LSU
   port's 828 registers spread 153.4 ps (452.5 to 605.9 ps) and the AHB
   port's 46 spread 62.2 ps, against 60 ps (r18, on the final database
@@ -153,11 +172,6 @@ test. The slice's outline follows from its synthesized netlist at
   first pass and over a thousand until its tenth, on M2 to M4 under the
   spine's buses, whose global-route adjustments (M2 0.25, M3 0.20, M4
   0.10) hold back fewer tracks than the slice's (0.30, 0.25, 0.15).
-- The top's ECO stage swaps a cell to a slower flavour for hold only
-  while the design's worst setup slack stays at or above zero. The top's
-  scan outputs miss setup by the specification's budget, so at the top
-  that step can keep no swap while they miss, and hold is left to repair
-  on global routes.
 - The top's cell count after global route is 34,370 (r18), 13,749 of
   them hold buffers: the slices' own trees spread 180 to 299 ps between
   their fast and slow paths, and the top's registers that read the
@@ -195,7 +209,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
 and `--only lock,design,bench,coverage` on the slice, the unit tests, the
 four-state reset simulation, the spoiled cases of the flat timing and
 port-register checks, the flow through placement of the slice with its
-placed views and the scan shift simulation of its chains, the synthesis of
+placed views, the scan shift simulation of its chains and that check's
+spoiled cases, the synthesis of
 the top, `signoff run --early` on both levels, and the floorplan, scan and
 threshold checks, and ends with a line of passed and failed steps.
 

@@ -64,7 +64,10 @@ section 4 of r16's record. Run r18 is ``make engine-groute`` from
 synthesis with the tree calibrated to its global-route delays, then
 ``make engine-final``; its slack is the route stage's own on extracted
 routes, in the flow's view, before the ECO stage, and its DRC column is
-the router's count.
+the router's count. The full sign-off of r18's final top is in sections
+8 and 9 of its record. Run r19, the top rebuilt with the flow changes of
+d218774, had reached global routing when this table was last renewed
+and has no row yet.
 
 2 Records
 =========

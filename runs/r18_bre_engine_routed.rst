@@ -307,6 +307,36 @@ What each failure was, and what was done:
 - clocks, electrical, slack: the top's tree and the repair on global
   routes; see section 9.
 
+A partial run on the same database at 629ef1c (``--only gatesim,
+structure,sdc,slack,constrained,exceptions,crossings -j 6``, folder of its
+own, 46 minutes)::
+
+  PASS  structure    7 of 7
+  PASS  gatesim      24 of 24
+  PASS  sdc          23 of 23
+  PASS  constrained  19 of 19
+  PASS  exceptions   3 of 3
+  FAIL  crossings    6 of 7   scan_out[56] takes u_ahb_regs.u_cdc.core_write
+  FAIL  slack        23 of 36 func as in the full run; shift: hold as in
+                              func, and scan_out[56] and [57] -4,327.3 ps
+                              at SS (fabric-domain chain ends against
+                              the crossing's 1 ns bound and the port's
+                              5 ns output delay)
+
+The shift mode's reset misses of the full run (-5,118.4 ps at the ready
+ports, -486.3 ps at 711 endpoints) are gone with the resets held.
+
+Flat timing (checks/flat_timing.sh) ran again at 629ef1c on r18's final
+netlists and extractions. It now names the 30 input ports that drive
+nothing (ahb_hwdata[31:3], ahb_htrans[0]) and counts every other net
+annotated::
+
+  mode   corner   setup ps     TNS ps    hold ps  verdict
+  func   SS         -286.4   -17085.7      -17.1  FAIL   scan_out[27]
+  func   FF          -69.3     -307.7      -22.9  FAIL   scan_out[55]
+  shift  SS        -4327.3    -8595.1      -17.1  FAIL   scan_out[57]
+  shift  FF        -4195.4    -8313.7      -22.9  FAIL   scan_out[57]
+
 9 Causes found on the r18 databases
 ===================================
 

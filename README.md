@@ -39,7 +39,7 @@ typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (flow's view after the ECO: setup +15.0 ps, hold at FF +0.2 ps) | sign-off of r15, 66095b3 |
-| Core clock, top | 850 MHz at SS | sign-off: setup -96.6 ps at SS inside the top (20 endpoints), -289.3 ps on `scan_out[27]` (the functional scan-port budget); hold -13.3 ps at SS (96 endpoints), -21.9 ps at FF (345); shift mode: setup met but on the two scan outputs whose chains end in the fabric domain (-4,327.3 ps); flat: setup -286.4 ps, hold -22.9 ps at FF | r18 (a9395ff), sign-off at e30591c and 629ef1c |
+| Core clock, top | 850 MHz at SS | sign-off: setup -96.6 ps at SS inside the top (20 endpoints), -289.3 ps on `scan_out[27]` (the functional scan-port budget); hold -13.3 ps at SS (96 endpoints), -21.9 ps at FF (345); shift mode: setup met but on the two scan outputs whose chains end in the fabric domain (-4,327.3 ps); flat (629ef1c): functional setup -286.4 ps at SS, hold -22.9 ps at FF, shift setup -4,327.3 ps on the same two scan outputs | r18 (a9395ff), sign-off at e30591c and 629ef1c |
 | Slice routing | no overflow, no DRC | global route 0, router 0 | r15 |
 | Top routing | no overflow, no DRC | global route overflow 0, router 0 after 22 passes, antenna 0; sign-off: 0 opens in 37,265 nets, 0 shorts, 0 violations; DRC deck 0 judged markers on 427 of 2,135 windows | r18, sign-off at e30591c |
 | Local load latency | at most 6 cycles | 6 | bench workload, 4af1018 |

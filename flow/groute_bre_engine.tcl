@@ -197,13 +197,22 @@ proc groute_before_hold {} {
 # 20 minutes in a trial. So the route is closed here, the parasitics
 # estimated on it, and a second incremental route repairs what hold still
 # misses; the stage closes that one as it closed the first.
+#
+# Slew, too, read worse on the closed route than inside the first one:
+# r19's stage ended with 62 violations in its own view (650 ps at worst,
+# BUFx2 cells on 150 um of wire), where the repair ahead of the hold
+# repair had left 9. On r19's global-route database the same repair found
+# 434 and left 9, so it runs once more on the closed route, ahead of the
+# second hold repair.
 proc groute_after_hold {} {
-  global groute_hold_repeat_args
+  global groute_hold_repeat_args groute_design_margin
   groute_tie_ports
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
+  puts "groute: slew repair again on the closed route"
+  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin
   puts "groute: hold repair again on the closed route"
   resizer_repair_timing {*}$groute_hold_repeat_args
 }

@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. r19_bre_engine_rebuild.rst
+.. Top rebuilt with slew and hold repair around global routing (unfinished)
+.. ===========================================================================
+
+=========================================================================
+r19 Top rebuilt with slew and hold repair around global routing
+=========================================================================
+
+1 Run
+=====
+
+``make engine-final engine-views THREADS=8`` in the main checkout, begun
+at 629ef1c (the SDC of that commit; d8e5ae8 changed only a comment of
+flow/groute_bre_engine.tcl before the global route stage hashed it). It
+takes in, against r18:
+
+- the top's SDC for the shift mode (resets held released), which changes
+  no flow session, since the flow times the functional mode;
+- chains that begin and end in the core domain (flow/stitch.tcl);
+- on global routes (flow/groute_bre_engine.tcl and the top's settings):
+  ports buffered or tied beside their pins, slew and capacitance repaired
+  again at a 30% margin ahead of the hold repair, with test_mode's case
+  lifted for it, and hold repaired a second time once the incremental
+  route has closed;
+- the ECO stage's hold guard on worst setup slack and TNS (flow/eco.tcl).
+
+The slice's stages ran again as their inputs' content changed (place,
+for the stitcher; the ECO stage, for its script) and gave the same
+databases and views, so the slice is r15's.
+
+At this record's commit the run had passed global routing and was in
+detailed routing, which it had begun at 02:58; the session's stop ends
+it, and the next session takes the top on from its global-route
+database.
+
+2 Results so far
+================
+
+From the stages' own reports (flow's view: scan_en free, both corners in
+one session)::
+
+  place     18,553 cells, 75.3% with the slices as macros;
+            10 chains, 5,376 flops, longest 538, 4 lockup latches
+            (chains 56 and 57 each leave the core domain and come back)
+  cts       33,928 cells; tree calibrated on global routes (578 cells,
+            547 nets derated 0.90 to 3.00, median 1.23); 13,581 hold
+            buffers for 6,951 endpoints
+  groute    overflow 0 on the first route; repair: slew 219 nets, setup
+            925 endpoints (33 buffers, 1,100 resized), ports: buffers on
+            ahb_hwdata[2], net_out_credit_count[1] and test_mode; slew
+            again at 30%: 1,071 violations, 1,103 buffers in 969 nets;
+            hold 113 endpoints, 25 buffers; route closed; hold again 48
+            endpoints (-39.1 ps), 1 buffer
+            35,547 cells, 76.3%; setup -309.5 ps at SS (scan_out[21]),
+            -85.2 ps at FF; hold +6.7 ps at SS, -3.7 ps at FF
+
+Against r18's global route (hold -21.1 ps at FF once its route had
+closed), hold at FF is within 4 ps. The slices' lines arrive as in r18
+(slices 2, 3, 6 and 7 at 347 to 434 ps against targets of 270 to 305
+ps), so the east scan outputs still miss by their budget.
+
+A probe on the global-route database in sign-off's view (scan_en and
+test_mode held at 0, both corners, global-route parasitics; its script
+is not in the repository) counted 62 slew or capacitance violations,
+the worst 650 ps at ``_15073_/B2``, most on the landing registers'
+data inputs of slices 3 and 7 (up to 464 ps); worst setup -315.2 ps,
+hold -6.6 ps.
+
+.. image:: images/r19_bre_engine_groute.png
+
+In the stage's own view the count is the same, 62: the slew repair ran
+ahead of the hold repair, and the second hold round and the closing of
+the route came after it. A second probe ran the same repair (30% margin)
+on this database, inside an incremental route, then closed it: 434
+violations found, 400 buffers in 431 nets, 9 left (7 of them on the
+gated tree of ``u_lsu_port.g_landing[0]``), worst hold unchanged at
+-6.6 ps. The stage now repeats that repair on the closed route, ahead of
+its second hold repair (commit after this run), so the next run begins
+again at global routing.
+
+3 Still to do on this run
+=========================
+
+Detailed routing, the ECO stage, the final database and views, flat
+timing, the own checks and the top's full sign-off.

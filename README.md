@@ -27,8 +27,10 @@ netlist simulation and shift-mode constraint checks pass on the same
 database after later commits (a partial run at 629ef1c, section below);
 the crossing check needs chains that end in the core domain, and slew,
 hold, setup inside the top and port skew need the flow changes of
-d218774, which the top is being rebuilt with (r19, not finished at
-this commit). The scan outputs of the east slices miss the
+d218774, with which the top was rebuilt through global routing (r19;
+its detailed routing was cut off by the session's end, and a further
+slew repair on the closed global route, after r19, makes the next run
+redo that stage). The scan outputs of the east slices miss the
 specification's functional scan-port budget by -289.3 ps. Flat timing
 has run on r18. Nothing is signed off.
 
@@ -149,10 +151,20 @@ test. The slice's outline follows from its synthesized netlist at
   global route stage had repaired slew only ahead of its setup and hold
   repair, with no margin for extraction, and left test_mode and a
   constant output undriven across the die. It now buffers or ties such
-  ports and repairs slew again at a 30% margin (d218774); on a copy of
-  r18's global route that left 9 of 167 violations in the stage's view,
-  7 on one gated clock's tree nets (`u_lsu_port.g_landing[0]`), which
-  the tree stage leaves at up to 372 ps.
+  ports and repairs slew again at a 30% margin (d218774). r19's global
+  route stage still ended with 62 violations in its own view (worst
+  650 ps), since its second hold round and the closing of the route came
+  after that repair; the same repair on r19's closed route left 9, so it
+  now runs once more there. The rest are on one gated clock's tree nets
+  (`u_lsu_port.g_landing[0]`), which the tree stage leaves at up to
+  372 ps on global routes.
+- The slices' clock lines: each slice hangs on a tap of the top's tree
+  by a line of repeaters, and the east slices' lines are too slow for
+  their targets: in r19 slices 2, 3, 6 and 7 arrive at 347 to 434 ps
+  against 270 to 305 ps (lines of 110 to 287 um from taps at 208 ps,
+  about 0.75 ps/um with their end buffer), as in r18. A late slice clock
+  lengthens its scan output's path (part of the -289.3 ps) and calls for
+  hold buffers on the paths into the slice.
 - Setup inside the top: -96.6 ps at SS on `u_lsu_port.lsu_rsp_rdata`
   (20 endpoints, r18): a priority chain, two long wires and a capture
   register on the response gate, whose clock arrives 160 ps before the

@@ -191,6 +191,16 @@ port with ``test_mode`` low. The bench now holds the first LSU ready to
 the sixth edge wherever the reset rises at least a tenth of a period from
 a clock edge, as the interface states.
 
+The top passes its reset to each slice through registers without an
+asynchronous clear, so for the first edges after power-up a slice's reset
+input can stand high while its state is still random. The slices'
+assertions are gated by that input, and in sign-off's netlist runs, which
+start from random values, they fired at the first edge. The bench holds
+assertions off from power-up until the reset has been low for 14 core
+cycles; an assertion that fails in that window is not reported. The
+bench's own checks of the ports are not assertions and start two edges
+after the reset falls, as before.
+
 A later change to the architecture is reviewed in the same way and added
 to these tables.
 

@@ -145,7 +145,8 @@ test. The slice's outline follows from its synthesized netlist at
   inside r18's incremental global route and missed once that route had
   closed; the global route stage now closes it and repairs hold a second
   time, and the ECO stage's hold swaps are kept while setup stays where
-  it was (d218774, not yet through a run).
+  it was (d218774). r19's global route read -3.7 ps at FF once closed,
+  against r18's -21.1 ps; it has not been routed yet.
 - Slew at the top: 801 pins over the limit at SS in sign-off of r18, up
   to 0.607 ns against 0.32 ns on the ingress entries' data inputs. The
   global route stage had repaired slew only ahead of its setup and hold
@@ -184,8 +185,8 @@ test. The slice's outline follows from its synthesized netlist at
   first pass and over a thousand until its tenth, on M2 to M4 under the
   spine's buses, whose global-route adjustments (M2 0.25, M3 0.20, M4
   0.10) hold back fewer tracks than the slice's (0.30, 0.25, 0.15).
-- The top's cell count after global route is 34,370 (r18), 13,749 of
-  them hold buffers: the slices' own trees spread 180 to 299 ps between
+- The top's cell count after global route is 34,370 (r18) and 35,547
+  with r19's slew repair, about 13,600 of them hold buffers: the slices' own trees spread 180 to 299 ps between
   their fast and slow paths, and the top's registers that read the
   slices need the difference as hold delay. The specification's cell
   figure for the top is 34,000; sign-off bounds the synthesized cells
@@ -201,7 +202,10 @@ test. The slice's outline follows from its synthesized netlist at
   completions are posted lowest barrier first; five slice mutants and
   three top mutants survive without any port-visible change. The bench's
   load-burst check holds the slice to the grant timing it has today,
-  which the interface leaves open.
+  which the interface leaves open. The bench holds the RTL's assertions
+  off from power-up until the reset has been low for 14 core cycles (the
+  netlist runs start from random values), so an assertion that fails in
+  that window is not reported.
 
 ## Tools
 

@@ -29,10 +29,10 @@ The slice's stages ran again as their inputs' content changed (place,
 for the stitcher; the ECO stage, for its script) and gave the same
 databases and views, so the slice is r15's.
 
-At this record's commit the run had passed global routing and was in
-detailed routing, which it had begun at 02:58; the session's stop ends
-it, and the next session takes the top on from its global-route
-database.
+The run passed global routing and began detailed routing at 02:58. It
+was stopped there at 03:37, since the slew repair that section 2 calls
+for changes the global route stage, which then has to run again; make
+took the top on again from its tree database.
 
 2 Results so far
 ================
@@ -76,8 +76,7 @@ on this database, inside an incremental route, then closed it: 434
 violations found, 400 buffers in 431 nets, 9 left (7 of them on the
 gated tree of ``u_lsu_port.g_landing[0]``), worst hold unchanged at
 -6.6 ps. The stage now repeats that repair on the closed route, ahead of
-its second hold repair (commit after this run), so the next run begins
-again at global routing.
+its second hold repair (a1583ba).
 
 3 Still to do on this run
 =========================

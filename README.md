@@ -27,10 +27,10 @@ netlist simulation and shift-mode constraint checks pass on the same
 database after later commits (a partial run at 629ef1c, section below);
 the crossing check needs chains that end in the core domain, and slew,
 hold, setup inside the top and port skew need the flow changes of
-d218774, with which the top was rebuilt through global routing (r19;
-its detailed routing was cut off by the session's end, and a further
-slew repair on the closed global route, after r19, makes the next run
-redo that stage). The scan outputs of the east slices miss the
+d218774, with which the top was rebuilt through global routing (r19).
+A further slew repair on the closed global route (a1583ba) came from
+r19's global route, so r19's detailed routing was stopped and the top's
+global route begun again; that run had not finished at this commit. The scan outputs of the east slices miss the
 specification's functional scan-port budget by -289.3 ps. Flat timing
 has run on r18. Nothing is signed off.
 

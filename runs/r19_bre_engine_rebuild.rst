@@ -83,3 +83,17 @@ its second hold repair (a1583ba).
 
 Detailed routing, the ECO stage, the final database and views, flat
 timing, the own checks and the top's full sign-off.
+
+4 The rerun of global routing (r20)
+===================================
+
+``make engine-final engine-views THREADS=8`` at a1583ba took the top on
+from r19's tree database, since only the global route stage had changed.
+That stage (03:37 to 04:52): the same repairs as r19 up to the first
+hold round, then on the closed route slew again (425 violations, 383
+buffers in 422 nets) and hold again (48 endpoints, 2 buffers). Its own
+report: 35,930 cells, 76.3%; setup -307.3 ps at SS and -49.7 ps at FF
+(scan_out[21]); hold +6.7 ps at SS and -3.7 ps at FF
+(``u_crossbar.g_row[1].data[218]`` SI, as in r19). Detailed routing
+began at 04:52 and is cut off by this session's stop; make takes it on
+from the saved global-route database.

@@ -52,7 +52,17 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Clocks, resets and test ports
+# Scan ports carry no functional data and are sampled only in the shift
+# mode, so the functional mode asks only that their paths fit in one cycle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Clocks, resets and the test mode
 [[timing.port]]
 name = "*"
 modes = ["func"]

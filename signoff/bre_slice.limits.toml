@@ -28,3 +28,8 @@ top_supply_layer = "M5"
 # SRAM power at full activity
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline at 52% utilization, set at RTL freeze (141.696 um x 133.920 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18976

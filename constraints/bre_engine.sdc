@@ -104,16 +104,21 @@ set_input_delay  {*}$core_outside -min 0   $net_inputs
 set_output_delay {*}$core_outside -max $net_budget $net_outputs
 set_output_delay {*}$core_outside -min 0   $net_outputs
 
-# Test ports. Sign-off holds scan_en constant in both modes, where the 50%
-# budget stands; flow sessions bound its tree separately (below).
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
-set_input_delay  {*}$core_outside -min 0 $test_inputs
+# Test ports. Nothing samples the scan ports at core speed, so the
+# functional mode gives them no outside share and asks only that their
+# paths fit in one core cycle. The shift mode, in which the tester uses
+# them, gives them half of its 10 ns period, as it does test_mode.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_share  [dict get [dict create func 0 shift [expr {0.50 * $core_period}]] $sdc_mode]
+set_input_delay  {*}$core_outside -max $scan_share $scan_inputs
+set_input_delay  {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_share [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports test_mode]
+set_input_delay  {*}$core_outside -min 0 [get_ports test_mode]
 if {[info exists ::mode]} {
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 }
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Fabric clock interface

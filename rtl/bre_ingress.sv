@@ -96,7 +96,11 @@ module bre_ingress
   // Move on only once the last capture turned out to hold a flit
   assign advance     = captured & |(write_slot & held);
   assign target_slot = advance ? {write_slot[DEPTH-2:0], write_slot[DEPTH-1]} : write_slot;
-  assign capture     = ready ? target_slot : '0;
+
+  // Capture on the ready that the port shows. The internal ready stays high
+  // for two edges after core_rst_n closes the port, and a flit taken
+  // then would still reach a slice although it was never accepted.
+  assign capture     = net_in_ready ? target_slot : '0;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin

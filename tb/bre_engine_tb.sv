@@ -2623,6 +2623,7 @@ module bre_engine_tb;
     check_registers("after core reset");
 
     core_reset_trials(kept, busy);
+    core_reset_not_accepted();
 
     // Scan test mode takes the reset ports past the synchronizers
     test_mode = 1'b1;
@@ -2744,6 +2745,77 @@ module bre_engine_tb;
       drain("bystanders after trial reset");
     end
     network_paced = 1'b0;
+  endtask
+
+  // A store and a flit offered while the ports are closing, and withdrawn
+  // during the reset as by a sender reset with the engine. Neither was
+  // accepted, so the loads after the reset must return the old words.
+  task automatic core_reset_not_accepted();
+    real          fall_phase [5] = '{0.03, 0.26, 0.5, 0.74, 0.97};
+    real          pulse      [3] = '{0.6, 2.5, 7.0};
+    logic [11:0]  store_addr;
+    logic [11:0]  flit_addr;
+    logic [255:0] store_before;
+    logic [255:0] flit_before;
+    int           trial;
+    string        label;
+
+    network_paced = 1'b0;
+    for (int first_edge = 1; first_edge <= 3; first_edge++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        trial      = 5 * (first_edge - 1) + phase;
+        store_addr = flit_address(trial % SLICES, 100 + trial);
+        flit_addr  = flit_address((trial + 3) % SLICES, 120 + trial);
+        label      = $sformatf("core_rst_n fell at %.2f of a cycle, offered from edge %0d", fall_phase[phase], first_edge);
+
+        // Known words
+        store_before = random_flit(OP_IADD);
+        flit_before  = random_flit(OP_IADD);
+        void'(push_store(store_addr, store_before));
+        void'(push_store(flit_addr, flit_before));
+        drain("closed port setup");
+
+        // Offers sampled first at the given edge after the fall
+        @(negedge core_clk);
+        if (first_edge == 1) begin
+          void'(push_store(store_addr, ~store_before));
+          void'(push_flit(flit_addr, OP_IADD, 9, random_flit(OP_IADD)));
+        end
+        @(posedge core_clk);
+        #(core_period_ns * fall_phase[phase]);
+        core_rst_n = 1'b0;
+        fork
+          begin
+            #(core_period_ns * pulse[trial % 3]);
+            core_rst_n = 1'b1;
+          end
+        join_none
+        if (first_edge == 2) begin
+          void'(push_store(store_addr, ~store_before));
+          void'(push_flit(flit_addr, OP_IADD, 9, random_flit(OP_IADD)));
+        end
+
+        // Withdrawn after edge 5, before ready can return
+        for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+          @(posedge core_clk);
+          if (edge_number == 1 && first_edge == 3) begin
+            #0.1;
+            void'(push_store(store_addr, ~store_before));
+            void'(push_flit(flit_addr, OP_IADD, 9, random_flit(OP_IADD)));
+          end
+        end
+        @(negedge core_clk);
+        driver_flush();
+        wait (core_rst_n);
+        while (!lsu_ready_seen || !net_ready_seen) begin
+          @(negedge core_clk);
+        end
+
+        load_expect(store_addr, store_before, {label, ", store"});
+        load_expect(flit_addr, flit_before, {label, ", flit"});
+        drain("after closed port reset");
+      end
+    end
   endtask
 
   // ==========================================================================

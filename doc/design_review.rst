@@ -147,6 +147,20 @@ same form.
 |     | that goes on, because the lowest pending |          | specification.                       |                       |
 |     | barrier is posted first.                 |          |                                      |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
+| R5  | ``core_rst_n`` falls while the LSU       | serious  | The skid register and the ingress    | ``+test=reset_core``  |
+|     | offers a store, which it withdraws       |          | buffer load an entry only when       | (a store and a flit   |
+|     | during the reset. ``lsu_req_ready`` is   |          | ``lsu_req_ready`` or                 | offered from edge 1,  |
+|     | already low, but the skid register's     |          | ``net_in_ready`` itself is high,     | 2 or 3 after falls at |
+|     | clock gates followed its internal ready, |          | which includes the asynchronous      | five phases of the    |
+|     | which stays high for two edges. The      |          | close.                               | cycle)                |
+|     | store was taken at the first or second   |          |                                      |                       |
+|     | edge and written one edge before its     |          |                                      |                       |
+|     | slice was reset, so a word changed that  |          |                                      |                       |
+|     | no accepted store wrote. A flit was      |          |                                      |                       |
+|     | taken the same way and reached its       |          |                                      |                       |
+|     | slice's queue, where only the slice      |          |                                      |                       |
+|     | reset stopped it.                        |          |                                      |                       |
++-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 
 3 Open items
 ============
@@ -246,9 +260,9 @@ specifications.
 |     | seen it.                                 |          | of R3.                               |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
 
-S1 has a residual that the fix leaves by design. In the two or three edges
-before the delayed reset acts, a store presented while ``lsu_req_ready`` is
-already low is captured and can still be written with its own data, as the
-Egersund-BRE Interface Specification, section 6.1, states. A race between
-flops cannot be shown in RTL simulation, so the fix of S1 rests on its
-construction and the run shows that nothing is lost or duplicated around it.
+The fix of S1 first left the ports' entries clocked by the internal ready,
+so a store presented while ``lsu_req_ready`` was already low could still be
+written in the edges before the delayed reset acts. R5 removes that case. A
+race between flops cannot be shown in RTL simulation, so the fix of S1 rests
+on its construction and the run shows that nothing is lost or duplicated
+around it.

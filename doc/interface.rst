@@ -425,6 +425,9 @@ runs. Its effect is listed below.
 | Transfers accepted before the      | discarded: a load gets no response, a store  |
 | reset                              | or reduce may or may not have been written   |
 +------------------------------------+----------------------------------------------+
+| Flits and requests presented after | never taken, and no word is written by them  |
+| ``core_rst_n`` falls               |                                              |
++------------------------------------+----------------------------------------------+
 | Barriers                           | count 0, unarmed, no pending completions     |
 +------------------------------------+----------------------------------------------+
 | Core-domain registers              | reset values (section 7.2)                   |
@@ -441,10 +444,16 @@ synchronizer passes through two more flops, and every register of the top
 is cleared at the same edge, the third or fourth after ``core_rst_n`` falls.
 Each slice is cleared one edge later. In the edges before that, the ports
 and the event valids are already held low, so no transfer is accepted and
-no event is posted. A flit presented in those edges never reaches an SRAM.
-A store presented in those edges is not accepted, but it can still be
-written to its SRAM with the data presented, so an LSU that offers it again
-after the reset leaves the same value.
+no event is posted. The ingress buffer and the skid register load an entry
+only at an edge at which ``net_in_ready`` or ``lsu_req_ready`` itself is
+high, so a flit or store presented in those edges is not taken into the
+engine and never reaches an SRAM. Its words keep their values whether or not
+the sender offers it again after the reset.
+
+The sender and the engine sample the same ready. Only a fall of
+``core_rst_n`` within a flop's setup time of an edge can be resolved
+differently on the two sides, and a store or flit presented at that edge is
+then treated as one accepted before the reset.
 
 The reset ends in the same order. The synchronizer releases at the second
 or third edge after ``core_rst_n`` rises, the top leaves reset two edges

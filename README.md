@@ -76,8 +76,17 @@ typical-only model are estimates.
 
 RTL is frozen at commit 9ff07bf; the slice's own units last changed at
 8776fd1. Later changes need a reason from a report, a review or a failing
-test. The slice's outline follows from its synthesized netlist at
-52% utilization:
+test.
+
+The top changed after the freeze, at commit a031235, to fix finding R5 of
+the Egersund-BRE Design Review, section 2. The LSU skid register and the
+ingress buffer now load an entry only while their own ready port is high,
+so a store offered as `core_rst_n` closes the port is never written. The
+slice's RTL is unchanged, and the top's runs listed here were built before
+this commit.
+
+The slice's outline follows from its synthesized netlist at 52%
+utilization:
 
 | Item | Slice | Top |
 |---|---|---|
@@ -267,9 +276,7 @@ test. The slice's outline follows from its synthesized netlist at
   cells; freeing the kit's hold delay cells for hold repair alone cut them
   to 2,309 in a trial (r11).
 - The ECO revision and its sign-off.
-- Known weaknesses, listed in doc/design_review.rst: after a core reset,
-  a store offered while the ready port is already low may still be written
-  in the two or three edges before the delayed reset acts; barrier
+- Known weaknesses, listed in doc/design_review.rst: barrier
   completions are posted lowest barrier first; five slice mutants and
   three top mutants survive without any port-visible change. The bench's
   load-burst check holds the slice to the grant timing it has today,

@@ -20,6 +20,11 @@ module bre_engine_tb;
   localparam int STORE_LEADS_LIMIT    = 2;
   localparam int STORE_FINAL_DISTANCE = 7;
 
+  // Revision under test. The ECO revision holds a store that meets a reduce
+  // to its word between the reduce's read and write, so the stored value is
+  // final from d = STORE_LEADS_LIMIT + 1 + h on.
+  localparam bit ECO_REVISION = 1'b0;
+
   // Fabric edges after a reset input rises at which the first access is sampled
   localparam int AHB_CORE_RELEASE_CYCLES   = 4;
   localparam int AHB_FABRIC_RELEASE_CYCLES = 3;
@@ -2097,6 +2102,148 @@ module bre_engine_tb;
     endcase
   endfunction
 
+  function automatic string outcome_word(input int seen);
+    case (seen)
+      0:       return "applied";
+      1:       return "final";
+      2:       return "lost";
+      default: return "neither";
+    endcase
+  endfunction
+
+  function automatic int store_final_from(input int half);
+    return (ECO_REVISION ? STORE_LEADS_LIMIT + 1 : STORE_FINAL_DISTANCE) + half;
+  endfunction
+
+  // Distance in the slice from the read of word h to the edge at which the
+  // access buffer takes a store, for requests that meet no contention: the
+  // reduce is read at k + 4 + h and the store enters the slice at j + 1.
+  function automatic int slice_distance(input int serial, input int sequence_number, input int half);
+    return int'(lsu_accept_cycle[sequence_number] - net_accept_cycle[serial]) - 3 - half;
+  endfunction
+
+  // A store to one half of a flit, taken by the slice 0 to 5 cycles after the
+  // reduce read that half, while the reduce is in R, A1, A2, A3, W or done.
+  // The base leaves the order to software and the outcome is only reported.
+  // The ECO revision must end with the stored value.
+  task automatic store_after_reduce();
+    logic [11:0]  addr;
+    logic [255:0] old_value;
+    logic [255:0] stored;
+    logic [255:0] operand;
+    logic [255:0] data;
+    logic [127:0] store_final;
+    logic [127:0] store_lost;
+    logic [127:0] applied_to_store;
+    logic [127:0] other_half;
+    logic [127:0] got;
+    int           serial;
+    int           store_sequence;
+    int           half;
+    int           distance;
+    int           seen;
+    int           latency;
+    string        outcomes;
+
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      half     = subbank % 2;
+      outcomes = "";
+      for (int target = 0; target <= 5; target++) begin
+        addr      = flit_address((subbank + target) % SLICES, 2 * (110 + target) + subbank / 2);
+        old_value = random_flit(OP_IADD);
+        stored    = random_flit(OP_IADD);
+        operand   = random_flit(OP_IADD) | fill_elements(32'd1);
+        store_now(addr, old_value);
+        drain("store after reduce setup");
+        wait_request(push_arm(12, 32));
+        serial         = push_flit(addr, OP_IADD, 12, operand, cycle + 16);
+        store_sequence = push_store(addr, stored, 2'(1 << half), cycle + 16 + 3 + half + target);
+        wait_closed(12, "store after reduce");
+        drain("store after reduce");
+        distance = slice_distance(serial, store_sequence, half);
+        if (distance != target) begin
+          report_error($sformatf("store after reduce, sub-bank %0d: store taken at distance %0d, not %0d",
+                                 subbank, distance, target));
+        end
+
+        store_final      = stored[half*128 +: 128];
+        store_lost       = reduce_word(OP_IADD, old_value[half*128 +: 128], operand[half*128 +: 128]);
+        applied_to_store = reduce_word(OP_IADD, stored[half*128 +: 128], operand[half*128 +: 128]);
+        other_half       = reduce_word(OP_IADD, old_value[(1-half)*128 +: 128], operand[(1-half)*128 +: 128]);
+        load_flit(addr, data, latency);
+        got  = data[half*128 +: 128];
+        seen = (got === applied_to_store) ? 0 : (got === store_final) ? 1 : (got === store_lost) ? 2 : -1;
+        outcomes = {outcomes, $sformatf(" %0d %s,", distance, outcome_word(seen))};
+        if (latency < 0) begin
+          report_error($sformatf("store after reduce: load of 0x%03h got no response", addr));
+        end else if (ECO_REVISION && got !== store_final) begin
+          report_error($sformatf("store after reduce, sub-bank %0d, distance %0d: word is %032h (%s), stored %032h",
+                                 subbank, distance, got, outcome_name(seen), store_final));
+        end else if (seen < 0) begin
+          report_error($sformatf("store after reduce, sub-bank %0d, distance %0d: word is %032h, expected %032h, %032h or %032h",
+                                 subbank, distance, got, store_final, store_lost, applied_to_store));
+        end
+        if (latency >= 0 && data[(1-half)*128 +: 128] !== other_half) begin
+          report_error($sformatf("store after reduce, sub-bank %0d, distance %0d: unstored half is %032h, expected %032h",
+                                 subbank, distance, data[(1-half)*128 +: 128], other_half));
+        end
+      end
+      $display("ordering: store after reduce, sub-bank %0d, outcome by distance:%s", subbank, outcomes.substr(0, outcomes.len() - 2));
+    end
+  endtask
+
+  // A store that shares only its sub-bank and the low four row bits with a
+  // reduce in flight. The ECO revision may hold it, and a load behind it
+  // then returns later, but both words keep their own values.
+  task automatic store_beside_reduce();
+    logic [11:0]  reduce_addr;
+    logic [11:0]  store_addr;
+    logic [255:0] old_value;
+    logic [255:0] stored;
+    logic [255:0] operand;
+    logic [255:0] data;
+    int           serial;
+    int           store_sequence;
+    int           half;
+    int           latency;
+    string        delays;
+
+    delays = "";
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      half        = subbank % 2;
+      reduce_addr = flit_address(subbank, 2 * 120 + subbank / 2);
+      store_addr  = reduce_addr ^ 12'h100;
+      old_value   = random_flit(OP_IADD);
+      stored      = random_flit(OP_IADD);
+      operand     = random_flit(OP_IADD) | fill_elements(32'd1);
+      store_now(reduce_addr, old_value);
+      store_now(store_addr, old_value);
+      drain("store beside reduce setup");
+      wait_request(push_arm(12, 32));
+      serial         = push_flit(reduce_addr, OP_IADD, 12, operand, cycle + 16);
+      store_sequence = push_store(store_addr, stored, 2'b11, cycle + 16 + 3 + half);
+      load_flit(store_addr, data, latency, cycle + 16 + 4 + half);
+      if (latency < 0 || data !== stored) begin
+        report_error($sformatf("store beside reduce, sub-bank %0d: load of 0x%03h got %064h (latency %0d), stored %064h",
+                               subbank, store_addr, data, latency, stored));
+      end else if (latency > LOAD_LATENCY + WRITE_WAIT_LIMIT) begin
+        report_error($sformatf("store beside reduce, sub-bank %0d: load behind the store took %0d cycles, limit %0d",
+                               subbank, latency, LOAD_LATENCY + WRITE_WAIT_LIMIT));
+      end
+      delays = {delays, $sformatf(" %0d", latency - LOAD_LATENCY)};
+      wait_closed(12, "store beside reduce");
+      drain("store beside reduce");
+      load_expect(reduce_addr, {reduce_word(OP_IADD, old_value[255:128], operand[255:128]),
+                                reduce_word(OP_IADD, old_value[127:0], operand[127:0])},
+                  $sformatf("store beside reduce, sub-bank %0d, reduced word", subbank));
+      if (slice_distance(serial, store_sequence, half) != 0) begin
+        report_error($sformatf("store beside reduce, sub-bank %0d: store taken at distance %0d, not 0",
+                               subbank, slice_distance(serial, store_sequence, half)));
+      end
+    end
+    $display("ordering: store beside a reduce, extra load cycles by sub-bank:%s", delays);
+  endtask
+
   task automatic test_ordering();
     logic [11:0]  addr;
     logic [11:0]  addresses [$];
@@ -2185,7 +2332,7 @@ module bre_engine_tb;
         if (distance <= STORE_LEADS_LIMIT + half) begin
           load_expect_any(addr, half, store_then_reduce, store_then_reduce, store_then_reduce,
                           $sformatf("store %0d cycles after the reduce", distance), outcome[half]);
-        end else if (distance >= STORE_FINAL_DISTANCE + half) begin
+        end else if (distance >= store_final_from(half)) begin
           load_expect_any(addr, half, reduce_then_store, reduce_then_store, reduce_then_store,
                           $sformatf("store %0d cycles after the reduce", distance), outcome[half]);
         end else begin
@@ -2196,6 +2343,9 @@ module bre_engine_tb;
         end
       end
     end
+
+    store_after_reduce();
+    store_beside_reduce();
 
     // Arm and applied words in either order
     addresses.delete();
@@ -3571,7 +3721,7 @@ module bre_engine_tb;
         if (distance <= STORE_LEADS_LIMIT + half) begin
           load_expect_any(12'h005, half, applied_to_store, applied_to_store, applied_to_store,
                           $sformatf("reduce then store at d = %0d", distance), seen);
-        end else if (distance >= STORE_FINAL_DISTANCE + half) begin
+        end else if (distance >= store_final_from(half)) begin
           load_expect_any(12'h005, half, store_final, store_final, store_final,
                           $sformatf("reduce then store at d = %0d", distance), seen);
         end else begin

@@ -41,6 +41,7 @@ all: engine-place
 include mk/verify.mk
 include mk/backend.mk
 include mk/signoff.mk
+include mk/eco.mk
 
 slice-synth:     build/bre_slice/synth.v
 slice-floorplan: build/bre_slice/floorplan.odb

@@ -7,6 +7,12 @@ yosys -import
 
 set level $::env(LEVEL)
 set out   build/$level
+
+# The ECO revision's copy of the slice is written to a folder of its own
+if {[info exists ::env(SYNTH_OUT)]} {
+  set out $::env(SYNTH_OUT)
+}
+
 source flow/platform.tcl
 source flow/settings/$level.tcl
 

@@ -1,0 +1,72 @@
+# ============================================================================
+# eco.mk
+# ECO revision sources, testbench and slice synthesis
+# ============================================================================
+
+.PHONY: eco-rtl eco-bench eco-bench-base eco-synth
+
+ECO_DIR     := build/eco
+ECO_PATCHES := eco/rtl.patch eco/testbench.patch
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The ECO is applied to copies of rtl/ and tb/, so that the base revision
+# still builds from the frozen sources. Context must match exactly, because
+# a fuzzy hunk could land on the wrong statement.
+$(ECO_DIR)/sources.done: $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  if ! patch -d $(ECO_DIR) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch; then \
+	    echo "ECO patch $$patch does not apply to the current sources"; \
+	    exit 1; \
+	  fi; \
+	done
+	touch $@
+
+eco-rtl: $(ECO_DIR)/sources.done
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Every run of the ECO testbench on the ECO RTL
+eco-bench: $(ECO_DIR)/sources.done
+	tests/eco/run.sh $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/bench
+
+# The ECO testbench must fail on the base RTL, where a store that meets a
+# reduce in R to A3 is lost
+eco-bench-base: $(ECO_DIR)/sources.done
+	if tests/eco/run.sh rtl $(ECO_DIR)/tb $(ECO_DIR)/bench_base +test=ordering; then \
+	  echo "ECO testbench passed on the base RTL"; \
+	  exit 1; \
+	fi
+	grep -m 4 'error at cycle .*store after reduce, sub-bank' $(ECO_DIR)/bench_base/run.test=ordering.log
+
+# ----------------------------------------------------------------------------
+# Slice synthesis
+# ----------------------------------------------------------------------------
+
+ECO_SLICE_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SLICE_RTL))
+
+$(ECO_DIR)/bre_slice/synth.v: $(ECO_DIR)/sources.done flow/synth.tcl flow/platform.tcl flow/settings/bre_slice.tcl
+	mkdir -p $(@D)
+	LEVEL=bre_slice SYNTH_OUT=$(@D) RTL="$(ECO_SLICE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+# Cell counts of the base and ECO slices. ABC maps the flat slice afresh,
+# so the totals move by more than the hold term itself.
+eco-synth: $(ECO_DIR)/bre_slice/synth.v build/bre_slice/synth.v
+	awk '$$3 == "cells" { cells[FILENAME] = $$1 } \
+	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && $$3 ~ /^DFF/ { flops[FILENAME] += $$1 } \
+	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && $$3 ~ /^(BUF|TIE)/ { buffers[FILENAME] += $$1 } \
+	  END { base = ARGV[1]; eco = ARGV[2]; \
+	        printf "%-18s %8s %8s %8s\n", "", "base", "ECO", "change"; \
+	        printf "%-18s %8d %8d %+8d\n", "cells", cells[base], cells[eco], cells[eco] - cells[base]; \
+	        printf "%-18s %8d %8d %+8d\n", "flops", flops[base], flops[eco], flops[eco] - flops[base]; \
+	        printf "%-18s %8d %8d %+8d\n", "buffers and ties", buffers[base], buffers[eco], buffers[eco] - buffers[base]; \
+	        printf "%-18s %8d %8d %+8d\n", "logic", cells[base] - buffers[base], cells[eco] - buffers[eco], \
+	               cells[eco] - buffers[eco] - cells[base] + buffers[base] }' \
+	  build/bre_slice/synth_stat.txt $(ECO_DIR)/bre_slice/synth_stat.txt

@@ -79,9 +79,9 @@ testbench.
 |     | to 56% utilized.                         |          | from the first synthesis, with room  | RTL freeze            |
 |     |                                          |          | for hold buffers on the SRAM inputs. |                       |
 +-----+------------------------------------------+----------+--------------------------------------+-----------------------+
-| D9  | A full match of the store's word against | serious  | Match on sub-bank and the low four   | ECO run, open         |
-|     | R to W takes 65 to 72 cells, and         |          | row bits against R to A3 only, about |                       |
-|     | steering the store into the existing     |          | 35 gates and 2 flops joined through  |                       |
+| D9  | A full match of the store's word against | serious  | Match on sub-bank and the low four   | ``+test=ordering`` of |
+|     | R to W takes 65 to 72 cells, and         |          | row bits against R to A3 only, about | the ECO testbench;    |
+|     | steering the store into the existing     |          | 35 gates and 2 flops joined through  | ECO run, open         |
 |     | comparators costs about 65 ps on the     |          | one gate at the end of the path. The |                       |
 |     | tight path, beyond the ECO's 60 cells    |          | base keeps each stage's sub-bank and |                       |
 |     | and its slack reserve.                   |          | row beside ``bre_issue``, about 10%  |                       |
@@ -151,9 +151,11 @@ same form.
 3 Open items
 ============
 
-The ECO run has not been made, so D9 is open until the run shows its added
-and moved cells within the limits and the ECO revision passes sign-off at
-both levels. No run yet forces the exact cycle of R1 or R2.
+The ECO's RTL and testbench are done, and the term synthesizes to 45 gates
+and 2 flops, above the plan's 35 gates but within the 60 cells allowed. The
+ECO run has not been made, so D9 is open until the run shows its added and
+moved cells within the limits and the ECO revision passes sign-off at both
+levels. No run yet forces the exact cycle of R1 or R2.
 
 The fix of D7 is now whole in the RTL. A2 adds through a prefix carry
 tree and forms the rounded significand beside the normalize shift, and A3

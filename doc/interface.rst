@@ -308,37 +308,40 @@ then on is held until the store has written.
 Two requests to one word meet as listed in the following table. For an LSU
 access accepted at edge j and a reduce accepted at edge k, the windows are
 given in ``d = j - k`` for the word in half h (0 or 1) of the flit, with
-both requests uncontended.
+both requests uncontended. Each row holds in the revision named in its
+second column.
 
-+-------------------------+--------------------------------+------------------+
-| Requests to one word    | Uncontended outcome            | In general       |
-+=========================+================================+==================+
-| Two reduces             | Applied in ``net_in``          | Same             |
-|                         | acceptance order               |                  |
-+-------------------------+--------------------------------+------------------+
-| Store and reduce,       | The reduce applies to the      | Order free       |
-| d <= 2 + h              | stored value                   |                  |
-+-------------------------+--------------------------------+------------------+
-| Store and reduce,       | Base: the store is lost, and   | Order free       |
-| 3 + h <= d <= 6 + h     | the word ends as earlier value |                  |
-|                         | OP operand. ECO: the store's   |                  |
-|                         | value is final                 |                  |
-+-------------------------+--------------------------------+------------------+
-| Store and reduce,       | The store's value is final     | Order free       |
-| d >= 7 + h              |                                |                  |
-+-------------------------+--------------------------------+------------------+
-| Load and reduce,        | The load returns the value     | Order free       |
-| d <= 6 + h              | before the reduce              |                  |
-+-------------------------+--------------------------------+------------------+
-| Load and reduce,        | The load returns the value     | Order free       |
-| d >= 7 + h              | after the reduce               |                  |
-+-------------------------+--------------------------------+------------------+
-| Two LSU accesses        | Take effect in acceptance      | Same             |
-|                         | order                          |                  |
-+-------------------------+--------------------------------+------------------+
-| Arm and applied words   | Order free, completion when    | Same             |
-| of one barrier          | the sum reaches zero           |                  |
-+-------------------------+--------------------------------+------------------+
++-------------------------+----------+--------------------------------+------------------+
+| Requests to one word    | Revision | Uncontended outcome            | In general       |
++=========================+==========+================================+==================+
+| Two reduces             | both     | Applied in ``net_in``          | Same             |
+|                         |          | acceptance order               |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Store and reduce,       | both     | The reduce applies to the      | Order free       |
+| d <= 2 + h              |          | stored value                   |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Store and reduce,       | base     | The store is lost, and the     | Order free       |
+| 3 + h <= d <= 6 + h     |          | word ends as earlier value OP  |                  |
+|                         |          | operand                        |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Store and reduce,       | ECO      | The store's value is final     | Order free       |
+| 3 + h <= d <= 6 + h     |          |                                |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Store and reduce,       | both     | The store's value is final     | Order free       |
+| d >= 7 + h              |          |                                |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Load and reduce,        | both     | The load returns the value     | Order free       |
+| d <= 6 + h              |          | before the reduce              |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Load and reduce,        | both     | The load returns the value     | Order free       |
+| d >= 7 + h              |          | after the reduce               |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Two LSU accesses        | both     | Take effect in acceptance      | Same             |
+|                         |          | order                          |                  |
++-------------------------+----------+--------------------------------+------------------+
+| Arm and applied words   | both     | Order free, completion when    | Same             |
+| of one barrier          |          | the sum reaches zero           |                  |
++-------------------------+----------+--------------------------------+------------------+
 
 Over a whole flit, a store and a reduce are therefore order free for
 3 <= d <= 7 in the base revision and for d = 3 in the ECO revision, and a
@@ -360,11 +363,21 @@ The outcome of each word then follows from the order at its sub-bank:
 - A reduce that reaches I after the store has entered the slice's access
   buffer applies to the stored value.
 - A store that writes after the reduce's read and before its write is lost
-  in the base revision. In the ECO revision it waits for the write and its
+  in the base revision. In the ECO revision no store writes there. A store
+  that enters the slice after the reduce's read waits for the write, and its
   value is final.
 - A store that writes after the reduce's write is final.
 - A load returns the value after the reduce only when it reads after the
   reduce's write, because loads are never forwarded.
+
+In the ECO revision a store is compared, as it enters the slice's access
+buffer, with the queue head and the reduces in R, A1 and A2. It is matched
+when one of them uses a sub-bank that the store writes and has the same flit
+address bits [7:4]. A matched store waits until R to A3 are empty and no W
+write uses its sub-banks, which takes at most 5 cycles, and the slice issues
+no reduce until the store is granted. Accesses behind the store in the slice
+wait with it. A store to a flit that shares only bits [7:0] of its address
+with a reduce can therefore be delayed, although its data are not affected.
 
 The following orders hold under any contention, and software uses them to
 order a store and a reduce to one word:
@@ -389,6 +402,9 @@ Sub-bank, in one cycle                    W write first, then LSU access,
 Sub-bank, LSU access waiting              reduce issue to it blocked, access
                                           waits at most 5 cycles once its
                                           response buffer has room
+Request queue, matched store waiting      ECO only: reduce issue blocked
+                                          until the store is granted, store
+                                          waits at most 5 cycles
 Response merge                            round-robin over 8 landing
                                           registers, each response once
 Barrier count, in one cycle               all applied words and the arm of
@@ -737,21 +753,24 @@ From                                To                           Cycles
 
 The ordering rules of section 5 hold at the slice with ``e = b - a`` in
 place of d, where a store, load or flit is sampled as in section 8.2. The
-uncontended outcomes for the word in half h are listed below.
+uncontended outcomes for the word in half h are listed below, each with the
+revision in which it holds.
 
-+----------------------------------------+--------------------------------------+
-| Requests to one word                   | Uncontended outcome                  |
-+========================================+======================================+
-| Store and reduce, e <= h + 1           | reduce applies to the stored value   |
-+----------------------------------------+--------------------------------------+
-| Store and reduce, h + 2 <= e <= h + 5  | base: store lost, ECO: store final   |
-+----------------------------------------+--------------------------------------+
-| Store and reduce, e >= h + 6           | store final                          |
-+----------------------------------------+--------------------------------------+
-| Load and reduce, e <= h + 5            | value before the reduce              |
-+----------------------------------------+--------------------------------------+
-| Load and reduce, e >= h + 6            | value after the reduce               |
-+----------------------------------------+--------------------------------------+
++----------------------------------------+----------+--------------------------------------+
+| Requests to one word                   | Revision | Uncontended outcome                  |
++========================================+==========+======================================+
+| Store and reduce, e <= h + 1           | both     | reduce applies to the stored value   |
++----------------------------------------+----------+--------------------------------------+
+| Store and reduce, h + 2 <= e <= h + 5  | base     | store lost                           |
++----------------------------------------+----------+--------------------------------------+
+| Store and reduce, h + 2 <= e <= h + 5  | ECO      | store final                          |
++----------------------------------------+----------+--------------------------------------+
+| Store and reduce, e >= h + 6           | both     | store final                          |
++----------------------------------------+----------+--------------------------------------+
+| Load and reduce, e <= h + 5            | both     | value before the reduce              |
++----------------------------------------+----------+--------------------------------------+
+| Load and reduce, e >= h + 6            | both     | value after the reduce               |
++----------------------------------------+----------+--------------------------------------+
 
 The top adds one cycle more to the reduce path than to the access path, so
 d = e + 1.
@@ -768,8 +787,10 @@ rules hold under any traffic:
   of word h rises, one edge before the top samples it, comes after the
   reduce. The store's value is final, and the load returns the value after
   the reduce.
+- In the ECO revision only, a store sampled at or after the edge at which
+  word h is read comes after the reduce, and its value is final.
 
-Between the two, the order is free.
+Between these, the order is free.
 
 8.4 Slice reset
 ---------------

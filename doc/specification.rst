@@ -395,38 +395,40 @@ Specification, section 7).
 The network does not fix the order in which flits reach a bank, so FP
 results follow the order of arrival at each slice's queue. The reference
 model takes that order from the bank. The following table gives the outcome
-wherever two requests meet on one word. Windows in cycles at the ports are
-given in the Egersund-BRE Interface Specification, section 5.
+wherever two requests meet on one word, and the revision in which each row
+holds. Windows in cycles at the ports are given in the Egersund-BRE
+Interface Specification, section 5.
 
-+-----------------------------------+-----------------------------------------+
-| Case                              | Outcome                                 |
-+===================================+=========================================+
-| Two reduces to one word           | Applied in the order in which they      |
-|                                   | were accepted at ``net_in``             |
-+-----------------------------------+-----------------------------------------+
-| Two LSU accesses to one word      | Take effect in acceptance order         |
-+-----------------------------------+-----------------------------------------+
-| Load and an unfinished reduce to  | The load returns the value before or    |
-| one word                          | after the reduce, the order is free     |
-+-----------------------------------+-----------------------------------------+
-| Store in the access buffer, and a | The reduce applies to the stored value  |
-| reduce to its word not yet issued |                                         |
-+-----------------------------------+-----------------------------------------+
-| Reduce in R to A3, then a store   | Base: the store may be lost, and        |
-| to its word                       | software must order the two. ECO: the   |
-|                                   | store waits until the reduce has        |
-|                                   | written, and its value is final         |
-+-----------------------------------+-----------------------------------------+
-| Store and reduce accepted at      | Order free, each word ends with one of  |
-| their ports within the stated     | the outcomes of the two rows above      |
-| window                            |                                         |
-+-----------------------------------+-----------------------------------------+
-| Arm and applied words of one      | Order free, the barrier completes when  |
-| barrier                           | their sum reaches zero                  |
-+-----------------------------------+-----------------------------------------+
-| Barrier completion                | Posted only after every counted word    |
-|                                   | has been written to its SRAM            |
-+-----------------------------------+-----------------------------------------+
++-----------------------------------+----------+-----------------------------------------+
+| Case                              | Revision | Outcome                                 |
++===================================+==========+=========================================+
+| Two reduces to one word           | both     | Applied in the order in which they      |
+|                                   |          | were accepted at ``net_in``             |
++-----------------------------------+----------+-----------------------------------------+
+| Two LSU accesses to one word      | both     | Take effect in acceptance order         |
++-----------------------------------+----------+-----------------------------------------+
+| Load and an unfinished reduce to  | both     | The load returns the value before or    |
+| one word                          |          | after the reduce, the order is free     |
++-----------------------------------+----------+-----------------------------------------+
+| Store in the access buffer, and a | both     | The reduce applies to the stored value  |
+| reduce to its word not yet issued |          |                                         |
++-----------------------------------+----------+-----------------------------------------+
+| Reduce in R to A3, then a store   | base     | The store may be lost, and software     |
+| to its word                       |          | must order the two                      |
++-----------------------------------+----------+-----------------------------------------+
+| Reduce in R to A3, then a store   | ECO      | The store waits until the reduce has    |
+| to its word                       |          | written, and its value is final         |
++-----------------------------------+----------+-----------------------------------------+
+| Store and reduce accepted at      | both     | Order free, each word ends with one of  |
+| their ports within the stated     |          | the outcomes of the rows above for its  |
+| window                            |          | revision                                |
++-----------------------------------+----------+-----------------------------------------+
+| Arm and applied words of one      | both     | Order free, the barrier completes when  |
+| barrier                           |          | their sum reaches zero                  |
++-----------------------------------+----------+-----------------------------------------+
+| Barrier completion                | both     | Posted only after every counted word    |
+|                                   |          | has been written to its SRAM            |
++-----------------------------------+----------+-----------------------------------------+
 
 9 Barriers
 ==========
@@ -621,19 +623,92 @@ the estimated sizes.
 ===============
 
 The base revision leaves to software the order of a network reduce and a
-later local store to the same word. The ECO adds a hold term in
-``bre_issue`` and ``bre_access``. While an incoming store matches a reduce
-in R to A3 by sub-bank and the low four row bits, the store and the request
-queue both wait. W needs no match, because its write wins the sub-bank, and
-a false match only delays the store. At 2 lanes the match must also cover
-A4.
+later local store to the same word. The ECO revision holds such a store in
+the slice until the reduce has written, so the stored value is final. The
+change is a hold term in ``bre_issue`` and ``bre_access``, and the top is
+unchanged.
 
-The term is about 35 gates and 2 flops, joined to the hold through one gate
-at the end of the path. To keep it within 60 added and 300 moved cells, the
-base keeps each stage's sub-bank and row beside ``bre_issue``, about 10%
-free sites around it, and at least 60 ps of setup slack on the store grant
-and queue-ready paths. Macros, the supply grid, the clock tree and pins are
-frozen.
+12.1 Hold term
+--------------
+
+A store is compared with the reduce pipeline when it enters the access
+buffer. The compared words are those that can be in R to A3 when the store
+reaches arbitration: the queue head, whether or not it issues, and the
+reduces in R, A1 and A2. At 2 lanes A3 is compared as well, because the
+match must then cover A4. A word matches when its sub-bank is one that the
+store writes and its row agrees with the store's in the low four bits. The
+result is kept with the entry, in one flop for each of the two entries of
+the access buffer. A reduce that reaches I after the store has entered needs
+no compare, because the store's pending bits hold it.
+
+While a matched store is at the head of the access buffer, the request
+queue issues nothing, and the store is not granted until R to A3 are empty.
+W needs no match, because its write wins the sub-bank, for one cycle at
+most. A matched store therefore waits at most five cycles, which is the
+bound of every LSU access. The queue hold is joined to the same-word hold,
+and the store hold to the grant, each through one gate at the end of the
+path. Both kinds of false match (a queue head that does not issue, and a
+row that agrees only in its low four bits) delay the store and the reduces
+behind it, and change no data.
+
+The figures of the term are listed below. The cell count comes from
+synthesis of the slice with ``bre_issue`` and ``bre_access`` kept as
+separate modules, because a flat synthesis maps the whole slice afresh and
+its total moves by some hundred cells either way.
+
+===============================  ==============================================
+Item                             Value
+===============================  ==============================================
+Compared words                   queue head, R, A1, A2 (and A3 at 2 lanes)
+Bits compared for each word      sub-bank, row bits [3:0]
+Flops added                      2, one for each access buffer entry
+Gates added, synthesized         45 at 4 lanes
+Longest wait of a matched store  5 cycles
+===============================  ==============================================
+
+The plan allowed about 35 gates. To keep the term within 60 added and 300
+moved cells, the base keeps each stage's sub-bank and row beside
+``bre_issue``, about 10% free sites around it, and at least 60 ps of setup
+slack on the store grant and queue-ready paths. Macros, the supply grid,
+the clock tree and pins are frozen.
+
+12.2 Sources and tests
+----------------------
+
+The ECO's changes to the RTL and the testbench are kept as patches in
+``eco/``, so that the base revision still builds from its own sources.
+``make eco-rtl`` copies ``rtl/`` and ``tb/`` to ``build/eco`` and applies
+the patches there, and it stops when a patch does not apply exactly. The
+testbench patch sets ``ECO_REVISION``, under which ``+test=ordering`` and
+``+test=model_cases`` require the stored value wherever the ECO orders the
+store after the reduce. The make targets are listed below.
+
+=========================  ====================================================
+Target                     Work
+=========================  ====================================================
+``make eco-rtl``           patched copies of the RTL and the testbench
+``make eco-bench``         every testbench run on the ECO RTL
+``make eco-bench-base``    ``+test=ordering`` of the ECO testbench on the base
+                           RTL, which must fail
+``make eco-synth``         synthesis of the ECO slice into
+                           ``build/eco/bre_slice``, cells against the base
+=========================  ====================================================
+
+The ordering run takes a store to one half of a flit into the slice 0 to 5
+cycles after the reduce has read that half, on every sub-bank, so that the
+reduce is in R, A1, A2, A3 or W, or has written. Its outcomes in the two
+revisions are listed below.
+
+==========  ===========================  ===========================
+Distance    Base                         ECO
+==========  ===========================  ===========================
+0 to 3      store lost                   stored value final
+4 and 5     stored value final           stored value final
+==========  ===========================  ===========================
+
+A store that shares only the sub-bank and the low four row bits with a
+reduce keeps its data in both revisions. In the ECO revision a load behind
+it returns 5 cycles later than in the base, on every sub-bank.
 
 13 Verification
 ===============
@@ -646,7 +721,9 @@ Run                       Content
 ========================  ====================================================
 ``+test=workload``        sustained tile stream, figures and power activity
 ``+test=random``          random traffic at all ports, seeds 1 and 2
-``+test=ordering``        each row of the ordering rules
+``+test=ordering``        each row of the ordering rules, a store 0 to 5
+                          cycles behind a reduce's read on every sub-bank,
+                          a store that matches a reduce only in part
 ``+test=hazards``         store behind a stalled load, LSU starvation,
                           colliding responses
 ``+test=barriers``        late arm, simultaneous completions

@@ -70,7 +70,7 @@ typical-only model are estimates.
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r22 |
 | Power, top | (no limit) | 275.1 mW at the workload at TT, 263.2 mW of it in the eight slices | sign-off of r18 |
 | Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (21 checks pass; gatesim, structure, crossings, slack, clocks, electrical and sdc fail, of which gatesim, structure and sdc pass at 629ef1c on the same database) | r22, r18 |
-| ECO revision | 60 cells added, 300 moved | not started | open |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); 45 gates and 2 flops in synthesis of the slice's issue and access units; its testbench passes on the ECO RTL with the workload figures unchanged and fails on the base RTL; layout not started | open |
 
 ### RTL freeze
 
@@ -266,7 +266,13 @@ test. The slice's outline follows from its synthesized netlist at
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them
   to 2,309 in a trial (r11).
-- The ECO revision and its sign-off.
+- The ECO revision's layout run on the routed slice, its sign-off
+  configurations and its sign-off at both levels. The RTL, the testbench
+  and the slice's synthesis are done (Egersund-BRE Specification,
+  section 12). The Murphi pipeline model still holds the store only while
+  a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
+  holds the store until R to A3 are empty and the queue until the store is
+  granted. The model has not been run with that rule.
 - Known weaknesses, listed in doc/design_review.rst: after a core reset,
   a store offered while the ready port is already low may still be written
   in the two or three edges before the delayed reset acts; barrier
@@ -295,7 +301,8 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top
 and `--only lock,design,bench,coverage` on the slice, the unit tests, the
 four-state reset simulation, the spoiled cases of the flat timing and
-port-register checks, the flow through placement of the slice with its
+port-register checks, the ECO testbench on the ECO RTL and on the base
+RTL, where it must fail, the flow through placement of the slice with its
 placed views, the scan shift simulation of its chains and that check's
 spoiled cases, the synthesis of
 the top, `signoff run --early` on both levels, and the floorplan, scan and
@@ -311,6 +318,7 @@ threshold checks, and ends with a line of passed and failed steps.
 | `make signoff-record` | the same sign-off runs with `--record`, renewing runs/signoff.csv |
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
+| `make eco-rtl`, `make eco-bench`, `make eco-bench-base`, `make eco-synth` | the ECO revision's patched RTL and testbench under build/eco, its testbench on the ECO RTL and (to fail) on the base RTL, and its slice synthesis against the base's |
 | `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
 | `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
@@ -327,6 +335,7 @@ fixed count. Build output goes to build/.
 | sim/ | simulation models of the SRAM and the clock gate cell |
 | model/ | reference model, vector generator, Murphi models |
 | tests/ | unit tests, test inputs (tests/cases) and CI steps |
+| eco/ | the ECO revision's patches to the RTL and the testbench |
 | constraints/ | SDC of each level, both modes |
 | flow/ | Yosys and OpenROAD scripts, settings by stage |
 | signoff/ | sign-off configurations and the specification's limits |

@@ -675,19 +675,22 @@ the clock tree and pins are frozen.
 12.2 Sources and tests
 ----------------------
 
-The ECO's changes to the RTL and the testbench are kept as patches in
+The ECO's changes to the RTL and the testbenches are kept as patches in
 ``eco/``, so that the base revision still builds from its own sources.
-``make eco-rtl`` copies ``rtl/`` and ``tb/`` to ``build/eco`` and applies
-the patches there, and it stops when a patch does not apply exactly. The
-testbench patch sets ``ECO_REVISION``, under which ``+test=ordering`` and
-``+test=model_cases`` require the stored value wherever the ECO orders the
-store after the reduce. The make targets are listed below.
+``make eco-rtl`` copies the RTL, the top-level testbench and the slice
+testbench to ``build/eco`` and applies the patches there, and it stops when
+a patch does not apply exactly. The testbench patch sets ``ECO_REVISION`` in
+both testbenches. The top-level runs ``+test=ordering`` and
+``+test=model_cases`` then require the stored value wherever the ECO orders
+the store after the reduce, and the slice testbench expects no lost store
+in its order windows. The make targets are listed below.
 
 =========================  ====================================================
 Target                     Work
 =========================  ====================================================
 ``make eco-rtl``           patched copies of the RTL and the testbench
-``make eco-bench``         every testbench run on the ECO RTL
+``make eco-bench``         every top-level run on the ECO RTL, then the
+                           slice testbench at 4 and 2 lanes
 ``make eco-bench-base``    ``+test=ordering`` of the ECO testbench on the base
                            RTL, which must fail
 ``make eco-synth``         synthesis of the ECO slice into

@@ -12,13 +12,14 @@ ECO_PATCHES := eco/rtl.patch eco/testbench.patch
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# The ECO is applied to copies of rtl/ and tb/, so that the base revision
-# still builds from the frozen sources. Context must match exactly, because
-# a fuzzy hunk could land on the wrong statement.
-$(ECO_DIR)/sources.done: $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)
+# The ECO is applied to copies of the RTL and the testbenches, so that the
+# base revision still builds from the frozen sources. Context must match
+# exactly, because a fuzzy hunk could land on the wrong statement.
+$(ECO_DIR)/sources.done: $(wildcard rtl/*.sv) $(wildcard tb/*) tests/slice/slice_tb.sv $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests/slice
 	cp -r rtl tb $(ECO_DIR)/
+	cp tests/slice/slice_tb.sv $(ECO_DIR)/tests/slice/
 	for patch in $(ECO_PATCHES); do \
 	  if ! patch -d $(ECO_DIR) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch; then \
 	    echo "ECO patch $$patch does not apply to the current sources"; \
@@ -33,9 +34,12 @@ eco-rtl: $(ECO_DIR)/sources.done
 # Testbench
 # ----------------------------------------------------------------------------
 
-# Every run of the ECO testbench on the ECO RTL
+# Every run of the ECO testbench on the ECO RTL, then the slice's own
+# testbench at both lane counts
 eco-bench: $(ECO_DIR)/sources.done
 	tests/eco/run.sh $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/bench
+	BUILD_DIR=$(ECO_DIR)/slice RTL_DIR=$(ECO_DIR)/rtl BENCH=$(ECO_DIR)/tests/slice/slice_tb.sv tests/slice/run.sh
+	BUILD_DIR=$(ECO_DIR)/slice2 LANES=2 RTL_DIR=$(ECO_DIR)/rtl BENCH=$(ECO_DIR)/tests/slice/slice_tb.sv tests/slice/run.sh
 
 # The ECO testbench must fail on the base RTL, where a store that meets a
 # reduce in R to A3 is lost

@@ -10,28 +10,32 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/slice}
 lanes=${LANES:-}
 
+# The ECO revision runs its patched copies of the RTL and the testbench
+rtl=${RTL_DIR:-$root/rtl}
+bench=${BENCH:-$root/tests/slice/slice_tb.sv}
+
 mkdir -p "$build"
 
 # Package, with LANES replaced for a test build at another lane count
-package=$root/rtl/bre_pkg.sv
+package=$rtl/bre_pkg.sv
 if [ -n "$lanes" ]; then
   package=$build/bre_pkg.sv
-  sed -E "s/(localparam int LANES = )[0-9]+;/\1$lanes;/" "$root/rtl/bre_pkg.sv" > "$package"
+  sed -E "s/(localparam int LANES = )[0-9]+;/\1$lanes;/" "$rtl/bre_pkg.sv" > "$package"
 fi
 
 sources=(
   "$package"
-  "$root"/rtl/bre_clock_gate.sv
-  "$root"/rtl/bre_sram.sv
-  "$root"/rtl/bre_float_add.sv
-  "$root"/rtl/bre_lane.sv
-  "$root"/rtl/bre_request_queue.sv
-  "$root"/rtl/bre_access.sv
-  "$root"/rtl/bre_issue.sv
-  "$root"/rtl/bre_response.sv
-  "$root"/rtl/bre_slice.sv
+  "$rtl"/bre_clock_gate.sv
+  "$rtl"/bre_sram.sv
+  "$rtl"/bre_float_add.sv
+  "$rtl"/bre_lane.sv
+  "$rtl"/bre_request_queue.sv
+  "$rtl"/bre_access.sv
+  "$rtl"/bre_issue.sv
+  "$rtl"/bre_response.sv
+  "$rtl"/bre_slice.sv
   "$root"/sim/*.v
-  "$root"/tests/slice/slice_tb.sv
+  "$bench"
 )
 
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -18,6 +18,10 @@ module slice_tb;
   // Longest wait of an LSU access behind reduce writes
   localparam int ACCESS_WAIT = DISTANCE;
 
+  // Revision under test. The ECO revision holds a store that enters while a
+  // reduce to its word is between read and write, so no store is lost.
+  localparam bit ECO_REVISION = 1'b0;
+
   // Port to port load latency of the slice, access_valid to response_valid
   localparam int LOAD_LATENCY = 3;
 
@@ -848,7 +852,7 @@ module slice_tb;
         end
         if (offset <= 1 + slot) begin
           expected = "store first";
-        end else if (offset <= DISTANCE + slot) begin
+        end else if (offset <= DISTANCE + slot && !ECO_REVISION) begin
           expected = "store lost";
         end else begin
           expected = "reduce first";

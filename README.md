@@ -318,7 +318,7 @@ threshold checks, and ends with a line of passed and failed steps.
 | `make signoff-record` | the same sign-off runs with `--record`, renewing runs/signoff.csv |
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
-| `make eco-rtl`, `make eco-bench`, `make eco-bench-base`, `make eco-synth` | the ECO revision's patched RTL and testbench under build/eco, its testbench on the ECO RTL and (to fail) on the base RTL, and its slice synthesis against the base's |
+| `make eco-rtl`, `make eco-bench`, `make eco-bench-base`, `make eco-synth` | the ECO revision's patched RTL and testbench under build/eco, its testbenches on the ECO RTL (the top's, and the slice's at 4 and 2 lanes), the top's on the base RTL, where it must fail, and its slice synthesis against the base's |
 | `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
 | `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |

@@ -651,10 +651,10 @@ path. Both kinds of false match (a queue head that does not issue, and a
 row that agrees only in its low four bits) delay the store and the reduces
 behind it, and change no data.
 
-The figures of the term are listed below. The cell count comes from
+The figures of the term are listed below. The gate count comes from
 synthesis of the slice with ``bre_issue`` and ``bre_access`` kept as
-separate modules, because a flat synthesis maps the whole slice afresh and
-its total moves by some hundred cells either way.
+separate modules, in both revisions, because a flat synthesis maps the
+whole slice afresh and its total moves by far more than the term.
 
 ===============================  ==============================================
 Item                             Value
@@ -662,7 +662,9 @@ Item                             Value
 Compared words                   queue head, R, A1, A2 (and A3 at 2 lanes)
 Bits compared for each word      sub-bank, row bits [3:0]
 Flops added                      2, one for each access buffer entry
-Gates added, synthesized         45 at 4 lanes
+Gates added, synthesized         45 at 4 lanes (1,168 to 1,213 in the two
+                                 units, without port buffers)
+Cells of the flat slice          23,511 in the base, 23,254 in the ECO
 Longest wait of a matched store  5 cycles
 ===============================  ==============================================
 
@@ -694,7 +696,9 @@ Target                     Work
 ``make eco-bench-base``    ``+test=ordering`` of the ECO testbench on the base
                            RTL, which must fail
 ``make eco-synth``         synthesis of the ECO slice into
-                           ``build/eco/bre_slice``, cells against the base
+                           ``build/eco/bre_slice``, and of the issue and
+                           access units apart in both revisions, with the
+                           cells of each against the base
 =========================  ====================================================
 
 The ordering run takes a store to one half of a flit into the slice 0 to 5

@@ -16,6 +16,11 @@ if {[info exists ::env(SYNTH_OUT)]} {
 source flow/platform.tcl
 source flow/settings/$level.tcl
 
+# Units kept apart, for a cell count of each, as elaborated names
+if {[info exists ::env(SYNTH_KEEP)]} {
+  set keep_modules $::env(SYNTH_KEEP)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

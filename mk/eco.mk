@@ -60,17 +60,32 @@ $(ECO_DIR)/bre_slice/synth.v: $(ECO_DIR)/sources.done flow/synth.tcl flow/platfo
 	mkdir -p $(@D)
 	LEVEL=bre_slice SYNTH_OUT=$(@D) RTL="$(ECO_SLICE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 
-# Cell counts of the base and ECO slices. ABC maps the flat slice afresh,
-# so the totals move by more than the hold term itself.
-eco-synth: $(ECO_DIR)/bre_slice/synth.v build/bre_slice/synth.v
-	awk '$$3 == "cells" { cells[FILENAME] = $$1 } \
-	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && $$3 ~ /^DFF/ { flops[FILENAME] += $$1 } \
-	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && $$3 ~ /^(BUF|TIE)/ { buffers[FILENAME] += $$1 } \
-	  END { base = ARGV[1]; eco = ARGV[2]; \
-	        printf "%-18s %8s %8s %8s\n", "", "base", "ECO", "change"; \
-	        printf "%-18s %8d %8d %+8d\n", "cells", cells[base], cells[eco], cells[eco] - cells[base]; \
-	        printf "%-18s %8d %8d %+8d\n", "flops", flops[base], flops[eco], flops[eco] - flops[base]; \
-	        printf "%-18s %8d %8d %+8d\n", "buffers and ties", buffers[base], buffers[eco], buffers[eco] - buffers[base]; \
-	        printf "%-18s %8d %8d %+8d\n", "logic", cells[base] - buffers[base], cells[eco] - buffers[eco], \
-	               cells[eco] - buffers[eco] - cells[base] + buffers[base] }' \
-	  build/bre_slice/synth_stat.txt $(ECO_DIR)/bre_slice/synth_stat.txt
+# The issue and access units are also synthesized apart in both revisions,
+# because ABC maps the flat slice afresh and its totals move by far more
+# than the hold term. The units' cells count without the buffers that
+# their ports gain when kept apart.
+ECO_UNITS := bre_issue$$bre_slice.u_issue bre_access$$bre_slice.u_access
+
+$(ECO_DIR)/units_base/synth.v: $(SLICE_RTL) flow/synth.tcl flow/platform.tcl flow/settings/bre_slice.tcl
+	mkdir -p $(@D)
+	LEVEL=bre_slice SYNTH_OUT=$(@D) SYNTH_KEEP='$(ECO_UNITS)' RTL="$(SLICE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+$(ECO_DIR)/units_eco/synth.v: $(ECO_DIR)/sources.done flow/synth.tcl flow/platform.tcl flow/settings/bre_slice.tcl
+	mkdir -p $(@D)
+	LEVEL=bre_slice SYNTH_OUT=$(@D) SYNTH_KEEP='$(ECO_UNITS)' RTL="$(ECO_SLICE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+eco-synth: $(ECO_DIR)/bre_slice/synth.v build/bre_slice/synth.v $(ECO_DIR)/units_base/synth.v $(ECO_DIR)/units_eco/synth.v
+	awk '/^=== / { unit = ($$2 ~ /^bre_(issue|access)\$$/) } \
+	  $$3 == "cells" && !(FILENAME in cells) { cells[FILENAME] = $$1 } \
+	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && $$3 ~ /^DFF/ && !unit { flops[FILENAME] += $$1 } \
+	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && unit && $$3 !~ /^(BUF|TIE)/ { units[FILENAME] += $$1 } \
+	  /^ +[0-9]+ +[0-9.E+]+ +[A-Z]/ && unit && $$3 ~ /^DFF/ { unit_flops[FILENAME] += $$1 } \
+	  END { printf "%-30s %8s %8s %8s\n", "", "base", "ECO", "change"; \
+	        printf "%-30s %8d %8d %+8d\n", "slice cells", cells[ARGV[1]], cells[ARGV[2]], cells[ARGV[2]] - cells[ARGV[1]]; \
+	        printf "%-30s %8d %8d %+8d\n", "slice flops", flops[ARGV[1]], flops[ARGV[2]], flops[ARGV[2]] - flops[ARGV[1]]; \
+	        printf "%-30s %8d %8d %+8d\n", "issue and access, gates", units[ARGV[3]] - unit_flops[ARGV[3]], \
+	               units[ARGV[4]] - unit_flops[ARGV[4]], units[ARGV[4]] - unit_flops[ARGV[4]] - units[ARGV[3]] + unit_flops[ARGV[3]]; \
+	        printf "%-30s %8d %8d %+8d\n", "issue and access, flops", unit_flops[ARGV[3]], unit_flops[ARGV[4]], \
+	               unit_flops[ARGV[4]] - unit_flops[ARGV[3]] }' \
+	  build/bre_slice/synth_stat.txt $(ECO_DIR)/bre_slice/synth_stat.txt \
+	  $(ECO_DIR)/units_base/synth_stat.txt $(ECO_DIR)/units_eco/synth_stat.txt

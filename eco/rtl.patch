@@ -72,7 +72,7 @@
 +  // Store match
 +  // ==========================================================================
 +
-+  // The flag is kept only for the head, so a stale one never holds the queue
++  // The flag is not cleared when the head leaves, so its valid bit gates it
 +  assign store_match = first_valid && first_matched;
 +
 +  // ==========================================================================

@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv
+// Clock gate cell as a latch and an AND gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

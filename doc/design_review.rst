@@ -166,30 +166,72 @@ by 133.920 um from its synthesized netlist at 52%, and the top 609.552 um
 by 345.600 um, whose spine grew to 64.8 um after the top's global route
 overflowed along it (run r12).
 
-Five slice mutants survive without any change at a port. The term that
-keeps a second response entry from filling while a load is in flight is
-redundant, since the two never hold together. Two mutants of the lanes'
-A3 enable and one of the issue logic's A2 enable only change when a
-register without reset loads a value that nothing reads. One makes idle
-sub-banks read, and read data is used only in the cycle after a granted
-read.
+Five slice mutants and three top mutants survive the benches. None of
+them changes an output in the functional mode, so each is answered by an
+equivalence proof (``tests/equivalence/run.sh``) instead of a test. A proof
+joins the design and the mutant in a miter with ``test_mode`` and
+``scan_en`` held low, turns every clock gate into an enable, starts both
+copies from zeros with a core reset in the first cycle, and runs ABC's
+``dprove`` on every output. An undecided proof fails. The case
+``slice_issue_stopped``, a mutant that stops reduce issue, must come out
+different, and it does in frame 0.
 
-The three top mutants that survive change no port either in functional
-operation. The first stage of the LSU port's reset synchronizer stuck at
-1 opens the port one edge early, but ``lsu_req_ready`` is also gated by a
-ready register that rises two edges later, and the event registers clear
-by the same edge, so the first ready stays at the sixth edge. It shows
-only when ``test_mode`` is raised during a reset release, which the
-interface leaves undefined. A BF16 window-underflow term stuck at 0 is
-selected only when both exponents are zero, and both significands are
-then flushed, so the sum is zero either way. The reset term of a slice's
-new-operand enable only loads registers without reset that the lanes read
-in the next cycle, and only behind reset valid bits. A side-by-side run
-of each mutant against the design, over 300 core resets of 0.4 to 12
-cycles with BF16 operands at exponents 0 to 3, gave no difference at any
-port with ``test_mode`` low. The bench now holds the first LSU ready to
-the sixth edge wherever the reset rises at least a tenth of a period from
-a clock edge, as the interface states.
+The survivors and their proofs are listed below. The top's BF16 and
+new-operand mutants lie in slice 2, so they are proved on the slice, whose
+equivalence holds for any inputs and therefore also where it is placed.
+
++---------+-----------------------------------------+----------------------------+--------------+
+| Level   | Mutant                                  | Case                       | Result       |
++=========+=========================================+============================+==============+
+| slice   | ``!(second_full && inflight_valid)``    | ``slice_load_room``        | equivalent   |
+|         | stuck at 1 in the response room         |                            |              |
++---------+-----------------------------------------+----------------------------+--------------+
+| slice   | ``rst_n`` inverted in lane 2's A3       | ``slice_lane2_a3_enable``  | equivalent   |
+|         | enable                                  |                            |              |
++---------+-----------------------------------------+----------------------------+--------------+
+| slice   | lane 1's A3 enable stuck at 1           | ``slice_lane1_a3_enable``  | equivalent   |
++---------+-----------------------------------------+----------------------------+--------------+
+| slice   | ``!rst_n`` stuck at 1 in the issue      | ``slice_a2_enable``        | equivalent   |
+|         | logic's A2 enable                       |                            |              |
++---------+-----------------------------------------+----------------------------+--------------+
+| slice   | sub-bank 1 enabled in every cycle       | ``slice_sram_enable``      | equivalent   |
++---------+-----------------------------------------+----------------------------+--------------+
+| top     | first stage of the LSU port's reset     | ``engine_lsu_port_open``   | equivalent   |
+|         | synchronizer stuck at 1                 |                            |              |
++---------+-----------------------------------------+----------------------------+--------------+
+| top     | BF16 window underflow of the            | ``slice_bf16_window``      | equivalent   |
+|         | ``total[WIDTH-2]`` case stuck at 0      |                            |              |
++---------+-----------------------------------------+----------------------------+--------------+
+| top     | ``!rst_n`` stuck at 0 in the            | ``slice_new_enable``       | undecided    |
+|         | new-operand enable                      |                            | after 360 s  |
++---------+-----------------------------------------+----------------------------+--------------+
+
+Each proof rests on the reasons below. The room term is redundant, because
+a load is granted only with room, so the second entry and a load in flight
+never hold together. The A3 result register, the A2 row and barrier
+registers and the idle sub-bank reads only load values that nothing reads
+before the next valid load. A reset holds the LSU port closed for at least
+two synchronizer samples, and the event registers behind the port are
+cleared by the reset that reaches them first. The BF16 term is selected
+only when both exponents are zero, and the flushed sum is then zero.
+
+The new-operand mutant holds the operand register through a reset, and the
+lanes then load different values during the reset. Every stage is loaded
+again before its result is written, but ``dprove`` finds no invariant for
+four lanes of two copies within its limit. That case stays open, and the
+row ``mutant_proofs`` in ``signoff/pending`` keeps it.
+
+The proofs leave some things out. Each copy starts from zeros rather than
+from any equal state. The SRAM is replaced by free read data that both
+copies share when they read one address in one cycle, and idle cycles give
+both the same word, as the simulation model does. Instances outside
+the mutant's reach are cut, with their outputs shared and their inputs
+compared, so a mutant that reaches one shows as a difference. At the top
+the resets change once per core cycle, so a reset pulse between two edges
+is taken as a pulse over one edge.
+
+The bench holds the first LSU ready to the sixth edge wherever the reset rises at least a
+tenth of a period from a clock edge, as the interface states.
 
 The top passes its reset to each slice through registers without an
 asynchronous clear, so for the first edges after power-up a slice's reset

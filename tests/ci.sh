@@ -50,6 +50,7 @@ function_group() {
   step "$tally" four_state        env BUILD_DIR=build/ci/four_state checks/four_state.sh
   step "$tally" flat_faults       tests/checks/flat_timing_faults.sh build/ci/flat_timing_faults
   step "$tally" port_faults       tests/checks/port_registers_faults.sh build/ci/port_registers_faults
+  step "$tally" mutant_proofs     tests/equivalence/run.sh build/ci/equivalence
 }
 
 # ----------------------------------------------------------------------------
@@ -92,7 +93,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=20
+expected=21
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

@@ -96,9 +96,13 @@ test. The slice's outline follows from its synthesized netlist at
 - The full RTL, frozen as above, with the D7 fix whole: A3 only selects
   and packs.
 - The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
-  (in CI since the freeze); slice mutants are caught at 29 of 30 and 16
-  of 20, top mutants at 28 of 30 and 19 of 20. The three top survivors
-  change no port with `test_mode` low (doc/design_review.rst, section 3).
+  (in CI since the freeze). In `signoff run --only
+  lock,design,bench,coverage,mutants` at bb3f734, slice mutants are caught
+  at 29 of 30 and 16 of 20, and top mutants at 28 of 30 and 19 of 20.
+  Seven of the eight survivors are proved equivalent to the design with
+  `test_mode` and `scan_en` low (tests/equivalence, in CI). The proof of
+  the top's new-operand enable mutant is undecided and stands in
+  signoff/pending (Egersund-BRE Design Review, section 3).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, at abbcefa): setup and hold at every corner and mode, placement,
   grid, routing, DRC, LVS, equivalence, crossings, parasitics, IR drop,
@@ -267,11 +271,11 @@ test. The slice's outline follows from its synthesized netlist at
   cells; freeing the kit's hold delay cells for hold repair alone cut them
   to 2,309 in a trial (r11).
 - The ECO revision and its sign-off.
-- Known weaknesses, listed in doc/design_review.rst: after a core reset,
+- Known weaknesses, listed in the Egersund-BRE Design Review: after a core reset,
   a store offered while the ready port is already low may still be written
   in the two or three edges before the delayed reset acts; barrier
-  completions are posted lowest barrier first; five slice mutants and
-  three top mutants survive without any port-visible change. The bench's
+  completions are posted lowest barrier first; one top mutant survives
+  with an undecided equivalence proof. The bench's
   load-burst check holds the slice to the grant timing it has today,
   which the interface leaves open. The bench holds the RTL's assertions
   off from power-up until the reset has been low for 14 core cycles (the
@@ -298,8 +302,10 @@ four-state reset simulation, the spoiled cases of the flat timing and
 port-register checks, the flow through placement of the slice with its
 placed views, the scan shift simulation of its chains and that check's
 spoiled cases, the synthesis of
-the top, `signoff run --early` on both levels, and the floorplan, scan and
-threshold checks, and ends with a line of passed and failed steps.
+the top, `signoff run --early` on both levels, the floorplan, scan and
+threshold checks, and the equivalence proofs of the surviving mutants, and
+ends with a line of passed and failed steps. The proofs take about 7.5
+minutes on three cores, most of it the undecided case's time limit.
 
 | Target | Does |
 |---|---|

@@ -174,7 +174,10 @@ joins the design and the mutant in a miter with ``test_mode`` and
 copies from zeros with a core reset in the first cycle, and runs ABC's
 ``dprove`` on every output. An undecided proof fails. The case
 ``slice_issue_stopped``, a mutant that stops reduce issue, must come out
-different, and it does in frame 0.
+different, and it does in frame 0. Three more mutants that do change
+outputs were also found different while the script was written: lane 1's
+A3 enable stuck at 0, sub-bank 1's enable stuck at 0, and a second operand
+register loaded only in reset.
 
 The survivors and their proofs are listed below. The top's BF16 and
 new-operand mutants lie in slice 2, so they are proved on the slice, whose
@@ -202,8 +205,8 @@ equivalence holds for any inputs and therefore also where it is placed.
 | top     | BF16 window underflow of the            | ``slice_bf16_window``      | equivalent   |
 |         | ``total[WIDTH-2]`` case stuck at 0      |                            |              |
 +---------+-----------------------------------------+----------------------------+--------------+
-| top     | ``!rst_n`` stuck at 0 in the            | ``slice_new_enable``       | undecided    |
-|         | new-operand enable                      |                            | after 360 s  |
+| top     | ``!rst_n`` stuck at 0 in the            | ``slice_new_enable_lane0`` | equivalent   |
+|         | new-operand enable                      | to ``_lane3``              | in 4 steps   |
 +---------+-----------------------------------------+----------------------------+--------------+
 
 Each proof rests on the reasons below. The room term is redundant, because
@@ -218,8 +221,11 @@ only when both exponents are zero, and the flushed sum is then zero.
 The new-operand mutant holds the operand register through a reset, and the
 lanes then load different values during the reset. Every stage is loaded
 again before its result is written, but ``dprove`` finds no invariant for
-four lanes of two copies within its limit. That case stays open, and the
-row ``mutant_proofs`` in ``signoff/pending`` keeps it.
+four lanes of two copies within 360 s. The mutant is therefore proved in
+four steps. Each step compares two versions of the slice that hold a
+second operand register, loaded as in the mutant, and lets one more lane
+read it, so only that lane is kept. The first version is the design with
+an unread register and the last is the mutant with an unread register.
 
 The proofs leave some things out. Each copy starts from zeros rather than
 from any equal state. The SRAM is replaced by free read data that both

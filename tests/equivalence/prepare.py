@@ -87,11 +87,77 @@ def mutate(module, net, path, mode):
 
 
 # --------------------------------------------------------------------------
+# Register copy
+# --------------------------------------------------------------------------
+
+def follow(module, net, path):
+    bit = module["netnames"][net]["bits"][0]
+    steps = path.split(".")
+    for position in range(0, len(steps), 2):
+        cell_name, cell = driver(module, bit)
+        if cell["type"] != steps[position]:
+            sys.exit(f"{cell_name} is a {cell['type']}, not a {steps[position]}")
+        bit = cell["connections"][steps[position + 1]][0]
+    return bit
+
+
+def inside(cell_name, instances):
+    plain = cell_name.replace("$flatten\\", "").replace("\\", "")
+    return any(plain.startswith(instance + ".") for instance in instances)
+
+
+# A copy of the named registers loads under another enable, and the listed
+# instances read the copy. A chain of such pairs, one instance further each
+# time, leads from the design to a mutant of that enable.
+def copy_registers(module, nets, enable, instances):
+    remap = {}
+    for net in nets:
+        register = next(name for name, cell in module["cells"].items()
+                        if cell["type"] == "$ff" and cell["connections"]["Q"] == module["netnames"][net]["bits"])
+        flop = module["cells"][register]
+        select_name, select = driver(module, flop["connections"]["D"][0])
+        hold = flop["connections"]["Q"]
+        if select["type"] != "$mux" or select["connections"]["A"] != hold:
+            sys.exit(f"{net} is not loaded through a hold multiplexer")
+        first = new_bit(module)
+        copy = list(range(first, first + len(hold)))
+        loaded = list(range(first + len(hold), first + 2 * len(hold)))
+        add_cell(module, f"copy_{net}_select", "$mux", select["parameters"],
+                 {"A": copy, "B": select["connections"]["B"], "S": [enable], "Y": loaded},
+                 select["port_directions"])
+        add_cell(module, f"copy_{net}_flop", "$ff", flop["parameters"],
+                 {"D": loaded, "Q": copy}, flop["port_directions"])
+        module["netnames"][f"copy_{net}"] = {"hide_name": 0, "bits": copy, "attributes": {}}
+        remap.update(zip(hold, copy))
+
+    moved = 0
+    for name, cell in module["cells"].items():
+        if inside(name, instances):
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"][pin] == "input" and set(bits) & remap.keys():
+                    cell["connections"][pin] = [remap.get(b, b) for b in bits]
+                    moved += 1
+    for name, port in module["ports"].items():
+        prefixes = [re.sub(r"\W+", "_", instance).strip("_") + "_" for instance in instances]
+        if port["direction"] == "output" and any(name.startswith(prefix) for prefix in prefixes):
+            if set(port["bits"]) & remap.keys():
+                port["bits"] = [remap.get(b, b) for b in port["bits"]]
+                module["netnames"][name]["bits"] = port["bits"]
+                moved += 1
+    if instances and moved == 0:
+        sys.exit(f"no reader of {nets} in {instances}")
+
+
+# --------------------------------------------------------------------------
 # Functional mode
 # --------------------------------------------------------------------------
 
-design_file, top, mutation, out_file = sys.argv[1:5]
+design_file, top, case_file, out_file = sys.argv[1:5]
 design = json.load(open(design_file))
+case = {}
+for line in open(case_file):
+    if line.split():
+        case.setdefault(line.split()[0], []).extend(line.split()[1:])
 module = design["modules"][top]
 
 # Cut instance pins become ports with plain names
@@ -134,6 +200,12 @@ for port in module["ports"]:
 
 gold = json.loads(json.dumps(module))
 mutant = json.loads(json.dumps(module))
-print("mutation:", mutate(mutant, *mutation.split()))
+if "mutation" in case:
+    print("mutation:", mutate(mutant, *case["mutation"]))
+else:
+    enable = follow(module, *case["enable"])
+    print("copy loaded by bit", enable, "read by", case["gold"], "against", case["mutant"])
+    copy_registers(gold, case["copy"], enable, case["gold"])
+    copy_registers(mutant, case["copy"], enable, case["mutant"])
 
 json.dump({"modules": {"gold": gold, "mutant": mutant}}, open(out_file, "w"))

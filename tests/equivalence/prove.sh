@@ -22,7 +22,6 @@ field() {
 }
 
 top=$(field design)
-mutation=$(field mutation)
 expect=$(field expect)
 cuts=$(field cut | tr '\n' ' ')
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "designs/$top.json")
@@ -59,7 +58,7 @@ write_json $build/design.json
 SCRIPT
 yosys -q -l "$build/design.log" -s "$build/design.ys" > /dev/null 2>&1
 
-python3 "$root/tests/equivalence/prepare.py" "$build/design.json" "$top" "$mutation" "$build/pair.json"
+python3 "$root/tests/equivalence/prepare.py" "$build/design.json" "$top" "$case_file" "$build/pair.json"
 
 # Miter over every output, from a start of zeros
 cat > "$build/miter.ys" <<SCRIPT

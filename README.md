@@ -99,10 +99,9 @@ test. The slice's outline follows from its synthesized netlist at
   (in CI since the freeze). In `signoff run --only
   lock,design,bench,coverage,mutants` at bb3f734, slice mutants are caught
   at 29 of 30 and 16 of 20, and top mutants at 28 of 30 and 19 of 20.
-  Seven of the eight survivors are proved equivalent to the design with
-  `test_mode` and `scan_en` low (tests/equivalence, in CI). The proof of
-  the top's new-operand enable mutant is undecided and stands in
-  signoff/pending (Egersund-BRE Design Review, section 3).
+  All eight survivors are proved equivalent to the design with `test_mode`
+  and `scan_en` low (tests/equivalence, in CI, Egersund-BRE Design Review,
+  section 3).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, at abbcefa): setup and hold at every corner and mode, placement,
   grid, routing, DRC, LVS, equivalence, crossings, parasitics, IR drop,
@@ -274,8 +273,7 @@ test. The slice's outline follows from its synthesized netlist at
 - Known weaknesses, listed in the Egersund-BRE Design Review: after a core reset,
   a store offered while the ready port is already low may still be written
   in the two or three edges before the delayed reset acts; barrier
-  completions are posted lowest barrier first; one top mutant survives
-  with an undecided equivalence proof. The bench's
+  completions are posted lowest barrier first. The bench's
   load-burst check holds the slice to the grant timing it has today,
   which the interface leaves open. The bench holds the RTL's assertions
   off from power-up until the reset has been low for 14 core cycles (the
@@ -304,8 +302,8 @@ placed views, the scan shift simulation of its chains and that check's
 spoiled cases, the synthesis of
 the top, `signoff run --early` on both levels, the floorplan, scan and
 threshold checks, and the equivalence proofs of the surviving mutants, and
-ends with a line of passed and failed steps. The proofs take about 7.5
-minutes on three cores, most of it the undecided case's time limit.
+ends with a line of passed and failed steps. The proofs take about five
+minutes on three cores.
 
 | Target | Does |
 |---|---|

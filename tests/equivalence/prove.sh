@@ -35,6 +35,7 @@ hierarchy -top $top
 proc
 SCRIPT
 for cut in $cuts; do
+  echo "select -assert-min 1 $top/$cut" >> "$build/design.ys"
   echo "setattr -set keep_hierarchy 1 $top/$cut" >> "$build/design.ys"
 done
 cat >> "$build/design.ys" <<SCRIPT

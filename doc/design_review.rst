@@ -172,12 +172,12 @@ equivalence proof (``tests/equivalence/run.sh``) instead of a test. A proof
 joins the design and the mutant in a miter with ``test_mode`` and
 ``scan_en`` held low, turns every clock gate into an enable, starts both
 copies from zeros with a core reset in the first cycle, and runs ABC's
-``dprove`` on every output. An undecided proof fails. The case
-``slice_issue_stopped``, a mutant that stops reduce issue, must come out
-different, and it does in frame 0. Three more mutants that do change
-outputs were also found different while the script was written: lane 1's
-A3 enable stuck at 0, sub-bank 1's enable stuck at 0, and a second operand
-register loaded only in reset.
+``dprove`` on every output. An undecided proof fails. Four
+cases are mutants that do change outputs and must come out different:
+reduce issue stopped (``slice_issue_stopped``), lane 1's A3 enable stuck
+at 0 (``slice_lane1_a3_stopped``), sub-bank 1's enable stuck at 0
+(``slice_sram_disabled``) and a second operand register loaded only in
+reset (``slice_operand_copy_in_reset``).
 
 The survivors and their proofs are listed below. The top's BF16 and
 new-operand mutants lie in slice 2, so they are proved on the slice, whose
@@ -213,9 +213,9 @@ Each proof rests on the reasons below. The room term is redundant, because
 a load is granted only with room, so the second entry and a load in flight
 never hold together. The A3 result register, the A2 row and barrier
 registers and the idle sub-bank reads only load values that nothing reads
-before the next valid load. A reset holds the LSU port closed for at least
-two synchronizer samples, and the event registers behind the port are
-cleared by the reset that reaches them first. The BF16 term is selected
+before the next valid load. The synchronized core reset is low for at
+least two edges, so the LSU port can open one edge early only after the
+top reset has cleared the ready and event registers behind it. The BF16 term is selected
 only when both exponents are zero, and the flushed sum is then zero.
 
 The new-operand mutant holds the operand register through a reset, and the
@@ -236,8 +236,9 @@ compared, so a mutant that reaches one shows as a difference. At the top
 the resets change once per core cycle, so a reset pulse between two edges
 is taken as a pulse over one edge.
 
-The bench holds the first LSU ready to the sixth edge wherever the reset rises at least a
-tenth of a period from a clock edge, as the interface states.
+The bench holds the first LSU ready to the sixth edge wherever the reset
+rises at least a tenth of a period from a clock edge, as the interface
+states.
 
 The top passes its reset to each slice through registers without an
 asynchronous clear, so for the first edges after power-up a slice's reset

@@ -204,7 +204,7 @@ if "mutation" in case:
     print("mutation:", mutate(mutant, *case["mutation"]))
 else:
     enable = follow(module, *case["enable"])
-    print("copy loaded by bit", enable, "read by", case["gold"], "against", case["mutant"])
+    print("mutation: copy loaded by bit", enable, "read by", case["gold"], "against", case["mutant"])
     copy_registers(gold, case["copy"], enable, case["gold"])
     copy_registers(mutant, case["copy"], enable, case["mutant"])
 

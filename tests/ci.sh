@@ -52,6 +52,7 @@ function_group() {
   step "$tally" port_faults       tests/checks/port_registers_faults.sh build/ci/port_registers_faults
   step "$tally" eco_bench         make eco-bench THREADS=$threads
   step "$tally" eco_bench_base    make eco-bench-base THREADS=$threads
+  step "$tally" mutant_proofs     tests/equivalence/run.sh build/ci/equivalence
 }
 
 # ----------------------------------------------------------------------------
@@ -94,7 +95,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=22
+expected=23
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

@@ -105,9 +105,12 @@ utilization:
 - The full RTL, frozen as above, with the D7 fix whole: A3 only selects
   and packs.
 - The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
-  (in CI since the freeze); slice mutants are caught at 29 of 30 and 16
-  of 20, top mutants at 28 of 30 and 19 of 20. The three top survivors
-  change no port with `test_mode` low (doc/design_review.rst, section 3).
+  (in CI since the freeze). In `signoff run --only
+  lock,design,bench,coverage,mutants` at bb3f734, slice mutants are caught
+  at 29 of 30 and 16 of 20, and top mutants at 28 of 30 and 19 of 20.
+  All eight survivors are proved equivalent to the design with `test_mode`
+  and `scan_en` low (tests/equivalence, in CI, Egersund-BRE Design Review,
+  section 3).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, at abbcefa): setup and hold at every corner and mode, placement,
   grid, routing, DRC, LVS, equivalence, crossings, parasitics, IR drop,
@@ -282,9 +285,8 @@ utilization:
   a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
   holds the store until R to A3 are empty and the queue until the store is
   granted. The model has not been run with that rule.
-- Known weaknesses, listed in doc/design_review.rst: barrier
-  completions are posted lowest barrier first; five slice mutants and
-  three top mutants survive without any port-visible change. The bench's
+- Known weaknesses, listed in the Egersund-BRE Design Review: barrier
+  completions are posted lowest barrier first. The bench's
   load-burst check holds the slice to the grant timing it has today,
   which the interface leaves open. The bench holds the RTL's assertions
   off from power-up until the reset has been low for 14 core cycles (the
@@ -312,8 +314,10 @@ port-register checks, the ECO testbench on the ECO RTL and on the base
 RTL, where it must fail, the flow through placement of the slice with its
 placed views, the scan shift simulation of its chains and that check's
 spoiled cases, the synthesis of
-the top, `signoff run --early` on both levels, and the floorplan, scan and
-threshold checks, and ends with a line of passed and failed steps.
+the top, `signoff run --early` on both levels, the floorplan, scan and
+threshold checks, and the equivalence proofs of the surviving mutants, and
+ends with a line of passed and failed steps. The proofs take about five
+minutes on three cores.
 
 | Target | Does |
 |---|---|

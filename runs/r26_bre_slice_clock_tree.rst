@@ -75,8 +75,25 @@ stopped.
 =========
 
 The clustering and level balance changed neither the spread nor the
-hold cells, so they were taken out again. The leaf-distance buffers fed
-from one level up, the SRAM pin buffers and the fanout cap stay on
-trial in run r29. The hold cells on the shift paths need a cause of
-their own (a margin that applies to the shift paths, or chains ordered
-by clock arrival), which has not been tried.
+hold cells, so they were taken out again. The hold cells on the shift
+paths need a cause of their own (a margin that applies to the shift
+paths, or chains ordered by clock arrival), which has not been tried.
+
+5 Second run (r29)
+==================
+
+The leaf-distance buffers fed from one level up, the SRAM pin buffers
+and the fanout cap were run again without the clustering, through the
+whole flow from synthesis at df766f9 on 4 threads. The tree stage read
+the registers at 258.8 to 312.7 ps and the SRAM pins at 231.3 to
+280.2 ps at SS, with 11 leaf-distance buffers. Global route found 1,354
+hold misses, mostly on the access buffer's data inputs
+(``u_access.first_wdata[170]``), and repaired them with 955 buffers,
+which moved 2,769 um of cells. Its incremental route had not finished
+after 27 minutes, and the run was stopped. The SRAM pin buffers move
+the SRAMs' clock about 20 ps later and the leaf-distance buffers add
+stages on the free registers, so the hold windows at the ports and at
+the SRAM inputs change between the placement estimate and global routes
+more than in r22. None of the slice's changes is in the flow, and the
+slice stays at r22 (changes on a branch of their own, commits c2a3df5
+and df766f9).

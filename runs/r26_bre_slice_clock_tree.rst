@@ -87,13 +87,10 @@ and the fanout cap were run again without the clustering, through the
 whole flow from synthesis at df766f9 on 4 threads. The tree stage read
 the registers at 258.8 to 312.7 ps and the SRAM pins at 231.3 to
 280.2 ps at SS, with 11 leaf-distance buffers. Global route found 1,354
-hold misses, mostly on the access buffer's data inputs
+hold misses, the last repaired on the access buffer's data inputs
 (``u_access.first_wdata[170]``), and repaired them with 955 buffers,
 which moved 2,769 um of cells. Its incremental route had not finished
-after 27 minutes, and the run was stopped. The SRAM pin buffers move
-the SRAMs' clock about 20 ps later and the leaf-distance buffers add
-stages on the free registers, so the hold windows at the ports and at
-the SRAM inputs change between the placement estimate and global routes
-more than in r22. None of the slice's changes is in the flow, and the
+after 27 minutes, and the run was stopped. Where the hold misses come
+from was not traced. None of the slice's changes is in the flow, and the
 slice stays at r22 (changes on a branch of their own, commits c2a3df5
 and df766f9).

@@ -39,6 +39,14 @@ clock arrival at its port registers, so the chip's clock tree must deliver
 ``core_clk`` and ``fabric_clk`` to the engine's clock pins balanced against
 the chip registers on the other side of each port.
 
+Inside the engine ``core_clk`` runs from its pin on the west edge along a
+trunk of repeaters to the middle of the spine, and from there through a
+symmetric tree to the eight slices' clock pins, with a tree of its own for
+the top's registers (Egersund-BRE Specification, section 3.1). The top's
+registers are delayed to meet the slices' port registers, so the mean
+clock arrival at the engine's registers is about 640 ps after the pin at
+SS (estimate from the tree stage of run r27, before routing).
+
 3 Port budgets
 ==============
 
@@ -59,15 +67,18 @@ engine's constraints.
 +------------------------------------+--------+-------------+---------+---------+
 | ``ahb_*``                          | west   | fabric_clk  | 1.0 ns  | 1.0 ns  |
 +------------------------------------+--------+-------------+---------+---------+
-| ``core_rst_n``, ``scan_en``,       | west   | core_clk    | 588 ps  | 588 ps  |
-| ``test_mode``, ``scan_in``,        |        |             |         |         |
+| ``core_rst_n``, ``test_mode``      | west   | core_clk    | 588 ps  | 588 ps  |
++------------------------------------+--------+-------------+---------+---------+
+| ``scan_en``, ``scan_in``,          | west   | core_clk    | 0 ps    | 0 ps    |
 | ``scan_out``                       |        |             |         |         |
 +------------------------------------+--------+-------------+---------+---------+
 | ``fabric_rst_n``                   | west   | fabric_clk  | 1.0 ns  |         |
 +------------------------------------+--------+-------------+---------+---------+
 
-The clock, reset and test ports get 50% of their clock's period, and in
-scan shift every port gets 50% of 10 ns. The LSU budget of 765 ps leaves
+The clock, reset and test mode ports get 50% of their clock's period. The
+scan ports carry no functional data, so in the functional mode they get no
+share outside the engine and their paths need only fit in one core cycle.
+In scan shift every port gets 50% of 10 ns. The LSU budget of 765 ps leaves
 about 400 ps inside the engine on both the request and the load-data paths,
 which is why the port registers have no enable mux in front of them.
 

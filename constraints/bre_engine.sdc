@@ -109,11 +109,20 @@ set_output_delay {*}$core_outside -min 0   $net_outputs
 # paths fit in one core cycle. The shift mode, in which the tester uses
 # them, gives them half of its 10 ns period, as it does test_mode.
 set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_share  [dict get [dict create func 0 shift [expr {0.50 * $core_period}]] $sdc_mode]
-set_input_delay  {*}$core_outside -max $scan_share $scan_inputs
-set_input_delay  {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_share [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {$sdc_mode eq "func" && ![info exists ::mode]} {
+  # Sign-off times one corner a session, so the zero share is set from the
+  # mean itself. A reference register is only near the mean, and the
+  # difference counts as an outside share.
+  set mean [mean_clock_arrival core_clk]
+  set_input_delay  -clock core_clk $mean $scan_inputs
+  set_output_delay -clock core_clk [expr {-$mean}] [get_ports scan_out*]
+} else {
+  set scan_share [dict get [dict create func 0 shift [expr {0.50 * $core_period}]] $sdc_mode]
+  set_input_delay  {*}$core_outside -max $scan_share $scan_inputs
+  set_input_delay  {*}$core_outside -min 0 $scan_inputs
+  set_output_delay {*}$core_outside -max $scan_share [get_ports scan_out*]
+  set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+}
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports test_mode]
 set_input_delay  {*}$core_outside -min 0 [get_ports test_mode]
 if {[info exists ::mode]} {

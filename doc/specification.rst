@@ -132,6 +132,55 @@ each for its 5,400 flops, and the engine carries 8 x 7 + 10 = 66 at its
 ports. No chain ends on the first stage of a
 synchronizer.
 
+3.1 Clock distribution
+----------------------
+
+Each level has one clock tree for its gated and free registers, and the
+trees are planned so that registers that talk across the slice boundary
+see the same clock. The slice's tree is built with leaf clusters at most
+20 um across and with gated and free branches of equal depth. A register
+or SRAM clock pin that ends up more than 30 um from the buffer that
+drives it gets a buffer of its own beside it, fed from one level up, so
+that it keeps its number of stages. Each SRAM clock pin hangs on a buffer
+placed at the pin. The slice's timing model carries the clock insertion
+delay of its port registers, and the top balances against it. The tree
+targets are given in the following table, at SS with 5% on-chip
+variation.
+
+==================================================  =====================
+Target                                              Limit
+==================================================  =====================
+Slice, spread of register clock arrivals            58.8 ps (5% of the
+                                                    period)
+Slice, insertion delay to any register              350 ps
+Slice, SRAM clock arrival                           0 to 50 ps before the
+                                                    registers' mean
+Slice, distance from a sink to its driving buffer   30 um
+Top, spread of the eight slice clock pins           10 ps
+Top, registers' mean against the slices' port       25 ps
+registers
+Top, each interface's port registers against the    35 ps early to 10 ps
+mean of their clock's registers                     late
+==================================================  =====================
+
+The SRAM is clocked slightly early on purpose, because its inputs need 50 ps of
+hold at every corner, and its read data then reaches the R stage sooner.
+
+The core clock enters the top on the west edge. A trunk of repeaters at
+most 150 um apart takes it along the spine to the spine's centre, from
+where a symmetric tree drives the eight slice clock pins. The tree halves
+the pin columns at each level along the spine's middle and then turns
+north and south to the pins, so that every pin sits behind the same
+buffers and the same length of wire (four buffers and about 260 um). The
+top's own registers hang on the port through a tree of their own. The
+side that comes early, the slices' port registers (pin arrival plus the
+slice model's insertion delay) or the top's registers, is delayed by
+buffers in series at its root. Each interface's port registers are then
+brought into the window of the table by moving their clock gate or leaf
+buffer up the tree or by a buffer ahead of an early leaf. Hold repair at
+the top gives every load its own delay cell, because a delay cell with
+several loads is slow on the setup side.
+
 4 Address map
 =============
 

@@ -6,21 +6,13 @@
 # The builder puts hardened blocks on a macro tree of its own and balances
 # it only on average, so that the slices were clocked up to 400 ps away
 # from the top registers that talk to them (r13). Here the slices' clock
-# pins leave the clock net before the tree is built. Afterwards each one
-# hangs on the point of the top's tree whose arrival, plus the wire to the
-# slice, comes nearest to the arrival of the top registers around it less
-# the slice's own insertion delay from its slow timing model.
+# pins leave the clock net before the tree is built, and the builder makes
+# the top registers' tree alone. Afterwards the slices get a symmetric tree
+# of their own from the spine's centre, and the side that is early, the
+# slices or the top's registers, is delayed at its root.
 
-# Top registers within this distance of a slice's clock pin set its target
-set balance_radius  150.0
 # The slices' clock
 set balance_clock   core_clk
-# Each slice is fed from a tap of the tree by a line of its own, with a
-# repeater every repeater_step and a last buffer beside its pin. Such a
-# line cost about line_delay per um and slice_buffer_delay at its end.
-set repeater_step      100.0
-set line_delay         0.55
-set slice_buffer_delay 55.0
 # Longest signal wire without a repeater, um
 set max_wire_length    250.0
 # The slices' scan outputs: lines of these, when longer than the shortest
@@ -125,6 +117,134 @@ proc repeater_line {net from to master step buffer_prefix net_prefix} {
     incr count
   }
   return $net
+}
+
+# ----------------------------------------------------------------------------
+# Spine tree of the slices
+# ----------------------------------------------------------------------------
+
+# The clock port stands on the west edge. A trunk of strong repeaters takes
+# the clock along the spine to its centre, and from there a symmetric tree
+# drives the eight slice clock pins: it halves the pin columns at each
+# level, runs along the spine's middle to each column and then across to
+# the north and south pins, so every pin sits behind the same number of
+# buffers and the same length of wire. With lines from taps of the register
+# tree instead, the east slices arrived 107 and 116 ps late (r23). The
+# trunk and tree are built ahead of the calibration, so that they carry
+# their global-route delay. Their buffers are SLVT, about 6 ps faster a
+# stage at SS.
+set spine_master BUFx16f_ASAP7_75t_SL
+set spine_step   150.0
+set spine_span   80.0
+set spine_count  0
+set spine_pins   {}
+
+proc spine_buffer {net x y} {
+  global block spine_master spine_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spine_master] clkbuf_spine_$spine_count]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block clknet_spine_$spine_count]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  incr spine_count
+  return $out
+}
+
+# A branch from a node to a point: repeaters at equal steps, so that
+# branches of equal length get equal stages
+proc spine_branch {net from to} {
+  global spine_span
+  lassign $from fx fy
+  lassign $to tx ty
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set length [expr {(abs($tx - $fx) + abs($ty - $fy)) / double($dbu)}]
+  if {$length < 1.0} {
+    return $net
+  }
+  set stages [expr {int(ceil($length / $spine_span))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set along [expr {$share * (abs($tx - $fx) + abs($ty - $fy))}]
+    set run [expr {abs($tx - $fx)}]
+    if {$along <= $run} {
+      set point [list [expr {$fx + ($tx > $fx ? $along : -$along)}] $fy]
+    } else {
+      set point [list $tx [expr {$fy + ($ty > $fy ? $along - $run : $run - $along)}]]
+    }
+    set net [spine_buffer $net {*}$point]
+  }
+  return $net
+}
+
+# Node over a list of pin columns {x {iterm y} ...}, sorted west to east
+proc spine_node {net node_x node_y columns} {
+  global spine_pins
+  if {[llength $columns] == 1} {
+    lassign [lindex $columns 0] x pins
+    set column_net [spine_branch $net [list $node_x $node_y] [list $x $node_y]]
+    foreach {iterm y} $pins {
+      $iterm connect [spine_branch $column_net [list $x $node_y] [list $x $y]]
+      lappend spine_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return
+  }
+  set half [expr {[llength $columns] / 2}]
+  foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
+    set xs [lmap column $part {lindex $column 0}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    spine_node [spine_branch $net [list $node_x $node_y] [list $x $node_y]] $x $node_y $part
+  }
+}
+
+proc spine_tree {root} {
+  global block block_clock_pins spine_master spine_step spine_count
+  set net $root
+  while {[$net getFirstOutput] ne "NULL"} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Pin columns, and the spine's centre between the outer columns and the
+  # two rows of pins
+  set columns [dict create]
+  set ys {}
+  foreach {iterm old} $block_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns $x $iterm $y
+    lappend ys $y
+  }
+  set columns [lsort -integer -index 0 [lmap x [dict keys $columns] {list $x [dict get $columns $x]}]]
+  set count [llength $columns]
+  if {$count & ($count - 1)} {
+    error "spine_tree: $count slice pin columns, not a power of two"
+  }
+  set center_x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2.0}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+
+  # Trunk from the port to the centre. The first buffer stands at the port,
+  # so that the root wire carries only its input.
+  set trunk [spine_buffer $net $px $py]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stages [expr {int(ceil((abs($center_x - $px) + abs($center_y - $py)) / double($dbu) / $spine_step))}]
+  set from [list $px $py]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set x [expr {$px + $share * ($center_x - $px)}]
+    set y [expr {$py + $share * ($center_y - $py)}]
+    set trunk [spine_buffer $trunk $x $y]
+  }
+  set hub $trunk
+  spine_node $hub $center_x $center_y $columns
+
+  global_connect
+  detailed_placement
+  puts [format "spine_tree: %d buffers, centre at %.1f %.1f um, trunk of %d from the port" \
+    $spine_count [expr {$center_x / $dbu}] [expr {$center_y / $dbu}] [expr {$stages + 1}]]
+  return $hub
 }
 
 # The top's tree reads slower on global routes than on the placement
@@ -261,102 +381,383 @@ proc calibrate_tree {} {
     $cell_count $net_count [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]]]
 }
 
+# ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of all the top's registers,
+# with no hold delay outside, so a port register clocked late needs the
+# difference as hold delay on its input, out of the input's setup budget.
+# The builder balanced the port registers' gated branches coarsely: on
+# r24's tree the LSU port's entries came 40 to 85 ps after that mean, behind
+# five delay buffers ahead of their gates, and its response registers 50 to
+# 120 ps before it (206 ps of spread on global routes). Each port's
+# registers are brought into one window here. A late branch takes its clock
+# from higher up its chain of buffers, and an early leaf gets a buffer ahead
+# of its leaf buffer.
+
+# Ports and their clocks. Their registers are found as
+# checks/port_registers.tcl finds them.
+set port_groups {
+  net_in_  core_clk
+  net_out_ core_clk
+  lsu_     core_clk
+  ahb_     fabric_clk
+}
+# Window of the port registers' arrivals around the clock's mean, ps. It
+# sits early, because an early input register costs setup budget, which
+# the ports have to spare, and a late one costs hold delay cells.
+set port_early  35.0
+set port_late   10.0
+set port_rounds 5
+# Delay of one buffer ahead of a leaf buffer, ps
+set port_buffer_delay 25.0
+set port_delay_count 0
+
+proc port_registers {prefix} {
+  set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+  set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  }
+  set registers {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL" && [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc register_arrival {inst} {
+  clock_arrival [$inst getName]/CLK
+}
+
+proc mean_register_arrival {clock} {
+  global block
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock input of the cell that drives a net
+proc clock_source {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock gate above a net, or the root
+proc clock_domain {net} {
+  while {[set input [clock_source $net]] ne "NULL"} {
+    if {[string match ICG* [[[$input getInst] getMaster] getName]]} {
+      return [[$input getInst] getName]
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
+proc spread_report {label} {
+  global port_groups port_members
+  foreach {prefix clock} $port_groups {
+    set arrivals [lmap inst [dict get $port_members $prefix] {register_arrival $inst}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "balance_ports: %s %-8s %4d registers, %.1f to %.1f ps, spread %.1f ps" \
+      $label $prefix [llength $arrivals] $low $high [expr {$high - $low}]]
+  }
+}
+
+proc balance_ports {} {
+  global block clock_buffer port_buffer_delay port_groups port_early port_late port_rounds port_members port_delay_count
+  set port_members {}
+  foreach {prefix clock} $port_groups {
+    dict set port_members $prefix [port_registers $prefix]
+  }
+  spread_report before
+
+  # Windows, and the port registers under each gate (or free leaf buffer)
+  # and on each leaf
+  set windows {}
+  foreach {prefix clock} $port_groups {
+    if {![dict exists $windows $clock]} {
+      set mean [mean_register_arrival $clock]
+      dict set windows $clock [list [expr {$mean - $port_early}] [expr {$mean + $port_late}]]
+      puts [format "balance_ports: %s registers' mean %.1f ps, window %.1f to %.1f ps" \
+        $clock $mean {*}[dict get $windows $clock]]
+    }
+  }
+  set branches {}
+  set leaves {}
+  foreach {prefix clock} $port_groups {
+    foreach inst [dict get $port_members $prefix] {
+      set leaf [[$inst findITerm CLK] getNet]
+      dict lappend leaves [$leaf getName] $inst
+      dict set leaf_window [$leaf getName] [dict get $windows $clock]
+      set domain [clock_domain $leaf]
+      if {$domain eq "root"} {
+        set domain [[[$leaf getFirstOutput] getInst] getName]
+      }
+      dict lappend branches $domain $inst
+      dict set branch_window $domain [dict get $windows $clock]
+    }
+  }
+
+  # Late branches: the clock input of the gate, or of the leaf buffer for
+  # registers on the free tree, moves up its chain of buffers by about the
+  # branch's lateness.
+  for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    dict for {name members} $branches {
+      lassign [dict get $branch_window $name] low high
+      set late [expr {[tcl::mathfunc::max {*}[lmap inst $members {register_arrival $inst}]] - $high}]
+      if {$late <= 0} {
+        continue
+      }
+      set cell [$block findInst $name]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set input [clock_source [$iterm getNet]]
+        }
+      }
+      set here [clock_arrival $name/[[$input getMTerm] getName]]
+      set best NULL
+      set best_miss 1e30
+      set net [$input getNet]
+      while {[set source [clock_source $net]] ne "NULL"} {
+        set net [$source getNet]
+        set gain [expr {$here - [clock_arrival [[$source getInst] getName]/[[$source getMTerm] getName]]}]
+        if {abs($gain - $late) < $best_miss} {
+          set best_miss [expr {abs($gain - $late)}]
+          set best $net
+        }
+        if {$gain >= $late} {
+          break
+        }
+      }
+      if {$best eq "NULL"} {
+        continue
+      }
+      set old [$input getNet]
+      $input connect $best
+      # Buffers left without a load
+      while {$old ne "NULL" && [$old getITermCount] == 1 && [llength [$old getBTerms]] == 0} {
+        set source [clock_source $old]
+        set inst [[$old getFirstOutput] getInst]
+        set next [expr {$source eq "NULL" ? "NULL" : [$source getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $next
+      }
+      puts [format "balance_ports: %s %.1f ps late, clock from %s" $name $late [$best getName]]
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  # Early leaves: a buffer ahead of the leaf buffer, while the whole leaf
+  # stays inside the window
+  set settled {}
+  for {set round 0} {$round < $port_rounds} {incr round} {
+    set added {}
+    dict for {name members} $leaves {
+      lassign [dict get $leaf_window $name] low high
+      set arrivals [lmap inst $members {register_arrival $inst}]
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set last [tcl::mathfunc::max {*}$arrivals]
+      set leaf [$block findNet $name]
+      set input [clock_source $leaf]
+      if {$first >= $low || [dict exists $settled $name] || $input eq "NULL" || ![string match BUF* [[[$input getInst] getMaster] getName]]} {
+        continue
+      }
+      if {$low - $first < 0.4 * $port_buffer_delay || $last + $port_buffer_delay > $high + 0.4 * $port_buffer_delay} {
+        continue
+      }
+      lassign [[$input getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] port_delay_$port_delay_count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block port_delay_net_$port_delay_count]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      incr port_delay_count
+      lappend added [list $name $buffer $net $first]
+    }
+    if {![llength $added]} {
+      break
+    }
+    estimate_parasitics -placement
+
+    # The calibrated tree makes a buffer's delay vary by leaf. One that took
+    # its leaf past the window's end comes out again, and the others' delay
+    # is the estimate for the next round.
+    set delays {}
+    set removed 0
+    foreach item $added {
+      lassign $item name buffer net first
+      lassign [dict get $leaf_window $name] low high
+      set arrivals [lmap inst [dict get $leaves $name] {register_arrival $inst}]
+      if {[tcl::mathfunc::max {*}$arrivals] > $high} {
+        set source [[$buffer findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $source
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        dict set settled $name 1
+        incr removed
+      } else {
+        lappend delays [expr {[tcl::mathfunc::min {*}$arrivals] - $first}]
+      }
+    }
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+    if {[llength $delays]} {
+      set port_buffer_delay [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+    }
+    puts [format "balance_ports: round %d, %d leaf delay buffers, %d taken out, %.1f ps each" \
+      $round [expr {[llength $added] - $removed}] $removed $port_buffer_delay]
+  }
+  spread_report after
+  dict for {name members} $branches {
+    set arrivals [lmap inst $members {register_arrival $inst}]
+    puts [format "balance_ports: %s %d registers, %.1f to %.1f ps" $name [llength $members] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slices against the top's registers
+# ----------------------------------------------------------------------------
+
+# A slice's port registers sit the slice's insertion delay (its slow
+# model) after its clock pin, and should meet the top's registers' mean.
+# Whichever side is early gets buffers in series at its root: at the
+# spine's centre for the slices, beside the port for the top's own tree.
+set align_rounds 4
+set align_buffer_delay 25.0
+
+proc series_buffer {net x y name} {
+  global block spine_master
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spine_master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+}
+
+proc align_slices {hub insertion} {
+  global block block_clock_pins spine_pins balance_clock align_rounds align_buffer_delay
+  set port_net [lindex $block_clock_pins 1]
+  set trunk_start [[lindex [lmap iterm [$port_net getITerms] {expr {[string match clkbuf_spine_* [[$iterm getInst] getName]] ? $iterm : [continue]}}] 0] getInst]
+  lassign [$trunk_start getLocation] port_x port_y
+  set count 0
+  for {set round 0} {$round <= $align_rounds} {incr round} {
+    set top [mean_register_arrival $balance_clock]
+    set pins [lmap pin $spine_pins {clock_arrival $pin}]
+    set slices [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins]) + $insertion}]
+    set offset [expr {$top - $slices}]
+    puts [format "align_slices: round %d, top registers %.1f ps, slice registers %.1f ps (pins %.1f to %.1f ps)" \
+      $round $top $slices [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+    set buffers [expr {int(round(abs($offset) / $align_buffer_delay))}]
+    if {$round == $align_rounds || !$buffers} {
+      break
+    }
+    if {$offset > 0} {
+      set driver [[$hub getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        series_buffer $hub $x $y clkbuf_align_slices_$count
+        incr count
+      }
+    } else {
+      # The top's tree: every load of the port's net but the spine trunk
+      set x $port_x
+      set y $port_y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set loads [lmap iterm [$port_net getITerms] {expr {[$iterm getInst] ne $trunk_start && [$iterm isInputSignal] ? $iterm : [continue]}}]
+        set net [odb::dbNet_create $block clknet_align_top_$count]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+          $iterm connect $net
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spine_master] clkbuf_align_top_$count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        set port_net $net
+        set trunk_start NULL
+        incr count
+      }
+      # Later rounds delay the chain's end, behind which the tree now hangs
+      set port_net [$block findNet clknet_align_top_[expr {$count - 1}]]
+      set trunk_start NULL
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set after_pins [lmap pin $spine_pins {clock_arrival $pin}]
+    set moved [expr {abs(([mean_register_arrival $balance_clock] - $top) - ([tcl::mathop::+ {*}$after_pins] / double([llength $after_pins]) + $insertion - $slices))}]
+    set align_buffer_delay [expr {max(5.0, $moved / $buffers)}]
+  }
+}
+
 proc after_tree {} {
-  global block block_clock_pins clock_buffer balance_radius balance_clock repeater_step line_delay slice_buffer_delay max_wire_length
+  global block block_clock_pins spine_pins max_wire_length
   set balance_root [lindex $block_clock_pins 1]
+  set hub [spine_tree $balance_root]
   estimate_parasitics -placement
   set ::clock_tree_built 1
   read_constraints func
   calibrate_tree
+  balance_ports
 
   set insertion [block_insertion]
   puts [format "after_tree: slice insertion delay %.1f ps (slow model)" $insertion]
-
-  # Clock pins of the registers on the slices' clock, and their arrivals
-  set registers {}
-  foreach pin [all_registers -clock [get_clocks $balance_clock] -clock_pins] {
-    set name [string map {[ \\[ ] \\]} [get_full_name $pin]]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getAvgXY] found x y
-    lappend registers [list $x $y [get_property $pin arrival_max_rise]]
-  }
-  set arrivals [lsort -real [lmap register $registers {lindex $register 2}]]
-  puts [format "after_tree: %d top registers on %s, arrival %.1f to %.1f ps, median %.1f ps" \
-    [llength $registers] $balance_clock [lindex $arrivals 0] [lindex $arrivals end] \
-    [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
-
-  # Taps: outputs of the tree's buffers on its free part, with their
-  # arrivals. The root wire and the upper nets are left out, since each
-  # line hung there slows every branch below it.
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || ![buffered_from [$output getNet] $balance_root]} {
-      continue
-    }
-    lassign [$output getAvgXY] found x y
-    lappend taps [list [$output getNet] $x $y [clock_arrival [$inst getName]/Y]]
-  }
-
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  foreach {iterm root} $block_clock_pins {
-    lassign [$iterm getAvgXY] found px py
-    set sum 0.0
-    set count 0
-    foreach register $registers {
-      lassign $register x y arrival
-      if {(abs($x - $px) + abs($y - $py)) / double($dbu) <= $balance_radius} {
-        set sum [expr {$sum + $arrival}]
-        incr count
-      }
-    }
-    if {!$count} {
-      error "no top register within $balance_radius um of [[$iterm getInst] getName]"
-    }
-    set local [expr {$sum / $count}]
-    set target [expr {$local - $insertion}]
-
-    set best NULL
-    set best_error 1e30
-    foreach tap $taps {
-      lassign $tap net x y arrival
-      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-      set estimate [expr {$arrival + $line_delay * $distance + $slice_buffer_delay}]
-      set miss [expr {abs($estimate - $target)}]
-      if {$miss < $best_error} {
-        set best_error $miss
-        set best $tap
-      }
-    }
-    if {$best eq "NULL"} {
-      error "no tap of the clock tree for [[$iterm getInst] getName]"
-    }
-    lassign $best net tx ty arrival
-    set distance [expr {(abs($tx - $px) + abs($ty - $py)) / double($dbu)}]
-
-    # Repeaters along the tap's row, then across to the pin, and the last
-    # buffer at the pin
-    set slice [[$iterm getInst] getName]
-    set net [repeater_line $net [list $tx $ty] [list $px $py] $clock_buffer $repeater_step \
-      clkbuf_$slice clknet_$slice]
-    set count [expr {int($distance / $repeater_step) + 1}]
-    $iterm connect $net
-    puts [format "after_tree: %s on %s, registers around %.1f ps, target %.1f ps, tap %.1f ps at %.1f um, %d buffers" \
-      $slice [[lindex $best 0] getName] $local $target $arrival $distance $count]
-  }
-  global_connect
-  detailed_placement
+  align_slices $hub $insertion
 
   estimate_parasitics -placement
-  foreach {iterm root} $block_clock_pins {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    puts [format "after_tree: %s arrives at %.1f ps" $name [clock_arrival $name]]
+  foreach pin $spine_pins {
+    puts [format "after_tree: %s arrives at %.1f ps" $pin [clock_arrival $pin]]
   }
 
   scan_out_lines

@@ -156,10 +156,17 @@ proc groute_tie_ports {} {
         $iterm connect $side
       }
     }
-    # The old net and its buffers, while nothing else reads them
+    # The old net and its buffers, while nothing else reads them. A tie
+    # cell left without a load goes too: r23 kept one, whose net had no
+    # parasitics in flat timing.
     set old $net
     while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
       set source [[lindex [$old getITerms] 0] getInst]
+      if {[string match TIE* [[$source getMaster] getName]]} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $old
+        break
+      }
       if {![string match BUF* [[$source getMaster] getName]]} {
         break
       }

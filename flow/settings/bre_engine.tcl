@@ -108,6 +108,46 @@ proc hold_repair {args} {
   unset_dont_use [get_lib_cells $::hold_delay_cells]
   uplevel 1 [list resizer_repair_timing {*}$args]
   set_dont_use [get_lib_cells $::hold_delay_cells]
+  split_hold_cells
+}
+
+# Hold repair hangs one delay cell on a net whose loads all lack hold, and
+# an HB4 with several loads is slow: one took 277 ps on the worst path into
+# the ingress (r23, net_in_data[76]). Each further load gets a copy of the
+# cell of its own, beside it, fed from the same net. The caller legalizes.
+proc split_hold_cells {} {
+  set block [ord::get_db_block]
+  set copies 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match HB* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set source [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $source eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [lrange $loads 1 end] {
+      set copy [odb::dbInst_create $block $master [$inst getName]_load$copies]
+      lassign [$iterm getAvgXY] found x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $source
+      set out [odb::dbNet_create $block [$net getName]_load$copies]
+      [$copy findITerm Y] connect $out
+      $iterm connect $out
+      incr copies
+    }
+  }
+  global_connect
+  puts "split_hold_cells: $copies copies for $cells delay cells with several loads"
 }
 
 # Around the hold repair on global routes, the ports are buffered and
@@ -150,9 +190,11 @@ source flow/groute_bre_engine.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# M8 and M9 carry only the supply mesh.
+# M8 and M9 carry only the supply mesh. The global router put the clock
+# nets on the lowest layers it was given, so the lines along the spine ran
+# on M4 at 20 ohm/um. Without M4, they run on M6 at 12 ohm/um.
 set signal_layers       M2-M7
-set clock_layers        M4-M7
+set clock_layers        M5-M7
 # Logic fills an eighth of the spine's rows, so the router may take more
 # of each layer's tracks than in the slice. The vertical layers were
 # hardly used in that trial (M7 at 4%), the horizontal ones are the limit.

@@ -226,3 +226,54 @@ proc groute_after_hold {} {
   puts "groute: hold repair again on the closed route"
   hold_repair {*}$groute_hold_repeat_args
 }
+
+# ----------------------------------------------------------------------------
+# Delay cells with several loads
+# ----------------------------------------------------------------------------
+
+# This replaces the settings' first version, which copied every delay cell
+# with several loads and put each copy beside its load: at the tree stage
+# of r28 its 371 copies piled into the ingress entries' rows, and the
+# detailed placer found no site for six of their flops (DPL-0036). Only
+# cells on a path with less than split_setup_slack of setup slack are
+# copied now, and each copy starts on the original's site.
+set split_setup_slack 100.0
+
+proc split_hold_cells {} {
+  set block [ord::get_db_block]
+  set copies 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match HB* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set source [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $source eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/Y"] slack_max]
+    if {![string is double -strict $slack] || $slack >= $::split_setup_slack} {
+      continue
+    }
+    incr cells
+    lassign [$inst getLocation] x y
+    foreach iterm [lrange $loads 1 end] {
+      set copy [odb::dbInst_create $block $master [$inst getName]_load$copies]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $source
+      set out [odb::dbNet_create $block [$net getName]_load$copies]
+      [$copy findITerm Y] connect $out
+      $iterm connect $out
+      incr copies
+    }
+  }
+  global_connect
+  puts "split_hold_cells: $copies copies for $cells delay cells with several loads and setup slack under $::split_setup_slack ps"
+}

@@ -110,12 +110,16 @@ set_output_delay {*}$core_outside -min 0   $net_outputs
 # them, gives them half of its 10 ns period, as it does test_mode.
 set scan_inputs [get_ports {scan_en scan_in*}]
 if {$sdc_mode eq "func" && ![info exists ::mode]} {
-  # Sign-off times one corner a session, so the zero share is set from the
-  # mean itself. A reference register is only near the mean, and the
-  # difference counts as an outside share.
+  # Sign-off times one corner a session and takes a zero share only from a
+  # maximum above the mean and a minimum below it, so the delays are set
+  # from the mean itself, 1 ps to each side. A reference register is only
+  # near the mean, and its offset read as a share of up to 0.4 fs on the
+  # wrong side (r23).
   set mean [mean_clock_arrival core_clk]
-  set_input_delay  -clock core_clk $mean $scan_inputs
-  set_output_delay -clock core_clk [expr {-$mean}] [get_ports scan_out*]
+  set_input_delay  -clock core_clk -max [expr {$mean + 1}] $scan_inputs
+  set_input_delay  -clock core_clk -min [expr {$mean - 1}] $scan_inputs
+  set_output_delay -clock core_clk -max [expr {1 - $mean}] [get_ports scan_out*]
+  set_output_delay -clock core_clk -min [expr {-1 - $mean}] [get_ports scan_out*]
 } else {
   set scan_share [dict get [dict create func 0 shift [expr {0.50 * $core_period}]] $sdc_mode]
   set_input_delay  {*}$core_outside -max $scan_share $scan_inputs

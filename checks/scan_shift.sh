@@ -11,12 +11,15 @@
 # BLOCK_NETLIST names one (the final slice's, for the final engine), or it
 # is written from the slice's placed database.
 # BUILD_DIR moves the build output (default build/checks/scan_shift/LEVEL).
+# SLICE_CHAINS names the slice's chain file (default build/bre_slice/chains.txt),
+# which the ECO slice keeps in its own folder.
 
 set -e
 
 level=$1
 given=$2
 build=${BUILD_DIR:-build/checks/scan_shift/$level}
+slice_chains=${SLICE_CHAINS:-build/bre_slice/chains.txt}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 fail() {
@@ -115,13 +118,14 @@ netlists="$netlists $wrappers"
 
 # A chain line holds the scan port index and then its flops in shift order.
 # At the engine, slice i carries its own chains on ports 7i to 7i+6.
-for name in $levels; do
-  [ -f "build/$name/chains.txt" ] || fail "no chain file build/$name/chains.txt"
-done
-slice_chains=$(awk 'END {print NR}' build/bre_slice/chains.txt)
+[ -f "$slice_chains" ] || fail "no chain file $slice_chains"
+if [ "$level" = bre_engine ]; then
+  [ -f build/bre_engine/chains.txt ] || fail "no chain file build/bre_engine/chains.txt"
+fi
+slice_count=$(awk 'END {print NR}' "$slice_chains")
 lengths=$build/chain_lengths.svh
-awk -v level="$level" -v chains="$slice_chains" '
-  FILENAME == "build/bre_slice/chains.txt" { slice[$1] = NF - 1; next }
+awk -v level="$level" -v chains="$slice_count" -v slice_file="$slice_chains" '
+  FILENAME == slice_file { slice[$1] = NF - 1; next }
   { top[$1] = NF - 1 }
   END {
     ports = 0
@@ -157,7 +161,7 @@ awk -v level="$level" -v chains="$slice_chains" '
     printf "    default: return 0;\n"
     printf "  endcase\n"
     printf "endfunction\n"
-  }' build/bre_slice/chains.txt $( [ "$level" = bre_engine ] && echo build/bre_engine/chains.txt ) \
+  }' "$slice_chains" $( [ "$level" = bre_engine ] && echo build/bre_engine/chains.txt ) \
   >"$lengths" || fail "chain files do not cover every scan port"
 
 # ----------------------------------------------------------------------------

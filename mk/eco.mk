@@ -89,3 +89,40 @@ eco-synth: $(ECO_DIR)/bre_slice/synth.v build/bre_slice/synth.v $(ECO_DIR)/units
 	               unit_flops[ARGV[4]] - unit_flops[ARGV[3]] }' \
 	  build/bre_slice/synth_stat.txt $(ECO_DIR)/bre_slice/synth_stat.txt \
 	  $(ECO_DIR)/units_base/synth_stat.txt $(ECO_DIR)/units_eco/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Slice layout
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-eco-layout slice-eco-views
+
+ECO_LAYOUT := build/bre_slice_eco
+
+slice-eco-layout: $(ECO_LAYOUT)/final/bre_slice.gds $(ECO_LAYOUT)/synth/bre_slice.v
+slice-eco-views:  $(ECO_LAYOUT)/views.done
+
+# The unit netlist is flattened so that the hold term's cells carry the
+# flat slice's register names.
+$(ECO_LAYOUT)/units_%.v: $(ECO_DIR)/units_%/synth.v
+	mkdir -p $(@D)
+	$(YOSYS) -p 'read_verilog $<; hierarchy -top bre_slice; flatten; opt_clean -purge; write_verilog -noattr $@'
+
+# Equivalence is proved against the resynthesized ECO RTL
+$(ECO_LAYOUT)/synth/bre_slice.v: $(ECO_DIR)/bre_slice/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_LAYOUT)/final/bre_slice.gds: build/bre_slice/final/bre_slice.gds $(ECO_LAYOUT)/units_eco.v $(ECO_LAYOUT)/units_base.v flow/eco_layout.tcl \
+  flow/corners.tcl constraints/bre_slice.sdc flow/open.tcl flow/platform.tcl flow/settings/bre_slice.tcl
+	mkdir -p $(ECO_LAYOUT)
+	LEVEL=bre_slice ECO_OUT=$(ECO_LAYOUT) ECO_UNITS=$(ECO_LAYOUT)/units_eco.v ECO_UNITS_BASE=$(ECO_LAYOUT)/units_base.v \
+	  $(OPENROAD) flow/eco_layout.tcl 2>&1 \
+	  | tee $(ECO_LAYOUT)/eco_layout.log
+
+# Views for the top, one corner a session as for the base
+$(ECO_LAYOUT)/views.done: $(ECO_LAYOUT)/final/bre_slice.gds flow/eco_views.tcl
+	for corner in SS TT FF; do \
+	  LEVEL=bre_slice ECO_OUT=$(ECO_LAYOUT) CORNER=$$corner $(OPENROAD) flow/eco_views.tcl 2>&1 \
+	    | tee $(ECO_LAYOUT)/views_$$corner.log || exit 1; \
+	done
+	sha256sum $(ECO_LAYOUT)/views/* > $@

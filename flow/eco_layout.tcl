@@ -1,0 +1,1079 @@
+# ============================================================================
+# eco_layout.tcl
+# Store hold term patched into the routed slice
+# ============================================================================
+
+source flow/open.tcl
+source flow/corners.tcl
+
+set base  $out
+set out   $::env(ECO_OUT)
+set units $::env(ECO_UNITS)
+set start [clock seconds]
+
+open_corners $base/final/$level.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set_parasitics
+foreach corner $analysis_corners {
+  read_spef -corner $corner $base/eco.spef
+}
+unset -nocomplain ::mode ::views
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_instance {name} {
+  global block
+  set inst [$block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Registers by name without the cell type that synthesis appended, which
+# differs between the flat and the unit synthesis
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set registers [string map {\\ {}} [lindex [split [$inst getName] $] 0]] $inst
+  }
+}
+
+proc find_register {name} {
+  global registers
+  set key [lindex [split $name $] 0]
+  if {![dict exists $registers $key]} {
+    return NULL
+  }
+  dict get $registers $key
+}
+
+proc flop_output {name} {
+  set inst [map_register $name]
+  if {$inst eq "NULL"} {
+    error "no register $name in the routed slice"
+  }
+  [$inst findITerm QN] getNet
+}
+
+# Worst setup slack at SS of the paths that the arguments select, in ps
+proc worst_setup {args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes SS {*}$args]
+  if {![llength $ends]} {
+    return NaN
+  }
+  format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# ----------------------------------------------------------------------------
+# ECO netlist of the issue and access units
+# ----------------------------------------------------------------------------
+
+# The units are synthesized apart and flattened, so every cell of the hold
+# term keeps the register names of the flat slice at its inputs.
+set cell_master [dict create]
+set cell_pins   [dict create]
+set net_driver  [dict create]
+set handle [open $units]
+set cell {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^  ([A-Za-z0-9_]+) +\\?(\S+) +\($} $line -> master name]} {
+    set cell $name
+    dict set cell_master $cell $master
+    dict set cell_pins $cell {}
+  } elseif {$cell ne "" && [regexp {^    \.(\w+)\((.*)\),?$} $line -> pin net]} {
+    set net [string map {" \[" \[} [string trim [string trimleft $net \\]]]
+    dict lappend cell_pins $cell $pin $net
+    set mterm [[$db findMaster [dict get $cell_master $cell]] findMTerm $pin]
+    if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict set net_driver $net [list $cell $pin]
+    }
+  } elseif {[string match "  );" $line]} {
+    set cell {}
+  }
+}
+close $handle
+
+proc sequential {master} {
+  global db
+  expr {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [[$db findMaster $master] isBlock]}
+}
+
+set unit_registers [dict create]
+dict for {name master} $cell_master {
+  if {[sequential $master]} {
+    dict set unit_registers [lindex [split $name $] 0] $name
+  }
+}
+
+# Register names of the base RTL, synthesized the same way
+set base_registers [dict create]
+set handle [open $::env(ECO_UNITS_BASE)]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^  DFF\S+ +\\?(\S+) +\($} $line -> name]} {
+    dict set base_registers [lindex [split $name $] 0] 1
+  }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Registers that the flat slice merged
+# ----------------------------------------------------------------------------
+
+# Flat synthesis merges equal registers (the issue unit's stage valid bits
+# with the lanes' copies), so a register of the unit netlist may be missing
+# from the slice under its own name. It is then matched with the one slice
+# register that has the same clock gate and reads the same registers and
+# ports.
+proc unit_support {net} {
+  global unit_memo net_driver cell_master cell_pins
+  if {[info exists unit_memo($net)]} {
+    return $unit_memo($net)
+  }
+  set unit_memo($net) {}
+  if {![dict exists $net_driver $net]} {
+    return [set unit_memo($net) [list port:$net]]
+  }
+  lassign [dict get $net_driver $net] driver pin
+  set master [dict get $cell_master $driver]
+  if {[sequential $master]} {
+    return [set unit_memo($net) [list register:[lindex [split $driver $] 0]]]
+  }
+  if {[string match TIE* $master]} {
+    return [set unit_memo($net) {}]
+  }
+  set support {}
+  foreach {input net_in} [dict get $cell_pins $driver] {
+    if {$input ne $pin} {
+      lappend support {*}[unit_support $net_in]
+    }
+  }
+  set unit_memo($net) [lsort -unique $support]
+}
+
+proc slice_support {net} {
+  global slice_memo
+  set name [$net getName]
+  if {[info exists slice_memo($name)]} {
+    return $slice_memo($name)
+  }
+  set slice_memo($name) {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [set slice_memo($name) [lmap bterm [$net getBTerms] {set bterm port:[$bterm getName]}]]
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [[$inst getMaster] isBlock]} {
+    return [set slice_memo($name) [list register:[string map {\\ {}} [lindex [split [$inst getName] $] 0]]]]
+  }
+  if {[string match TIE* $master]} {
+    return [set slice_memo($name) {}]
+  }
+  set support {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend support {*}[slice_support [$iterm getNet]]
+    }
+  }
+  set slice_memo($name) [lsort -unique $support]
+}
+
+# The clock gate behind a register, or the clock port
+proc slice_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set owner [$driver getInst]
+    if {[string match ICG* [[$owner getMaster] getName]]} {
+      return [$owner getName]
+    }
+    set net [[$owner findITerm A] getNet]
+  }
+}
+
+proc map_register {name} {
+  global registers unit_registers cell_pins net_driver merged
+  set inst [find_register $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {[info exists merged($name)]} {
+    return $merged($name)
+  }
+  set pins [dict get $cell_pins [dict get $unit_registers $name]]
+  set wanted {}
+  foreach leaf [unit_support [dict get $pins D]] {
+    if {[string match register:* $leaf]} {
+      set other [map_register [string range $leaf 9 end]]
+      lappend wanted register:[string map {\\ {}} [lindex [split [$other getName] $] 0]]
+    } else {
+      lappend wanted $leaf
+    }
+  }
+  set wanted [lsort -unique $wanted]
+  set gate port
+  set clock [dict get $pins CLK]
+  if {[dict exists $net_driver $clock]} {
+    set gate [escaped [lindex [dict get $net_driver $clock] 0]]
+  }
+  set found {}
+  dict for {key inst} $registers {
+    if {[slice_support [[$inst findITerm D] getNet]] eq $wanted && [slice_clock_gate $inst] eq $gate} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $name is missing from the slice and matches [llength $found] registers"
+  }
+  puts "eco: $name is merged into [[lindex $found 0] getName]"
+  set merged($name) [lindex $found 0]
+}
+
+# ----------------------------------------------------------------------------
+# New registers and their fan-in cones
+# ----------------------------------------------------------------------------
+
+# A register of the ECO netlist that the slice lacks is new. Its cone is
+# copied back to registers and ports, whose names the slice shares.
+set new_flops {}
+dict for {name master} $cell_master {
+  if {[string match DFF* $master] && ![dict exists $base_registers [lindex [split $name $] 0]]} {
+    lappend new_flops $name
+  }
+}
+if {[llength $new_flops] != 2} {
+  error "expected two new registers in $units, found [llength $new_flops]: $new_flops"
+}
+
+set cone_cells {}
+set leaves [dict create]
+set pending {}
+foreach flop $new_flops {
+  lappend pending [dict get [dict get $cell_pins $flop] D]
+}
+set visited [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  if {![dict exists $net_driver $net]} {
+    dict set leaves $net [list port $net]
+    continue
+  }
+  lassign [dict get $net_driver $net] driver pin
+  set master [dict get $cell_master $driver]
+  if {[sequential $master]} {
+    dict set leaves $net [list flop $driver $pin]
+    continue
+  }
+  if {[string match TIE* $master]} {
+    error "constant $driver in the cone of the new registers"
+  }
+  lappend cone_cells $driver
+  foreach {input net_in} [dict get $cell_pins $driver] {
+    if {$input ne $pin} {
+      lappend pending $net_in
+    }
+  }
+}
+puts "eco: [llength $new_flops] new registers, [llength $cone_cells] cone cells, [dict size $leaves] leaves"
+
+# ----------------------------------------------------------------------------
+# Cone leaves in the slice
+# ----------------------------------------------------------------------------
+
+# A port leaf is taken after its input buffer, where the slice's own logic
+# reads it.
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "cone leaf $name is neither a register nor a port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[output_of [[lindex $loads 0] getInst]] getNet]
+  }
+  return $net
+}
+
+set leaf_net [dict create]
+dict for {net leaf} $leaves {
+  if {[lindex $leaf 0] eq "port"} {
+    dict set leaf_net $net [port_net [lindex $leaf 1]]
+  } elseif {[lindex $leaf 1] ni $new_flops} {
+    if {[lindex $leaf 2] ne "QN"} {
+      error "cone leaf [lindex $leaf 1] is read at its [lindex $leaf 2] pin"
+    }
+    dict set leaf_net $net [flop_output [lindex [split [lindex $leaf 1] $] 0]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Join points in the slice
+# ----------------------------------------------------------------------------
+
+# Queue hold: head_hold is read only by the head's issue term, so every
+# functional load of its output takes the hold or a matched store.
+set head_hold_net [flop_output u_issue.head_hold]
+set head_hold_loads {}
+foreach iterm [$head_hold_net getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+    lappend head_hold_loads $iterm
+  }
+}
+
+# Store grant: the sub-bank conflict of the access head with the W write is
+# the net whose cone holds exactly the head's sub-banks and the W write
+# one-hot. The RTL reads that conflict only in the grant, so the store hold
+# joins it there.
+set conflict_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(access\.first_subbanks|issue\.w_write)\\\[\d\\\]} [$inst getName]]} {
+    lappend conflict_flops [$inst getName]
+  }
+}
+if {[llength $conflict_flops] != 8} {
+  error "expected 8 sub-bank and write registers, found [llength $conflict_flops]"
+}
+
+proc cone_inside {net allowed} {
+  global inside_memo
+  set name [$net getName]
+  if {[info exists inside_memo($name)]} {
+    return $inside_memo($name)
+  }
+  set inside_memo($name) {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [set inside_memo($name) NONE]
+  }
+  set inst [$driver getInst]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set result [expr {[$inst getName] in $allowed ? [list [$inst getName]] : "NONE"}]
+    return [set inside_memo($name) $result]
+  }
+  set support {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set part [cone_inside [$iterm getNet] $allowed]
+      if {$part eq "NONE"} {
+        return [set inside_memo($name) NONE]
+      }
+      set support [lsort -unique [concat $support $part]]
+    }
+  }
+  set inside_memo($name) $support
+}
+
+set conflict_nets {}
+set frontier {}
+foreach flop $conflict_flops {
+  lappend frontier [[[$block findInst $flop] findITerm QN] getNet]
+}
+set seen [dict create]
+while {[llength $frontier]} {
+  set net [lindex $frontier end]
+  set frontier [lrange $frontier 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set support [cone_inside $net $conflict_flops]
+  if {$support eq "NONE"} {
+    continue
+  }
+  set leaves_out 0
+  foreach iterm [$net getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$load_master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$load_master getName]]} {
+      set next [[output_of [$iterm getInst]] getNet]
+      if {[cone_inside $next $conflict_flops] eq "NONE"} {
+        set leaves_out 1
+      } else {
+        lappend frontier $next
+      }
+    }
+  }
+  if {$leaves_out && [llength $support] == 8} {
+    lappend conflict_nets $net
+  }
+}
+if {[llength $conflict_nets] != 1} {
+  error "expected one sub-bank conflict net, found [lmap net $conflict_nets {$net getName}]"
+}
+set conflict_net [lindex $conflict_nets 0]
+set conflict_loads [lmap iterm [$conflict_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set iterm
+}]
+puts "eco: queue hold joins [llength $head_hold_loads] loads of [$head_hold_net getName],\
+  store hold joins [llength $conflict_loads] loads of [$conflict_net getName]"
+
+# ----------------------------------------------------------------------------
+# Slack before
+# ----------------------------------------------------------------------------
+
+# Queue-ready paths run through the head's issue term, store grant paths
+# through the grant gates, and SRAM address paths end at the macros.
+set queue_pins {}
+foreach iterm $head_hold_loads {
+  lappend queue_pins [get_pins [escaped [[$iterm getInst] getName]]/[[[output_of [$iterm getInst]] getMTerm] getName]]
+}
+set grant_pins {}
+foreach iterm $conflict_loads {
+  lappend grant_pins [get_pins [escaped [[$iterm getInst] getName]]/[[[output_of [$iterm getInst]] getMTerm] getName]]
+}
+set address_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && name =~ addr_in*"]
+set enable_pins  [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && (name == ce_in || name == we_in)"]
+
+proc path_slacks {} {
+  global queue_pins grant_pins address_pins enable_pins
+  list \
+    queue_ready    [worst_setup -through $queue_pins] \
+    store_grant    [worst_setup -through $grant_pins] \
+    sram_address   [worst_setup -to $address_pins] \
+    sram_enable    [worst_setup -to $enable_pins] \
+    design         [format %.1f [sta::worst_slack -max]]
+}
+set slack_before [path_slacks]
+puts "eco: setup slack at SS before, ps: $slack_before"
+
+# ----------------------------------------------------------------------------
+# Cells before the patch
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  } else {
+    dict set before [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The router's callback must be set up before the netlist changes.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+set added {}
+set count 0
+proc new_instance {master_name} {
+  global db block added count
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master "eco_hold_$count"]
+  incr count
+  lappend added $inst
+  return $inst
+}
+proc new_net {} {
+  global block count
+  set net [odb::dbNet_create $block "eco_hold_net_$count"]
+  incr count
+  touch $net
+  return $net
+}
+
+# New registers as scan flops with the same drive
+set copy [dict create]
+foreach flop $new_flops {
+  set master [string map {DFFHQN SDFH} [dict get $cell_master $flop]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $flop]]
+  lappend added $inst
+  dict set copy $flop $inst
+  set net [new_net]
+  [$inst findITerm QN] connect $net
+  dict set leaf_net [dict get [dict get $cell_pins $flop] QN] $net
+}
+
+# Cone cells. Buffers are left out, an inverter after an inverter is its
+# input, and an inverter that the slice already has on a net serves again.
+proc existing_inverter {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
+      return [[output_of $inst] getNet]
+    }
+  }
+  return NULL
+}
+
+proc resolve {net} {
+  global leaf_net net_driver cell_master cell_pins copied
+  if {[dict exists $leaf_net $net]} {
+    return [dict get $leaf_net $net]
+  }
+  if {![dict exists $net_driver $net]} {
+    error "cone net $net has no counterpart in the slice"
+  }
+  lassign [dict get $net_driver $net] cell pin
+  set master [dict get $cell_master $cell]
+  set pins [dict get $cell_pins $cell]
+  if {[string match BUF* $master]} {
+    set result [resolve [dict get $pins A]]
+  } elseif {[string match INV* $master]} {
+    set input [dict get $pins A]
+    set before [expr {[dict exists $net_driver $input] ? [lindex [dict get $net_driver $input] 0] : ""}]
+    if {$before ne "" && [string match INV* [dict get $cell_master $before]]} {
+      set result [resolve [dict get [dict get $cell_pins $before] A]]
+    } else {
+      set source [resolve $input]
+      set result [existing_inverter $source]
+      if {$result eq "NULL"} {
+        set inst [new_instance $master]
+        set result [new_net]
+        [$inst findITerm Y] connect $result
+        [$inst findITerm A] connect $source
+        touch $source
+        incr copied
+      }
+    }
+  } else {
+    set inst [new_instance $master]
+    set result [new_net]
+    [$inst findITerm $pin] connect $result
+    foreach {input net_in} $pins {
+      if {$input ne $pin} {
+        set source [resolve $net_in]
+        [$inst findITerm $input] connect $source
+        touch $source
+      }
+    }
+    incr copied
+  }
+  dict set leaf_net $net $result
+  return $result
+}
+
+set copied 0
+foreach flop $new_flops {
+  set source [resolve [dict get [dict get $cell_pins $flop] D]]
+  [[dict get $copy $flop] findITerm D] connect $source
+  touch $source
+}
+puts "eco: $copied of [llength $cone_cells] cone cells copied"
+
+# Store match and pipeline state, from register outputs, which are all
+# inverted on the scan flops
+set first_valid_n   [flop_output u_access.first_valid]
+set first_matched_n [[[dict get $copy [lsearch -inline $new_flops *first_matched*]] findITerm QN] getNet]
+set stage_idle_n {}
+foreach stage {r a1 a2 a3} {
+  lappend stage_idle_n [flop_output u_issue.${stage}_valid]
+}
+
+# Queue hold: not (head_hold or store_match)
+set gate [new_instance OA21x2_ASAP7_75t_R]
+set queue_hold_n [new_net]
+foreach {pin net} [list A1 $first_valid_n A2 $first_matched_n B $head_hold_net Y $queue_hold_n] {
+  [$gate findITerm $pin] connect $net
+  touch $net
+}
+foreach iterm $head_hold_loads {
+  $iterm disconnect
+  $iterm connect $queue_hold_n
+}
+
+# Store hold: a matched store at the head while R to A3 hold a reduce
+set gate [new_instance AND4x1_ASAP7_75t_R]
+set pipeline_idle [new_net]
+foreach pin {A B C D} net $stage_idle_n {
+  [$gate findITerm $pin] connect $net
+  touch $net
+}
+[$gate findITerm Y] connect $pipeline_idle
+
+set gate [new_instance NOR3x1_ASAP7_75t_R]
+set store_hold [new_net]
+foreach {pin net} [list A $first_valid_n B $first_matched_n C $pipeline_idle Y $store_hold] {
+  [$gate findITerm $pin] connect $net
+}
+
+set gate [new_instance OR2x2_ASAP7_75t_R]
+set held_conflict [new_net]
+foreach {pin net} [list A $conflict_net B $store_hold Y $held_conflict] {
+  [$gate findITerm $pin] connect $net
+}
+touch $conflict_net
+foreach iterm $conflict_loads {
+  $iterm disconnect
+  $iterm connect $held_conflict
+}
+puts "eco: [llength $added] cells added by the patch"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the pins that it connects to, then
+# the detailed placer takes it to the nearest free sites while every other
+# cell is locked.
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $added {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner ne $inst && ($round > 0 || $owner ni $added)} {
+          lappend points [pin_point $other]
+        }
+      }
+    }
+    if {[llength $points]} {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# A new register takes the nearest leaf of its own clock gate's tree.
+proc clock_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[clock_leaves [[output_of $inst] getNet]]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set clock_report {}
+foreach flop $new_flops {
+  set inst [dict get $copy $flop]
+  lassign [dict get $net_driver [dict get [dict get $cell_pins $flop] CLK]] gate_name
+  set gate [find_instance $gate_name]
+  if {$gate eq "NULL"} {
+    error "clock gate $gate_name of $flop not in the routed slice"
+  }
+  set here [pin_point [$inst findITerm CLK]]
+  set best NULL
+  foreach leaf [clock_leaves [[$gate findITerm GCLK] getNet]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    set length [distance $here [pin_point [output_of $driver]]]
+    if {$best eq "NULL" || $length < $best_length} {
+      set best $leaf
+      set best_length $length
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  touch $best
+  lappend clock_report [format "%-40s %-44s %6.1f um" $flop [$best getName] [ord::dbu_to_microns $best_length]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A new flop is spliced ahead of a chained flop of its own clock leaf where
+# the detour is shortest, so that its shift path has no skew to repair.
+set chains {}
+set handle [open $base/chains.txt]
+# Names keep their escapes, so a line is split and not read as a list
+while {[gets $handle line] >= 0} {
+  set fields [split [string trim $line] " "]
+  if {[llength $fields]} {
+    lappend chains [list [lindex $fields 0] [lrange $fields 1 end]]
+  }
+}
+close $handle
+
+set scan_report {}
+foreach flop $new_flops {
+  set inst [dict get $copy $flop]
+  set leaf [[$inst findITerm CLK] getNet]
+  set here [pin_point [$inst findITerm CLK]]
+  set best {}
+  foreach same_leaf {1 0} {
+    for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+      lassign [lindex $chains $chain_index] port order
+      for {set k 1} {$k < [llength $order]} {incr k} {
+        set next [$block findInst [lindex $order $k]]
+        if {$same_leaf && [[$next findITerm CLK] getNet] ne $leaf} {
+          continue
+        }
+        set previous [$block findInst [lindex $order [expr {$k - 1}]]]
+        set cost [expr {[distance [pin_point [$previous findITerm CLK]] $here] + [distance $here [pin_point [$next findITerm CLK]]]
+          - [distance [pin_point [$previous findITerm CLK]] [pin_point [$next findITerm CLK]]]}]
+        if {$best eq {} || $cost < [lindex $best 2]} {
+          set best [list $chain_index $k $cost]
+        }
+      }
+    }
+    if {$best ne {}} {
+      break
+    }
+  }
+  lassign $best chain_index k cost
+  lassign [lindex $chains $chain_index] port order
+  set next [$block findInst [lindex $order $k]]
+  set shift_in [[$next findITerm SI] getNet]
+  [$inst findITerm SI] connect $shift_in
+  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  touch $shift_in
+  touch [[$next findITerm SE] getNet]
+  lset chains $chain_index [list $port [linsert $order $k [$inst getName]]]
+  lappend scan_report [format "%-40s chain %d, ahead of %s" $flop $port [lindex $order $k]]
+}
+
+file mkdir $out
+set handle [open $out/chains.txt w]
+foreach chain $chains {
+  puts $handle "[lindex $chain 0] [join [lindex $chain 1]]"
+}
+close $handle
+global_connect
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# The kit has no diode cell, so a violation is mended by a layer jump and
+# a further detailed route.
+for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
+  repair_antennas -jumper_only -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+  set violations [regexp -all {violation type:} [read [open $out/route_drc.rpt]]]
+}
+if {$violations} {
+  write_db $out/route_violations.odb
+  error "detailed route left $violations violations, see $out/route_drc.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and slack recovery
+# ----------------------------------------------------------------------------
+
+proc extract {} {
+  global platform out analysis_corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco.spef
+  foreach corner $analysis_corners {
+    read_spef -corner $corner $out/eco.spef
+  }
+}
+
+write_db $out/eco_unsized.odb
+extract
+set slack_patched [path_slacks]
+puts "eco: setup slack at SS after the patch, ps: $slack_patched"
+
+# Cells on the failing paths of each group take a faster threshold flavour
+# of the same outline, so that no wire moves. A swap is kept when the
+# group's worst slack rises and the design's does not fall.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped {}
+
+# A swap outside an incremental global route crashes in the router's
+# callback, and the route is not closed, so every wire stays as routed.
+global_route -start_incremental
+dict for {group target} $slack_before {
+  if {$group eq "design"} {
+    continue
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set now [dict get [path_slacks] $group]
+    if {$now eq "NaN" || $now >= $target} {
+      break
+    }
+    set selection [dict get {
+      queue_ready  {-through $queue_pins}
+      store_grant  {-through $grant_pins}
+      sram_address {-to $address_pins}
+      sram_enable  {-to $enable_pins}
+    } $group]
+    set ends [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -scenes SS {*}[subst $selection]]
+    set names {}
+    foreach end $ends {
+      if {[sta::time_sta_ui [$end slack]] >= $target} {
+        continue
+      }
+      # Pins run from the endpoint back, and the launch clock's pin ends
+      # the data path
+      foreach point [[$end path] pins] {
+        if {[string match */CLK [get_full_name $point]] || [string match */clk [get_full_name $point]]} {
+          break
+        }
+        lappend names [get_full_name [get_cells -of_objects $point]]
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst [escaped $name]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set twin NULL
+      foreach {from to} $faster {
+        if {[string match *$from [$master getName]]} {
+          set twin [$db findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+          break
+        }
+      }
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set design_before [sta::worst_slack -max]
+      set group_before [dict get [path_slacks] $group]
+      $inst swapMaster $twin
+      set group_after [dict get [path_slacks] $group]
+      if {$group_after <= $group_before || [sta::worst_slack -max] < min(0.0, $design_before)} {
+        $inst swapMaster $master
+        continue
+      }
+      lappend swapped "[$inst getName] [$twin getName]"
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+if {$unwired} {
+  error "$unwired signal nets have lost their wires"
+}
+set slack_after [path_slacks]
+puts "eco: [llength $swapped] cells swapped, setup slack at SS after, ps: $slack_after"
+
+# ----------------------------------------------------------------------------
+# Netlist, fill and database
+# ----------------------------------------------------------------------------
+
+write_db $out/eco.odb
+file mkdir $out/final
+write_verilog $out/final/$level.vtmp
+file rename -force $out/final/$level.vtmp $out/final/$level.v
+
+# Filler that no new cell covers returns in its place and under its name,
+# so that sign-off's frozen compare sees only the fill that had to change.
+set occupied {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set clear 1
+  foreach box $occupied {
+    lassign $box left bottom right top
+    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+write_db  $out/final/$level.odb
+write_def $out/final/$level.def
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# As in the base's final stage, the technology file must find its LEFs from
+# the DEF's folder, or every signal via is lost with only a warning.
+set final $out/final
+set lefs [concat [list $tech_lef] $cell_lefs [list $sram_lef] $block_lefs]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt --output $final/$level.lyt \
+  --lef-files {*}$lefs --reference-dir $final
+
+set gds_files {}
+foreach flavour {L R SL} {
+  lappend gds_files $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+lappend gds_files {*}$block_gds
+set ::env(GDS_ALLOW_EMPTY) $sram_master
+exec klayout -zz -rd design_name=$level -rd in_def=$final/$level.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$final/$level.gds \
+  -rd tech_file=$final/$level.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set cells_added {}
+set cells_moved {}
+set cells_resized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend cells_added $name
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    lappend cells_moved $name
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend cells_resized $name
+  }
+}
+set fill_new 0
+foreach inst [$block getInsts] {
+  if {[string match ECO_FILLER_* [$inst getName]]} {
+    incr fill_new
+  }
+}
+
+set report [open $out/eco_layout.rpt w]
+puts $report [format "%-28s %s" "new registers" [join $new_flops ", "]]
+puts $report [format "%-28s %d of %d" "cone cells copied" $copied [llength $cone_cells]]
+puts $report [format "%-28s %d" "cells added" [llength $cells_added]]
+puts $report [format "%-28s %d" "cells moved" [llength $cells_moved]]
+puts $report [format "%-28s %d" "cells swapped" [llength $cells_resized]]
+puts $report [format "%-28s %d" "nets rerouted" $rerouted]
+puts $report [format "%-28s %d of %d" "fillers restored" $restored [llength $fillers]]
+puts $report [format "%-28s %d" "fillers new" $fill_new]
+puts $report [format "%-28s %d s" "runtime" [expr {[clock seconds] - $start}]]
+puts $report ""
+puts $report [format "%-16s %10s %10s %10s" "setup at SS, ps" "base" "patched" "sized"]
+foreach group [dict keys $slack_before] {
+  puts $report [format "%-16s %10s %10s %10s" $group [dict get $slack_before $group] \
+    [dict get $slack_patched $group] [dict get $slack_after $group]]
+}
+puts $report ""
+puts $report "clock leaves"
+puts $report [join $clock_report "\n"]
+puts $report ""
+puts $report "scan"
+puts $report [join $scan_report "\n"]
+puts $report ""
+puts $report "added"
+puts $report [join [lmap name $cells_added {set name "  $name"}] "\n"]
+puts $report "moved"
+puts $report [join [lmap name $cells_moved {set name "  $name"}] "\n"]
+puts $report "swapped"
+puts $report [join [lmap entry $swapped {set entry "  $entry"}] "\n"]
+close $report
+puts [read [open $out/eco_layout.rpt]]
+
+write_corner_report eco_layout

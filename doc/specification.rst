@@ -699,6 +699,12 @@ Target                     Work
                            ``build/eco/bre_slice``, and of the issue and
                            access units apart in both revisions, with the
                            cells of each against the base
+``make slice-eco-layout``  the hold term patched into the routed base slice,
+                           with its netlist, database, GDS and chain file in
+                           ``build/bre_slice_eco``
+``make slice-eco-views``   abstract and timing views of the ECO slice for
+                           the top
+``make check-eco-scan``    scan shift through the ECO slice's chains
 =========================  ====================================================
 
 The ordering run takes a store to one half of a flit into the slice 0 to 5
@@ -716,6 +722,51 @@ Distance    Base                         ECO
 A store that shares only the sub-bank and the low four row bits with a
 reduce keeps its data in both revisions. In the ECO revision a load behind
 it returns 5 cycles later than in the base, on every sub-bank.
+
+12.3 Layout
+-----------
+
+The ECO is made on the final database of the routed base slice, which the
+base flow rebuilds from its own sources. The two match flops are the
+registers that the ECO RTL adds, and their input cones are copied from the
+synthesis of the issue and access units. Register names match between
+that netlist and the slice, so the cone is joined at the same registers
+and ports. Buffers of the unit netlist are left out, and an inverter that
+the slice already has on a net is used again. A register that flat
+synthesis merged with an equal one (the stage valid bits of the issue unit
+and the lanes) is found by its clock gate and its input registers. The
+hold term then enters the base logic through one gate at each join:
+
+======================  ==============================================================
+Join                    Gate
+======================  ==============================================================
+Queue hold              every functional load of ``head_hold`` takes
+                        ``head_hold`` or ``store_match``
+Store hold              the conflict of the access head's sub-banks with the W write
+                        takes ``store_match`` with a reduce in R to A3
+======================  ==============================================================
+
+The conflict net is the one whose cone holds exactly the access head's
+sub-bank registers and the W write one-hot, because the RTL reads that
+conflict only in the grant. New gates are SLVT, since the match is captured
+from the access ports, which have half the period inside the slice.
+
+New cells are placed in the free sites nearest the pins that they connect
+to, with every other cell locked. Each match flop joins the nearest leaf of
+its own entry's gated clock, and is spliced into a scan chain ahead of a
+flop on that leaf. The touched nets are routed again incrementally. The
+frozen objects and the limits of the ECO are listed below.
+
+======================  ==============================================================
+Item                    Rule
+======================  ==============================================================
+Frozen                  macros, supply grid, clock tree cells and places, pins and
+                        outline; the two match flops are the only new clock sinks
+Cells added             at most 60
+Cells moved             at most 300
+Slack                   queue-ready, store grant and SRAM address paths at least as in
+                        the base, by threshold swaps on the routed database
+======================  ==============================================================
 
 13 Verification
 ===============

@@ -463,14 +463,16 @@ set address_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filte
 set enable_pins  [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input && (name == ce_in || name == we_in)"]
 
 proc path_slacks {} {
-  global queue_pins grant_pins address_pins enable_pins
+  global queue_pins grant_pins address_pins enable_pins match_pins
   list \
+    store_match    [expr {[llength $match_pins] ? [worst_setup -to $match_pins] : "--"}] \
     queue_ready    [worst_setup -through $queue_pins] \
     store_grant    [worst_setup -through $grant_pins] \
     sram_address   [worst_setup -to $address_pins] \
     sram_enable    [worst_setup -to $enable_pins] \
     design         [format %.1f [sta::worst_slack -max]]
 }
+set match_pins {}
 set slack_before [path_slacks]
 puts "eco: setup slack at SS before, ps: $slack_before"
 
@@ -507,10 +509,14 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
+# New gates take the SLVT flavour. The match is captured from the access
+# ports, whose budget leaves half the period inside the slice, and in the
+# unit synthesis's flavours it missed setup by 138 ps.
 set added {}
 set count 0
 proc new_instance {master_name} {
   global db block added count
+  regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL master_name
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name"
@@ -654,6 +660,7 @@ foreach iterm $conflict_loads {
   $iterm connect $held_conflict
 }
 puts "eco: [llength $added] cells added by the patch"
+set match_pins [lmap flop $new_flops {get_pins [escaped $flop]/D}]
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -870,7 +877,7 @@ set swapped {}
 # callback, and the route is not closed, so every wire stays as routed.
 global_route -start_incremental
 dict for {group target} $slack_before {
-  if {$group eq "design"} {
+  if {$group in {design store_match}} {
     continue
   }
   for {set round 0} {$round < 4} {incr round} {
@@ -954,36 +961,24 @@ file mkdir $out/final
 write_verilog $out/final/$level.vtmp
 file rename -force $out/final/$level.vtmp $out/final/$level.v
 
-# Filler that no new cell covers returns in its place and under its name,
-# so that sign-off's frozen compare sees only the fill that had to change.
-set occupied {}
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
+# Filler that lands where the base had the same filler takes its name
+# again, so that sign-off's frozen compare sees only the fill that changed.
+filler_placement -prefix ECO_FILLER_ $fill_cells
+set base_fill [dict create]
 foreach filler $fillers {
   lassign $filler name master_name x y orient
-  set master [$db findMaster $master_name]
-  set x_max [expr {$x + [$master getWidth]}]
-  set y_max [expr {$y + [$master getHeight]}]
-  set clear 1
-  foreach box $occupied {
-    lassign $box left bottom right top
-    if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-      set clear 0
-      break
+  dict set base_fill "$master_name $x $y" $name
+}
+set restored 0
+foreach inst [$block getInsts] {
+  if {[string match ECO_FILLER_* [$inst getName]]} {
+    set key "[[$inst getMaster] getName] [join [$inst getLocation]]"
+    if {[dict exists $base_fill $key]} {
+      $inst rename [dict get $base_fill $key]
+      incr restored
     }
   }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
 }
-filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
 

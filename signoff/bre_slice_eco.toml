@@ -12,10 +12,11 @@ synth = "build/bre_slice_eco/synth/bre_slice.v"
 odb   = "build/bre_slice_eco/final/bre_slice.odb"
 gds   = "build/bre_slice_eco/final/bre_slice.gds"
 
-# Frozen objects of the base slice
+# Frozen objects of the base slice. Placement holds the macros and every
+# start cell in place, and the clock tree its buffers and sinks.
 [frozen]
 start  = "build/bre_slice/final/bre_slice.odb"
-keep   = ["clock_tree", "pins", "pin_order", "outline"]
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_access.first_matched*", "u_access.second_matched*"]
 reason = "the two match flops of the store hold term are new sinks of the access buffer's gated clock leaves"
 

@@ -852,18 +852,24 @@ if {$violations} {
 # Extraction and slack recovery
 # ----------------------------------------------------------------------------
 
-proc extract {} {
-  global platform out analysis_corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/eco.spef
+# Extraction drops the router's patches from the database that it reads,
+# and this session still writes the final database. Each checkpoint is
+# therefore extracted in a session of its own.
+proc extract {checkpoint} {
+  global platform out analysis_corners threads
+  exec openroad -no_init -exit -threads $threads << "
+    read_db $checkpoint
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/eco.spef
+  " >@ stdout 2>@ stderr
   foreach corner $analysis_corners {
     read_spef -corner $corner $out/eco.spef
   }
 }
 
-write_db $out/eco_unsized.odb
-extract
+write_db $out/route.odb
+extract $out/route.odb
 set slack_patched [path_slacks]
 puts "eco: setup slack at SS after the patch, ps: $slack_patched"
 
@@ -949,6 +955,8 @@ foreach net [$block getNets] {
 if {$unwired} {
   error "$unwired signal nets have lost their wires"
 }
+write_db $out/eco.odb
+extract $out/eco.odb
 set slack_after [path_slacks]
 puts "eco: [llength $swapped] cells swapped, setup slack at SS after, ps: $slack_after"
 
@@ -956,7 +964,6 @@ puts "eco: [llength $swapped] cells swapped, setup slack at SS after, ps: $slack
 # Netlist, fill and database
 # ----------------------------------------------------------------------------
 
-write_db $out/eco.odb
 file mkdir $out/final
 write_verilog $out/final/$level.vtmp
 file rename -force $out/final/$level.vtmp $out/final/$level.v

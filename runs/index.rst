@@ -45,6 +45,7 @@ r22    bre_slice     abbcefa     eco        +15.1     0.0       +0.5   0        
 r23    bre_engine    abbcefa     route      -274.7    -19478.1  -3.8   0         0      210,661
 r24    bre_engine    abbcefa     groute     -178.9    -9996.9   +0.3   0         --     210,661
 r25    bre_engine    abbcefa     cts        -33.6     -88.8     +5.4   --        --     210,661
+r26    bre_slice     27b0cb7     eco        +14.9     0.0       +0.4   0         0      18,976
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -84,7 +85,8 @@ after it), and its DRC column is the router's count. Run r24 is a trial of r23's
 worktree, with a clock trunk for the east slices and the changes that
 its record lists; they are not in the flow. Run r25 is a trial of
 port-register clock balance on r24's flow, at the tree stage (variant B
-of its record).
+of its record). Run r26 is ``make slice-eco-layout`` on a copy of the r22
+slice, and its figures are sign-off's on the ECO slice.
 
 2 Records
 =========
@@ -114,6 +116,7 @@ Each run that decided something has a record of its own:
 - r23_bre_engine_rebuild.rst, the top rebuilt on the r22 slice
 - r24_bre_engine_slice_trunk.rst, trial of a clock trunk for the east slices
 - r25_bre_engine_port_balance.rst, trial of port-register clock balance at the top
+- r26_bre_slice_eco_layout.rst, the ECO hold term patched into the routed r22 slice
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -70,7 +70,7 @@ typical-only model are estimates.
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r22 |
 | Power, top | (no limit) | 275.1 mW at the workload at TT, 263.2 mW of it in the eight slices | sign-off of r18 |
 | Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (21 checks pass; gatesim, structure, crossings, slack, clocks, electrical and sdc fail, of which gatesim, structure and sdc pass at 629ef1c on the same database) | r22, r18 |
-| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); 45 gates and 2 flops in synthesis of the slice's issue and access units; its testbench passes on the ECO RTL with the workload figures unchanged and fails on the base RTL; layout not started | open |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 49 cells added, 0 moved, 11 swapped; ECO sign-off of the slice run in part, with frozen, goals, placement, routing, equivalence, slack, grid, structure, macros and LVS passing and slew failing at 6 pins more than the base; the top's ECO sign-off not run | r26 |
 
 ### RTL freeze
 
@@ -275,10 +275,15 @@ utilization:
   registers (about 104 ps against 294 ps at SS), which costs 3,064 hold
   cells; freeing the kit's hold delay cells for hold repair alone cut them
   to 2,309 in a trial (r11).
-- The ECO revision's layout run on the routed slice, its sign-off
-  configurations and its sign-off at both levels. The RTL, the testbench
-  and the slice's synthesis are done (Egersund-BRE Specification,
-  section 12). The Murphi pipeline model still holds the store only while
+- The ECO revision's full sign-off at both levels. The slice's ECO layout
+  (r26) passes frozen, goals, placement, routing, equivalence, slack,
+  grid, structure, macros and LVS. Its slew check fails at 102 pins at
+  SS, 6 more than the base: the ECO's compare reads a queue head row bit
+  behind an INVx1 that the stage reuses, which then drives 0.379 ns at
+  the compare's XNOR. The slice's bench, gate simulation, coverage,
+  mutants, crossings, power, IR drop and the timing checks other than
+  slack were not run on the ECO slice, nor was any check of the top with
+  the ECO slice's views (Egersund-BRE Specification, section 12). The Murphi pipeline model still holds the store only while
   a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
   holds the store until R to A3 are empty and the queue until the store is
   granted. The model has not been run with that rule.
@@ -326,6 +331,8 @@ threshold checks, and ends with a line of passed and failed steps.
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
 | `make eco-rtl`, `make eco-bench`, `make eco-bench-base`, `make eco-synth` | the ECO revision's patched RTL and testbench under build/eco, its testbenches on the ECO RTL (the top's, and the slice's at 4 and 2 lanes), the top's on the base RTL, where it must fail, and its slice synthesis against the base's |
+| `make slice-eco-layout`, `make slice-eco-views` | the ECO hold term patched into the final routed slice (build/bre_slice_eco), and its abstract and timing views for the top |
+| `make signoff-slice-eco`, `make signoff-engine-eco`, `make check-eco-scan` | sign-off of the ECO slice against its base, of the top with the ECO slice's views, and the scan shift through the ECO slice's chains |
 | `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
 | `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |

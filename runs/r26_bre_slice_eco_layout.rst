@@ -128,9 +128,11 @@ Equivalence is proved against the flat synthesis of the ECO RTL, with
 pins, pin order and outline, with the two match flops as the only new
 clock sinks.
 
-A second run, ``--only structure,clocks,electrical,grid,macros,antenna,lvs,drc``,
-passed grid, structure, macros and LVS, and antenna is not applicable in
-the kit. The electrical check fails as on the base, and at SS on 6 pins
+A second run, ``--only structure,clocks,electrical,grid,macros,antenna,lvs,drc``
+(28 minutes), passed grid, structure, macros, LVS and DRC (42 of 210
+windows, 21,077 markers in the rules that stock blocks break), and antenna
+is not applicable in the kit. It ended SIGNOFF FAIL, because the rows
+below were added to signoff/pending while it ran. The electrical check fails as on the base, and at SS on 6 pins
 more (102 against 96)::
 
   fail slew/func/SS: 102 pins over; worst _36174_/A1 0.4861 ns (at most 0.32)
@@ -141,7 +143,9 @@ more (102 against 96)::
 The new misses lie on the net of ``_21599_``, the INVx1 on queue head row
 bit 1, which the stage reused for the compare's XNOR. A compare inverter of
 its own (one cell more) is the next step, and the row stands in
-signoff/pending.
+signoff/pending. The clocks check fails as on the base, at 81.3 ps on
+``u_queue.reduce_credit`` (1 of 4,009 clock pins at TT), and stands there
+too.
 
 5 Not run
 =========

@@ -70,7 +70,7 @@ typical-only model are estimates.
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r22 |
 | Power, top | (no limit) | 275.1 mW at the workload at TT, 263.2 mW of it in the eight slices | sign-off of r18 |
 | Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (21 checks pass; gatesim, structure, crossings, slack, clocks, electrical and sdc fail, of which gatesim, structure and sdc pass at 629ef1c on the same database) | r22, r18 |
-| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 49 cells added, 0 moved, 11 swapped; ECO sign-off of the slice run in part, with frozen, goals, placement, routing, equivalence, slack, grid, structure, macros and LVS passing and slew failing at 6 pins more than the base; the top's ECO sign-off not run | r26 |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 49 cells added, 0 moved, 11 swapped; ECO sign-off of the slice run in part, with frozen, goals, placement, routing, equivalence, slack, grid, structure, macros, LVS and DRC passing, the base's clock slew miss unchanged, and slew failing at 6 pins more than the base; the top's ECO sign-off not run | r26 |
 
 ### RTL freeze
 
@@ -277,7 +277,7 @@ utilization:
   to 2,309 in a trial (r11).
 - The ECO revision's full sign-off at both levels. The slice's ECO layout
   (r26) passes frozen, goals, placement, routing, equivalence, slack,
-  grid, structure, macros and LVS. Its slew check fails at 102 pins at
+  grid, structure, macros, LVS and DRC. Its slew check fails at 102 pins at
   SS, 6 more than the base: the ECO's compare reads a queue head row bit
   behind an INVx1 that the stage reuses, which then drives 0.379 ns at
   the compare's XNOR. The slice's bench, gate simulation, coverage,

@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Common procedures
 # ----------------------------------------------------------------------------
 
 proc escaped {name} {

@@ -45,6 +45,10 @@ r22    bre_slice     abbcefa     eco        +15.1     0.0       +0.5   0        
 r23    bre_engine    abbcefa     route      -274.7    -19478.1  -3.8   0         0      210,661
 r24    bre_engine    abbcefa     groute     -178.9    -9996.9   +0.3   0         --     210,661
 r25    bre_engine    abbcefa     cts        -33.6     -88.8     +5.4   --        --     210,661
+r26    bre_slice     c2a3df5     groute     +0.7      0.0       --     0         --     18,976
+r27    bre_engine    2171fb5     cts        -91.1     -2692.7   +6.3   --        --     210,661
+r28    bre_engine    b03d837     cts        -15.2     -46.5     -7.4   --        --     210,661
+r29    bre_slice     df766f9     groute     --        --        --     0         --     18,976
 r30    bre_slice     27b0cb7     eco        +14.9     0.0       +0.4   0         0      18,976
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
@@ -85,7 +89,15 @@ after it), and its DRC column is the router's count. Run r24 is a trial of r23's
 worktree, with a clock trunk for the east slices and the changes that
 its record lists; they are not in the flow. Run r25 is a trial of
 port-register clock balance on r24's flow, at the tree stage (variant B
-of its record). Run r30 is ``make slice-eco-layout`` on a copy of the r22
+of its record). Runs r26 and r29 are trials of the slice's planned clock
+tree through the whole flow, stopped in the incremental route of their
+global route stage; r26's slack is its tree stage's (variant C of its
+record), and r29 is section 5 of the same record. Run r27 is the top's
+clock plan at the tree stage on r23's placement and r22's views, in a
+scratch worktree. Run r28 is ``make engine-groute`` with that plan from
+synthesis, on r22's slice; its slack is the tree stage's, where hold
+repair stopped at -7.4 ps at FF, and its global route
+stage was still running at landing. Run r30 is ``make slice-eco-layout`` on a copy of the r22
 slice, and its figures are sign-off's on the ECO slice.
 
 2 Records
@@ -116,6 +128,9 @@ Each run that decided something has a record of its own:
 - r23_bre_engine_rebuild.rst, the top rebuilt on the r22 slice
 - r24_bre_engine_slice_trunk.rst, trial of a clock trunk for the east slices
 - r25_bre_engine_port_balance.rst, trial of port-register clock balance at the top
+- r26_bre_slice_clock_tree.rst, trials of the slice's planned clock tree (r26 and r29)
+- r27_bre_engine_spine_tree.rst, trial of the spine tree and port balance at the top
+- r28_bre_engine_clock_plan.rst, the top rebuilt with its clock plan
 - r30_bre_slice_eco_layout.rst, the ECO hold term patched into the routed r22 slice
 
 The layout pictures in images/ are the place stage's own picture

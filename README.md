@@ -19,8 +19,8 @@ is SIGNOFF OPEN: 25 checks pass, setup and hold among them at every
 corner and in both modes, and slew at 78 to 96 pins and the clock slew
 at one pin stand in signoff/pending. Trials of the slice's planned clock
 tree (r26 and r29) are not in the flow. Most of its hold cells serve
-the scan shift paths, which a tree cannot spare, and both trials left
-their incremental global route unfinished.
+the scan shift paths, which need a delay cell whatever the tree, and
+both trials left their incremental global route unfinished.
 
 The top's run r23 (the flow of abbcefa, on r22's views) went through a
 full `signoff run` at 9d44516: SIGNOFF FAIL, with 24 checks passing,
@@ -42,11 +42,15 @@ centre, a symmetric tree from there to the eight slice clock pins,
 port-register balance, and the slices aligned to the top's registers.
 Its run r28 (at b03d837, on r22's views) reads at the tree stage the
 eight slice pins within 2.0 ps of each other, setup -15.2 ps at SS,
-hold -7.4 ps at FF, and 165 hold cells against r23's 6,138. Its global route closed without
+hold -7.4 ps at FF, and 165 hold cells against r23's 6,138. Its global
+route closed without
 overflow, and its setup repair left three endpoints, the worst -64.2 ps
 on `lsu_rsp_valid`. Hold repair there left -45.9 ps at FF, and the
 stage was still in its second round of repair at landing (run record).
-It has not been routed in detail. Nothing is signed off.
+It has not been routed in detail. The SDC change of e02bf74 acts in
+sign-off sessions only, but the SDC is an input of every stage, so make
+builds the top afresh from its floorplan at this commit. Nothing is
+signed off.
 
 RTL is frozen at commit 9ff07bf, with one later change at the top
 (section below). The figures in the table come from the runs it names.

@@ -66,8 +66,9 @@ Slew repair at the 30% margin then added 918 buffers on 799 nets, and
 hold repair found 499 misses, which it brought from -85.3 to -45.9 ps at
 FF by resizing 77 cells, without inserting a delay cell (RSZ-0066). It
 copied 43 shared delay cells on setup-critical paths into 109 copies,
-and tied ``net_out_credit_count[1]`` beside its port with no tie cell
-left behind. Legalization then moved 11,808 um of cells (r23: 4,871 um),
+and tied ``net_out_credit_count[1]`` beside its port, which is where
+r23 had left its old tie cell without a load; whether this one is gone
+can only be read from the stage's database. Legalization then moved 11,808 um of cells (r23: 4,871 um),
 and closing the route took about 40 minutes.
 The second round (slew and hold on the closed route, and closing it
 again) was still running when this record was written, so the stage's

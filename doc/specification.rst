@@ -137,15 +137,12 @@ synchronizer.
 
 Each level has one clock tree for its gated and free registers, and the
 trees are planned so that registers that talk across the slice boundary
-see the same clock. The slice's tree is built with leaf clusters at most
-20 um across and with gated and free branches of equal depth. A register
-or SRAM clock pin that ends up more than 30 um from the buffer that
-drives it gets a buffer of its own beside it, fed from one level up, so
-that it keeps its number of stages. Each SRAM clock pin hangs on a buffer
-placed at the pin. The slice's timing model carries the clock insertion
-delay of its port registers, and the top balances against it. The tree
-targets are given in the following table, at SS with 5% on-chip
-variation.
+see the same clock. In the slice, every register and SRAM clock pin must
+stand within 30 um of the buffer that drives it, and each SRAM clock pin
+hangs on a buffer placed at the pin. The slice's timing model carries
+the clock insertion delay of its port registers, and the top balances
+against it. The tree targets are given in the following table, at SS
+with 5% on-chip variation.
 
 ==================================================  =====================
 Target                                              Limit

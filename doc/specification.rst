@@ -175,8 +175,9 @@ slice model's insertion delay) or the top's registers, is delayed by
 buffers in series at its root. Each interface's port registers are then
 brought into the window of the table by moving their clock gate or leaf
 buffer up the tree or by a buffer ahead of an early leaf. Hold repair at
-the top gives every load its own delay cell, because a delay cell with
-several loads is slow on the setup side.
+the top gives each load of a delay cell on a path with less than 100 ps
+of setup slack a copy of its own, because a delay cell with several
+loads is slow on the setup side.
 
 4 Address map
 =============

@@ -96,8 +96,8 @@ record), and r29 is section 5 of the same record. Run r27 is the top's
 clock plan at the tree stage on r23's placement and r22's views, in a
 scratch worktree. Run r28 is ``make engine-groute`` with that plan from
 synthesis, on r22's slice; its slack is the tree stage's, where hold
-repair stopped at -7.4 ps at FF, and its global route
-stage was still running at landing. Run r30 is ``make slice-eco-layout`` on a copy of the r22
+repair stopped at -7.4 ps at FF, and it was stopped in its global route
+stage's second round of repair. Run r30 is ``make slice-eco-layout`` on a copy of the r22
 slice, and its figures are sign-off's on the ECO slice.
 
 2 Records

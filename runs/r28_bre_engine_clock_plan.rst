@@ -70,11 +70,12 @@ and tied ``net_out_credit_count[1]`` beside its port, which is where
 r23 had left its old tie cell without a load; whether this one is gone
 can only be read from the stage's database. Legalization then moved 11,808 um of cells (r23: 4,871 um),
 and closing the route took about 40 minutes.
-The second round (slew and hold on the closed route, and closing it
-again) was still running when this record was written, so the stage's
-own report and database do not exist yet.
+The second round's slew repair on the closed route (``repair_design``
+at the 30% margin over 31,765 nets) had not finished after 30 minutes,
+where r23's took a few, and the run was stopped there, so the stage's
+own report and database do not exist. The cause was not traced.
 
-The run table's row gives the stage reached at landing.
+The run table's row gives the tree stage's figures.
 
 4 Weaknesses
 ============

@@ -46,7 +46,8 @@ hold -7.4 ps at FF, and 165 hold cells against r23's 6,138. Its global
 route closed without
 overflow, and its setup repair left three endpoints, the worst -64.2 ps
 on `lsu_rsp_valid`. Hold repair there left -45.9 ps at FF, and the
-stage was still in its second round of repair at landing (run record).
+slew repair on the closed route had not finished after 30 minutes, so
+the run was stopped (run record).
 It has not been routed in detail. The SDC change of e02bf74 acts in
 sign-off sessions only, but the SDC is an input of every stage, so make
 builds the top afresh from its floorplan at this commit. Nothing is

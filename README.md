@@ -157,9 +157,12 @@ utilization:
   synchronizer to the south edge, and the response merge's miss is the
   r18 family (a priority chain, two long wires and a capture register
   clocked early). Neither has been restructured yet.
-- r28's detailed route, ECO stage, final database, full sign-off and own
-  checks, and a top on a slice that meets the slice's clock targets of
-  the specification, section 3.1. The top's registers arrive about
+- r28's global route stage: its second slew repair, on the closed
+  route, ran over 30 minutes and was stopped, with the cause not traced.
+  Then the top's detailed route, ECO stage, final database, full
+  sign-off and own checks on the new clock plan, and a top on a slice
+  that meets the slice's clock targets of the specification,
+  section 3.1. The top's registers arrive about
   640 ps after the port at SS in the tree stage's view, since they wait
   for the slices' port registers (pin about 321 ps plus the slice's
   312.5 ps), and 5% on-chip variation on that insertion costs every port

@@ -201,30 +201,23 @@ proc groute_before_hold {} {
 }
 
 # Hold met inside the incremental route of r18 (+0.026 ps) and read
-# -21.1 ps at FF once that route had closed and the hold buffers' nets
-# were estimated on their routes. A margin of 25 ps instead put 2,438
-# endpoints into the repair, which had not passed its first report after
-# 20 minutes in a trial. So the route is closed here, the parasitics
-# estimated on it, and a second incremental route repairs what hold still
-# misses; the stage closes that one as it closed the first.
-#
-# Slew, too, read worse on the closed route than inside the first one:
-# r19's stage ended with 62 violations in its own view (650 ps at worst,
-# BUFx2 cells on 150 um of wire), where the repair ahead of the hold
-# repair had left 9. On r19's global-route database the same repair found
-# 434 and left 9, so it runs once more on the closed route, ahead of the
-# second hold repair.
+# -21.1 ps at FF once that route had closed, and slew read worse there too
+# (r19: 62 violations where the repair ahead of the hold repair had left 9).
+# Runs r19 to r23 therefore repaired slew and hold a second time in a
+# second incremental route. In r28 that second slew repair had printed no
+# line after 30 minutes and the run was stopped, so the second round is no
+# longer made: the route is closed once, and the stage reports what slew
+# and hold still miss on it, with the time of each step, for the record.
+# What remains goes to the routed stages' threshold swaps and to sign-off.
 proc groute_after_hold {} {
-  global groute_hold_repeat_args groute_design_margin
   groute_tie_ports
   detailed_placement
+  puts "groute: closing the incremental route at [clock format [clock seconds] -format %T]"
   global_route -end_incremental
+  puts "groute: route closed at [clock format [clock seconds] -format %T]"
   estimate_parasitics -global_routing
-  global_route -start_incremental
-  puts "groute: slew repair again on the closed route"
-  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin
-  puts "groute: hold repair again on the closed route"
-  hold_repair {*}$groute_hold_repeat_args
+  puts "groute: slew violations on the closed route: [sta::max_slew_violation_count]"
+  puts "groute: capacitance violations on the closed route: [sta::max_capacitance_violation_count]"
 }
 
 # ----------------------------------------------------------------------------

@@ -70,6 +70,18 @@ set instance_padding 0
 # comes within 4 ps.
 set placement_guides {}
 
+# Each port's reset synchronizer closes that port's ready and event
+# outputs. In r23 the placer put both beside the core reset synchronizer on
+# the west edge, at 59 um, and the path to lsu_rsp_valid at 392 um on the
+# south edge missed its output budget by 100.4 ps at SS, 450 ps of it in
+# wire and buffers. Each is anchored above the mean of its ports' pins,
+# 5 um inside the edge, for global placement (place.tcl). Pattern, ports
+# and inset in um:
+set anchored_cells {
+  u_lsu_port_core_reset_sync.* {lsu_req_ready lsu_rsp_valid lsu_done_valid} 5.0
+  u_net_port_core_reset_sync.* {net_in_ready net_out_credit_valid net_out_done_valid} 5.0
+}
+
 # Until the chains are stitched, the slice's scan outputs are tied low and
 # its timing model has no arc to them, so these top outputs see no path.
 set unstitched_endpoints {scan_out*}
@@ -150,9 +162,9 @@ proc split_hold_cells {} {
   puts "split_hold_cells: $copies copies for $cells delay cells with several loads"
 }
 
-# Around the hold repair on global routes, the ports are buffered and
-# tied, slew is repaired again, and hold is repaired a second time once
-# the route has closed (flow/groute_bre_engine.tcl).
+# Around the hold repair on global routes, the ports are buffered, slew is
+# repaired with a margin, and the ports are tied before the route closes
+# (flow/groute_bre_engine.tcl).
 if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing] eq ""} {
   rename repair_timing resizer_repair_timing
   proc repair_timing {args} {
@@ -168,7 +180,6 @@ if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing]
       lappend args {*}[groute_repair_options {*}$args]
     }
     if {"-hold" in $args && $groute} {
-      set ::groute_hold_repeat_args $args
       uplevel 1 groute_before_hold
     }
     if {"-hold" in $args} {

@@ -72,61 +72,6 @@ foreach {name pattern fractions} $placement_guides {
   }
 }
 
-# Anchored cells: each group is fixed above the mean of its ports' pins for
-# global placement, so that the placer draws its loads towards those pins,
-# and is legalized with the rest afterwards. A pattern that matches no cell,
-# or a port that is not on the die, stops the stage.
-set anchored {}
-if {[info exists anchored_cells]} {
-  set rows [$block getRows]
-  foreach {pattern ports inset} $anchored_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach port $ports {
-      set bterm [$block findBTerm $port]
-      if {$bterm eq "NULL"} {
-        error "anchored_cells: no port $port"
-      }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {round($sum_x / [llength $ports])}]
-    set y [expr {round($sum_y / [llength $ports])}]
-    # Inward from the edge that the pins lie on, by inset microns
-    set step [ord::microns_to_dbu $inset]
-    set y [expr {$y < [$die dy] / 2 ? $y + $step : $y - $step}]
-    set row NULL
-    foreach candidate $rows {
-      set box [$candidate getBBox]
-      if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-        set row $candidate
-      }
-    }
-    if {$row eq "NULL"} {
-      error "anchored_cells: no row under $pattern at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
-    }
-    set site [[$row getSite] getWidth]
-    set origin [[$row getBBox] xMin]
-    set x [expr {$origin + (($x - $origin) / $site) * $site}]
-    set y [[$row getBBox] yMin]
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend anchored $inst
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-        incr found
-      }
-    }
-    if {!$found} {
-      error "anchored_cells: no cell matches $pattern"
-    }
-    puts "place: $found cells of $pattern anchored at [ord::dbu_to_microns [lindex [[lindex $anchored end] getLocation] 0]] [ord::dbu_to_microns $y] um"
-  }
-}
-
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $cell_padding -pad_right $cell_padding
 
@@ -134,11 +79,7 @@ global_placement -density $place_density -timing_driven -routability_driven \
 source flow/stitch.tcl
 
 # A first legalization lets the placement check judge the macros against
-# the cells, before repair changes the netlist. Anchored cells are
-# legalized with the others.
-foreach inst $anchored {
-  $inst setPlacementStatus PLACED
-}
+# the cells, before repair changes the netlist.
 detailed_placement
 check_placement -verbose
 write_db $out/global.odb

@@ -74,12 +74,91 @@ set placement_guides {}
 # outputs. In r23 the placer put both beside the core reset synchronizer on
 # the west edge, at 59 um, and the path to lsu_rsp_valid at 392 um on the
 # south edge missed its output budget by 100.4 ps at SS, 450 ps of it in
-# wire and buffers. Each is anchored above the mean of its ports' pins,
-# 5 um inside the edge, for global placement (place.tcl). Pattern, ports
-# and inset in um:
+# wire and buffers. Each is fixed above the mean of its ports' pins, 5 um
+# inside the edge, for global placement, so that the placer draws its gates
+# there too, and the first legalization takes it with the rest. Pattern,
+# ports and inset in um:
 set anchored_cells {
   u_lsu_port_core_reset_sync.* {lsu_req_ready lsu_rsp_valid lsu_done_valid} 5.0
   u_net_port_core_reset_sync.* {net_in_ready net_out_credit_valid net_out_done_valid} 5.0
+}
+set anchored {}
+
+proc anchor_cells {} {
+  global anchored_cells anchored
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rows [$block getRows]
+  foreach {pattern ports inset} $anchored_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach port $ports {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        error "anchored_cells: no port $port"
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($sum_x / [llength $ports])}]
+    set y [expr {round($sum_y / [llength $ports])}]
+    set step [ord::microns_to_dbu $inset]
+    set y [expr {$y < [$die dy] / 2 ? $y + $step : $y - $step}]
+
+    # Snapped to a site of the row under the point
+    set row NULL
+    foreach candidate $rows {
+      set box [$candidate getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} {
+      error "anchored_cells: no row under $pattern at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+    }
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + (($x - $origin) / $site) * $site}]
+    set y [[$row getBBox] yMin]
+
+    set start $x
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        incr found
+      }
+    }
+    if {!$found} {
+      error "anchored_cells: no cell matches $pattern"
+    }
+    puts "place: $found cells of $pattern anchored at [ord::dbu_to_microns $start] [ord::dbu_to_microns $y] um"
+  }
+}
+
+# The placement stage's global placement and first legalization take the
+# anchors. Both commands are wrapped here, so that the stage script stays
+# the slice's.
+if {[info commands global_placement] ne "" && [info commands placer_global_placement] eq ""} {
+  rename global_placement placer_global_placement
+  proc global_placement {args} {
+    if {[string match *place.tcl [info script]]} {
+      anchor_cells
+    }
+    uplevel 1 [list placer_global_placement {*}$args]
+  }
+  rename detailed_placement placer_detailed_placement
+  proc detailed_placement {args} {
+    foreach inst $::anchored {
+      $inst setPlacementStatus PLACED
+    }
+    set ::anchored {}
+    uplevel 1 [list placer_detailed_placement {*}$args]
+  }
 }
 
 # Until the chains are stitched, the slice's scan outputs are tied low and

@@ -119,14 +119,20 @@ if {$free < $free_limit} {
 # Setup slack of the paths that the ECO lengthens
 # ----------------------------------------------------------------------------
 
+# A routed slice is timed on its extraction with its tree, a placed one on
+# placement estimates with ideal clocks.
 set ::mode func
 set ::views 0
-set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
 } else {
   source $rc_script
+  set_wire_rc -clock -layer $clock_rc_layer
+  if {[llength $signal_rc_layers]} {
+    set_wire_rc -signal -layers $signal_rc_layers
+  }
   estimate_parasitics -placement
 }
 

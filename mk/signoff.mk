@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: signoff signoff-slice signoff-engine signoff-slice-eco signoff-engine-eco signoff-record own-checks
-.PHONY: check-flat-timing check-port-registers check-final-floorplan check-final-scan check-final-vt check-eco-scan
+.PHONY: check-flat-timing check-port-registers check-final-floorplan check-final-scan check-final-vt check-eco-scan check-eco-room
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := build/signoff
@@ -38,7 +38,7 @@ signoff-record: slice-final engine-final
 # ----------------------------------------------------------------------------
 
 own-checks: check-four-state check-flat-timing check-port-registers check-final-floorplan check-final-scan check-final-vt \
-  check-eco-scan
+  check-eco-scan check-eco-room
 
 check-flat-timing: engine-final
 	checks/flat_timing.sh
@@ -46,6 +46,9 @@ check-flat-timing: engine-final
 check-port-registers: slice-final engine-final
 	LEVEL=bre_slice ODB=build/bre_slice/final/bre_slice.odb SPEF=build/bre_slice/eco.spef openroad -exit -no_init checks/port_registers.tcl
 	LEVEL=bre_engine ODB=build/bre_engine/final/bre_engine.odb SPEF=build/bre_engine/eco.spef openroad -exit -no_init checks/port_registers.tcl
+
+check-eco-room: slice-final
+	ODB=build/bre_slice/final/bre_slice.odb SPEF=build/bre_slice/eco.spef openroad -exit -no_init checks/eco_room.tcl
 
 check-final-floorplan: slice-final engine-final
 	LEVEL=bre_slice ODB=build/bre_slice/final/bre_slice.odb openroad -exit -no_init checks/floorplan.tcl

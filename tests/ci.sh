@@ -70,6 +70,7 @@ layout_group() {
   step "$tally" early_engine      verdict build/signoff-ci/engine-early signoff/bre_engine.toml --early build/bre_engine/synth.v -D slice_views=build/bre_slice/views_placed
   step "$tally" floorplan_slice   env LEVEL=bre_slice ODB=build/bre_slice/place.odb openroad -exit -no_init checks/floorplan.tcl
   step "$tally" floorplan_faults  tests/checks/floorplan_faults.sh build/bre_slice/place.odb build/ci/floorplan_faults
+  step "$tally" eco_room_faults   tests/checks/eco_room_faults.sh build/bre_slice/place.odb build/ci/eco_room_faults
   step "$tally" vt_share_slice    env ODB=build/bre_slice/place.odb openroad -exit -no_init checks/vt_share.tcl
   step "$tally" vt_share_engine   env NETLIST=build/bre_engine/synth.v yosys -q -c checks/vt_share.tcl
 }
@@ -95,7 +96,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=23
+expected=24
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

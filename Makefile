@@ -42,6 +42,7 @@ include mk/verify.mk
 include mk/backend.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 slice-synth:     build/bre_slice/synth.v
 slice-floorplan: build/bre_slice/floorplan.odb

@@ -249,6 +249,7 @@ minutes on three cores.
 | `make eco-rtl`, `make eco-bench`, `make eco-bench-base`, `make eco-synth` | the ECO revision's patched RTL and testbench under build/eco, its testbenches on the ECO RTL (the top's, and the slice's at 4 and 2 lanes), the top's on the base RTL, where it must fail, and its slice synthesis against the base's |
 | `make slice-eco-layout`, `make slice-eco-views` | the ECO hold term patched into the final routed slice (build/bre_slice_eco), and its abstract and timing views for the top |
 | `make signoff-slice-eco`, `make signoff-engine-eco`, `make check-eco-scan` | sign-off of the ECO slice against its base, of the top with the ECO slice's views, and the scan shift through the ECO slice's chains |
+| `make handoff` (`handoff-base`, `handoff-eco`) | the hand-off of both revisions (or one) under build/handoff: databases, GDS, netlists, chain files, SPEF and flat SDC of each level per corner, and the slice's abstract and timing models |
 | `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
 | `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |

@@ -18,6 +18,18 @@ the west edge. Signals use M1 to M7 inside the engine, and M8 and M9 carry
 its supply mesh. The ports themselves are specified in the Egersund-BRE
 Interface Specification.
 
+The block is delivered in two revisions. The base revision leaves to
+software the order of a network reduce and a later local store to the same
+word, and the ECO revision orders them in the slice (section 8). Both
+revisions share the top's layout.
+
+Neither level is signed off. The slice's sign-off of run r22 is open on
+signal slew at 78 to 96 pins and on the clock slew at one pin. The top's
+sign-off of run r23 failed on setup, hold, port skew, clock slew and signal
+slew, and each of those misses is listed with its figure among the
+project's open items. Every figure in these notes names the run that
+measured it.
+
 2 Clocks
 ========
 
@@ -43,9 +55,38 @@ Inside the engine ``core_clk`` runs from its pin on the west edge along a
 trunk of repeaters to the middle of the spine, and from there through a
 symmetric tree to the eight slices' clock pins, with a tree of its own for
 the top's registers (Egersund-BRE Specification, section 3.1). The top's
-registers are delayed to meet the slices' port registers, so the mean
-clock arrival at the engine's registers is about 640 ps after the pin at
-SS (estimate from the tree stage of run r27, before routing).
+registers are delayed to meet the slices' port registers.
+
+The clock pins of both levels and their latency to the registers are
+listed below, at SS.
+
+=======================  =================  =============================  ==================
+Clock pin                Place              Latency at SS                  Run
+=======================  =================  =============================  ==================
+Engine ``core_clk``      west edge          577 ps, mean of the top's      sign-off of r23
+                                            registers
+Engine ``fabric_clk``    west edge          not measured on a routed top   --
+Slice ``core_clk``       middle of the      279.1 to 318.7 ps at the       r22, port-register
+                         spine-facing edge  ``reduce_`` port registers     check
+Slice timing model       --                 312.5 ps                       views of r22
+=======================  =================  =============================  ==================
+
+With these latencies, the chip's tree must reach the engine's clock pin
+that much earlier than the chip registers on the other side of each port. No run record gives the
+latency at TT or FF. The top's functional scan ports carry the mean of the
+file's corner as their delay in the hand-off constraints (section 10). In r23 the slices' clock pins
+arrived between 265.7 and 360.5 ps after the engine's pin, and sign-off
+measured a port skew of 92.5 ps at SS, 82.3 ps at TT and 75.4 ps at FF
+against the limit of 58.8 ps. The LSU port's registers spread over 180.7 ps
+and the ingress registers over 109.3 ps in the project's port-register
+check of r23.
+
+The flow now builds the top's tree to the clock plan of the specification,
+which r23 predates. The tree stage of run r28 put the slice pins at 320.6
+to 322.6 ps, the slices' port registers at 634.0 ps, the top's registers at
+640.3 ps and the AHB-Lite port registers at 199.7 to 215.1 ps
+(``fabric_clk``). These figures come before routing and are estimates, and
+r28 has not been routed.
 
 3 Port budgets
 ==============
@@ -81,6 +122,20 @@ share outside the engine and their paths need only fit in one core cycle.
 In scan shift every port gets 50% of 10 ns. The LSU budget of 765 ps leaves
 about 400 ps inside the engine on both the request and the load-data paths,
 which is why the port registers have no enable mux in front of them.
+
+Sign-off of r23 measured the ports against these budgets, and its port
+misses are listed below. No other port miss stands among the open items
+of that run.
+
+=====================  ===================================================  ===============
+Ports                  Result                                               Run
+=====================  ===================================================  ===============
+LSU outputs (3)        setup -100.4 ps at SS and -25.5 ps at TT on          sign-off of r23
+                       ``lsu_rsp_valid`` and 2 more, from the LSU port's
+                       reset synchronizer
+LSU inputs (4)         hold -4.3 ps at FF from ``lsu_req_wdata[0]`` and 3   sign-off of r23
+                       more into the LSU entry registers
+=====================  ===================================================  ===============
 
 3.2 Slice
 ---------
@@ -120,6 +175,12 @@ register about 495 ps, after uncertainty, setup and derate. An output
 register has about 430 ps to reach its pin, and the top has about 520 ps of
 wire to its landing, credit or barrier register. Flat timing of the engine
 checks every boundary path against the real wire.
+
+Sign-off of r22 met every slice budget at every corner in both modes, with
+setup slack of +15.1 ps at SS and hold slack of +0.5 ps at FF. The flat
+timing of r23's top with r22's slice missed setup by 269.7 ps at SS and
+hold by 15.6 ps at FF, under the scan-port budget that the top's
+constraints have since dropped. It has not been run on a later top.
 
 4 Reset sequence
 ================
@@ -197,8 +258,10 @@ GDS                    merged into the top's layout
 
 Each Liberty view is written in a session with only its own corner loaded,
 so the fast view carries the fast clock to output and hold at the top is
-not hidden. The top's clock tree is built to the slice clock latency that
-the views give.
+not hidden. The views are written without the input driving cell of the
+slice's constraints, which the model would otherwise count into every arc.
+The top's clock tree is built to the slice clock latency that the views
+give.
 
 The north row places the slice as built (R0), with its pins on its south
 edge facing the spine. The south row places it mirrored about the x axis
@@ -212,31 +275,184 @@ base views with no other change.
 6 Supply
 ========
 
-The slice's grid runs on M1 to M5 and crosses the SRAMs' M4 supply rails
-with M5 straps. Its supply pins are those M5 straps. The top's mesh runs on
-M8 and M9 and reaches each slice's M5 pins through via stacks over the
-slice. The chip feeds the M9 mesh from its own supply.
+Both levels have one supply, ``VDD`` and ``VSS``. The slice's grid runs on
+M1 to M5 and crosses the SRAMs' M4 supply rails with M5 straps, which run
+to the die edge and are its supply pins. The top's M6 straps cross every
+slice and take its M5 pins, and the top's mesh rises through M7 to M8 and
+M9. The M9 straps are the engine's supply pins, and the chip feeds them
+from its own supply.
 
-The static drop limit of 3% per rail is shared between the levels, 1.0% in
-the slice and 2.0% at the top, with every SRAM taken at 5 mW at full
-activity. The chip's own drop down to the engine's M9 mesh is outside that
-3%.
+The supply pins and the static drop of each level are listed below. The
+static drop limit of 3% per rail is shared between the levels, because
+their drops add, and every SRAM is taken at 5 mW at full activity.
+
+======  ===================================  ==========  ========  ===============
+Level   Supply pins                          Drop limit  Drop      Run
+======  ===================================  ==========  ========  ===============
+Slice   M5 straps, 0.120 um wide, a pair     1.0%        0.20%     sign-off of r22
+        every 2.976 um
+Engine  M9 straps, 1.6 um wide, a pair       2.0%        1.02%     sign-off of r23
+        every 21.6 um
+======  ===================================  ==========  ========  ===============
+
+The two levels together drop 1.22% of the 3%. The chip's own drop down to
+the engine's M9 mesh is outside that 3%. The static drop of the ECO slice,
+and of the top with it, has not been analysed.
 
 7 Scan
 ======
 
 The engine has full scan with 66 chains, shifted at 100 MHz on both clocks.
-The chains are assigned to the ports as listed below.
+The chains are assigned to the ports as listed below, with the longest
+chain of each group as built.
 
-==================  =====================  ======  ===========================
-Chains              Ports                  Count   Flops per chain
-==================  =====================  ======  ===========================
-Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  about 540
-Top's own           ``scan_in[65:56]``     10      about 540
-==================  =====================  ======  ===========================
+==================  =====================  ======  ==================  ==========
+Chains              Ports                  Count   Longest chain       Run
+==================  =====================  ======  ==================  ==========
+Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  573 flops           r22
+Top's own           ``scan_in[65:56]``     10      538 flops           r23
+==================  =====================  ======  ==================  ==========
 
 ``scan_out`` follows the same order. Slice i is the slice that
 ``addr[2:0] = i`` selects. ``scan_en`` selects shift in every scan flop and
 enables every clock gate for test. The kit's scan flop has only an inverted
 output, so a chain may invert its data, and patterns must be generated from
 the stitched netlist. No chain ends on the first stage of a synchronizer.
+The top's chains 56 and 57 each pass a lockup latch where they change from
+one clock to the other. The chain files of the hand-off list every chain's
+flops in order from scan input to scan output, without the lockup latches.
+
+The project's scan shift simulation passes a pattern through all 7 chains
+of the final slice of r22, all 66 chains of the final top of r23, and all
+7 chains of the ECO slice of r30. It has not been run on the top with the
+ECO slice.
+
+8 Revisions
+===========
+
+The ECO revision adds a hold term to the slice. A local store that meets a
+reduce of the same word in the slice's read-modify-write pipeline waits
+until the reduce has written, where the base revision loses the store
+(Egersund-BRE Specification, section 12). The top, the slice's outline,
+pins, macros, supply grid and clock tree are the same in both revisions,
+so the top takes the ECO slice's views in place of the base views and is
+not rebuilt.
+
+The ordering at the engine's ports differs in one row of the Egersund-BRE
+Interface Specification, section 5.2. For a store accepted at edge j and a
+reduce accepted at edge k, with ``d = j - k`` and h the half of the flit
+that holds the word, the row reads as follows.
+
++-------------------------+----------------------------------------+----------------------------+
+| Requests to one word    | Base                                   | ECO                        |
++=========================+========================================+============================+
+| Store and reduce,       | the store is lost, and the word ends   | the store's value is final |
+| 3 + h <= d <= 6 + h     | as the earlier value combined with the |                            |
+|                         | reduce's operand                       |                            |
++-------------------------+----------------------------------------+----------------------------+
+
+In the ECO revision a load behind a matched store returns 5 cycles later
+than in the base. The ECO slice's layout (run r30) is compared with the
+base slice (run r22) below.
+
+=========================  =====================  =====================================
+Item                       Base (r22)             ECO (r30)
+=========================  =====================  =====================================
+Cells added                --                     49 (43 copied, 4 join gates, 2 flops)
+Cells moved                --                     0
+Cells swapped              --                     11, to a faster threshold flavour
+New flops                  --                     ``u_access.first_matched``,
+                                                  ``u_access.second_matched``
+Scan chain 4               573 flops              575 flops
+Cell area                  3,924.3 um2            3,930.7 um2
+Setup slack at SS          +15.1 ps               +14.9 ps
+Hold slack at FF           +0.5 ps                +0.4 ps
+Slew pins over at SS       96                     102
+=========================  =====================  =====================================
+
+The ECO slice's sign-off ran in part. Frozen objects, the goals of 60 cells
+added and 300 moved, placement, routing, equivalence with the ECO RTL,
+slack, grid, structure, macros, LVS and DRC pass. Slew fails at 6 pins more
+than the base, and the clock slew at the base's one pin is unchanged. The
+slice's bench, gate simulation, coverage, mutants, crossings, power, IR
+drop and the timing checks other than slack and slew were not run on it,
+and nothing of the top with the ECO slice has been judged.
+
+9 Estimates
+===========
+
+The SRAM (``fakeram_256x128``) has a timing view at the typical corner
+only, which the constraints derate by 10% either way at every corner. Its
+delays enter every timing figure of the slice, the slice's Liberty views
+and, through them, the timing of the top, so all of those are estimates.
+The figures most exposed are the SRAM's own paths. In r30's base column,
+setup slack at SS was +140.9 ps at the SRAM address pins and +104.7 ps at
+the enable pins, and the R stage starts at the SRAM's read output.
+
+The SRAM has no power view beyond that typical model, and the static drop
+takes each SRAM at 5 mW. The slice's 32.9 mW at the workload (29.9 mW of
+it in the SRAMs, sign-off of r22), the engine's 275.2 mW at TT (sign-off
+of r23) and the drops of section 6 therefore rest on assumed SRAM figures
+and are estimates as well.
+
+10 Hand-off files
+=================
+
+``make handoff`` collects both revisions into ``build/handoff/base`` and
+``build/handoff/eco``. It first brings each level up to date, so a level
+whose sources have changed since its last build is rebuilt, which takes
+hours at the top. ``make handoff-base`` and ``make handoff-eco`` make one
+revision each. Every folder holds the files listed below, in which LEVEL is
+``bre_slice`` or ``bre_engine``, MODE is ``func`` or ``shift``, and CORNER
+is SS, TT or FF.
+
+==============================  ===========================================
+File                            Content
+==============================  ===========================================
+``LEVEL.odb``                   final OpenROAD database, with fill
+``LEVEL.gds``                   final layout, the top with its slices
+                                merged in
+``LEVEL.v``                     final netlist, scan chains and clock tree
+                                included, fill left out
+``LEVEL_chains.txt``            scan chains, one line each, flops in shift
+                                order
+``LEVEL_CORNER.spef``           parasitics of the routed level
+``LEVEL_MODE_CORNER.sdc``       constraints of one mode, written flat
+``bre_slice.lef``               abstract of the slice
+``bre_slice_CORNER.lib``        timing model of the slice
+``SHA256SUMS``                  checksums of the files above
+==============================  ===========================================
+
+The files of each revision come from the build folders listed below. The
+top's files are the same in both revisions, apart from its GDS and its
+constraints.
+
+============================  ============================  ==============================
+Files                         Base                          ECO
+============================  ============================  ==============================
+Slice database, GDS, netlist  ``build/bre_slice/final``     ``build/bre_slice_eco/final``
+Slice abstract and models     ``build/bre_slice/views``     ``build/bre_slice_eco/views``
+Slice parasitics              ``build/bre_slice``           ``build/bre_slice_eco``
+Top database and netlist      ``build/bre_engine/final``    ``build/bre_engine/final``
+Top GDS                       ``build/bre_engine/final``    the base top's DEF streamed
+                                                            again with the ECO slice's GDS
+Top parasitics                ``build/bre_engine``          ``build/bre_engine``
+Top constraints               timed with the base slice's   timed with the ECO slice's
+                              models                        models
+============================  ============================  ==============================
+
+The parasitics are those of the flow's extraction after its ECO stage,
+from which fill adds nothing. ASAP7's extraction rules hold a single
+process corner, so the three SPEF files of a level carry the same
+parasitics. The SDC files are the level's own constraints as sign-off
+reads them, with ``scan_en`` held by case analysis. Times are in ps and
+capacitances in fF, as in the ASAP7 Liberty. The port budgets count from
+the mean clock arrival of the level's registers at the file's corner, so
+the inputs and outputs refer to a register's clock pin near that mean
+(``-reference_pin``), and the top's functional scan ports carry that mean
+as a number. Each file therefore belongs to its corner.
+
+The hand-off carries the layouts of whatever runs the build folder holds
+for the current sources. The collection has been run on the files of the
+r22 slice and the r23 top. The ECO folder has not yet been made from the
+ECO slice of r30.

@@ -206,7 +206,7 @@ proc groute_before_hold {} {
 # Runs r19 to r23 therefore repaired slew and hold a second time in a
 # second incremental route. In r28 that second slew repair had printed no
 # line after 30 minutes and the run was stopped, so the second round is no
-# longer made: the route is closed once, and the stage reports what slew
+# longer made: the route is closed here, and the stage reports what slew
 # and hold still miss on it, with the time of each step, for the record.
 # What remains goes to the routed stages' threshold swaps and to sign-off.
 proc groute_after_hold {} {
@@ -218,6 +218,11 @@ proc groute_after_hold {} {
   estimate_parasitics -global_routing
   puts "groute: slew violations on the closed route: [sta::max_slew_violation_count]"
   puts "groute: capacitance violations on the closed route: [sta::max_capacitance_violation_count]"
+
+  # The stage closes an incremental route after the hold repair, and
+  # closing one that is not open crashed the router (signal 11 in
+  # endIncremental, r31), so an empty one is opened for it.
+  global_route -start_incremental
 }
 
 # ----------------------------------------------------------------------------

@@ -577,7 +577,10 @@ Outline                                   580        315
 The channels are 10 um wide, within the limit of 12 um. The ingress buffer
 and the barriers sit at the middle of the spine's north side, the LSU
 request and response registers at the middle of its south side, and the
-AHB-Lite slave and crossing at its west end. Network buses cross the north
+AHB-Lite slave and crossing at its west end. Each port's reset
+synchronizer, whose output closes that port's ready and event outputs, is
+placed above the mean position of those output pins, 5 um inside the
+edge. Network buses cross the north
 row and LSU buses the south row on M6 and M7, above the slices. Signals use
 M1 to M7, and M8 and M9 carry the supply mesh down to the slices' M5 pins.
 

@@ -778,8 +778,10 @@ base flow rebuilds from its own sources. The two match flops are the
 registers that the ECO RTL adds, and their input cones are copied from the
 synthesis of the issue and access units. Register names match between
 that netlist and the slice, so the cone is joined at the same registers
-and ports. Buffers of the unit netlist are left out, and an inverter that
-the slice already has on a net is used again. A register that flat
+and ports. Buffers of the unit netlist are left out, and an inverter pair
+becomes the net ahead of it. Every other inverter of the cone is added as
+a new cell, because the slice's own inverters are sized for their base
+loads. A register that flat
 synthesis merged with an equal one (the stage valid bits of the issue unit
 and the lanes) is found by its clock gate and its input registers. The
 hold term then enters the base logic through one gate at each join:

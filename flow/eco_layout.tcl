@@ -546,18 +546,9 @@ foreach flop $new_flops {
   dict set leaf_net [dict get [dict get $cell_pins $flop] QN] $net
 }
 
-# Cone cells. Buffers are left out, an inverter after an inverter is its
-# input, and an inverter that the slice already has on a net serves again.
-proc existing_inverter {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
-      return [[output_of $inst] getNet]
-    }
-  }
-  return NULL
-}
-
+# Cone cells. Buffers are left out and an inverter after an inverter is its
+# input. Every other inverter is added new, and never taken from the slice,
+# because a base INVx1 that also drove the compare broke the slew limit at SS.
 proc resolve {net} {
   global leaf_net net_driver cell_master cell_pins copied
   if {[dict exists $leaf_net $net]} {
@@ -578,15 +569,12 @@ proc resolve {net} {
       set result [resolve [dict get [dict get $cell_pins $before] A]]
     } else {
       set source [resolve $input]
-      set result [existing_inverter $source]
-      if {$result eq "NULL"} {
-        set inst [new_instance $master]
-        set result [new_net]
-        [$inst findITerm Y] connect $result
-        [$inst findITerm A] connect $source
-        touch $source
-        incr copied
-      }
+      set inst [new_instance $master]
+      set result [new_net]
+      [$inst findITerm Y] connect $result
+      [$inst findITerm A] connect $source
+      touch $source
+      incr copied
     }
   } else {
     set inst [new_instance $master]

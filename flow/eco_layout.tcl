@@ -879,13 +879,15 @@ dict for {group target} $slack_before {
     if {$now eq "NaN" || $now >= $target} {
       break
     }
-    set selection [dict get {
-      queue_ready  {-through $queue_pins}
-      store_grant  {-through $grant_pins}
-      sram_address {-to $address_pins}
-      sram_enable  {-to $enable_pins}
-    } $group]
-    set ends [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -scenes SS {*}[subst $selection]]
+    # Each pin list stays one argument, so a group of several pins is not
+    # split into positional arguments
+    set selection [dict get [list \
+      queue_ready  [list -through $queue_pins] \
+      store_grant  [list -through $grant_pins] \
+      sram_address [list -to $address_pins] \
+      sram_enable  [list -to $enable_pins] \
+    ] $group]
+    set ends [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -scenes SS {*}$selection]
     set names {}
     foreach end $ends {
       if {[sta::time_sta_ui [$end slack]] >= $target} {

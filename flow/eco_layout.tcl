@@ -83,6 +83,18 @@ proc flop_output {name} {
   [$inst findITerm QN] getNet
 }
 
+# Pins over their slew limit at any loaded corner
+proc slew_misses {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  lsort -unique $pins
+}
+
 # Worst setup slack at SS of the paths that the arguments select, in ps
 proc worst_setup {args} {
   set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes SS {*}$args]
@@ -475,6 +487,7 @@ proc path_slacks {} {
 set match_pins {}
 set slack_before [path_slacks]
 puts "eco: setup slack at SS before, ps: $slack_before"
+set slew_before [slew_misses]
 
 # ----------------------------------------------------------------------------
 # Cells before the patch
@@ -864,7 +877,15 @@ puts "eco: setup slack at SS after the patch, ps: $slack_patched"
 # Cells on the failing paths of each group take a faster threshold flavour
 # of the same outline, so that no wire moves. A swap is kept when the
 # group's worst slack rises and the design's does not fall.
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+proc faster_twin {master} {
+  global db
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from [$master getName]]} {
+      return [$db findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
 set swapped {}
 
 # A swap outside an incremental global route crashes in the router's
@@ -908,15 +929,10 @@ dict for {group target} $slack_before {
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
       }
+      # A clock gate that ends a path belongs to the frozen tree
       set master [$inst getMaster]
-      set twin NULL
-      foreach {from to} $faster {
-        if {[string match *$from [$master getName]]} {
-          set twin [$db findMaster [string range [$master getName] 0 end-[string length $from]]$to]
-          break
-        }
-      }
-      if {$twin eq "NULL"} {
+      set twin [faster_twin $master]
+      if {$twin eq "NULL" || [string match ICG* [$master getName]]} {
         continue
       }
       set design_before [sta::worst_slack -max]
@@ -935,6 +951,63 @@ dict for {group target} $slack_before {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slew of the rerouted nets
+# ----------------------------------------------------------------------------
+
+# A pin that the patch's routes put over its slew limit gets its net's
+# driver in a faster flavour of the same outline, again with no wire moved.
+# The base's own misses are left as they were.
+set slew_new [lmap pin [slew_misses] {
+  if {$pin in $slew_before} continue
+  set pin
+}]
+set drivers {}
+foreach pin $slew_new {
+  set split [string last / $pin]
+  if {$split < 0} {
+    continue
+  }
+  set inst [find_instance [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {![$iterm isOutputSignal]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+  }
+  if {$inst ni $drivers} {
+    lappend drivers $inst
+  }
+}
+foreach inst $drivers {
+  set master [$inst getMaster]
+  set twin [faster_twin $master]
+  if {$twin eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set misses [llength [slew_misses]]
+  set setup_before [sta::worst_slack -max]
+  set hold_before [sta::worst_slack -min]
+  $inst swapMaster $twin
+  if {[llength [slew_misses]] >= $misses || [sta::worst_slack -max] < min(0.0, $setup_before)
+      || [sta::worst_slack -min] < min(0.0, $hold_before)} {
+    $inst swapMaster $master
+    continue
+  }
+  lappend swapped "[$inst getName] [$twin getName]"
+}
+set slew_left [lmap pin [slew_misses] {
+  if {$pin in $slew_before} continue
+  set pin
+}]
+puts "eco: [llength $slew_new] pins newly over the slew limit, [llength $slew_left] after driver swaps"
+
 set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
@@ -1042,6 +1115,8 @@ puts $report [format "%-28s %d of %d" "cone cells copied" $copied [llength $cone
 puts $report [format "%-28s %d" "cells added" [llength $cells_added]]
 puts $report [format "%-28s %d" "cells moved" [llength $cells_moved]]
 puts $report [format "%-28s %d" "cells swapped" [llength $cells_resized]]
+puts $report [format "%-28s %d" "slew misses of the base" [llength $slew_before]]
+puts $report [format "%-28s %d, %d after swaps" "slew misses new" [llength $slew_new] [llength $slew_left]]
 puts $report [format "%-28s %d" "nets rerouted" $rerouted]
 puts $report [format "%-28s %d of %d" "fillers restored" $restored [llength $fillers]]
 puts $report [format "%-28s %d" "fillers new" $fill_new]

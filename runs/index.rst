@@ -50,6 +50,7 @@ r27    bre_engine    2171fb5     cts        -91.1     -2692.7   +6.3   --       
 r28    bre_engine    b03d837     cts        -15.2     -46.5     -7.4   --        --     210,661
 r29    bre_slice     df766f9     groute     --        --        --     0         --     18,976
 r30    bre_slice     27b0cb7     eco        +14.9     0.0       +0.4   0         0      18,976
+r32    bre_slice     d1c52c2     eco        +14.7     0.0       +0.4   0         0      18,976
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -98,7 +99,9 @@ scratch worktree. Run r28 is ``make engine-groute`` with that plan from
 synthesis, on r22's slice; its slack is the tree stage's, where hold
 repair stopped at -7.4 ps at FF, and it was stopped in its global route
 stage's second round of repair. Run r30 is ``make slice-eco-layout`` on a copy of the r22
-slice, and its figures are sign-off's on the ECO slice.
+slice, and its figures are sign-off's on the ECO slice. Run r32 is the
+same stage with the compare's own inverters, and its figures are those of
+the ECO slice's full sign-off.
 
 2 Records
 =========
@@ -132,6 +135,7 @@ Each run that decided something has a record of its own:
 - r27_bre_engine_spine_tree.rst, trial of the spine tree and port balance at the top
 - r28_bre_engine_clock_plan.rst, the top rebuilt with its clock plan
 - r30_bre_slice_eco_layout.rst, the ECO hold term patched into the routed r22 slice
+- r32_bre_slice_eco_own_inverter.rst, the ECO slice with its own compare inverters, and its full sign-off
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

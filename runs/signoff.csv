@@ -30,3 +30,18 @@ bre_slice,setup_slack_ns,0.015132
 bre_slice,synth_cells,23507
 bre_slice,timed_endpoints,17732
 bre_slice,wire_length_um,275091
+bre_slice_eco,bench_load_cycles,6
+bre_slice_eco,bench_same_word_cycles,3
+bre_slice_eco,bench_tile_cycles,141
+bre_slice_eco,cell_area_um2,3931.03
+bre_slice_eco,core_area_um2,18385.3
+bre_slice_eco,die_area_um2,18975.9
+bre_slice_eco,excepted_endpoints,0
+bre_slice_eco,exceptions,2
+bre_slice_eco,hold_slack_ns,0.000437
+bre_slice_eco,period_ns,1.176
+bre_slice_eco,power_mw,32.9514
+bre_slice_eco,setup_slack_ns,0.014681
+bre_slice_eco,synth_cells,23250
+bre_slice_eco,timed_endpoints,17740
+bre_slice_eco,wire_length_um,277084

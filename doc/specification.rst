@@ -815,6 +815,8 @@ Cells added             at most 60
 Cells moved             at most 300
 Slack                   queue-ready, store grant and SRAM address paths at least as in
                         the base, by threshold swaps on the routed database
+Slew                    no pin over its limit that the base has under it, by a faster
+                        flavour of the net's driver
 ======================  ==============================================================
 
 13 Verification

@@ -77,7 +77,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r22 |
 | Power, top | (no limit) | 275.2 mW at the workload at TT, 263.4 mW of it in the eight slices | sign-off of r23 |
 | Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | r22, r23 |
-| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 49 cells added, 0 moved, 11 swapped; ECO sign-off of the slice run in part, with frozen, goals, placement, routing, equivalence, slack, grid, structure, macros, LVS and DRC passing, the base's clock slew miss unchanged, and slew failing at 6 pins more than the base; the top's ECO sign-off not run | r30, 27b0cb7 |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
 
 ### RTL freeze
 
@@ -188,16 +188,12 @@ utilization:
   104.7 and 140.9 ps, against the specification's 60 ps, but the free
   sites beside `bre_issue` and `bre_access` have not been measured, and
   no check of the project's own holds either.
-- The ECO revision's full sign-off at both levels. The slice's ECO layout
-  (r30, `make slice-eco-layout` on a copy of the r22 slice) passes
-  frozen, goals, placement, routing, equivalence, slack, grid, structure,
-  macros, LVS and DRC, with 49 cells added and none moved. Its slew check
-  fails at 102 pins at SS, 6 more than the base, because the ECO's
-  compare reads a queue head row bit behind an INVx1 that the stage
-  reuses, and the base's clock slew miss stays. The slice's bench, gate
-  simulation, coverage, mutants, crossings, power, IR drop and the timing
-  checks other than slack were not run on the ECO slice, nor any check of
-  the top with the ECO slice's views. Sign-off's frozen table has no item
+- The ECO revision's sign-off at the top. The slice's ECO layout (r32,
+  `make slice-eco-layout` on a copy of the r22 slice) adds 57 cells and
+  moves none, and its full sign-off is OPEN: every check passes but slew
+  (95, 75 and 78 pins at SS, TT and FF) and clock slew (81.2 ps), whose
+  failing pins are all the base's. No check of the top with the ECO
+  slice's views has been run, and those views have not been written. Sign-off's frozen table has no item
   for the supply grid, which the stage does not touch. The Murphi pipeline model still holds the store only while
   a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
   holds the store until R to A3 are empty and the queue until the store is

@@ -51,6 +51,7 @@ r28    bre_engine    b03d837     cts        -15.2     -46.5     -7.4   --       
 r29    bre_slice     df766f9     groute     --        --        --     0         --     18,976
 r30    bre_slice     27b0cb7     eco        +14.9     0.0       +0.4   0         0      18,976
 r31    bre_engine    8af5849     groute     -143.7    -8131.7   -23.2  0         --     210,661
+r32    bre_slice     d1c52c2     eco        +14.7     0.0       +0.4   0         0      18,976
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -103,7 +104,9 @@ slice, and its figures are sign-off's on the ECO slice. Run r31 is
 ``make engine-final`` from synthesis at 0296df6 on r22's slice, with the
 global route stage run again at 8af5849 after a crash; its slack is the
 global route stage's own on the closed route, and it was stopped before
-detailed routing.
+detailed routing. Run r32 is the
+same ECO stage with the compare's own inverters, and its figures are those of
+the ECO slice's full sign-off.
 
 2 Records
 =========
@@ -138,6 +141,7 @@ Each run that decided something has a record of its own:
 - r28_bre_engine_clock_plan.rst, the top rebuilt with its clock plan
 - r30_bre_slice_eco_layout.rst, the ECO hold term patched into the routed r22 slice
 - r31_bre_engine_anchored_sync.rst, the top with its port synchronizers anchored, stopped at global route
+- r32_bre_slice_eco_own_inverter.rst, the ECO slice with its own compare inverters, and its full sign-off
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

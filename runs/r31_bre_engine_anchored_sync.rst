@@ -120,6 +120,8 @@ Setup on the closed global route missed by 12% of the period, over the
   ============================  ==========  ==============
   Clock pin                     Calibrated  Global routes
   ============================  ==========  ==============
+  LSU port registers, range     577.4 to    598.4 to
+                                663.6 ps    685.6 ps
   LSU port registers, median    618.2 ps    637.9 ps
   ``g_entry[1]`` (LSU input)    577.5 ps    638.1 ps
   ``g_landing[7]`` (merge)      693.4 ps    733.8 ps
@@ -132,6 +134,11 @@ Setup on the closed global route missed by 12% of the period, over the
   registers, so the port balance does not place them.
 - The slew repair at the 30% margin runs after the setup repair, and its
   825 buffers were not seen by it.
+
+The same global route of r31's tree database with the clock on M4 to M7,
+as in r23, put the LSU port's registers later still (median 677.8 ps,
+``g_landing[7]`` 812.0 ps, top registers' mean 693.9 ps), so the clock
+stays on M5 to M7.
 
 6 Not run
 =========

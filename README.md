@@ -14,44 +14,46 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
 ## Status
 
-The slice stands at run r22 (built at abbcefa). Its full `signoff run`
-is SIGNOFF OPEN: 25 checks pass, setup and hold among them at every
-corner and in both modes, and slew at 78 to 96 pins and the clock slew
-at one pin stand in signoff/pending. Trials of the slice's planned clock
-tree (r26 and r29) are not in the flow. Most of its hold cells serve
-the scan shift paths, which need a delay cell whatever the tree, and
-both trials left their incremental global route unfinished.
+Nothing is signed off. The slice stands at run r22 (built at abbcefa).
+Its full `signoff run`, repeated at 0296df6 on the RTL that the top now
+has, is SIGNOFF OPEN: 26 checks pass, setup and hold among them at every
+corner and in both modes, and slew at 75 to 96 pins and the clock slew
+at one pin stand in signoff/pending. `signoff run --release` on the same
+database fails on those two items. Trials of the slice's planned clock
+tree (r26 and r29) are not in the flow. Most of its hold cells serve the
+scan shift paths, which need a delay cell whatever the tree, and both
+trials left their incremental global route unfinished.
 
-The top's run r23 (the flow of abbcefa, on r22's views) went through a
-full `signoff run` at 9d44516: SIGNOFF FAIL, with 24 checks passing,
-DRC, LVS, routing, crossings, IR drop and power among them. Its misses
-stand in signoff/pending with figures and causes: setup -32.5 ps at SS
-on 10 endpoints of the LSU response merge, hold -4.3 ps at FF on four
-LSU inputs, -100.4 ps at SS on LSU outputs behind the port's reset
-synchronizer, port skew of 92.5 ps and clock slew of 170.3 ps at 10
-pins, slew at 15 to 22 pins, and the levels check, which wants the
-slice signed off at the same commit. Its sdc check failed on the scan
-ports' zero budget, and passes on the same database with the SDC of
-e02bf74 (`signoff run --only sdc`). Of the project's own checks on r23,
-the floorplan, threshold share and scan shift checks pass, and the
-port-register check fails (LSU port spread 180.7 ps, ingress 109.3 ps).
+The ECO revision of the slice (r32, `make slice-eco-layout` on the r22
+slice) adds 57 cells and moves none. Its full sign-off is SIGNOFF OPEN
+with 26 checks passing, frozen and goals among them, and every pin that
+fails slew or clock slew is one that the base fails too. The top has not
+been signed off with the ECO slice.
 
-The top's flow now carries the clock plan of the Egersund-BRE
-Specification, section 3.1: a trunk from the west port to the spine's
-centre, a symmetric tree from there to the eight slice clock pins,
-port-register balance, and the slices aligned to the top's registers.
-Its run r28 (at b03d837, on r22's views) reads at the tree stage the
-eight slice pins within 2.0 ps of each other, setup -15.2 ps at SS,
-hold -7.4 ps at FF, and 165 hold cells against r23's 6,138. Its global
-route closed without
-overflow, and its setup repair left three endpoints, the worst -64.2 ps
-on `lsu_rsp_valid`. Hold repair there left -45.9 ps at FF, and the
-slew repair on the closed route had not finished after 30 minutes, so
-the run was stopped (run record).
-It has not been routed in detail. The SDC change of e02bf74 acts in
-sign-off sessions only, but the SDC is an input of every stage, so make
-builds the top afresh from its floorplan at this commit. Nothing is
-signed off.
+The last top signed off is r23 (the flow of abbcefa, on r22's views,
+sign-off at 9d44516): SIGNOFF FAIL, with 24 checks passing, DRC, LVS,
+routing, crossings, IR drop and power among them. Its misses stand in
+signoff/pending with figures and causes: setup -32.5 ps at SS on 10
+endpoints of the LSU response merge, hold -4.3 ps at FF on four LSU
+inputs, -100.4 ps at SS on LSU outputs behind the port's reset
+synchronizer, port skew of 92.5 ps, clock slew of 170.3 ps at 10 pins,
+slew at 15 to 22 pins, and the levels check. Of the project's own checks
+on r23, the floorplan, threshold share and scan shift checks pass, and
+the port-register check fails (LSU port spread 180.7 ps, ingress
+109.3 ps).
+
+The top's flow carries the clock plan of the Egersund-BRE Specification,
+section 3.1, and each port's reset synchronizer is now placed beside the
+outputs that it closes. Run r31 (synthesis at 0296df6, global route at
+8af5849, on r22's views) met setup (+0.9 ps at SS) and hold (+23.2 ps
+at FF) at the tree stage, with the slice pins within 1.4 ps and 93 hold
+cells. On its closed global route, without overflow, it read -143.7 ps
+at SS on the response merge, -86.7 ps on the LSU outputs inside the
+repair and -23.2 ps of hold at FF, so it was not routed in detail. Its
+record traces the merge to the LSU port's gated clock nets, which detour
+on global routes to about twice their span, so that the landing
+registers launch the merge 124 ps after its capture registers. r33 and
+r34 are trials of two fixes at global route (below).
 
 RTL is frozen at commit 9ff07bf, with one later change at the top
 (section below). The figures in the table come from the runs it names.
@@ -61,7 +63,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.5 ps at FF) | sign-off of r22, abbcefa |
 | Core clock, top | 850 MHz at SS | sign-off: setup -32.5 ps at SS inside the top (10 endpoints), -100.4 ps at SS on LSU outputs (3), hold -4.3 ps at FF (4 endpoints); shift mode: setup met, hold -4.3 ps at FF; flat: -269.7 ps at SS and hold -15.6 ps at FF under the old scan budget | r23, sign-off at 9d44516, flat timing at a0ad9df |
-| Top clock plan | specification, section 3.1 | slice pins within 2.0 ps; LSU port 70.7 ps, ingress 66.1 ps, egress 26.7 ps, AHB port 15.3 ps of spread in the tree stage's calibrated view | r28 tree stage, b03d837 |
+| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 13 passes, DRC deck 0 | r22 |
 | Top routing | no overflow, no DRC | global route 0, router 0 after 22 passes; sign-off: routing and DRC pass (0 judged markers on 427 of 2,135 windows) | r23, sign-off at 9d44516 |
 | Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
@@ -76,7 +78,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 32.9 mW at the workload, 29.9 mW of it in the SRAMs | sign-off of r22 |
 | Power, top | (no limit) | 275.2 mW at the workload at TT, 263.4 mW of it in the eight slices | sign-off of r23 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (25 checks pass, 2 items pending); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | r22, r23 |
+| Sign-off at both levels | SIGNOFF PASS | slice OPEN (26 checks pass, 2 items pending; `--release` FAIL on the same 2); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | slice r22 signed off at 0296df6; top r23 at 9d44516 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
 
 ### RTL freeze
@@ -119,10 +121,14 @@ utilization:
   and `scan_en` low (tests/equivalence, in CI, Egersund-BRE Design Review,
   section 3).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
-  (r22, at abbcefa): setup and hold at every corner and mode, placement,
-  grid, routing, DRC, LVS, equivalence, crossings, parasitics, IR drop,
-  power, exceptions, the bench on RTL and netlist, coverage and mutants
-  pass; slew and one clock pin's slew stand open.
+  (r22, signed off again at 0296df6 on the top's RTL): setup and hold at
+  every corner and mode, placement, grid, routing, DRC, LVS, equivalence,
+  crossings, parasitics, IR drop, power, exceptions, the bench on RTL and
+  netlist, coverage and mutants pass; slew and one clock pin's slew stand
+  open.
+- The ECO revision of the slice through layout and a full `signoff run`
+  (r32): frozen, goals and 24 further checks pass, and slew and clock
+  slew fail only at the base's own pins.
 - Scan chains ordered by clock domain, with a lockup latch where a chain
   changes clock (two in the top's chains 56 and 57).
 - The scan shift simulation of the final top passes on all 66 chains
@@ -144,29 +150,36 @@ utilization:
   each with spoiled cases in CI; the floorplan, scan shift, threshold and
   port-register checks pass on the final slice of r22, and the floorplan,
   scan shift and threshold checks on the final top of r23.
+- The ECO's room on the closed slice (checks/eco_room.tcl, in CI on the
+  placed slice and on a spoiled copy that must fail): on r22's final
+  database 36.4% of the sites within 10 um of `bre_issue`'s registers are
+  free, and setup slack at SS is 495.4 ps on the queue-ready paths and
+  140.9 ps on the SRAM address paths, against the specification's 10%
+  and 60 ps.
+- `make handoff` collects both revisions' databases, GDS, netlists,
+  chain files, SPEF, per-corner SDC and the slice's abstract and timing
+  models under build/handoff. It was tried on copies of r22 and r23 only.
 
 ### Open
 
-- The top's sign-off misses of r23 (signoff/pending, above). The clock
-  plan of r28 aims at the clock items and at the hold cells that cost
-  the port inputs their setup: in r23 the LSU port's registers spread
-  180.7 ps and the ingress's 109.3 ps on the final database, the east
-  slices arrived 107 and 116 ps late at the tree stage, and HB4 delay
-  cells with several loads took up to 277 ps on a port input. The
-  output miss on `lsu_rsp_valid` runs 450 ps from the LSU port's reset
-  synchronizer to the south edge, and the response merge's miss is the
-  r18 family (a priority chain, two long wires and a capture register
-  clocked early). Neither has been restructured yet.
-- r28's global route stage: its second slew repair, on the closed
-  route, ran over 30 minutes and was stopped, with the cause not traced.
-  Then the top's detailed route, ECO stage, final database, full
-  sign-off and own checks on the new clock plan, and a top on a slice
-  that meets the slice's clock targets of the specification,
-  section 3.1. The top's registers arrive about
-  640 ps after the port at SS in the tree stage's view, since they wait
-  for the slices' port registers (pin about 321 ps plus the slice's
-  312.5 ps), and 5% on-chip variation on that insertion costs every port
-  input about 60 ps of setup.
+- The top's sign-off misses of r23 (signoff/pending, above), and a top
+  routed and signed off on the current flow. r31 stopped at global route
+  (record): setup -143.7 ps at SS on the response merge and -86.7 ps on
+  the LSU outputs, hold -23.2 ps at FF on scan inputs, and -34.1 ps on
+  the 1 ns bound of the AHB crossing's data. Hold repair there inserts
+  no delay cell (RSZ-0066) and leaves the LSU inputs to resizing.
+- The LSU port's gated clock nets detour on global routes to about
+  twice their span in the crowded band along the spine's south edge,
+  and the tree stage's calibration misses them by up to 60 ps (r31
+  record). Clock routes on M4 to M7 instead of M5 to M7 made the LSU
+  port's registers later still on r31's tree (median 677.8 ps against
+  637.9 ps at SS, probe on the tree database).
+- The LSU outputs: with the synchronizer beside the port, the test-mode
+  multiplexer after it and the event gate are still placed in the spine,
+  and `lsu_rsp_valid` misses by 17.1 ps at SS on the tree stage's
+  placement estimate. A synchronizer of their own for the event outputs,
+  and a response merge whose select is registered, are the RTL changes
+  that the reports point to. Neither has been made.
 - The slice's pending items (r22): slew at 78 to 96 pins, 75 of them on
   one BUFx10 net of 102 AO21 inputs behind `u_issue.r_subbank[0]`, and
   the clock slew of `u_queue.reduce_credit`, 92 um from its driver. A
@@ -176,18 +189,10 @@ utilization:
   finish. The slice's 3,704 hold cells serve scan shift paths (2,458),
   data inputs (1,130) and SRAM inputs (195); the shift paths need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The slice must be signed off again at the top's commit: sign-off's
-  levels check found its report older than the change for review finding
-  R5 in the top's RTL.
 - Flat timing has not been run on a top with the new scan budget. Its
   one net without parasitics in r18 and r23 was a tie cell that the
   global route stage left without a load (`_21559_`); the stage now
   removes it (df0ac2c), which no routed top has shown yet.
-- The ECO's room on the closed slice: r30 read the base's setup slack at
-  SS on the queue-ready, store grant and SRAM address paths as 495.4,
-  104.7 and 140.9 ps, against the specification's 60 ps, but the free
-  sites beside `bre_issue` and `bre_access` have not been measured, and
-  no check of the project's own holds either.
 - The ECO revision's sign-off at the top. The slice's ECO layout (r32,
   `make slice-eco-layout` on a copy of the r22 slice) adds 57 cells and
   moves none, and its full sign-off is OPEN: every check passes but slew
@@ -198,6 +203,10 @@ utilization:
   a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
   holds the store until R to A3 are empty and the queue until the store is
   granted. The model has not been run with that rule.
+- Release 1.0. `signoff run
+  --release` fails on the slice on its two pending items, and has not
+  been run on the top, whose last sign-off is r23. Neither revision is
+  released.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's
   load-burst check holds the slice to the grant timing it has today,

@@ -52,6 +52,8 @@ r29    bre_slice     df766f9     groute     --        --        --     0        
 r30    bre_slice     27b0cb7     eco        +14.9     0.0       +0.4   0         0      18,976
 r31    bre_engine    8af5849     groute     -143.7    -8131.7   -23.2  0         --     210,661
 r32    bre_slice     d1c52c2     eco        +14.7     0.0       +0.4   0         0      18,976
+r33    bre_engine    8fa8021     groute     -127.3    -5763.2   -19.9  0         --     210,661
+r34    bre_engine    dba6766     groute     -620.9    -35530.2  -13.6  0         --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -106,7 +108,9 @@ global route stage run again at 8af5849 after a crash; its slack is the
 global route stage's own on the closed route, and it was stopped before
 detailed routing. Run r32 is the
 same ECO stage with the compare's own inverters, and its figures are those of
-the ECO slice's full sign-off.
+the ECO slice's full sign-off. Runs r33 and r34 are trials of the top's
+global route stage on r31's databases, in scratch worktrees, and their
+slack is the stage's own on the closed route.
 
 2 Records
 =========
@@ -142,6 +146,7 @@ Each run that decided something has a record of its own:
 - r30_bre_slice_eco_layout.rst, the ECO hold term patched into the routed r22 slice
 - r31_bre_engine_anchored_sync.rst, the top with its port synchronizers anchored, stopped at global route
 - r32_bre_slice_eco_own_inverter.rst, the ECO slice with its own compare inverters, and its full sign-off
+- r33_bre_engine_groute_trials.rst, two top trials judged at global route (r33, r34)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -184,13 +184,15 @@ proc groute_tie_ports {} {
   }
 }
 
-# Ahead of the hold repair, the detailed placer legalizes the setup
+# Ahead of the setup repair, the detailed placer legalizes the first slew
 # repair's cells, which also sets it up for the port buffers' insertion,
 # and slew and capacitance are repaired with a margin. The functional mode
 # holds test_mode at 0 by case analysis, and the resizer does not repair a
 # constant net, so the case is lifted for that repair alone; the port
-# reached the eight slices over 140 fF of wire in r18. Hold repair then
-# sees the new buffers' delays.
+# reached the eight slices over 140 fF of wire in r18. Run after the setup
+# repair, as up to r31, this repair added 825 buffers on 698 nets, and the
+# closed route read -143.7 ps at SS where the setup repair had left
+# -86.7 ps, so setup and hold repair now see its buffers.
 proc groute_before_hold {} {
   global groute_design_margin
   detailed_placement

@@ -241,9 +241,9 @@ proc split_hold_cells {} {
   puts "split_hold_cells: $copies copies for $cells delay cells with several loads"
 }
 
-# Around the hold repair on global routes, the ports are buffered, slew is
-# repaired with a margin, and the ports are tied before the route closes
-# (flow/groute_bre_engine.tcl).
+# On global routes, the ports are buffered and slew is repaired with a
+# margin ahead of the setup repair, and the ports are tied after the hold
+# repair, before the route closes (flow/groute_bre_engine.tcl).
 if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing] eq ""} {
   rename repair_timing resizer_repair_timing
   proc repair_timing {args} {
@@ -258,7 +258,7 @@ if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing]
     if {$groute} {
       lappend args {*}[groute_repair_options {*}$args]
     }
-    if {"-hold" in $args && $groute} {
+    if {"-setup" in $args && $groute} {
       uplevel 1 groute_before_hold
     }
     if {"-hold" in $args} {

@@ -397,12 +397,16 @@ proc calibrate_tree {} {
 # of its leaf buffer.
 
 # Ports and their clocks. Their registers are found as
-# checks/port_registers.tcl finds them.
+# checks/port_registers.tcl finds them. The LSU port's landing registers
+# launch the response merge into the LSU response registers, and on r31's
+# global routes they came up to 124 ps after them (-143.7 ps at SS), so
+# they are held to the same window, by name.
 set port_groups {
-  net_in_  core_clk
-  net_out_ core_clk
-  lsu_     core_clk
-  ahb_     fabric_clk
+  net_in_                core_clk
+  net_out_               core_clk
+  lsu_                   core_clk
+  u_lsu_port.g_landing*  core_clk
+  ahb_                   fabric_clk
 }
 # Window of the port registers' arrivals around the clock's mean, ps. It
 # sits early, because an early input register costs setup budget, which
@@ -415,6 +419,9 @@ set port_buffer_delay 25.0
 set port_delay_count 0
 
 proc port_registers {prefix} {
+  if {[string first . $prefix] >= 0} {
+    return [named_registers $prefix]
+  }
   set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
   set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
   set cells {}
@@ -432,6 +439,17 @@ proc port_registers {prefix} {
     }
   }
   return [lsort -unique $registers]
+}
+
+# A group named by its registers instead of its ports
+proc named_registers {pattern} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
 }
 
 proc register_arrival {inst} {

@@ -52,8 +52,13 @@ at SS on the response merge, -86.7 ps on the LSU outputs inside the
 repair and -23.2 ps of hold at FF, so it was not routed in detail. Its
 record traces the merge to the LSU port's gated clock nets, which detour
 on global routes to about twice their span, so that the landing
-registers launch the merge 124 ps after its capture registers. r33 and
-r34 are trials of two fixes at global route (below).
+registers launch the merge 124 ps after its capture registers. Trial
+r33, whose change is in the flow, repairs slew ahead of setup at global
+route and reads -127.3 ps at SS on the closed route (TNS -5,763 against
+-8,132 ps). Trial r34 also held the landing registers to the port
+registers' window, which brought the merge to -35.1 ps inside the route,
+but its closed route read -620.9 ps on an ingress input with 384 slew
+violations, so that change is not in the flow.
 
 RTL is frozen at commit 9ff07bf, with one later change at the top
 (section below). The figures in the table come from the runs it names.
@@ -166,8 +171,11 @@ utilization:
   routed and signed off on the current flow. r31 stopped at global route
   (record): setup -143.7 ps at SS on the response merge and -86.7 ps on
   the LSU outputs, hold -23.2 ps at FF on scan inputs, and -34.1 ps on
-  the 1 ns bound of the AHB crossing's data. Hold repair there inserts
-  no delay cell (RSZ-0066) and leaves the LSU inputs to resizing.
+  the 1 ns bound of the AHB crossing's data. With r33's order the closed
+  route reads -127.3 ps, -17.7 ps on that bound and -19.9 ps of hold at
+  FF. Hold repair there inserts no delay cell (RSZ-0066) and leaves the
+  LSU inputs to resizing. Closing the incremental route took 2 minutes
+  in r31 and r33 and 18 in r34, on one thread.
 - The LSU port's gated clock nets detour on global routes to about
   twice their span in the crowded band along the spine's south edge,
   and the tree stage's calibration misses them by up to 60 ps (r31

@@ -73,10 +73,13 @@ closed route then read -620.9 ps at SS on an ingress input::
   hold15787/Y (HB4xp67)   4     51.8 fF   slew 1227.4  545.0  2033.4
 
 The port's own net and a hold cell with four loads ran over long routes
-that the margin repair had not seen. Which of r34's changes caused that
-was not traced, so the landing group is not in the flow, and the run
-shows only that the merge improves inside the route when the landing
-registers move into the window.
+that the margin repair had not seen. The four entry registers of that
+bit stand in the north port strip, at y = 341 um above the north slices,
+where r31's placement put them beside their pins, and the hold cell
+stands 44 um east of them in the same 4.3 um strip. Why that strip's
+routes grew in r34 and not in r33 was not traced, so the landing group
+is not in the flow, and the run shows only that the merge improves
+inside the route when the landing registers move into the window.
 
 4 Not run
 =========

@@ -175,7 +175,10 @@ utilization:
   route reads -127.3 ps, -17.7 ps on that bound and -19.9 ps of hold at
   FF. Hold repair there inserts no delay cell (RSZ-0066) and leaves the
   LSU inputs to resizing. Closing the incremental route took 2 minutes
-  in r31 and r33 and 18 in r34, on one thread.
+  in r31 and r33 and 18 in r34, on one thread. Placement puts some
+  ingress entry registers in the 4.3 um port strip above the north
+  slices, beside their pins, where r34's closed route ran an input to
+  -620.9 ps (r33 record).
 - The LSU port's gated clock nets detour on global routes to about
   twice their span in the crowded band along the spine's south edge,
   and the tree stage's calibration misses them by up to 60 ps (r31

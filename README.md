@@ -267,7 +267,7 @@ minutes on three cores.
 | `make signoff-slice-eco`, `make signoff-engine-eco`, `make check-eco-scan` | sign-off of the ECO slice against its base, of the top with the ECO slice's views, and the scan shift through the ECO slice's chains |
 | `make handoff` (`handoff-base`, `handoff-eco`) | the hand-off of both revisions (or one) under build/handoff: databases, GDS, netlists, chain files, SPEF and flat SDC of each level per corner, and the slice's abstract and timing models |
 | `make check-floorplan`, `make check-scan`, `make check-vt`, `make check-four-state` | the own checks on the placed slice |
-| `make check-flat-timing`, `make check-port-registers` | flat timing across the hierarchy, and port registers, on the final layouts |
+| `make check-flat-timing`, `make check-port-registers`, `make check-eco-room` | flat timing across the hierarchy, and port registers, on the final layouts, and the room that the final slice keeps for the ECO |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
 Thread count is set by `THREADS` (default 8), and results are repeatable at a

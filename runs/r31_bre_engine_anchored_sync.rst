@@ -55,6 +55,12 @@ capture logic, 23.5 fF of wire from the second stage, and the event gate
 ``lsu_done_valid`` missed by 15.1 ps and ``lsu_req_ready`` by 10.8 ps in
 the same view.
 
+The placement stage's picture shows the LSU port packed along the spine's
+south edge and the ingress along its north edge, with some ingress
+registers in the port strip above the north slices.
+
+.. image:: images/r31_bre_engine_place.png
+
 3 Tree stage
 ============
 

@@ -101,13 +101,24 @@ no flop's reset. It passes through two more flops (a ``bre_sync``) to give
 every other top flop and the reset term of every clock gate enable. Each
 slice receives ``top_reset_n`` through its own register and uses it as a
 synchronous reset, one edge after the top. The core synchronizer's output
-also clears a second ``bre_reset_sync``, whose output closes
-``net_in_ready``, ``lsu_req_ready`` and the four event valids
-(``lsu_rsp_valid``, ``lsu_done_valid``, ``net_out_credit_valid``,
-``net_out_done_valid``) from the moment ``core_rst_n`` falls until the edge
-at which ``top_reset_n`` is released. The ready registers rise one edge
-after that release, so the first transfer is accepted at the edge at which
-the slices leave reset.
+also clears three more ``bre_reset_sync``, each placed beside the output
+pins that it closes from the moment ``core_rst_n`` falls until the edge at
+which ``top_reset_n`` is released. They are listed in the following table.
+
+=================================  =============================================
+Synchronizer                       Outputs closed
+=================================  =============================================
+``u_net_port_core_reset_sync``     ``net_in_ready``, ``net_out_credit_valid``,
+                                   ``net_out_done_valid``
+``u_lsu_port_core_reset_sync``     ``lsu_req_ready``, ``lsu_done_valid``
+``u_lsu_response_reset_sync``      ``lsu_rsp_valid``
+=================================  =============================================
+
+The three release at the same edge. ``lsu_rsp_valid`` lies 113 um east of
+the other two LSU outputs, and one flop with its buffer and test-mode gate
+could not reach all three within the LSU budget. The ready registers rise
+one edge after the release, so the first transfer is accepted at the edge
+at which the slices leave reset.
 
 A core reset alone clears the queues, buffers, pipelines and barriers, and
 sets every credit counter to full. Flits in the ingress buffer are
@@ -384,7 +395,12 @@ A store follows the same path and writes both words at the end of cycle 2.
 The six cycles are architectural, so no stage can be added. Responses of one
 slice leave in request order. The merge arbitrates round-robin among the
 eight landing registers, so responses of different slices may return out of
-order, and a response waits at most seven cycles for the merge.
+order, and a response waits at most seven cycles for the merge. The merge
+takes the first full landing register above the slice that it took last,
+wrapping after slice 7, and keeps that position over idle cycles. Its grant
+is a register, loaded at each edge with the round-robin choice
+among the landing registers as that edge loads them, so that only the
+262-bit select lies between the landing and response registers.
 
 6.3 Network reduce path
 -----------------------
@@ -577,10 +593,9 @@ Outline                                   580        315
 The channels are 10 um wide, within the limit of 12 um. The ingress buffer
 and the barriers sit at the middle of the spine's north side, the LSU
 request and response registers at the middle of its south side, and the
-AHB-Lite slave and crossing at its west end. Each port's reset
-synchronizer, whose output closes that port's ready and event outputs, is
-placed above the mean position of those output pins, 5 um inside the
-edge. Network buses cross the north
+AHB-Lite slave and crossing at its west end. Each reset synchronizer that
+closes port outputs is placed above the mean position of those output
+pins, 5 um inside the edge. Network buses cross the north
 row and LSU buses the south row on M6 and M7, above the slices. Signals use
 M1 to M7, and M8 and M9 carry the supply mesh down to the slices' M5 pins.
 

@@ -94,6 +94,7 @@ module bre_engine
   logic top_reset_n;
   logic net_port_open;
   logic lsu_port_open;
+  logic lsu_response_open;
 
   bre_sync u_core_reset_delay (
     .clk (core_clk),
@@ -106,9 +107,11 @@ module bre_engine
   // Ports and event outputs close as core_rst_n falls and open as
   // top_reset_n is released. They take a second synchronizer rather than
   // core_reset_n, because after a short pulse core_reset_n can rise before
-  // top_reset_n has cleared the top. The north and south ports have a
-  // synchronizer each, placed beside them, since one flop cannot reach both
-  // edges within the port budgets.
+  // top_reset_n has cleared the top. Each synchronizer is placed beside the
+  // pins that it closes, since one flop cannot reach both edges within the
+  // port budgets. lsu_rsp_valid takes one of its own, because it lies 113 um
+  // east of lsu_req_ready and lsu_done_valid, and one flop with its buffer
+  // and test-mode gate missed the budget between them (r31: -86.7 ps at SS).
   bre_reset_sync u_net_port_core_reset_sync (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -121,6 +124,13 @@ module bre_engine
     .rst_n        (core_reset_n),
     .test_mode    (test_mode),
     .synced_rst_n (lsu_port_open)
+  );
+
+  bre_reset_sync u_lsu_response_reset_sync (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
+    .synced_rst_n (lsu_response_open)
   );
 
   // Each slice gets its own reset register, placed beside it, and sees the
@@ -561,7 +571,7 @@ module bre_engine
 
   // Events are held off with the ports, so none leaves between the fall of
   // core_rst_n and the edge at which top_reset_n clears their registers.
-  assign lsu_rsp_valid        = response_event & lsu_port_open;
+  assign lsu_rsp_valid        = response_event & lsu_response_open;
   assign lsu_done_valid       = lsu_done_event & lsu_port_open;
   assign net_out_credit_valid = credit_event & net_port_open;
   assign net_out_done_valid   = net_done_event & net_port_open;

@@ -246,33 +246,49 @@ module bre_lsu_port
 
   end
 
+  // ==========================================================================
+  // Round-robin merge
+  // ==========================================================================
+
+  // The merge's grant is a register, computed a cycle ahead from the
+  // landing state that the coming edge loads. The arbitration then sits on
+  // the slices' response_valid wires, which had over 600 ps to spare in
+  // r33, and not ahead of the 262-bit data select (r33: -127.3 ps at SS
+  // from above_last through the grant to lsu_rsp_rdata).
+  logic [SLICES-1:0] landing_next;
+  logic [SLICES-1:0] above_last;
+  logic [SLICES-1:0] above_next;
+  logic [SLICES-1:0] masked_next;
+  logic [SLICES-1:0] take_next;
+
+  function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] requests);
+    lowest = '0;
+    for (int slice = SLICES - 1; slice >= 0; slice--) begin
+      if (requests[slice]) begin
+        lowest = '0;
+        lowest[slice] = 1'b1;
+      end
+    end
+  endfunction
+
+  assign landing_next = (landing_valid & ~take) | response_valid;
+  assign above_next   = (landing_valid != '0) ? ~(take | (take - 1'b1)) : above_last;
+  assign masked_next  = landing_next & above_next;
+  assign take_next    = (masked_next != '0) ? lowest(masked_next) : lowest(landing_next);
+
   // A slice sends only while it holds the credit, so a full landing register
   // never receives a second response.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       landing_valid   <= '0;
+      above_last      <= '0;
+      take            <= '0;
       response_credit <= '0;
     end else begin
-      landing_valid   <= (landing_valid & ~take) | response_valid;
+      landing_valid   <= landing_next;
+      above_last      <= above_next;
+      take            <= take_next;
       response_credit <= take;
-    end
-  end
-
-  // ==========================================================================
-  // Round-robin merge
-  // ==========================================================================
-
-  logic [SLICES-1:0] above_last;
-  logic [SLICES-1:0] masked;
-
-  assign masked = landing_valid & above_last;
-  assign take   = (masked != '0) ? (masked & (~masked + 1'b1)) : (landing_valid & (~landing_valid + 1'b1));
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      above_last <= '0;
-    end else if (landing_valid != '0) begin
-      above_last <= ~(take | (take - 1'b1));
     end
   end
 
@@ -349,5 +365,7 @@ module bre_lsu_port
   take_only_access : assert property (@(posedge core_clk) disable iff (!port_open) !access_taken || access_request);
   landing_free     : assert property (@(posedge core_clk) disable iff (!port_open) ~|(response_valid & landing_valid & ~take));
   one_grant        : assert property (@(posedge core_clk) disable iff (!port_open) (take & (take - 1'b1)) == '0);
+  grant_in_order   : assert property (@(posedge core_clk) disable iff (!port_open)
+                                      take == (((landing_valid & above_last) != '0) ? lowest(landing_valid & above_last) : lowest(landing_valid)));
 
 endmodule

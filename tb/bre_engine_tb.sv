@@ -2389,6 +2389,59 @@ module bre_engine_tb;
       wait_closed(10, "completion before load");
       drain("completion before load");
     end
+
+    // Merge order across an idle cycle
+    // Slice 5 answers twice, and slice 3 once in between, after which the
+    // merge idles. The merge must still take slice 5 ahead of slice 1 when
+    // both land together, so the second response of slice 5 leaves at the
+    // same edge wherever the load to slice 1 falls.
+    begin : merge_order
+      longint start;
+      longint answer;
+      longint first_answer;
+      int     shortest;
+      int     longest;
+      int     planned;
+      bit     slice1_waited;
+      addresses.delete();
+      addresses.push_back(flit_address(5, 440));
+      addresses.push_back(flit_address(5, 442));
+      addresses.push_back(flit_address(3, 440));
+      addresses.push_back(flit_address(1, 440));
+      initialize(addresses, "merge order setup");
+      first_answer  = -1;
+      slice1_waited = 1'b0;
+      for (int offset = 3; offset <= 8; offset++) begin
+        int serials [4];
+        wait_cycles(20);
+        start = cycle + 2;
+        for (int index = 0; index < 4; index++) begin
+          planned = (index == 3) ? offset : index;
+          claim_tag(40 + index);
+          serials[index] = push_request(KIND_LOAD, addresses[index], 2'b11, 40 + index, '0, start + planned);
+        end
+        wait_tags(40, 4, "merge order", shortest, longest);
+        for (int index = 0; index < 4; index++) begin
+          planned = (index == 3) ? offset : index;
+          if (lsu_accept_cycle[serials[index]] != start + planned) begin
+            report_error($sformatf("merge order: load %0d accepted at cycle %0d, planned %0d",
+                                   index, lsu_accept_cycle[serials[index]], start + planned));
+          end
+        end
+        answer = tag_accept_cycle[41] + tag_latency[41] - tag_accept_cycle[40];
+        if (first_answer < 0) begin
+          first_answer = answer;
+        end else if (answer != first_answer) begin
+          report_error($sformatf("merge order: slice 5 answered at edge %0d with the slice 1 load at offset %0d, and at %0d before",
+                                 answer, offset, first_answer));
+        end
+        slice1_waited |= tag_latency[43] > LOAD_LATENCY;
+      end
+      if (!slice1_waited) begin
+        report_error("merge order: the slice 1 response never met slice 5 at the merge");
+      end
+    end
+
     check_registers("ordering end");
   endtask
 

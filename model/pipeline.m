@@ -21,6 +21,9 @@ const
   -- Revision: 0 base, 1 ECO
   ECO               : 0;
 
+  -- 1 when rows 0 and 1 agree in the row bits that the ECO match compares
+  ALIASED_ROWS      : 1;
+
   -- Broken variants, selected by VARIANT
   CORRECT           : 0;
   NO_STORE_PENDING  : 1;
@@ -29,6 +32,8 @@ const
   NO_FORWARD_A1     : 4;
   NO_HOLD_A1        : 5;
   STORE_RACE        : 6;
+  ECO_NO_HEAD_MATCH : 7;
+  ECO_NO_QUEUE_HOLD : 8;
   VARIANT           : 0;
 
   -- Access request kinds of the environment
@@ -73,6 +78,7 @@ type
     store    : boolean;
     row      : Row;
     mask     : array [Subbank] of boolean;
+    matched  : boolean;
     written  : array [Subbank] of Generation;
     expected : array [Subbank] of Generation;
     sequence : Sequence;
@@ -150,6 +156,17 @@ end;
 function busy(stage : Stage; subbank : Subbank) : boolean;
 begin
   return stage.valid & stage.subbank = subbank;
+end;
+
+-- ECO match compare
+function compared_row(row : Row; other : Row) : boolean;
+begin
+  return ALIASED_ROWS = 1 | row = other;
+end;
+
+function meets(stage : Stage; row : Row; subbank : Subbank) : boolean;
+begin
+  return stage.valid & stage.subbank = subbank & compared_row(stage.row, row);
 end;
 
 -- A load reads both words of its flit
@@ -234,40 +251,54 @@ end;
 procedure cycle(reduce_row : 0..ROWS; access_kind : 0..2; access_row : Row;
                 access_mask : 1..3; drain : boolean);
 var
-  head          : AccessEntry;
-  head_eligible : boolean;
-  eco_match     : boolean;
-  granted       : boolean;
-  issue         : boolean;
-  issue_row     : Row;
-  issue_subbank : Subbank;
-  pending       : boolean;
-  operand       : Value;
-  next_r        : Stage;
-  next_a1       : Stage;
-  next_a2       : Stage;
-  sent          : boolean;
-  freed         : boolean;
-  entry         : AccessEntry;
-  tail          : 0..ACCESS_DEPTH;
+  head           : AccessEntry;
+  head_eligible  : boolean;
+  incoming_match : boolean;
+  store_match    : boolean;
+  pipeline_busy  : boolean;
+  granted        : boolean;
+  issue          : boolean;
+  issue_row      : Row;
+  issue_subbank  : Subbank;
+  pending        : boolean;
+  operand        : Value;
+  next_r         : Stage;
+  next_a1        : Stage;
+  next_a2        : Stage;
+  sent           : boolean;
+  freed          : boolean;
+  entry          : AccessEntry;
+  tail           : 0..ACCESS_DEPTH;
 begin
+
+  -- ECO match of an incoming store
+  -- The head and R to A2 of this cycle are the words that can be in R to A3
+  -- once the store reaches arbitration. The head is compared whether or not
+  -- it issues now, and later reduces are kept out by the pending bits.
+  incoming_match := false;
+  if ECO = 1 & access_kind = ACCESS_STORE then
+    for subbank : Subbank do
+      if mask_bit(access_mask, subbank)
+         & ((VARIANT != ECO_NO_HEAD_MATCH & queue[0].valid & queue[0].half = subbank
+             & compared_row(queue[0].row, access_row))
+          | meets(stage_r, access_row, subbank)
+          | meets(stage_a1, access_row, subbank)
+          | meets(stage_a2, access_row, subbank)) then
+        incoming_match := true;
+      endif;
+    endfor;
+  endif;
 
   -- LSU access at the buffer head
   head := access[0];
   head_eligible := head.valid & (head.store | response_count() < RESPONSE_DEPTH);
 
-  eco_match := false;
-  if ECO = 1 & head_eligible & head.store then
-    for subbank : Subbank do
-      if head.mask[subbank]
-         & (busy(stage_r, subbank) | busy(stage_a1, subbank)
-          | busy(stage_a2, subbank) | busy(stage_a3, subbank)) then
-        eco_match := true;
-      endif;
-    endfor;
-  endif;
+  -- A matched store at the head stops reduce issue until its grant, and is
+  -- granted only once R to A3 have drained.
+  store_match := head.valid & head.store & head.matched;
+  pipeline_busy := stage_r.valid | stage_a1.valid | stage_a2.valid | stage_a3.valid;
 
-  granted := head_eligible & !eco_match;
+  granted := head_eligible & !(store_match & pipeline_busy);
   for subbank : Subbank do
     if head_eligible & uses(head, subbank) & busy(stage_w, subbank) then
       granted := false;
@@ -294,7 +325,7 @@ begin
     if VARIANT != NO_LSU_BLOCK & head_eligible & uses(head, issue_subbank) then
       issue := false;
     endif;
-    if eco_match then
+    if store_match & VARIANT != ECO_NO_QUEUE_HOLD then
       issue := false;
     endif;
 
@@ -442,6 +473,7 @@ begin
     undefine entry;
     entry.valid := true;
     entry.row := access_row;
+    entry.matched := incoming_match;
     if access_kind = ACCESS_STORE then
       entry.store := true;
       for subbank : Subbank do

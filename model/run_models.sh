@@ -92,14 +92,50 @@ deadlock_mode() {
 }
 
 # ----------------------------------------------------------------------------
+# Broken variants: model, name, revision settings, error that each must show
+# ----------------------------------------------------------------------------
+
+variants() {
+  cat <<EOF
+protocol ARM_LOADS_COUNT   -     deadlock
+protocol SHARED_LANDING    -     full landing register
+protocol EARLY_APPLIED     -     misses a counted word
+protocol NO_PENDING_BITS   -     deadlock
+protocol CREDIT_PER_WORD   -     queue credits conserved
+pipeline NO_STORE_PENDING  -     stale operand
+pipeline NO_LSU_BLOCK      -     LSU access starved
+pipeline NO_FORWARD_R      -     stale operand
+pipeline NO_FORWARD_A1     -     stale operand
+pipeline NO_HOLD_A1        -     stale operand
+pipeline STORE_RACE        -     stale operand
+pipeline ECO_NO_HEAD_MATCH ECO=1 every store and reduce
+pipeline ECO_NO_QUEUE_HOLD ECO=1 LSU access starved
+EOF
+}
+
+run_variant() {
+  model=$1
+  name=$2
+  settings=$3
+  if [ "$settings" = - ]; then
+    settings=
+  fi
+
+  # Settings are single words and split on purpose
+  # shellcheck disable=SC2086
+  check "$model" "${model}_$name" "$(deadlock_mode "$model")" $settings VARIANT="$name"
+}
+
+# ----------------------------------------------------------------------------
 # Correct models
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = correct ]; then
   result=0
-  check protocol protocol stuck             || result=1
-  check pipeline pipeline_base off ECO=0    || result=1
-  check pipeline pipeline_eco off ECO=1     || result=1
+  check protocol protocol stuck                                || result=1
+  check pipeline pipeline_base off ECO=0                       || result=1
+  check pipeline pipeline_eco off ECO=1                        || result=1
+  check pipeline pipeline_eco_exact off ECO=1 ALIASED_ROWS=0   || result=1
   exit $result
 fi
 
@@ -108,8 +144,13 @@ fi
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = variant ]; then
-  check "$variant_model" "${variant_model}_$variant_name" \
-    "$(deadlock_mode "$variant_model")" VARIANT="$variant_name"
+  settings=$(variants | awk -v model="$variant_model" -v name="$variant_name" \
+    '$1 == model && $2 == name { print $3 }')
+  if [ -z "$settings" ]; then
+    echo "${variant_model}_$variant_name: unknown variant"
+    exit 2
+  fi
+  run_variant "$variant_model" "$variant_name" "$settings"
   exit $?
 fi
 
@@ -118,8 +159,8 @@ fi
 # ----------------------------------------------------------------------------
 
 result=0
-while read -r model name expected; do
-  line=$(check "$model" "${model}_$name" "$(deadlock_mode "$model")" VARIANT="$name")
+while read -r model name settings expected; do
+  line=$(run_variant "$model" "$name" "$settings")
   status=$?
   echo "$line"
   if [ "$status" -ne 1 ]; then
@@ -130,16 +171,6 @@ while read -r model name expected; do
     result=1
   fi
 done <<EOF
-protocol ARM_LOADS_COUNT  deadlock
-protocol SHARED_LANDING   full landing register
-protocol EARLY_APPLIED    misses a counted word
-protocol NO_PENDING_BITS  deadlock
-protocol CREDIT_PER_WORD  queue credits conserved
-pipeline NO_STORE_PENDING stale operand
-pipeline NO_LSU_BLOCK     LSU access starved
-pipeline NO_FORWARD_R     stale operand
-pipeline NO_FORWARD_A1    stale operand
-pipeline NO_HOLD_A1       stale operand
-pipeline STORE_RACE       stale operand
+$(variants)
 EOF
 exit $result

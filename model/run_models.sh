@@ -108,7 +108,7 @@ pipeline NO_FORWARD_R      -     stale operand
 pipeline NO_FORWARD_A1     -     stale operand
 pipeline NO_HOLD_A1        -     stale operand
 pipeline STORE_RACE        -     stale operand
-pipeline ECO_NO_HEAD_MATCH ECO=1 every store and reduce
+pipeline ECO_NO_HEAD_MATCH ECO=1 stale operand\|once drained
 pipeline ECO_NO_QUEUE_HOLD ECO=1 LSU access starved
 EOF
 }

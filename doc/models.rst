@@ -123,11 +123,13 @@ slice is modelled register by register.
        pulse when the entry is freed.
    * - Access buffer
      - Loads and stores in order, a credit pulse per granted entry. A store
-       pends on every sub-bank of its mask until its grant.
+       pends on every sub-bank of its mask until its grant. In the ECO
+       revision each entry keeps the match flag set as it entered.
    * - I
      - Hold on the same word in R or A1, on a pending store, on an eligible
-       LSU access that uses the sub-bank and on the ECO match. Sub-bank
-       priority is W, then the LSU, then the reduce.
+       LSU access that uses the sub-bank and, in the ECO revision, while a
+       matched store is at the head of the access buffer. Sub-bank priority
+       is W, then the LSU, then the reduce.
    * - R, A1, A2, A3, W
      - Sub-bank, row and operand per stage. R captures the SRAM word or the W
        result of the same word. A1 takes the W result of the same word, checks
@@ -137,9 +139,21 @@ slice is modelled register by register.
 
 The base revision assumes the software ordering rule and never sends a store
 to a word while a reduce to that word is issuing or in R, A1 or A2. The ECO
-revision drops that rule and adds the hold of the store and the whole queue
-while the store's sub-bank matches a reduce in R to A3. The model matches on
-the sub-bank alone, which is the worst case of false matches on the row.
+revision drops that rule and follows the hold term of the ECO RTL. A store is
+compared, in the cycle in which it enters the access buffer, with the queue
+head (whether or not the head issues in that cycle) and with R, A1 and A2,
+and the result is kept with the entry. While a matched store is at the head of
+the access buffer, no reduce issues, and the store is granted only once R to A3
+are empty and W does not use its sub-banks. A word matches when its sub-bank
+is one that the store writes and its row agrees with the store's in the
+compared bits.
+
+The constant ``ALIASED_ROWS`` sets whether rows 0 and 1 agree in the four
+compared row bits, as rows 0 and 16 do, or differ there, as rows 0 and 1 do.
+The same-word hazards always compare the whole row. With aliased rows every
+sub-bank match is a match, which is the worst case of false matches, and with
+distinct rows only the true matches remain. The ECO revision is checked both
+ways.
 
 3.2 Checks
 ----------
@@ -179,21 +193,26 @@ its row, and stores to row 1 write both words. The reduce count is kept modulo
 2 and the response sequence modulo 2, which still shows a single lost or
 repeated event at the point where it happens.
 
-These parts are left out: sub-banks 2 and 3, rows that differ only above the
-ECO's four compared bits, the 2-lane mode, the queue depth of 4 and response
-depth of 2, the cycle between a load's grant and its response register (the
-model reserves the response entry at the grant), the crossbar and spine
-latency, applied events and barriers (covered by the message model),
-arithmetic, resets and scan. Progress is checked with bounded wait counters
-instead of Rumur's liveness property, whose proof did not finish within
-minutes at this size. Reduce progress while the LSU keeps the access buffer
-busy is not bounded (see section 6).
+These parts are left out: sub-banks 2 and 3, the 2-lane mode with its ECO
+compare of A3, the queue depth of 4 and response depth of 2, the cycle between
+a load's grant and its response register (the model reserves the response
+entry at the grant), the crossbar and spine latency, applied events and
+barriers (covered by the message model), arithmetic, resets and scan. Progress
+is checked with bounded wait counters instead of Rumur's liveness property,
+whose proof did not finish within minutes at this size. Reduce progress while
+the LSU keeps the access buffer busy is not bounded (see section 6).
+
+Without sub-banks 2 and 3, at most one reduce can issue while a matched store
+waits, because the store's pending bits block one of the two words of every
+flit. The model therefore shows a missing queue hold only as a wait of 6
+cycles. In the slice, a stream of reduces to the other two sub-banks would
+keep R to A3 busy and the store waiting for as long as the stream lasts.
 
 4 Results
 =========
 
-The correct models were run with 4 threads by ``model/run_models.sh``. The
-table gives the states explored and the run time.
+The correct models were run with 4 threads by ``model/run_models.sh`` at
+commit d4585b8. The table gives the states explored and the run time.
 
 .. list-table::
    :header-rows: 1
@@ -206,27 +225,33 @@ table gives the states explored and the run time.
    * - ``protocol``
      - pass
      - 250,902
-     - 1
+     - 2
    * - ``pipeline_base``
      - pass
      - 1,467,832
-     - 40
-   * - ``pipeline_eco``
+     - 44
+   * - ``pipeline_eco`` (aliased rows)
      - pass
-     - 4,114,752
-     - 85
+     - 4,480,352
+     - 98
+   * - ``pipeline_eco_exact`` (distinct rows)
+     - pass
+     - 4,757,984
+     - 104
 
-Both wait bounds are tight. With the LSU bound at 4 the pipeline model fails in
-both revisions, and with the reduce bound at 1 it fails in the base revision.
-Every run uses less than 0.5 GB.
+Both wait bounds are tight. With the LSU bound at 4, and with the reduce bound
+at 1, the pipeline model fails in both revisions. A matched store reaches the
+LSU bound as well, because a bound of 4 on matched stores alone fails in the
+ECO revision. No run uses more than 0.25 GB.
 
 5 Counterexamples
 =================
 
 Each broken variant is a value of the constant ``VARIANT`` in its model. The
 checker must fail on every one of them, and ``run_models.sh --broken`` runs
-them all. The table gives the error each shows and the scenario written from
-it for the testbench.
+them all. At commit d4585b8 every variant failed with the error listed below,
+each within 13 s. The table gives the error each shows and the scenario
+written from it for the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +285,15 @@ it for the testbench.
      - Base revision without the software rule
      - Stale operand at A1 (store lost)
      - ``model_reduce_then_store``
+   * - ``ECO_NO_HEAD_MATCH``
+     - ECO revision, incoming store not compared with the queue head
+     - Stale operand at A1, or drained memory that differs from the
+       reference (store lost)
+     - ``model_reduce_then_store``
+   * - ``ECO_NO_QUEUE_HOLD``
+     - ECO revision, reduce issue goes on while a matched store waits
+     - LSU access starved (a matched store waits 6 cycles)
+     - none yet
    * - ``SHARED_LANDING``
      - One landing register for two slices, no credit
      - Response reaches a full landing register
@@ -282,7 +316,14 @@ it for the testbench.
      - ``model_credit_stream``
 
 The scenarios are kept in ``tests/cases`` as port sequences with their
-expected outcome.
+expected outcome. The two ECO variants were also made as changes to the ECO
+RTL at the same commit and run in the testbenches. Without the head compare,
+``+test=ordering`` and ``+test=model_cases`` fail on the RTL assertion that no
+store writes between the read and the write of its word. Without the queue
+hold, the ordering, model, random, hazard and workload runs and the slice
+testbench at 4 lanes all pass, because none of them streams reduces to the
+other two sub-banks of a slice while a matched store waits. That case has no
+scenario yet.
 
 6 Rules the specification must state
 ====================================
@@ -328,8 +369,11 @@ with them.
        R to A3. A reduce in A3 is safe because its W write wins the sub-bank
        in the next cycle.
    * - ECO hold
-     - While the head store matches a reduce in R to A3 on a sub-bank, the
-       store and the whole request queue wait. Both clear within 5 cycles.
+     - A store is compared as it enters the access buffer with the queue
+       head and with R, A1 and A2, and the result stays with the entry. While
+       a matched store is at the head, the request queue issues nothing, and
+       the store waits until R to A3 are empty and W does not use its
+       sub-banks. The store is granted within 5 cycles.
    * - Queue credit
      - One credit per flit, returned when the second word issues.
    * - Landing credit
@@ -356,10 +400,11 @@ cannot be compiled or runs past 300 seconds.
 
 .. code-block:: sh
 
-   model/run_models.sh                                # correct models
-   model/run_models.sh --variant pipeline NO_LSU_BLOCK   # one broken variant
-   model/run_models.sh --broken                       # every variant must fail
+   model/run_models.sh                                 # correct models
+   model/run_models.sh --variant pipeline NO_LSU_BLOCK # one broken variant
+   model/run_models.sh --broken                        # every variant must fail
 
 A broken variant run exits non-zero when the checker finds its error, which is
-the expected outcome. The models need the Debian package ``rumur`` and a C
-compiler.
+the expected outcome. The script keeps each variant's revision beside its
+expected error, so that the ECO variants run with ``ECO`` set to 1. The models
+need the Debian package ``rumur`` and a C compiler.

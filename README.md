@@ -115,7 +115,12 @@ utilization:
   behavior of each reset alone, the integration notes and the plan review
   with two rounds of findings (doc/).
 - The bit-exact reference model and its arithmetic vectors, and the Murphi
-  models of the completion protocol and the slice pipeline (model/).
+  models of the completion protocol and the slice pipeline (model/). The
+  pipeline model's ECO revision follows the ECO RTL's hold term (match on
+  entry, store held until R to A3 are empty, queue held until the store is
+  granted) and passes with aliased and with distinct rows, 4,480,352 and
+  4,757,984 states. Every broken variant fails, two new ones of the ECO
+  rule among them (d4585b8).
 - The full RTL, frozen as above, with the D7 fix whole: A3 only selects
   and packs.
 - The testbench: 12 runs pass in under 3 s. Coverage passes at both levels
@@ -209,11 +214,15 @@ utilization:
   moves none, and its full sign-off is OPEN: every check passes but slew
   (95, 75 and 78 pins at SS, TT and FF) and clock slew (81.2 ps), whose
   failing pins are all the base's. No check of the top with the ECO
-  slice's views has been run, and those views have not been written. Sign-off's frozen table has no item
-  for the supply grid, which the stage does not touch. The Murphi pipeline model still holds the store only while
-  a reduce to its sub-bank is in R to A3, where the RTL matches on entry,
-  holds the store until R to A3 are empty and the queue until the store is
-  granted. The model has not been run with that rule.
+  slice's views has been run, and those views have not been written.
+  Sign-off's frozen table has no item for the supply grid, which the stage
+  does not touch.
+- The ECO's queue hold has no testbench case. An ECO RTL without it passes
+  the ordering, model, random, hazard and workload runs and the slice
+  testbench at 4 lanes (d4585b8), because none of them streams reduces to
+  a slice's other two sub-banks while a matched store waits. The pipeline
+  model shows the missing hold only as a wait of 6 cycles, since it has two
+  sub-banks (Egersund-BRE protocol models, section 5).
 - Release 1.0. `signoff run
   --release` fails on the slice on its two pending items, and has not
   been run on the top, whose last sign-off is r23. Neither revision is

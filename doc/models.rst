@@ -206,7 +206,8 @@ Without sub-banks 2 and 3, at most one reduce can issue while a matched store
 waits, because the store's pending bits block one of the two words of every
 flit. The model therefore shows a missing queue hold only as a wait of 6
 cycles. In the slice, a stream of reduces to the other two sub-banks would
-keep R to A3 busy and the store waiting for as long as the stream lasts.
+keep R to A3 busy and the store waiting for as long as the stream lasts. The
+slice testbench of the ECO revision covers that case (section 5).
 
 4 Results
 =========
@@ -293,7 +294,8 @@ written from it for the testbench.
    * - ``ECO_NO_QUEUE_HOLD``
      - ECO revision, reduce issue goes on while a matched store waits
      - LSU access starved (a matched store waits 6 cycles)
-     - none yet
+     - slice case ``matched store under a reduce stream on the other
+       sub-banks``
    * - ``SHARED_LANDING``
      - One landing register for two slices, no credit
      - Response reaches a full landing register
@@ -316,14 +318,25 @@ written from it for the testbench.
      - ``model_credit_stream``
 
 The scenarios are kept in ``tests/cases`` as port sequences with their
-expected outcome. The two ECO variants were also made as changes to the ECO
-RTL at the same commit and run in the testbenches. Without the head compare,
-``+test=ordering`` and ``+test=model_cases`` fail on the RTL assertion that no
-store writes between the read and the write of its word. Without the queue
-hold, the ordering, model, random, hazard and workload runs and the slice
-testbench at 4 lanes all pass, because none of them streams reduces to the
-other two sub-banks of a slice while a matched store waits. That case has no
-scenario yet.
+expected outcome, except the queue hold's, which is a case of the slice
+testbench in the ECO revision. The two ECO variants were also made as changes
+to the ECO RTL at the same commit and run in the testbenches. Without the head
+compare, ``+test=ordering`` and ``+test=model_cases`` fail on the RTL
+assertion that no store writes between the read and the write of its word.
+Without the queue hold, the ordering, model, random, hazard and workload runs
+pass, because none of them streams reduces to the other two sub-banks of a
+slice while a matched store waits.
+
+The slice case for the queue hold was added to the ECO testbench at commit
+78f54d1. A store to both words of a flit enters the slice four cycles after a
+reduce to that flit, so that it matches the reduce in flight, and 40 flits to
+the other two sub-banks follow the reduce in the queue. The store's wait,
+counted from its access credit, and the latency of a load behind it must stay
+within the wait of any LSU access, which is 5 cycles at 4 lanes and 6 at 2
+lanes. At that commit the ECO RTL passes with waits of 4 and 6 cycles. The
+ECO RTL without the queue hold fails at both lane counts, because its store
+waits until the stream ends, 83 cycles at 4 lanes and 165 at 2 lanes. Every
+top-level run still passes on that variant.
 
 6 Rules the specification must state
 ====================================

@@ -750,7 +750,11 @@ a patch does not apply exactly. The testbench patch sets ``ECO_REVISION`` in
 both testbenches. The top-level runs ``+test=ordering`` and
 ``+test=model_cases`` then require the stored value wherever the ECO orders
 the store after the reduce, and the slice testbench expects no lost store
-in its order windows. The make targets are listed below.
+in its order windows. The slice testbench also sends a store that matches a
+reduce in flight while reduces to the other two sub-banks stream behind that
+reduce. The store and a load behind it must wait no longer than any LSU
+access, which is five cycles at 4 lanes and six at 2 lanes, where the
+read-to-write distance is six. The make targets are listed below.
 
 =========================  ====================================================
 Target                     Work

@@ -155,6 +155,14 @@ utilization:
 - Review finding R5: a store or flit offered as a core reset closes its
   port is never written (a031235), with a bench case that fails on the
   old RTL.
+- The ECO's queue hold has a testbench case (78f54d1). In the ECO slice
+  testbench a store matches a reduce in flight while reduces stream to the
+  slice's other two sub-banks, and the store and a load behind it must wait
+  no longer than any LSU access. The ECO RTL passes at 4 and 2 lanes. An
+  ECO RTL without the queue hold, which passes every top-level run, fails
+  it with waits of 83 and 165 cycles (Egersund-BRE protocol models,
+  section 5). The ECO slice's sign-off runs the top-level testbench, so
+  its bench and mutant checks do not include this case.
 - The project's own checks: flat timing across the hierarchy
   (checks/flat_timing.sh) and port registers (checks/port_registers.tcl),
   each with spoiled cases in CI; the floorplan, scan shift, threshold and
@@ -217,12 +225,6 @@ utilization:
   slice's views has been run, and those views have not been written.
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
-- The ECO's queue hold has no testbench case. An ECO RTL without it passes
-  the ordering, model, random, hazard and workload runs and the slice
-  testbench at 4 lanes (d4585b8), because none of them streams reduces to
-  a slice's other two sub-banks while a matched store waits. The pipeline
-  model shows the missing hold only as a wait of 6 cycles, since it has two
-  sub-banks (Egersund-BRE protocol models, section 5).
 - Release 1.0. `signoff run
   --release` fails on the slice on its two pending items, and has not
   been run on the top, whose last sign-off is r23. Neither revision is

@@ -206,8 +206,8 @@ Without sub-banks 2 and 3, at most one reduce can issue while a matched store
 waits, because the store's pending bits block one of the two words of every
 flit. The model therefore shows a missing queue hold only as a wait of 6
 cycles. In the slice, a stream of reduces to the other two sub-banks would
-keep R to A3 busy and the store waiting for as long as the stream lasts. The
-slice testbench of the ECO revision covers that case (section 5).
+keep R to A3 busy and the store waiting for as long as the stream lasts. Both
+testbenches of the ECO revision cover that case (section 5).
 
 4 Results
 =========
@@ -295,7 +295,7 @@ written from it for the testbench.
      - ECO revision, reduce issue goes on while a matched store waits
      - LSU access starved (a matched store waits 6 cycles)
      - slice case ``matched store under a reduce stream on the other
-       sub-banks``
+       sub-banks``, and ``store_under_stream`` in ``+test=hazards``
    * - ``SHARED_LANDING``
      - One landing register for two slices, no credit
      - Response reaches a full landing register
@@ -319,7 +319,8 @@ written from it for the testbench.
 
 The scenarios are kept in ``tests/cases`` as port sequences with their
 expected outcome, except the queue hold's, which is a case of the slice
-testbench in the ECO revision. The two ECO variants were also made as changes
+testbench and of the top-level hazards run in the ECO revision. The two ECO
+variants were also made as changes
 to the ECO RTL at the same commit and run in the testbenches. Without the head
 compare, ``+test=ordering`` and ``+test=model_cases`` fail on the RTL
 assertion that no store writes between the read and the write of its word.
@@ -335,8 +336,24 @@ counted from its access credit, and the latency of a load behind it must stay
 within the wait of any LSU access, which is 5 cycles at 4 lanes and 6 at 2
 lanes. At that commit the ECO RTL passes with waits of 4 and 6 cycles. The
 ECO RTL without the queue hold fails at both lane counts, because its store
-waits until the stream ends, 83 cycles at 4 lanes and 165 at 2 lanes. Every
-top-level run still passes on that variant.
+waits until the stream ends, 83 cycles at 4 lanes and 165 at 2 lanes. At that
+commit every top-level run still passed on that variant.
+
+The top-level case was added to the hazards run of the ECO testbench at commit
+076e041, because the sign-off configurations of the ECO revision run the
+top-level testbench. On slice 6 a reduce to one sub-bank pair is followed at
+``net_in`` by 40 flits to the other pair. A store to both words of the
+reduce's flit, or of a flit that differs from it only in row bit 4, is
+accepted 3 to 6 cycles after the reduce, and a load of the same flit at the
+next edge. The store has no response, so its wait is taken as the load's
+latency less the uncontended 6 cycles. The store must wait at most 5 cycles,
+and the load must return within 11 with the stored words. At that commit the
+ECO RTL passes with waits of 5, 5, 4 and 4 cycles at distances 3 to 6, on
+both pairs and for both flits. The ECO RTL without the queue hold fails the
+hazards run at distances 4 to 6, where the store waits 84, 83 and 82 cycles,
+and its other eleven runs pass. At distance 3 it passes, because the matched
+reduce's second word is still the queue head, held by the store's pending
+bits, and the stream cannot pass it.
 
 6 Rules the specification must state
 ====================================

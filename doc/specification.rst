@@ -754,7 +754,12 @@ in its order windows. The slice testbench also sends a store that matches a
 reduce in flight while reduces to the other two sub-banks stream behind that
 reduce. The store and a load behind it must wait no longer than any LSU
 access, which is five cycles at 4 lanes and six at 2 lanes, where the
-read-to-write distance is six. The make targets are listed below.
+read-to-write distance is six. The top-level run ``+test=hazards`` sends such
+a store over the LSU port 3 to 6 cycles after the reduce, to the reduce's
+flit and to a flit that differs from it only in row bit 4, with a load of
+the same flit at the next edge. That load must return within 11 cycles, the
+uncontended 6 and the store's wait of at most 5. The make targets are listed
+below.
 
 =========================  ====================================================
 Target                     Work

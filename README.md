@@ -155,14 +155,18 @@ utilization:
 - Review finding R5: a store or flit offered as a core reset closes its
   port is never written (a031235), with a bench case that fails on the
   old RTL.
-- The ECO's queue hold has a testbench case (78f54d1). In the ECO slice
-  testbench a store matches a reduce in flight while reduces stream to the
-  slice's other two sub-banks, and the store and a load behind it must wait
-  no longer than any LSU access. The ECO RTL passes at 4 and 2 lanes. An
-  ECO RTL without the queue hold, which passes every top-level run, fails
-  it with waits of 83 and 165 cycles (Egersund-BRE protocol models,
-  section 5). The ECO slice's sign-off runs the top-level testbench, so
-  its bench and mutant checks do not include this case.
+- The ECO's queue hold has a case in the ECO slice testbench (78f54d1)
+  and in the top-level hazards run of the ECO testbench (076e041). In
+  both, a store matches a reduce in flight while reduces stream to the
+  slice's other two sub-banks, and the store and a load behind it must
+  wait no longer than any LSU access. The ECO RTL passes both, the slice
+  case at 4 and 2 lanes. An ECO RTL without the queue hold fails the
+  slice case with waits of 83 and 165 cycles, and the hazards run with
+  waits of 82 to 84 cycles (Egersund-BRE protocol models, section 5).
+  The ECO sign-off configurations run the top-level testbench, so their
+  bench check now includes the case. It passes in `signoff run
+  signoff/bre_slice_eco.toml --only lock,design,bench` at 076e041.
+  Sign-off's mutant check has not been run with it.
 - The project's own checks: flat timing across the hierarchy
   (checks/flat_timing.sh) and port registers (checks/port_registers.tcl),
   each with spoiled cases in CI; the floorplan, scan shift, threshold and

@@ -54,6 +54,7 @@ r31    bre_engine    8af5849     groute     -143.7    -8131.7   -23.2  0        
 r32    bre_slice     d1c52c2     eco        +14.7     0.0       +0.4   0         0      18,976
 r33    bre_engine    8fa8021     groute     -127.3    -5763.2   -19.9  0         --     210,661
 r34    bre_engine    dba6766     groute     -620.9    -35530.2  -13.6  0         --     210,661
+r36    bre_engine    4a71d7a     groute     -1668.5   -62004.4  -66.3  0         --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -147,6 +148,7 @@ Each run that decided something has a record of its own:
 - r31_bre_engine_anchored_sync.rst, the top with its port synchronizers anchored, stopped at global route
 - r32_bre_slice_eco_own_inverter.rst, the ECO slice with its own compare inverters, and its full sign-off
 - r33_bre_engine_groute_trials.rst, two top trials judged at global route (r33, r34)
+- r36_bre_engine_registered_grant.rst, the top with the registered merge grant, stopped at global route
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

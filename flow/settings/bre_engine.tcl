@@ -141,16 +141,78 @@ proc anchor_cells {} {
   }
 }
 
+# Port strips
+# Global placement filled the north strip with 657 ingress entry registers
+# beside their pins (r31, r36), so that the entries' outputs, four times as
+# many wires as the inputs, crossed the north slices to the spine, and the
+# strip's own nets detoured on the closed global route of r36 (80 fF on a
+# two-pin scan net, -1,668.5 ps at SS, 408 slew violations). Global
+# placement therefore keeps every cell out of the north and south strips
+# but for a window around the pins of each anchored synchronizer. The
+# blockages are taken away before the first legalization, so that port and
+# repair buffers still go beside their pins.
+set strip_window 10.0
+
+proc block_port_strips {} {
+  global anchored_cells port_strip strip_window
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set height [ord::microns_to_dbu $port_strip]
+  set margin [ord::microns_to_dbu $strip_window]
+  set south_windows {}
+  set north_windows {}
+  foreach {pattern ports inset} $anchored_cells {
+    set xs {}
+    set ys {}
+    foreach port $ports {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}]]
+    if {[lindex $ys 0] < [$die dy] / 2} {
+      lappend south_windows $window
+    } else {
+      lappend north_windows $window
+    }
+  }
+
+  set blockages {}
+  foreach {y0 y1 windows} [list \
+      [$core yMin] [expr {[$core yMin] + $height}] $south_windows \
+      [expr {[$core yMax] - $height}] [$core yMax] $north_windows] {
+    set x [$core xMin]
+    foreach window [lsort -integer -index 0 $windows] {
+      lassign $window left right
+      if {$left > $x} {
+        lappend blockages [odb::dbBlockage_create $block $x $y0 $left $y1]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$core xMax]} {
+      lappend blockages [odb::dbBlockage_create $block $x $y0 [$core xMax] $y1]
+    }
+  }
+  puts "place: [llength $blockages] blockages over the port strips"
+  return $blockages
+}
+
 # The placement stage's global placement and first legalization take the
-# anchors. Both commands are wrapped here, so that the stage script stays
-# the slice's.
+# anchors and the strip blockages. Both commands are wrapped here, so that
+# the stage script stays the slice's.
 if {[info commands global_placement] ne "" && [info commands placer_global_placement] eq ""} {
   rename global_placement placer_global_placement
   proc global_placement {args} {
+    set strips {}
     if {[string match *place.tcl [info script]]} {
       anchor_cells
+      set strips [block_port_strips]
     }
     uplevel 1 [list placer_global_placement {*}$args]
+    foreach blockage $strips {
+      odb::dbBlockage_destroy $blockage
+    }
   }
   rename detailed_placement placer_detailed_placement
   proc detailed_placement {args} {

@@ -24,7 +24,7 @@ module bre_issue
 
   // Queue read in the R stage
   output logic [1:0]                         read_entry,
-  output logic                               read_half,
+  output logic [READ_GROUPS-1:0]             read_half,
   output logic                               release_entry,
   input  logic [BARRIER_BITS-1:0]            read_barrier,
 
@@ -228,8 +228,20 @@ module bre_issue
     r_forward <= same_word(last_valid, last_subbank, last_row, head_subbank, head_row);
   end
 
+  // The half select of the queue read reaches 1,024 mux inputs across the
+  // lanes, so each byte group of the word takes its own copy of r_half.
+  // Synthesis would merge the copies with r_subbank[0], as it did r_half.
+  logic [READ_GROUPS-1:0] r_read_half;
+
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : g_read_half
+    (* keep *)
+    always_ff @(posedge r_clk) begin
+      r_read_half[group] <= head_half;
+    end
+  end
+
   assign read_entry    = r_entry;
-  assign read_half     = r_half;
+  assign read_half     = r_read_half;
   assign release_entry = r_valid && r_half;
 
   // ==========================================================================

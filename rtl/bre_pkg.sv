@@ -18,6 +18,7 @@ package bre_pkg;
   localparam int ADDR_BITS       = 12;
   localparam int SLICE_ADDR_BITS = 9;
   localparam int ROW_BITS        = 8;
+  localparam int READ_GROUPS     = WORD_BITS / 8;
 
   // Requests
   localparam int OPCODE_BITS  = 3;

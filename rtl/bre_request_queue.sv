@@ -34,7 +34,7 @@ module bre_request_queue
 
   // Operand read for the R stage
   input  logic [1:0]                 read_entry,
-  input  logic                       read_half,
+  input  logic [READ_GROUPS-1:0]     read_half,
   input  logic                       release_entry,
   output logic [WORD_BITS-1:0]       read_data,
   output logic [OPCODE_BITS-1:0]     read_opcode,
@@ -157,9 +157,17 @@ module bre_request_queue
   logic [FLIT_BITS-1:0] read_flit;
 
   assign read_flit    = entry_data[read_entry];
-  assign read_data    = read_half ? read_flit[FLIT_BITS-1:WORD_BITS] : read_flit[WORD_BITS-1:0];
   assign read_opcode  = entry_opcode[read_entry];
   assign read_barrier = entry_barrier[read_entry];
+
+  // Each byte group has its own half select
+  localparam int GROUP_BITS = WORD_BITS / READ_GROUPS;
+
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : g_read_group
+    assign read_data[group*GROUP_BITS +: GROUP_BITS] = read_half[group]
+      ? read_flit[WORD_BITS + group*GROUP_BITS +: GROUP_BITS]
+      : read_flit[group*GROUP_BITS +: GROUP_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

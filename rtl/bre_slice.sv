@@ -62,7 +62,7 @@ module bre_slice
   logic [ROW_BITS-1:0]       advance_row;
   logic                      issue;
   logic [1:0]                read_entry;
-  logic                      read_half;
+  logic [READ_GROUPS-1:0]    read_half;
   logic                      release_entry;
   logic [WORD_BITS-1:0]      read_data;
   logic [OPCODE_BITS-1:0]    read_opcode;

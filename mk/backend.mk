@@ -79,3 +79,6 @@ $(foreach level,bre_slice bre_engine,$(eval $(call final_rules,$(level))))
 
 # The top's own steps around its clock tree
 build/bre_engine/cts.hash: flow/cts_bre_engine.tcl
+
+# The slice's own steps around its clock tree
+build/bre_slice/cts.hash: flow/cts_bre_slice.tcl

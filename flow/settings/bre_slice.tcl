@@ -79,6 +79,10 @@ set clock_buffer        BUFx12_ASAP7_75t_L
 set clock_ndr           none
 set leaf_clock_masters  [list $sram_master]
 
+# The specification's bound from a clock sink to its buffer, um. Sinks
+# beyond it get a buffer of their own (cts_bre_slice.tcl).
+set clock_sink_distance 30
+
 # Hold is repaired with a little room for the top's wires, which make it
 # 4 to 6 ps worse when the slice is timed in place.
 set hold_margin         10
@@ -93,6 +97,24 @@ set clock_layers        M4-M5
 # horizontal layers keep more of their tracks for the global router.
 set layer_adjustments   {M2 0.30 M3 0.25 M4 0.15 M5 0.25}
 set route_end_iteration 64
+
+# Slew and capacitance are repaired on global routes with a margin for the
+# extraction. Beyond the read select, 21 pins of r22 missed the slew limit
+# by up to 36 ps behind wires that the closed route had underrated: SRAM
+# write data driven up the channels by x1 gates, the R-stage forward select,
+# a W-stage write select and a lane result bit. The same margin at that
+# repair took r22's misses from 96 to 37 in a trial.
+set groute_design_margin 30
+
+if {[info commands repair_design] ne "" && [info commands resizer_repair_design] eq ""} {
+  rename repair_design resizer_repair_design
+  proc repair_design {args} {
+    if {[string match *groute.tcl [info script]]} {
+      lappend args -slew_margin $::groute_design_margin -cap_margin $::groute_design_margin
+    }
+    uplevel 1 [list resizer_repair_design {*}$args]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -54,6 +54,7 @@ r31    bre_engine    8af5849     groute     -143.7    -8131.7   -23.2  0        
 r32    bre_slice     d1c52c2     eco        +14.7     0.0       +0.4   0         0      18,976
 r33    bre_engine    8fa8021     groute     -127.3    -5763.2   -19.9  0         --     210,661
 r34    bre_engine    dba6766     groute     -620.9    -35530.2  -13.6  0         --     210,661
+r35    bre_slice     a3c4a62     eco        +15.6     0.0       +0.6   0         0      18,918
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -110,7 +111,11 @@ detailed routing. Run r32 is the
 same ECO stage with the compare's own inverters, and its figures are those of
 the ECO slice's full sign-off. Runs r33 and r34 are trials of the top's
 global route stage on r31's databases, in scratch worktrees, and their
-slack is the stage's own on the closed route.
+slack is the stage's own on the closed route. Run r35 rebuilt the slice
+from synthesis at 4 threads in a worktree of its own, with a copy of the
+read half select for each byte group, a buffer beside each far clock
+sink and a slew margin on global routes. Its figures are sign-off's after
+the ECO stage, and its die is one column narrower than r22's.
 
 2 Records
 =========
@@ -147,6 +152,7 @@ Each run that decided something has a record of its own:
 - r31_bre_engine_anchored_sync.rst, the top with its port synchronizers anchored, stopped at global route
 - r32_bre_slice_eco_own_inverter.rst, the ECO slice with its own compare inverters, and its full sign-off
 - r33_bre_engine_groute_trials.rst, two top trials judged at global route (r33, r34)
+- r35_bre_slice_slew.rst, the slice's slew and clock slew mended at their cause
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -91,7 +91,7 @@ final database.
 =================================  ==============  ==============
 Figure                             r22             r35
 =================================  ==============  ==============
-Cells, synthesized                 23,507          23,109
+Cells, synthesized                 23,507          23,105
 Cells, placed                      25,152          24,631
 Setup after the tree               +0.4 ps         -5.5 ps
 Hold buffers of the tree stage     3,125           3,598
@@ -131,16 +131,26 @@ the write mux drives 25 um of wire to the buffer at its channel's mouth,
 the same kind of net as r22's ``wd_in[87]``. The margin did not reach
 it, and the write muxes of the SRAM data are the next place to look.
 
-6 Not checked
+6 Sign-off and own checks
+=========================
+
+With the row removed, the whole ``signoff run`` on r35, in a folder of
+its own, gave SIGNOFF OPEN with 27 checks passing and electrical open on
+the two pins above. Slack passed in both modes at every corner (+15.6 ps
+at SS, +0.6 ps at FF), and DRC, LVS, routing, the bench on RTL and
+netlists, coverage, mutants, equivalence, IR drop (0.14%) and power
+(33.0 mW) passed. The project's floorplan, threshold and scan shift
+checks pass on the placed slice: 7 chains of at most 575 flops, 4,022
+scan flops, SLVT 0.6% placed and 1.9% after the ECO stage.
+
+7 Not checked
 =============
 
-The electrical and clock checks were run by themselves first, and then
-the whole sign-off in a folder of its own, whose slack check gave the
-figures after the ECO above. The port register spread rose from 23.0 to
-39.8 ps (``u_issue.r_valid`` at 313.4 ps against a mean of 273.6 ps at
-SS), within its 58.8 ps. The tree stage's hold buffers rose with the new
-placement, while the tree step alone on r22's placement had taken them
-from 3,125 to 3,092.
+The port register spread rose from 23.0 to 39.8 ps
+(``u_issue.r_valid`` at 313.4 ps against a mean of 273.6 ps at SS),
+within its 58.8 ps, and the port-register check was not run. The tree
+stage's hold buffers rose with the new placement, while the tree step
+alone on r22's placement had taken them from 3,125 to 3,092.
 
 The new synthesis has less cell area, so the floorplan made the die one
 0.432 um column narrower than r22's, which the top's outline and its

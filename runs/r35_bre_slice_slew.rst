@@ -3,9 +3,9 @@
 .. Slice slew and clock slew mended at their cause
 .. ===========================================================================
 
-==================================================
+===================================================
 r35 Slice slew and clock slew mended at their cause
-==================================================
+===================================================
 
 1 Run
 =====
@@ -29,8 +29,8 @@ same bit, and that one flop drove the half select of the queue read at
 1,024 AO21 inputs: each of the 128 read data bits selects its half in
 all four queue entries, in both polarities. Placement's buffer tree for
 it spread along the whole band, and one of its leaves was a BUFx10 with
-102 loads, whose far pins read 486 ps at SS after extraction. No margin
-on slew repair splits a leaf of that size once the route is closed.
+102 loads, whose far pins read 486 ps at SS after extraction. A 30%
+margin on the slew repair alone had left 37 pins over in a trial of r22.
 
 ``bre_issue`` now keeps 16 copies of ``r_half``, one for each byte group
 of the word, under a keep attribute, and ``bre_request_queue`` selects

@@ -102,8 +102,8 @@ Router passes                      13              10
 Setup, routed                      -52.1 ps        -1.5 ps
 Hold at FF, routed                 -2.0 ps         -1.8 ps
 ECO swaps                          105             55
-Setup after the ECO, sign-off      +15.1 ps        +15.6 ps
-Hold at FF after the ECO, sign-off +0.5 ps         +0.6 ps
+Sign-off setup at SS, after ECO    +15.1 ps        +15.6 ps
+Sign-off hold at FF, after ECO     +0.5 ps         +0.6 ps
 Cells, routed                      29,376          29,068
 Hold cells                         3,704           3,862
 Die                                141.696 um x    141.264 um x

@@ -38,11 +38,9 @@ foreach inst [$block getInsts] {
 
 set hold_area    [expr {$sram_inputs * $hold_buffers * $hold_buffer_area}]
 set planned_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth) + $hold_area + $sram_area}]
-set core_area    [expr {$planned_area / $utilization}]
 
 puts [format "cells %.1f um2, scan growth %.1f, hold room %.1f, SRAMs %.1f" \
   $cell_area $scan_growth $hold_area $sram_area]
-puts [format "planned %.1f um2, core %.1f um2 at %.0f %%" $planned_area $core_area [expr {100 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -53,12 +51,23 @@ puts [format "planned %.1f um2, core %.1f um2 at %.0f %%" $planned_area $core_ar
 # not, when the top places it.
 set column 0.432
 set band   2.16
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
-set die_width   [expr {$column * ceil(($core_width + 2 * $core_margin) / $column)}]
-set die_height  [expr {$band * ceil(($core_height + 2 * $core_margin) / $band)}]
-set core_right  [expr {$die_width - $core_margin}]
-set core_top    [expr {$die_height - $core_margin}]
+foreach {size step} [list $die_width $column $die_height $band] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error [format "die size %.3f um is not a whole number of %.3f um steps" $size $step]
+  }
+}
+
+set core_right [expr {$die_width - $core_margin}]
+set core_top   [expr {$die_height - $core_margin}]
+set core_area  [expr {($core_right - $core_margin) * ($core_top - $core_margin)}]
+set planned_utilization [expr {$planned_area / $core_area}]
+puts [format "planned %.1f um2, core %.1f um2, %.1f %% against %.0f %%" \
+  $planned_area $core_area [expr {100 * $planned_utilization}] [expr {100 * $utilization}]]
+if {$planned_utilization > $utilization} {
+  error [format "planned area %.1f um2 fills %.1f %% of the frozen core, over the planned %.0f %%" \
+    $planned_area [expr {100 * $planned_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -18,10 +18,16 @@ set block_libs       {SS {} TT {} FF {}}
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was frozen with the RTL, and the top's floorplan, channels
+# and pins are built on it, so a later netlist must fit this die rather
+# than resize it. The floorplan fails if the netlist's planned area no
+# longer fits at the planned utilization.
+set die_width        141.696
+set die_height       133.920
+set core_margin      1.08
+
 # Utilization counts cells, taps and SRAMs over the core.
 set utilization      0.52
-set aspect_ratio     [expr {128.0 / 137.0}]
-set core_margin      1.08
 
 # Cell area that the netlist does not show yet: scan flops are counted
 # exactly, repair is a share of the logic, and every SRAM input is allowed

@@ -56,6 +56,8 @@ r33    bre_engine    8fa8021     groute     -127.3    -5763.2   -19.9  0        
 r34    bre_engine    dba6766     groute     -620.9    -35530.2  -13.6  0         --     210,661
 r35    bre_slice     a3c4a62     eco        +15.6     0.0       +0.6   0         0      18,918
 r36    bre_engine    4a71d7a     groute     -1668.5   -62004.4  -66.3  0         --     210,661
+r37    bre_engine    ddf928c     groute     -63.7     -8256.0   -42.2  0         --     210,661
+r38    bre_engine    d224c3c     cts        -94.5     --        +10.0  --        --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -117,6 +119,13 @@ from synthesis at 4 threads in a worktree of its own, with a copy of the
 read half select for each byte group, a buffer beside each far clock
 sink and a slew margin on global routes. Its figures are sign-off's after
 the ECO stage, and its die is one column narrower than r22's.
+Run r36 is ``make engine-groute`` from synthesis at 4a71d7a on r22's
+views; its slack is the global route stage's own on the closed route.
+Run r37 is the same at ddf928c, with the port strips kept clear during
+global placement, and its slack is that of its closed global route; its
+detailed route was cut off with its machine. Run r38 is a trial in a
+worktree of its own at d224c3c; its slack is the tree stage's, and its
+global route stage was cut off with the same machine.
 
 2 Records
 =========
@@ -155,6 +164,7 @@ Each run that decided something has a record of its own:
 - r33_bre_engine_groute_trials.rst, two top trials judged at global route (r33, r34)
 - r35_bre_slice_slew.rst, the slice's slew and clock slew mended at their cause
 - r36_bre_engine_registered_grant.rst, the top with the registered merge grant, stopped at global route
+- r37_bre_engine_port_strips.rst, the top placed with its port strips kept clear (r37, r38)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -43,24 +43,24 @@ the port-register check fails (LSU port spread 180.7 ps, ingress
 109.3 ps).
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
-section 3.1, and each port's reset synchronizer is now placed beside the
-outputs that it closes. Run r31 (synthesis at 0296df6, global route at
-8af5849, on r22's views) met setup (+0.9 ps at SS) and hold (+23.2 ps
-at FF) at the tree stage, with the slice pins within 1.4 ps and 93 hold
-cells. On its closed global route, without overflow, it read -143.7 ps
-at SS on the response merge, -86.7 ps on the LSU outputs inside the
-repair and -23.2 ps of hold at FF, so it was not routed in detail. Its
-record traces the merge to the LSU port's gated clock nets, which detour
-on global routes to about twice their span, so that the landing
-registers launch the merge 124 ps after its capture registers. Trial
-r33, whose change is in the flow, repairs slew ahead of setup at global
-route and reads -127.3 ps at SS on the closed route (TNS -5,763 against
--8,132 ps). Trial r34 also held the landing registers to the port
-registers' window, which brought the merge to -35.1 ps inside the route,
-but its closed route read -620.9 ps on an ingress input with 384 slew
-violations, so that change is not in the flow.
+section 3.1, and each reset synchronizer that closes port outputs is
+placed beside those outputs. Since 4a71d7a the LSU port's merge grant is
+a register and `lsu_rsp_valid` has a synchronizer of its own (RTL freeze,
+below). r36, the first top on that RTL, met setup inside its global
+route repair, but its closed route read -1,668.5 ps at SS with 408 slew
+violations, because global placement had filled the 4.3 um port strip
+north of the slices with 657 ingress entry registers, whose nets then
+detoured. Global placement now keeps the strips clear (ddf928c). r37,
+built that way, closed its global route in 3 minutes with 35 slew
+violations and -54.2 ps at SS as its worst functional path (an LSU
+input whose entry register is clocked 159 ps early), and hold short by
+44.8 ps on scan inputs of the landing registers. Its detailed route and
+trial r38's global route (r38 also blocks the channels between the
+slices and puts a delay cell on each load pin that the resizer's hold
+repair leaves short) were cut off when the build machine was replaced,
+and have no result (r37 record).
 
-RTL is frozen at commit 9ff07bf, with one later change at the top
+RTL is frozen at commit 9ff07bf, with later changes at the top
 (section below). The figures in the table come from the runs it names.
 Figures that rest on the SRAM's typical-only model are estimates.
 
@@ -95,9 +95,16 @@ test.
 The top changed after the freeze, at commit a031235, to fix finding R5 of
 the Egersund-BRE Design Review, section 2. The LSU skid register and the
 ingress buffer now load an entry only while their own ready port is high,
-so a store offered as `core_rst_n` closes the port is never written. The
-slice's RTL is unchanged, and the top's runs listed here were built before
-this commit.
+so a store offered as `core_rst_n` closes the port is never written.
+
+It changed again at 4a71d7a, with the reports of r31 and r33 as reason.
+The LSU port's round-robin grant is a register, loaded with the choice
+among the landing registers as the coming edge loads them, so that only
+the 262-bit select lies between the landing and response registers, and
+`lsu_rsp_valid` is closed by a reset synchronizer of its own beside its
+pin (Egersund-BRE Specification, sections 3 and 6.2). The ordering run
+gained a merge-order case, which kills the one new mutant. Runs r36 to
+r38 are built on this RTL, r23 and r31 to r34 before it.
 
 The slice's outline follows from its synthesized netlist at 52%
 utilization:
@@ -185,29 +192,23 @@ utilization:
 ### Open
 
 - The top's sign-off misses of r23 (signoff/pending, above), and a top
-  routed and signed off on the current flow. r31 stopped at global route
-  (record): setup -143.7 ps at SS on the response merge and -86.7 ps on
-  the LSU outputs, hold -23.2 ps at FF on scan inputs, and -34.1 ps on
-  the 1 ns bound of the AHB crossing's data. With r33's order the closed
-  route reads -127.3 ps, -17.7 ps on that bound and -19.9 ps of hold at
-  FF. Hold repair there inserts no delay cell (RSZ-0066) and leaves the
-  LSU inputs to resizing. Closing the incremental route took 2 minutes
-  in r31 and r33 and 18 in r34, on one thread. Placement puts some
-  ingress entry registers in the 4.3 um port strip above the north
-  slices, beside their pins, where r34's closed route ran an input to
-  -620.9 ps (r33 record).
-- The LSU port's gated clock nets detour on global routes to about
-  twice their span in the crowded band along the spine's south edge,
-  and the tree stage's calibration misses them by up to 60 ps (r31
-  record). Clock routes on M4 to M7 instead of M5 to M7 made the LSU
-  port's registers later still on r31's tree (median 677.8 ps against
-  637.9 ps at SS, probe on the tree database).
-- The LSU outputs: with the synchronizer beside the port, the test-mode
-  multiplexer after it and the event gate are still placed in the spine,
-  and `lsu_rsp_valid` misses by 17.1 ps at SS on the tree stage's
-  placement estimate. A synchronizer of their own for the event outputs,
-  and a response merge whose select is registered, are the RTL changes
-  that the reports point to. Neither has been made.
+  routed and signed off on the current flow. r37's closed global route
+  (record) misses by 54.2 ps at SS on LSU inputs, whose entry registers
+  are clocked up to 159 ps before the port's mean behind delay cells
+  that the tree stage added for hold, by 3.9 ps on the 1 ns bound of
+  the AHB crossing's data, and by 44.8 ps (SS) and 42.2 ps (FF) of hold
+  on scan inputs of the landing registers, which the resizer's hold
+  repair leaves alone because their drivers' other loads are
+  setup-critical (RSZ-0066). The tree stage added 6,001 hold cells in
+  r37 and 5,656 in r38, against 530 in r36 and 93 in r31.
+- The LSU port's clocks on global routes: its gated clock nets detour to
+  about twice their span in the crowded band along the spine's south
+  edge, and the tree stage's calibration misses them by up to 60 ps (r31
+  record). The response synchronizer's two flops, alone on a leaf at the
+  south edge, stay 125.8 ps (r37) and 159.6 ps (r38) after the port
+  window once the tree stage has moved their leaf up its chain, which
+  puts `lsu_rsp_valid` 72.2 ps short at the tree stage in r37, and is
+  more than sign-off's port skew limit of 58.8 ps from the mean.
 - The slice's pending items (r22): slew at 78 to 96 pins, 75 of them on
   one BUFx10 net of 102 AO21 inputs behind `u_issue.r_subbank[0]`, and
   the clock slew of `u_queue.reduce_credit`, 92 um from its driver. A

@@ -58,6 +58,8 @@ r35    bre_slice     a3c4a62     eco        +15.6     0.0       +0.6   0        
 r36    bre_engine    4a71d7a     groute     -1668.5   -62004.4  -66.3  0         --     210,661
 r37    bre_engine    ddf928c     groute     -63.7     -8256.0   -42.2  0         --     210,661
 r38    bre_engine    d224c3c     cts        -94.5     --        +10.0  --        --     210,661
+r39    bre_slice     706e8fb     eco        +15.2     0.0       +0.7   0         0      18,976
+r40    bre_engine    7d1433b     cts        -6.8      -6.8      +11.7  --        --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -126,6 +128,10 @@ global placement, and its slack is that of its closed global route; its
 detailed route was cut off with its machine. Run r38 is a trial in a
 worktree of its own at d224c3c; its slack is the tree stage's, and its
 global route stage was cut off with the same machine.
+Run r39 rebuilt the slice from synthesis at 8 threads on a new build
+machine with r35's changes and the frozen outline; its figures are
+sign-off's after the ECO stage. Run r40 is ``make engine-cts`` at
+7d1433b on r39's views, at 6 threads; its slack is the tree stage's.
 
 2 Records
 =========
@@ -165,6 +171,7 @@ Each run that decided something has a record of its own:
 - r35_bre_slice_slew.rst, the slice's slew and clock slew mended at their cause
 - r36_bre_engine_registered_grant.rst, the top with the registered merge grant, stopped at global route
 - r37_bre_engine_port_strips.rst, the top placed with its port strips kept clear (r37, r38)
+- r39_bre_slice_frozen_outline.rst, the slice rebuilt on its frozen outline, and its full sign-off
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -493,6 +493,13 @@ proc spread_report {label} {
   }
 }
 
+# How far a group of registers lies outside a window, ps: the late end
+# past its close plus the early end ahead of its open
+proc window_miss {members low high} {
+  set arrivals [lmap inst $members {register_arrival $inst}]
+  return [expr {max(0.0, [tcl::mathfunc::max {*}$arrivals] - $high) + max(0.0, $low - [tcl::mathfunc::min {*}$arrivals])}]
+}
+
 proc balance_ports {} {
   global block clock_buffer port_buffer_delay port_groups port_early port_late port_rounds port_members port_delay_count
   set port_members {}
@@ -530,11 +537,20 @@ proc balance_ports {} {
 
   # Late branches: the clock input of the gate, or of the leaf buffer for
   # registers on the free tree, moves up its chain of buffers by about the
-  # branch's lateness.
+  # branch's lateness. The arrival at a node higher up leaves out the wire
+  # from there to the branch, which can cost more than the move gains:
+  # clkbuf_leaf_63 went from 109.3 to 228.4 ps late that way (r40). So
+  # each move is timed on its new wire, and a move that leaves the branch
+  # no nearer its window is undone and the branch is left as it was.
+  set kept_out {}
   for {set round 0} {$round < 3} {incr round} {
     set moved 0
     dict for {name members} $branches {
+      if {[dict exists $kept_out $name]} {
+        continue
+      }
       lassign [dict get $branch_window $name] low high
+      set miss_before [window_miss $members $low $high]
       set late [expr {[tcl::mathfunc::max {*}[lmap inst $members {register_arrival $inst}]] - $high}]
       if {$late <= 0} {
         continue
@@ -565,6 +581,16 @@ proc balance_ports {} {
       }
       set old [$input getNet]
       $input connect $best
+      estimate_parasitics -placement
+      set miss_after [window_miss $members $low $high]
+      if {$miss_after >= $miss_before} {
+        $input connect $old
+        estimate_parasitics -placement
+        dict set kept_out $name 1
+        puts [format "balance_ports: %s %.1f ps late, a clock from %s misses by %.1f ps against %.1f ps, undone" \
+          $name $late [$best getName] $miss_after $miss_before]
+        continue
+      }
       # Buffers left without a load
       while {$old ne "NULL" && [$old getITermCount] == 1 && [llength [$old getBTerms]] == 0} {
         set source [clock_source $old]
@@ -574,7 +600,8 @@ proc balance_ports {} {
         odb::dbNet_destroy $old
         set old $next
       }
-      puts [format "balance_ports: %s %.1f ps late, clock from %s" $name $late [$best getName]]
+      puts [format "balance_ports: %s %.1f ps late, clock from %s, window miss %.1f to %.1f ps" \
+        $name $late [$best getName] $miss_before $miss_after]
       incr moved
     }
     if {!$moved} {

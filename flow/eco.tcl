@@ -127,6 +127,83 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $slowed cells slowed for hold"
 
+# Slew: the driver of a pin over the slew limit takes the next faster
+# flavour, which has the same outline, so its wires stay as routed. The
+# global route stage repairs slew on estimated wires, and the router can
+# still lengthen a net well past them: in r39 the write mux's INVx1 _39929_
+# drove 27.7 fF of routed wire to two AO21x1 inputs 26 um apart (0.517 ns
+# against 0.32 ns at SS), where the placement estimate read 88 ps. The
+# limit here sits 10% inside the specification's, for sign-off's own
+# extraction. A swap is kept while hold stays at or above zero (or its
+# value before, where that was below zero), and setup as in the hold swaps.
+set eco_slew_limit 288.0
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+
+proc slew_misses {limit} {
+  set_max_transition $limit [current_design]
+  tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+set setup_total [sta::total_negative_slack -max]
+set quickened 0
+set slew_start [llength [slew_misses $eco_slew_limit]]
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach name [slew_misses $eco_slew_limit] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set driver_name [get_full_name $driver]
+      lappend drivers [string range $driver_name 0 [expr {[string last / $driver_name] - 1}]]
+    }
+  }
+  set changed 0
+  foreach cell [lsort -unique $drivers] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set twin NULL
+    foreach {from to} $faster {
+      if {[string match *$from [$master getName]]} {
+        set twin [[ord::get_db] findMaster [string range [$master getName] 0 end-[string length $from]]$to]
+        break
+      }
+    }
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    if {[sta::worst_slack -min] < $hold_floor || [sta::worst_slack -max] < $setup_floor
+        || [sta::total_negative_slack -max] < $setup_total} {
+      $inst swapMaster $master
+      continue
+    }
+    puts "eco: $cell from [$master getName] to [$twin getName] for slew"
+    incr quickened
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+set slew_end [llength [slew_misses $eco_slew_limit]]
+set slew_over [llength [slew_misses 320.0]]
+puts "eco: $quickened cells quickened for slew; pins over $eco_slew_limit ps from $slew_start to $slew_end, $slew_over over 320 ps"
+
 # ----------------------------------------------------------------------------
 # Swaps only
 # ----------------------------------------------------------------------------

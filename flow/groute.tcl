@@ -56,6 +56,19 @@ global_route -end_incremental -congestion_report_file $out/route_congestion_repa
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# The incremental route after repair routes the changed nets again, and
+# can send one round a congested band: the slice's write data net _19579_
+# (26 um between its pins) got a guide down to the south edge and back,
+# 27.7 fF of routed wire behind an INVx1, 0.517 ns of slew at SS where the
+# repair before had seen 88 ps (r39 and r41). Slew and capacitance are
+# repaired once more on the routes as they now stand.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repair2.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
 write_stage_report global_route
 write_corner_report global_route
 

@@ -493,6 +493,33 @@ proc spread_report {label} {
   }
 }
 
+# A line of clock buffers from a net to a point: one beside the net's
+# driver, then repeaters. Returns the net that reaches the point.
+set port_line_step 100.0
+proc clock_line {net to prefix} {
+  global block clock_buffer port_line_step
+  set from [[[$net getFirstOutput] getInst] getLocation]
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${prefix}_head]
+  $first setLocation {*}$from
+  $first setPlacementStatus PLACED
+  [$first findITerm A] connect $net
+  set head [odb::dbNet_create $block ${prefix}_head_net]
+  $head setSigType CLOCK
+  [$first findITerm Y] connect $head
+  return [repeater_line $head $from $to $clock_buffer $port_line_step ${prefix}_buf ${prefix}_net]
+}
+
+# Takes a line out again, back to the net it started from
+proc remove_line {last source} {
+  while {$last ne $source} {
+    set inst [[$last getFirstOutput] getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $last
+    set last $next
+  }
+}
+
 # How far a group of registers lies outside a window, ps: the late end
 # past its close plus the early end ahead of its open
 proc window_miss {members low high} {
@@ -608,6 +635,78 @@ proc balance_ports {} {
       break
     }
     estimate_parasitics -placement
+  }
+
+  # A branch still late takes its clock by a line of clock buffers of its
+  # own, from a node higher up its chain: a buffer beside that node's
+  # driver, so that the trunk carries one buffer input and not the
+  # branch's wire, then a repeater every port_line_step um to the branch.
+  # After the moves above, r43's response synchronizer of lsu_rsp_valid
+  # (one register on clkbuf_leaf_63) still came 205 ps after the mean and
+  # missed the output budget by 34.9 ps. Up to five nodes are tried, each
+  # timed on its new wires, and the one nearest the window is kept if it
+  # beats the branch as it stands.
+  set line_count 0
+  dict for {name members} $branches {
+    lassign [dict get $branch_window $name] low high
+    set miss_before [window_miss $members $low $high]
+    set late [expr {[tcl::mathfunc::max {*}[lmap inst $members {register_arrival $inst}]] - $high}]
+    if {$late <= 0} {
+      continue
+    }
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    set input NULL
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [clock_source [$iterm getNet]]
+      }
+    }
+    if {$input eq "NULL"} {
+      continue
+    }
+    set to [[$input getInst] getLocation]
+    set old [$input getNet]
+    set net $old
+    set best NULL
+    set best_miss $miss_before
+    set tries 0
+    while {$tries < 5 && [set source [clock_source $net]] ne "NULL"} {
+      set net [$source getNet]
+      incr tries
+      set last [clock_line $net $to line_$line_count]
+      incr line_count
+      $input connect $last
+      estimate_parasitics -placement
+      set miss [window_miss $members $low $high]
+      $input connect $old
+      remove_line $last $net
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best $net
+      }
+    }
+    if {$best eq "NULL"} {
+      estimate_parasitics -placement
+      puts [format "balance_ports: %s %.1f ps late, no line from %d nodes does better" $name $late $tries]
+      continue
+    }
+    set last [clock_line $best $to line_$line_count]
+    incr line_count
+    $input connect $last
+    while {$old ne "NULL" && [$old getITermCount] == 1 && [llength [$old getBTerms]] == 0} {
+      set source [clock_source $old]
+      set inst [[$old getFirstOutput] getInst]
+      set next [expr {$source eq "NULL" ? "NULL" : [$source getNet]}]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      set old $next
+    }
+    estimate_parasitics -placement
+    puts [format "balance_ports: %s %.1f ps late, a line from %s, window miss %.1f to %.1f ps" \
+      $name $late [$best getName] $miss_before [window_miss $members $low $high]]
   }
 
   # Early leaves: a buffer ahead of the leaf buffer, while the whole leaf

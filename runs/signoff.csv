@@ -18,18 +18,18 @@ bre_engine,wire_length_um,1.27592e+06
 bre_slice,bench_load_cycles,6
 bre_slice,bench_same_word_cycles,3
 bre_slice,bench_tile_cycles,141
-bre_slice,cell_area_um2,3899.9
+bre_slice,cell_area_um2,3906.48
 bre_slice,core_area_um2,18385.3
 bre_slice,die_area_um2,18975.9
 bre_slice,excepted_endpoints,0
 bre_slice,exceptions,2
-bre_slice,hold_slack_ns,0.000738
+bre_slice,hold_slack_ns,0.000932
 bre_slice,period_ns,1.176
-bre_slice,power_mw,32.95
-bre_slice,setup_slack_ns,0.015161
+bre_slice,power_mw,32.9528
+bre_slice,setup_slack_ns,0.015066
 bre_slice,synth_cells,23105
 bre_slice,timed_endpoints,17792
-bre_slice,wire_length_um,275299
+bre_slice,wire_length_um,275529
 bre_slice_eco,bench_load_cycles,6
 bre_slice_eco,bench_same_word_cycles,3
 bre_slice_eco,bench_tile_cycles,141

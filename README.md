@@ -14,20 +14,23 @@ slice (`bre_slice`), each with four SRAMs and four adder lanes.
 
 ## Status
 
-Nothing is signed off. The slice stands at run r39 (built at 706e8fb,
-on its frozen outline of 141.696 um x 133.920 um). Its full `signoff run
---record` is SIGNOFF OPEN: 27 checks pass, setup and hold among them at
-every corner and in both modes (+15.2 ps at SS, +0.7 ps at FF), and the
-clock slew check passes; slew at 4 pins at SS and 1 at TT, on one write
-data net of the SRAMs driven by an INVx1 of the write mux, stands in
-signoff/pending. r39 carries r35's fixes: a copy of the queue read's half
-select for each byte group (which took the 75 pins of r22's worst net
-away), a clock buffer beside every sink beyond 30 um, and a slew margin
-on global routes (r35 and r39 records). `signoff run --release` has not
-been run on r39.
+The slice is signed off. Run r42 (its flow at 5d7f5dd, on its frozen
+outline of 141.696 um x 133.920 um) reads SIGNOFF PASS in its full
+`signoff run --record` (28 checks pass) and again in `signoff run
+--release` (29 checks pass, the recorded figures among them): setup
++15.1 ps at SS and hold +0.9 ps at FF in both modes, slew and clock slew
+within their limits at every corner. Its last slew miss (r39: 0.517 ns on
+one write data net of the SRAMs) came from the incremental global route
+after repair, which sent that net to the south edge and back; the global
+route stage now repairs slew once more on its final routes, and the ECO
+stage gives the driver of any pin still over 288 ps a faster flavour
+(r42 record). The project's own checks pass on r42's final database:
+floorplan, threshold share, port registers, ECO room, scan shift, and
+four-state on the RTL.
 
 The ECO revision of the slice (r32, `make slice-eco-layout` on the r22
-slice) adds 57 cells and moves none. Its full sign-off is SIGNOFF OPEN
+slice) adds 57 cells and moves none; it has not been made again on
+r42. Its full sign-off is SIGNOFF OPEN
 with 26 checks passing, frozen and goals among them, and every pin that
 fails slew or clock slew is one that the base fails too. The top has not
 been signed off with the ECO slice.
@@ -68,24 +71,24 @@ Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.2 ps at SS, hold +0.7 ps at FF) | sign-off of r39, 706e8fb |
+| Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
 | Core clock, top | 850 MHz at SS | sign-off: setup -32.5 ps at SS inside the top (10 endpoints), -100.4 ps at SS on LSU outputs (3), hold -4.3 ps at FF (4 endpoints); shift mode: setup met, hold -4.3 ps at FF; flat: -269.7 ps at SS and hold -15.6 ps at FF under the old scan budget | r23, sign-off at 9d44516, flat timing at a0ad9df |
 | Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
-| Slice routing | no overflow, no DRC | global route 0, router 0 after 5 optimization passes; sign-off's DRC and routing pass | r39 |
+| Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
 | Top routing | no overflow, no DRC | global route 0, router 0 after 22 passes; sign-off: routing and DRC pass (0 judged markers on 427 of 2,135 windows) | r23, sign-off at 9d44516 |
 | Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off at 9d44516 and bench at a031235 |
-| Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,971 routed | r39 |
+| Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,999 routed | r42 |
 | Cells, top | about 17,000 (ceiling 34,000) | 14,368 synthesized, 28,381 routed (r23); 27,193 after the tree (r28) | r23, r28 |
-| Slice utilization | 52% | 51.9% routed | r39 |
+| Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.4% (r39), top 4.6% (r23), each after its ECO stage (own check) | r39, r23 |
+| SLVT share | at most 32% | slice 2.1% (r42), top 4.6% (r23), each after its ECO stage (own check) | r42, r23 |
 | Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most; shift simulation passes on the final slice and on all 66 chains of the final top | r22, r23 (check at 29f2692) |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
-| Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r39 |
+| Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
 | Power, top | (no limit) | 275.2 mW at the workload at TT, 263.4 mW of it in the eight slices | sign-off of r23 |
-| Sign-off at both levels | SIGNOFF PASS | slice OPEN (27 checks pass, slew pending; `--release` not run); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | slice r39 at 706e8fb; top r23 at 9d44516 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | slice r42 at 5d7f5dd; top r23 at 9d44516 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
 
 ### RTL freeze
@@ -139,6 +142,8 @@ utilization:
   All eight survivors are proved equivalent to the design with `test_mode`
   and `scan_en` low (tests/equivalence, in CI, Egersund-BRE Design Review,
   section 3).
+- The slice signed off: r42 reads SIGNOFF PASS in its full `signoff run
+  --record` and in `signoff run --release` (r42 record).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, signed off again at 0296df6 on the top's RTL): setup and hold at
   every corner and mode, placement, grid, routing, DRC, LVS, equivalence,
@@ -211,24 +216,22 @@ utilization:
   window once the tree stage has moved their leaf up its chain, which
   puts `lsu_rsp_valid` 72.2 ps short at the tree stage in r37, and is
   more than sign-off's port skew limit of 58.8 ps from the mean.
-- The slice's pending item (r39): slew of 0.517 ns at SS (4 pins) and
-  0.371 ns at TT (1 pin) against 0.32 ns, on the write data bit 127 of
-  sub-banks 0 and 2, where one INVx1 of the write mux drives 26 um of
-  wire to two AO21x1 inputs. The global route stage's repair at a 30%
-  margin did not reach it; r35 missed on a net of the same kind. The
-  write muxes of the SRAM data are the next place to fix. The slice's
-  hold cells serve mostly scan shift paths, which need a delay cell at
-  the flow's 10 ps hold margin whatever the tree.
-- The top on r39's views: r40 (7d1433b, 6 threads) reads -6.8 ps at SS
-  at its tree stage, on `lsu_rsp_rdata[140]`, and +11.7 ps of hold at
-  FF, with 4,888 hold cells; its global route stage was started after the
-  tree and has no figure in this README. The tree stage's move of
-  a late leaf up its chain can make it later: `clkbuf_leaf_63` went
-  from 109.3 to 228.4 ps after the window when its input moved to an
-  earlier but farther net, since the move counts the source pin's
-  arrival and not the new wire (r40, tree stage log).
+- The slice's hold cells serve mostly scan shift paths, which need a
+  delay cell at the flow's 10 ps hold margin whatever the tree.
+- The top on the signed-off slice, r44 (714c108, 8 threads, on r42's
+  views): its tree stage reads -1.7 ps at SS (`lsu_rsp_rdata[152]`) and
+  +17.0 ps of hold at FF, and its closed global route -56.4 ps at SS
+  (TNS -298.0 ps) and -2.1 ps of hold at FF, with no overflow (r44
+  record). The worst paths on global routes are LSU inputs behind two
+  delay cells each, to entry registers clocked about 90 ps before the
+  mean, and the LSU port's write data to `u_slice3`, whose last wire
+  reaches the slice pin with 768.7 ps of slew. The tree stage now gives a
+  branch that stays late after its moves a line of clock buffers of its
+  own (r43 left the response synchronizer of `lsu_rsp_valid` 205 ps late;
+  r44's LSU port registers spread 56.8 ps in the stage's view, against
+  227.3 ps before balance).
 - The ECO layout (r32) was made on r22's slice and has not been made
-  again on r39.
+  again on r42.
 - Flat timing has not been run on a top with the new scan budget. Its
   one net without parasitics in r18 and r23 was a tie cell that the
   global route stage left without a load (`_21559_`); the stage now
@@ -241,10 +244,9 @@ utilization:
   slice's views has been run, and those views have not been written.
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
-- Release 1.0. `signoff run
-  --release` fails on the slice on its two pending items, and has not
-  been run on the top, whose last sign-off is r23. Neither revision is
-  released.
+- Release 1.0. `signoff run --release` passes on the base slice (r42)
+  and has not been run on the top, whose last sign-off is r23. Neither
+  revision is released.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's
   load-burst check holds the slice to the grant timing it has today,

@@ -24,7 +24,21 @@ foreach corner $analysis_corners {
 # flow's own view times it within one cycle.
 unset -nocomplain ::mode ::views
 set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
+# Sign-off times one corner a session, and the top's SDC takes its scan
+# ports' delays from that corner's mean clock arrival, which a session of
+# both corners cannot give. There the flow's own view serves, with scan_en
+# held low as sign-off holds it: the scan ports' delays then count from the
+# register nearest the mean rather than from the mean itself, and the flow
+# bounds scan_en's tree, which the held value leaves out.
+set handle [open constraints/$level.sdc]
+set sdc_text [read $handle]
+close $handle
+if {[llength $analysis_corners] > 1 && [string match *mean_clock_arrival* $sdc_text]} {
+  read_constraints func
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  read_sdc constraints/$level.sdc
+}
 
 set block [ord::get_db_block]
 write_corner_report eco_before

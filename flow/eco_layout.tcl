@@ -234,6 +234,17 @@ proc slice_clock_gate {inst} {
   }
 }
 
+# A net back through the buffers that drive it
+proc unbuffered {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc map_register {name} {
   global registers unit_registers cell_pins net_driver merged
   set inst [find_register $name]
@@ -263,6 +274,20 @@ proc map_register {name} {
   dict for {key inst} $registers {
     if {[slice_support [[$inst findITerm D] getNet]] eq $wanted && [slice_clock_gate $inst] eq $gate} {
       lappend found $inst
+    }
+  }
+  # Copies kept apart on purpose, such as the byte groups' copies of the
+  # queue read's half select (which the flat netlist merged r_subbank[0]
+  # into), share one D net (behind the buffers that repair gave them) and
+  # one clock gate, so they hold the same value every cycle and any of them
+  # serves. The first by name is taken, and
+  # sign-off's equivalence against the ECO RTL judges the result.
+  if {[llength $found] > 1} {
+    set d_nets [lsort -unique [lmap inst $found {[unbuffered [[$inst findITerm D] getNet]] getName}]]
+    if {[llength $d_nets] == 1} {
+      set found [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+      puts "eco: $name matches [llength $found] copies on one D net, [[lindex $found 0] getName] taken"
+      set found [lrange $found 0 0]
     }
   }
   if {[llength $found] != 1} {

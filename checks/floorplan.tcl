@@ -246,7 +246,9 @@ proc source_port {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[string match "BUF*" [[$driver getMaster] getName]]} {
+      # Buffers, and the kit's HB delay cells, which buffer as well: hold
+      # repair put one on the top's scan_en tree (r44).
+      if {[string match "BUF*" [[$driver getMaster] getName]] || [string match "HB*" [[$driver getMaster] getName]]} {
         set found [source_port [[$driver findITerm A] getNet]]
       }
     }

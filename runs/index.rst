@@ -63,7 +63,7 @@ r40    bre_engine    7d1433b     cts        -6.8      -6.8      +11.7  --       
 r41    bre_slice     53042c6     eco        +15.2     0.0       +0.7   0         0      18,976
 r42    bre_slice     5d7f5dd     eco        +15.1     0.0       +0.9   0         0      18,976
 r43    bre_engine    53042c6     cts        -34.9     -88.1     -77.8  --        --     210,661
-r44    bre_engine    714c108     groute     -56.4     -298.0    -2.1   0         --     210,661
+r44    bre_engine    714c108     eco        -24.7     -89.8     -31.4  0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -141,8 +141,9 @@ and the ECO stage at 53042c6, and r42 the slice again from its global
 route stage at 5d7f5dd; both at 8 threads, with sign-off's figures after
 the ECO stage. Run r43 is ``make engine-cts`` at 53042c6 in a worktree of
 its own on r41's views, at 6 threads, and r44 is ``make engine-groute``
-at 714c108 on r42's views, at 8 threads; their slack is the tree stage's
-and the closed global route's.
+at 714c108 on r42's views, at 8 threads, then routed with its ECO stage;
+r43's slack is the tree stage's, r44's sign-off's after the ECO stage
+(its TNS the stage's own).
 
 2 Records
 =========
@@ -184,6 +185,7 @@ Each run that decided something has a record of its own:
 - r37_bre_engine_port_strips.rst, the top placed with its port strips kept clear (r37, r38)
 - r39_bre_slice_frozen_outline.rst, the slice rebuilt on its frozen outline, and its full sign-off
 - r42_bre_slice_slew_closed.rst, the slice's last slew miss mended at global route, and the slice signed off (r41, r42)
+- r44_bre_engine_clock_lines.rst, the top's late branches on clock lines of their own, routed and signed off (r43, r44)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

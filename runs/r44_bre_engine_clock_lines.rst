@@ -80,7 +80,97 @@ The closed global route's worst paths:
 Detailed routing was started on r44's global route (within 5% of the
 period, no overflow); its result is in section 4.
 
-4 Detailed route
-================
+4 Detailed route and ECO stage
+==============================
 
-Not finished when this record was written.
+``make engine-route`` and then ``make engine-final`` at 8 threads, on the
+same build. The router ended with no violation after 9 passes, in 28.5
+minutes. The ECO stage first stopped on the top's SDC: its scan ports'
+delays come from the mean clock arrival of the one corner that sign-off
+loads, and the stage loads both. The stage (d0cb97f, run on this build) now takes the flow's own view
+there, with ``scan_en`` held low as sign-off holds it (the slice's ECO
+database came out byte for byte as before).
+
+=========================================  ============  ============
+Figure                                     Routed        After ECO
+=========================================  ============  ============
+Setup at SS                                -122.5 ps     -24.7 ps
+Hold at SS                                 -12.5 ps      -12.5 ps
+Hold at FF                                 -31.4 ps      -31.4 ps
+TNS at SS                                  --            -89.8 ps
+Threshold swaps                            --            326
+Of them for slew                           --            133
+Cells                                      27,639        27,639
+SLVT share                                 --            2.4%
+=========================================  ============  ============
+
+The worst setup path, both routed and after the ECO stage, is the LSU
+port's write data to ``u_slice7/access_wdata[34]``. The hold misses are
+landing registers' data inputs (``u_lsu_port.g_landing[2].data[68]`` at
+FF), which the ECO stage's hold swaps could not slow without losing
+setup. The slew swaps took the pins over 288 ps only from 2,193 to
+2,111, and 1,691 stay over 320 ps in the stage's view.
+
+.. image:: images/r44_bre_engine_final.png
+
+5 Sign-off and own checks
+=========================
+
+``signoff run signoff/bre_engine.toml --record`` on r44's final database
+(52 minutes at 8 jobs; its figures are in runs/signoff.csv) reads::
+
+  SIGNOFF FAIL bre_engine (not signed off): 24 passed; failed: crossings, slack, levels; open: clocks, electrical
+
+DRC, LVS, routing, IR drop, power (276.1 mW at the workload), the bench,
+coverage, mutants, equivalence, gate simulation, SDC, constraints,
+exceptions and goals pass. Against r23's sign-off:
+
+==============================  =================================  =====================================
+Item                            r23                                r44
+==============================  =================================  =====================================
+Setup at SS                     -32.5 ps, 10 endpoints             -24.7 ps, 4 endpoints
+Output setup at SS              -100.4 ps (lsu_rsp_valid and 2)    -3.7 ps (lsu_rsp_valid)
+Hold at FF                      -4.3 ps, 4 endpoints               -31.4 ps, 411 endpoints
+Hold at TT and SS               met                                -21.8 ps (86), -12.5 ps (5)
+Port skew at SS                 92.5 ps, 358 registers over        74.6 ps, 2 registers over
+Clock slew at TT                170.3 ps, 10 pins                  250.6 ps, 45 pins
+Slew                            up to 0.414 ns, 15 to 22 pins      up to 1.835 ns, 53 pins at SS
+Crossings                       pass                               4 unlisted
+Levels                          open on the slice                  the slice signed off; row removed
+==============================  =================================  =====================================
+
+Causes, as far as they were read:
+
+- setup: the LSU port's read slot select to ``u_slice7/access_wdata[34]``,
+  a buffer tree whose last wire to the slice pin is long,
+- hold: the landing registers' data inputs from the slices' response
+  outputs (``u_slice2/response_data[68]`` to
+  ``u_lsu_port.g_landing[2].data[68]``),
+- crossings: ``u_ahb_regs.u_cdc.done_rdata[3:0]`` lost their names in
+  synthesis (``_21728_`` to ``_21731_``), so the qualified crossing's
+  entry for ``done_rdata`` does not reach them,
+- slew: the SETN pins of ``u_fabric_core_reset_sync`` on the reset net
+  from its port, which the flow times by a maximum delay alone, at
+  1.835 ns,
+- levels: its row waited on the slice, which is now signed off, so it
+  is removed.
+
+signoff/pending now carries these figures, one row per failing item.
+The run with the renewed rows has not been made, so the top's verdict
+with them is not known.
+
+The project's own checks on the final database, each with the command
+that mk/signoff.mk gives it:
+
+- floorplan: first FAIL, because hold repair put an HB4 delay cell on
+  the scan enable's tree and the check followed only BUF cells; with HB
+  cells counted as buffers (300f41b) it passes: 10 chains, longest 539
+  flops, all 5,385 scan flops on scan_en, signals on M2 to M7,
+- threshold share: pass, SLVT 2.4% of 27,639 cells,
+- port registers: FAIL, the LSU port's registers spread 120.2 ps
+  (598.5 to 718.7 ps) and the ingress's 83.6 ps at SS on the routed
+  database, against 60 ps,
+- scan shift: pass on all chains of the final netlist,
+- flat timing (checks/flat_timing.sh): FAIL, setup -140.3 ps at SS
+  (``u_slice7/u_access.first_wdata[34]``) and hold -37.3 ps at SS and
+  -63.6 ps at FF (``u_ingress.g_entry[*].data``) in both modes.

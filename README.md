@@ -35,17 +35,22 @@ with 26 checks passing, frozen and goals among them, and every pin that
 fails slew or clock slew is one that the base fails too. The top has not
 been signed off with the ECO slice.
 
-The last top signed off is r23 (the flow of abbcefa, on r22's views,
-sign-off at 9d44516): SIGNOFF FAIL, with 24 checks passing, DRC, LVS,
-routing, crossings, IR drop and power among them. Its misses stand in
-signoff/pending with figures and causes: setup -32.5 ps at SS on 10
-endpoints of the LSU response merge, hold -4.3 ps at FF on four LSU
-inputs, -100.4 ps at SS on LSU outputs behind the port's reset
-synchronizer, port skew of 92.5 ps, clock slew of 170.3 ps at 10 pins,
-slew at 15 to 22 pins, and the levels check. Of the project's own checks
-on r23, the floorplan, threshold share and scan shift checks pass, and
-the port-register check fails (LSU port spread 180.7 ps, ingress
-109.3 ps).
+The top's last sign-off is r44 (built at 714c108 on r42's views, routed
+clean): SIGNOFF FAIL with 24 checks passing, DRC, LVS, routing, IR drop,
+power, the bench, coverage, mutants and equivalence among them. Against
+r23 its setup miss fell from -32.5 ps to -24.7 ps at SS (4 endpoints, the
+LSU port's write data to a slice), its output miss from -100.4 ps to
+-3.7 ps (`lsu_rsp_valid`), and its port skew misses from 358 registers to
+2, but hold misses by 31.4 ps at FF on 411 landing register inputs from
+the slices, clock slew reads 250.6 ps at 45 pins at TT, slew 1.835 ns on
+the fabric reset synchronizer's set pins, and four flops of the AHB read
+data crossing lost their names in synthesis, so the crossing check lists
+them as unlisted. The levels row is removed, since the slice is signed
+off. signoff/pending carries r44's figures for every miss; the run with
+those rows has not been made. Of the project's own checks on r44, the
+floorplan, threshold share and scan shift checks pass, and the port
+register check (LSU port spread 120.2 ps) and flat timing (-140.3 ps at
+SS, hold -63.6 ps at FF) fail (r44 record).
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -72,23 +77,23 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup -32.5 ps at SS inside the top (10 endpoints), -100.4 ps at SS on LSU outputs (3), hold -4.3 ps at FF (4 endpoints); shift mode: setup met, hold -4.3 ps at FF; flat: -269.7 ps at SS and hold -15.6 ps at FF under the old scan budget | r23, sign-off at 9d44516, flat timing at a0ad9df |
+| Core clock, top | 850 MHz at SS | sign-off: setup -24.7 ps at SS inside the top (4 endpoints), -3.7 ps at SS on `lsu_rsp_valid`, hold -31.4 ps at FF (411 endpoints), -21.8 ps at TT (86) and -12.5 ps at SS (5); flat: setup -140.3 ps at SS, hold -63.6 ps at FF | sign-off of r44 and flat timing, 714c108 |
 | Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 after 22 passes; sign-off: routing and DRC pass (0 judged markers on 427 of 2,135 windows) | r23, sign-off at 9d44516 |
+| Top routing | no overflow, no DRC | global route 0, router 0 after 9 passes in 28.5 minutes; sign-off: routing and DRC pass (427 of 2,135 windows) | r44 |
 | Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,368 synthesized, 28,381 routed (r23); 27,193 after the tree (r28) | r23, r28 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,459 synthesized (sign-off), 27,639 routed | r44 |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 4.6% (r23), each after its ECO stage (own check) | r42, r23 |
-| Scan chains | at most about 600 flops | slice 7 x 573 at most, top 10 x 538 at most; shift simulation passes on the final slice and on all 66 chains of the final top | r22, r23 (check at 29f2692) |
+| SLVT share | at most 32% | slice 2.1% (r42), top 2.4% (r44), each after its ECO stage (own check) | r42, r44 |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r44 (own checks) |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 275.2 mW at the workload at TT, 263.4 mW of it in the eight slices | sign-off of r23 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL (24 checks pass; slack, clocks, electrical, sdc and levels fail, each item but sdc in signoff/pending, and sdc passes with the SDC of e02bf74) | slice r42 at 5d7f5dd; top r23 at 9d44516 |
+| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r44 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL (24 checks pass; crossings, slack and levels fail, clocks and electrical open; the pending rows now carry r44's figures, and the levels row is removed, in a run not yet repeated) | slice r42 at 5d7f5dd; top r44 at 714c108 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
 
 ### RTL freeze
@@ -198,44 +203,31 @@ utilization:
 
 ### Open
 
-- The top's sign-off misses of r23 (signoff/pending, above), and a top
-  routed and signed off on the current flow. r37's closed global route
-  (record) misses by 54.2 ps at SS on LSU inputs, whose entry registers
-  are clocked up to 159 ps before the port's mean behind delay cells
-  that the tree stage added for hold, by 3.9 ps on the 1 ns bound of
-  the AHB crossing's data, and by 44.8 ps (SS) and 42.2 ps (FF) of hold
-  on scan inputs of the landing registers, which the resizer's hold
-  repair leaves alone because their drivers' other loads are
-  setup-critical (RSZ-0066). The tree stage added 6,001 hold cells in
-  r37 and 5,656 in r38, against 530 in r36 and 93 in r31.
 - The LSU port's clocks on global routes: its gated clock nets detour to
   about twice their span in the crowded band along the spine's south
-  edge, and the tree stage's calibration misses them by up to 60 ps (r31
-  record). The response synchronizer's two flops, alone on a leaf at the
-  south edge, stay 125.8 ps (r37) and 159.6 ps (r38) after the port
-  window once the tree stage has moved their leaf up its chain, which
-  puts `lsu_rsp_valid` 72.2 ps short at the tree stage in r37, and is
-  more than sign-off's port skew limit of 58.8 ps from the mean.
+  edge, and the tree stage's calibration misses them (r31 record). In
+  r44 the port's registers spread 56.8 ps at the tree stage and
+  120.2 ps on the routed database (own check).
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The top on the signed-off slice, r44 (714c108, 8 threads, on r42's
-  views): its tree stage reads -1.7 ps at SS (`lsu_rsp_rdata[152]`) and
-  +17.0 ps of hold at FF, and its closed global route -56.4 ps at SS
-  (TNS -298.0 ps) and -2.1 ps of hold at FF, with no overflow (r44
-  record). The worst paths on global routes are LSU inputs behind two
-  delay cells each, to entry registers clocked about 90 ps before the
-  mean, and the LSU port's write data to `u_slice3`, whose last wire
-  reaches the slice pin with 768.7 ps of slew. The tree stage now gives a
-  branch that stays late after its moves a line of clock buffers of its
-  own (r43 left the response synchronizer of `lsu_rsp_valid` 205 ps late;
-  r44's LSU port registers spread 56.8 ps in the stage's view, against
-  227.3 ps before balance).
-- The ECO layout (r32) was made on r22's slice and has not been made
-  again on r42.
-- Flat timing has not been run on a top with the new scan budget. Its
-  one net without parasitics in r18 and r23 was a tie cell that the
-  global route stage left without a load (`_21559_`); the stage now
-  removes it (df0ac2c), which no routed top has shown yet.
+- The top's misses of r44 (signoff/pending and the r44 record): setup
+  on the LSU port's read slot select to the slices' write data, hold on
+  the landing registers' inputs from the slices' responses, clock slew
+  at TT, slew on the fabric reset's set pins, the four unnamed flops of
+  the AHB crossing, port skew at two registers, and the port register
+  and flat timing checks. The tree stage gives a branch that stays late
+  after its moves a line of clock buffers of its own; in r44 the LSU
+  port's registers spread 56.8 ps at the tree stage and 120.2 ps on the
+  routed database.
+- The ECO layout (r32) was made on r22's slice. On r42 it gets to its
+  incremental route once a register that the flat slice merged into the
+  half select's copies maps to one of them (d1730d3), and the router
+  then stops on the SE pin of `g_lane[2].u_lane.u_bf16_low.subtract_a1`,
+  which has no access point (DRT-1231). A site of padding beside each new
+  cell and a fresh `pin_access` were each tried and did not change it.
+- Flat timing on r44 fails (setup -140.3 ps at SS on
+  `u_slice7/u_access.first_wdata[34]`, hold -37.3 ps at SS and -63.6 ps
+  at FF on ingress entry data, in both modes).
 - The ECO revision's sign-off at the top. The slice's ECO layout (r32,
   `make slice-eco-layout` on a copy of the r22 slice) adds 57 cells and
   moves none, and its full sign-off is OPEN: every check passes but slew
@@ -245,7 +237,7 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose last sign-off is r23. Neither
+  and has not been run on the top, whose last sign-off (r44) fails. Neither
   revision is released.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's

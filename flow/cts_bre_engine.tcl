@@ -891,6 +891,87 @@ proc after_tree {} {
 
   # Every other long wire of the top gets repeaters here.
   repair_design -max_wire_length $max_wire_length
+
+  estimate_parasitics -placement
+  split_slow_clock_loads
+}
+
+# Clock pins' slew
+# Sign-off of r44 read up to 250.6 ps of clock slew at TT against 60 ps at
+# 45 pins: slice_reset_n[3] and [4] hung on level-3 nets of the register
+# tree (clknet_3_7_0, clknet_3_0_0; 157.5 and 170.5 ps at SS on this
+# stage's estimate), and 43 landing registers on six leaves of their gated
+# trees, which read under 55 ps here and 80 to 100 ps at SS once routed.
+# Every clock net whose register or gate pins see more than
+# clock_split_slew at SS on the placement estimate gives those pins a copy
+# of its driver, beside them and fed from the driver's input, so that they
+# stay at the same depth of the tree on a shorter wire.
+set clock_split_slew 40.0
+
+proc split_slow_clock_loads {} {
+  global block clock_split_slew
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  set pins 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source_inst [$driver getInst]
+    set master [$source_inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set source [[$source_inst findITerm A] getNet]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set slow {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $clock_split_slew} {
+        lappend slow $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {![llength $slow]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $slow {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clkbuf_split_$count
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation [expr {int($sum_x / [llength $slow])}] [expr {int($sum_y / [llength $slow])}]
+    $copy setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $out
+    foreach iterm $slow {
+      $iterm connect $out
+    }
+    puts [format "split_slow_clock_loads: %s takes %d pins of %s, up to %.1f ps" $name [llength $slow] [$net getName] $worst]
+    incr count
+    incr pins [llength $slow]
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps"
 }
 
 # The slices' scan outputs cross the spine to the scan ports on the west

@@ -856,13 +856,53 @@ dict for {name net} $touched {
   incr rerouted
 }
 global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# The router can stop with DRT-1231 on a pin beside the patch that it finds
+# no access point for, on a net that the patch did not touch (r42's ECO:
+# the SE pin of a lane register beside the new cells). The wires of each
+# such pin's net are then taken off too, its route is planned again, and
+# the router starts afresh; four rounds at most, and any other error
+# stops the stage.
+proc route_detail {} {
+  global out route_end_iteration rerouted
+  for {set round 1} {1} {incr round} {
+    set failed [catch {tee -variable messages [list detailed_route -output_drc $out/route_drc.rpt \
+      -droute_end_iter $route_end_iteration -verbose 1]} result]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {$round == 4 || ![string match *DRT-1231* $result] || ![llength $pins]} {
+      error $result
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set name $pin
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 on $pin, which is not in the block"
+      }
+      set net [$iterm getNet]
+      puts "eco: round $round, no access point at $name, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      # Reconnecting the pin marks its net for the incremental route.
+      $iterm disconnect
+      $iterm connect $net
+      incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
+  }
+}
+route_detail
 
 # The kit has no diode cell, so a violation is mended by a layer jump and
 # a further detailed route.
 for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt]} {incr round} {
   repair_antennas -jumper_only -iterations 5 -ratio_margin 10
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  route_detail
 }
 
 set violations 0

@@ -213,6 +213,7 @@ proc groute_before_hold {} {
 # What remains goes to the routed stages' threshold swaps and to sign-off.
 proc groute_after_hold {} {
   groute_tie_ports
+  hold_cells_at_block_outputs
   detailed_placement
   puts "groute: closing the incremental route at [clock format [clock seconds] -format %T]"
   global_route -end_incremental
@@ -276,4 +277,99 @@ proc split_hold_cells {} {
   }
   global_connect
   puts "split_hold_cells: $copies copies for $cells delay cells with several loads and setup slack under $::split_setup_slack ps"
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells at the loads of the slices' outputs
+# ----------------------------------------------------------------------------
+
+# The slices' outputs reach the LSU port's landing registers over a wire and
+# nothing else. In r44 hold on them read +11.6 ps at FF on global routes
+# (u_slice2/response_data[68] to u_lsu_port.g_landing[2].data[68]) and
+# -31.4 ps routed, on 411 endpoints: the routed spine brought the slice's
+# clock pin 27 ps sooner than the global route estimate did, and the
+# landing leaf came 16 ps later. The resizer's hold repair inside the
+# incremental route runs without a margin, and left these paths alone.
+# Each endpoint fed from a slice output with less than
+# block_output_hold_margin of hold slack gets a delay cell at its pin,
+# sized up while hold is short, and kept only where its setup slack stays
+# at block_output_setup_guard or more. One HB4 gained 10.5 ps at FF on
+# r44's global routes, since the slice's output then drives a smaller
+# load, so up to block_output_hold_depth cells stand in series.
+set block_output_hold_margin  50.0
+set block_output_setup_guard  40.0
+set block_output_hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set block_output_hold_depth   3
+
+proc hold_cells_at_block_outputs {} {
+  global block_output_hold_margin block_output_setup_guard block_output_hold_cells block_output_hold_depth
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay min -through $outputs -slack_max $block_output_hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set ends {}
+  foreach path $paths {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set ends [lsort -unique $ends]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  set added 0
+  set short 0
+  set worst_before 1e30
+  foreach end $ends {
+    set pin [get_pins $end]
+    set worst_before [expr {min($worst_before, [get_property $pin slack_min])}]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set depth 0} {$depth < $block_output_hold_depth && [get_property $pin slack_min] < $block_output_hold_margin} {incr depth} {
+      set net [$iterm getNet]
+      set name hold_block_output_$added
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $block_output_hold_cells 0]] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set inserted [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm A] connect $net
+      $iterm connect $inserted
+      [$inst findITerm Y] connect $inserted
+      set size 0
+      while {[get_property $pin slack_min] < $block_output_hold_margin && $size + 1 < [llength $block_output_hold_cells]} {
+        incr size
+        replace_cell [get_cells $name] [lindex $block_output_hold_cells $size]
+        if {[get_property $pin slack_max] < $block_output_setup_guard} {
+          incr size -1
+          replace_cell [get_cells $name] [lindex $block_output_hold_cells $size]
+          break
+        }
+      }
+      if {[get_property $pin slack_max] < $block_output_setup_guard} {
+        # Even the smallest cell costs too much setup: the pin goes back.
+        $iterm connect $net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $inserted
+        break
+      }
+      incr added
+    }
+    if {[get_property $pin slack_min] < $block_output_hold_margin} {
+      incr short
+    }
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  global_connect
+  set worst_after 1e30
+  foreach end $ends {
+    set worst_after [expr {min($worst_after, [get_property [get_pins $end] slack_min])}]
+  }
+  puts [format "hold_cells_at_block_outputs: %d endpoints under %.1f ps (worst %.1f ps), %d delay cells, %d still under (worst %.1f ps)" \
+    [llength $ends] $block_output_hold_margin $worst_before $added $short $worst_after]
 }

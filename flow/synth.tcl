@@ -66,8 +66,22 @@ foreach module $keep_modules {
 synth -top $level -flatten -run :fine
 synth -top $level -run fine: -noabc
 chformal -remove
-renames -wire
-opt -purge
+
+# A register whose synchronous clear acts only under its enable
+# ($_SDFFCE_) is rebuilt by dfflibmap under a new name, since the
+# library's flops have neither. At a level that sets unmap_enabled_clears,
+# such registers lose the clear here, while their wires still name them,
+# and opt is kept from putting it back: at the top,
+# u_ahb_regs.u_cdc.done_rdata[3:0] otherwise reached the layout as
+# anonymous flops (r44), which the crossing entry for done_rdata missed.
+if {[info exists unmap_enabled_clears] && $unmap_enabled_clears} {
+  dffunmap -srst-only {t:$_SDFFCE_*}
+  renames -wire
+  opt -purge -nosdff
+} else {
+  renames -wire
+  opt -purge
+}
 
 # ----------------------------------------------------------------------------
 # Mapping

@@ -13,6 +13,8 @@ set clock_period     1176
 set synth_flavours   {L R}
 set keep_modules     {}
 set blackbox_modules {bre_slice}
+# Registers with an enabled synchronous clear keep their names (synth.tcl)
+set unmap_enabled_clears 1
 set block_master     bre_slice
 set block_views      build/bre_slice/views
 set block_lefs       [list $block_views/bre_slice.lef]
@@ -198,6 +200,19 @@ proc block_port_strips {} {
   return $blockages
 }
 
+# Synthesis maps every constant to one tie cell of each kind. In r44 the
+# tie-high cell stood at the north-east corner and its net reached the
+# unused set inputs and first-stage data inputs of six reset synchronizers
+# across the die, 379 um by 336 um of wire behind a TIEHIx1: 1.835 ns of
+# slew at SS on 18 pins. Once the cells have their places, each load of
+# the tie-high net gets a tie cell of its own beside it. The only tie-low
+# net is the scan inputs' (scan_in_tied_low), which waits for stitching
+# and gets its tie cells in the global route stage.
+proc tie_cells_at_loads {} {
+  global tie_high
+  repair_tie_fanout -separation 1.0 $tie_high/H
+}
+
 # The placement stage's global placement and first legalization take the
 # anchors and the strip blockages. Both commands are wrapped here, so that
 # the stage script stays the slice's.
@@ -212,6 +227,9 @@ if {[info commands global_placement] ne "" && [info commands placer_global_place
     uplevel 1 [list placer_global_placement {*}$args]
     foreach blockage $strips {
       odb::dbBlockage_destroy $blockage
+    }
+    if {[string match *place.tcl [info script]]} {
+      tie_cells_at_loads
     }
   }
   rename detailed_placement placer_detailed_placement

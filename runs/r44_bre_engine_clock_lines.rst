@@ -149,15 +149,21 @@ Causes, as far as they were read:
 - crossings: ``u_ahb_regs.u_cdc.done_rdata[3:0]`` lost their names in
   synthesis (``_21728_`` to ``_21731_``), so the qualified crossing's
   entry for ``done_rdata`` does not reach them,
-- slew: the SETN pins of ``u_fabric_core_reset_sync`` on the reset net
-  from its port, which the flow times by a maximum delay alone, at
-  1.835 ns,
+- slew: the SETN pins of ``u_fabric_core_reset_sync`` at 1.835 ns. The
+  row first named the reset net from its port. Reading the routed
+  database afterwards showed that these pins, with the unused set inputs
+  and first-stage data inputs of five more reset synchronizers (18 pins),
+  hang on the one tie-high net that synthesis leaves (``_12700_``, from
+  ``TIEHIx1`` cell ``_21732_`` at the north-east corner), 379 um by
+  336 um of wire,
 - levels: its row waited on the slice, which is now signed off, so it
   is removed.
 
 signoff/pending now carries these figures, one row per failing item.
-The run with the renewed rows has not been made, so the top's verdict
-with them is not known.
+A second sign-off of the same database with the renewed rows, without
+``--record`` (``signoff run``, at 4a1fc33, its own output folder), reads
+SIGNOFF OPEN for bre_engine: 26 checks pass, and crossings, slack,
+clocks and electrical are open, each miss under its row.
 
 The project's own checks on the final database, each with the command
 that mk/signoff.mk gives it:

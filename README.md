@@ -46,8 +46,13 @@ the slices, clock slew reads 250.6 ps at 45 pins at TT, slew 1.835 ns on
 the fabric reset synchronizer's set pins, and four flops of the AHB read
 data crossing lost their names in synthesis, so the crossing check lists
 them as unlisted. The levels row is removed, since the slice is signed
-off. signoff/pending carries r44's figures for every miss; the run with
-those rows has not been made. Of the project's own checks on r44, the
+off. signoff/pending carries r44's figures for every miss. A second
+sign-off of the same database with those rows, without `--record` (at
+4a1fc33), reads SIGNOFF OPEN: 26 checks pass, and crossings, slack,
+clocks and electrical stand open under their rows. The slew miss lies on
+the one tie-high net that synthesis leaves, which reached six reset
+synchronizers across the die, and not on the reset port's net as the row
+first said. Of the project's own checks on r44, the
 floorplan, threshold share and scan shift checks pass, and the port
 register check (LSU port spread 120.2 ps) and flat timing (-140.3 ps at
 SS, hold -63.6 ps at FF) fail (r44 record).
@@ -93,7 +98,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
 | Power, top | (no limit) | 276.1 mW at the workload | sign-off of r44 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL (24 checks pass; crossings, slack and levels fail, clocks and electrical open; the pending rows now carry r44's figures, and the levels row is removed, in a run not yet repeated) | slice r42 at 5d7f5dd; top r44 at 714c108 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL in `--record` (24 checks pass; crossings, slack and levels fail, clocks and electrical open), and OPEN in the second run with the pending rows renewed to r44's figures and the levels row removed (26 checks pass; crossings, slack, clocks and electrical open) | slice r42 at 5d7f5dd; top r44 at 714c108 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
 
 ### RTL freeze

@@ -863,11 +863,14 @@ global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
 # such pin's net are then taken off too, its route is planned again, and
 # the router starts afresh; four rounds at most, and any other error
 # stops the stage.
-proc route_detail {} {
+proc route_detail {{end_iteration {}}} {
   global out route_end_iteration rerouted
+  if {$end_iteration eq ""} {
+    set end_iteration $route_end_iteration
+  }
   for {set round 1} {1} {incr round} {
     set failed [catch {tee -variable messages [list detailed_route -output_drc $out/route_drc.rpt \
-      -droute_end_iter $route_end_iteration -verbose 1]} result]
+      -droute_end_iter $end_iteration -verbose 1]} result]
     if {!$failed} {
       return
     }
@@ -896,7 +899,36 @@ proc route_detail {} {
     global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
   }
 }
-route_detail
+proc route_violations {} {
+  global out
+  if {![file exists $out/route_drc.rpt]} {
+    return 0
+  }
+  set handle [open $out/route_drc.rpt]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# On r42 the incremental route stalled at 182 violations (shorts and
+# spacing on M2 to M4 between the patch's nets and their neighbours, from
+# the eighth pass to the 64th). The router gets eco_route_passes passes
+# on the patch; if violations remain, every signal and clock wire is
+# taken off and the whole block is routed again on its guides.
+set eco_route_passes 12
+set whole_route "no"
+route_detail $eco_route_passes
+if {[route_violations]} {
+  set whole_route "yes, after [route_violations] violations on the patch"
+  puts "eco: the incremental route left [route_violations] violations after $eco_route_passes passes; every wire is routed again on its guides"
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_detail
+}
 
 # The kit has no diode cell, so a violation is mended by a layer jump and
 # a further detailed route.
@@ -905,10 +937,7 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt]}
   route_detail
 }
 
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-  set violations [regexp -all {violation type:} [read [open $out/route_drc.rpt]]]
-}
+set violations [route_violations]
 if {$violations} {
   write_db $out/route_violations.odb
   error "detailed route left $violations violations, see $out/route_drc.rpt"
@@ -1183,6 +1212,7 @@ puts $report [format "%-28s %d" "cells swapped" [llength $cells_resized]]
 puts $report [format "%-28s %d" "slew misses of the base" [llength $slew_before]]
 puts $report [format "%-28s %d, %d after swaps" "slew misses new" [llength $slew_new] [llength $slew_left]]
 puts $report [format "%-28s %d" "nets rerouted" $rerouted]
+puts $report [format "%-28s %s" "whole block routed again" $whole_route]
 puts $report [format "%-28s %d of %d" "fillers restored" $restored [llength $fillers]]
 puts $report [format "%-28s %d" "fillers new" $fill_new]
 puts $report [format "%-28s %d s" "runtime" [expr {[clock seconds] - $start}]]

@@ -193,8 +193,17 @@ proc groute_tie_ports {} {
 # repair, as up to r31, this repair added 825 buffers on 698 nets, and the
 # closed route read -143.7 ps at SS where the setup repair had left
 # -86.7 ps, so setup and hold repair now see its buffers.
+# The slices' timing models carry no slew limit on their input pins, so a
+# wire into a slice was repaired against nothing: in r44 a BUFx4 drove
+# u_slice7/access_wdata[34] over 57.4 fF, with 588 ps of slew at the pin
+# and 193 ps of wire on the worst setup path (-24.7 ps at SS). The cells'
+# Liberty limit (320 ps) is set on the whole design here, so that it binds
+# at the slice pins too.
+set slice_pin_slew_limit 320
+
 proc groute_before_hold {} {
-  global groute_design_margin
+  global groute_design_margin slice_pin_slew_limit
+  set_max_transition $slice_pin_slew_limit [current_design]
   detailed_placement
   groute_buffer_ports
   unset_case_analysis [get_ports test_mode]

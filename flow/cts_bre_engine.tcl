@@ -675,6 +675,10 @@ proc balance_ports {} {
     set tries 0
     while {$tries < 5 && [set source [clock_source $net]] ne "NULL"} {
       set net [$source getNet]
+      # The clock port's own net has no cell to stand a line's head beside
+      if {[$net getFirstOutput] eq "NULL"} {
+        break
+      }
       incr tries
       set last [clock_line $net $to line_$line_count]
       incr line_count
@@ -720,6 +724,9 @@ proc balance_ports {} {
       set first [tcl::mathfunc::min {*}$arrivals]
       set last [tcl::mathfunc::max {*}$arrivals]
       set leaf [$block findNet $name]
+      if {$leaf eq "NULL"} {
+        continue
+      }
       set input [clock_source $leaf]
       if {$first >= $low || [dict exists $settled $name] || $input eq "NULL" || ![string match BUF* [[[$input getInst] getMaster] getName]]} {
         continue

@@ -719,6 +719,16 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# On r42 the centres drew 35 of the 57 new cells into the XNOR rows of the
+# match compare, 84 to 90 um by 14 to 19 um, whose free sites they then
+# filled: the router stalled at 182 violations, 55 of them in one 5 um
+# square there, incremental or with every wire routed again. Each new cell
+# therefore keeps eco_cell_padding free sites on either side while it is
+# legalized, so that the patch spreads over the sites around the compare.
+set eco_cell_padding 2
+set added_cells [get_cells [lmap inst $added {$inst getName}]]
+set_placement_padding -instances $added_cells -left $eco_cell_padding -right $eco_cell_padding
+
 set unlocked {}
 foreach inst [$block getInsts] {
   if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -730,6 +740,7 @@ detailed_placement
 foreach inst $unlocked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances $added_cells -left 0 -right 0
 
 # ----------------------------------------------------------------------------
 # Clock leaves

@@ -196,18 +196,19 @@ proc groute_tie_ports {} {
 # The slices' timing models carry no slew limit on their input pins, so a
 # wire into a slice was repaired against nothing: in r44 a BUFx4 drove
 # u_slice7/access_wdata[34] over 57.4 fF, with 588 ps of slew at the pin
-# and 193 ps of wire on the worst setup path (-24.7 ps at SS). The cells'
-# Liberty limit (320 ps) is set on the whole design here, so that it binds
-# at the slice pins too.
-set slice_pin_slew_limit 320
+# and 193 ps of wire on the worst setup path (-24.7 ps at SS). Setting the
+# cells' limit (320 ps) on the whole design instead kept this repair at its
+# first line for 17 minutes (r45's first try), so the repair bounds the
+# wire length as the tree stage does.
+set groute_max_wire_length 250.0
 
 proc groute_before_hold {} {
-  global groute_design_margin slice_pin_slew_limit
-  set_max_transition $slice_pin_slew_limit [current_design]
+  global groute_design_margin groute_max_wire_length
   detailed_placement
   groute_buffer_ports
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin
+  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin \
+    -max_wire_length $groute_max_wire_length
   set_case_analysis 0 [get_ports test_mode]
 }
 

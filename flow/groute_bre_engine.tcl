@@ -193,22 +193,21 @@ proc groute_tie_ports {} {
 # repair, as up to r31, this repair added 825 buffers on 698 nets, and the
 # closed route read -143.7 ps at SS where the setup repair had left
 # -86.7 ps, so setup and hold repair now see its buffers.
-# The slices' timing models carry no slew limit on their input pins, so a
-# wire into a slice was repaired against nothing: in r44 a BUFx4 drove
-# u_slice7/access_wdata[34] over 57.4 fF, with 588 ps of slew at the pin
-# and 193 ps of wire on the worst setup path (-24.7 ps at SS). Setting the
-# cells' limit (320 ps) on the whole design instead kept this repair at its
-# first line for 17 minutes (r45's first try), so the repair bounds the
-# wire length as the tree stage does.
-set groute_max_wire_length 250.0
 
+# The slices' timing models carry no slew limit on their input pins, so a
+# wire into a slice is repaired against nothing: in r44 a BUFx4 drove
+# u_slice7/access_wdata[34] over 57.4 fF, with 588 ps of slew at the pin
+# and 193 ps of wire on the worst setup path (-24.7 ps at SS). Two trials
+# at this repair, the cells' slew limit set on the whole design and a
+# wire length bound of 250 um, held the repair below at its first
+# progress line for over five and over nine minutes (r45's first tries,
+# stopped), where it otherwise takes seconds, so neither is made here.
 proc groute_before_hold {} {
-  global groute_design_margin groute_max_wire_length
+  global groute_design_margin
   detailed_placement
   groute_buffer_ports
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin \
-    -max_wire_length $groute_max_wire_length
+  repair_design -slew_margin $groute_design_margin -cap_margin $groute_design_margin
   set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -922,22 +922,26 @@ proc route_violations {} {
 }
 
 # On r42 the incremental route stalled at 182 violations (shorts and
-# spacing on M2 to M4 between the patch's nets and their neighbours, from
-# the eighth pass to the 64th). The router gets eco_route_passes passes
-# on the patch; if violations remain, every signal and clock wire is
-# taken off and the whole block is routed again on its guides.
-set eco_route_passes 12
+# spacing on M2 to M4 between the patch's nets and their neighbours and
+# the supply vias, from the eighth pass to the 64th), and so did a second
+# route of every wire on the same guides (178, with the patch's cells
+# padded). The router gets eco_route_passes passes on the patch; if
+# violations remain, every signal and clock wire is taken off, the global
+# route is made afresh for the whole block, as the base's own stage makes
+# it, and the block is routed again on those guides.
+set eco_route_passes 8
 set whole_route "no"
 route_detail $eco_route_passes
 if {[route_violations]} {
   set whole_route "yes, after [route_violations] violations on the patch"
-  puts "eco: the incremental route left [route_violations] violations after $eco_route_passes passes; every wire is routed again on its guides"
+  puts "eco: the incremental route left [route_violations] violations after $eco_route_passes passes; every wire is routed again on a fresh global route"
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_report_file $out/route_congestion_whole.rpt
   route_detail
 }
 

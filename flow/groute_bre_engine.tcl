@@ -199,9 +199,11 @@ proc groute_tie_ports {} {
 # u_slice7/access_wdata[34] over 57.4 fF, with 588 ps of slew at the pin
 # and 193 ps of wire on the worst setup path (-24.7 ps at SS). Two trials
 # at this repair, the cells' slew limit set on the whole design and a
-# wire length bound of 250 um, held the repair below at its first
-# progress line for over five and over nine minutes (r45's first tries,
-# stopped), where it otherwise takes seconds, so neither is made here.
+# wire length bound of 250 um, were stopped after 5 and 9 minutes at the
+# repair's first progress line, taken then for a stall. The repair without
+# either then showed that line for as long, and the stage's repairs ended
+# about 14 minutes in (r45), so the trials were stopped too soon, and the
+# slice pins' slew stays open here.
 proc groute_before_hold {} {
   global groute_design_margin
   detailed_placement

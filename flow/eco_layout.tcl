@@ -725,7 +725,11 @@ for {set round 0} {$round < 6} {incr round} {
 # square there, incremental or with every wire routed again. Each new cell
 # therefore keeps eco_cell_padding free sites on either side while it is
 # legalized, so that the patch spreads over the sites around the compare.
-set eco_cell_padding 2
+# With two sites the routes still stalled at 178, incremental, on the
+# same guides and on a fresh global route alike; 81 of the violations lay
+# over a new cell, most over the OA222x2, OA211x2 and AO222x2 gates, and
+# most of the others over the scan flops beside them.
+set eco_cell_padding 4
 set added_cells [get_cells [lmap inst $added {$inst getName}]]
 set_placement_padding -instances $added_cells -left $eco_cell_padding -right $eco_cell_padding
 

@@ -64,6 +64,8 @@ r41    bre_slice     53042c6     eco        +15.2     0.0       +0.7   0        
 r42    bre_slice     5d7f5dd     eco        +15.1     0.0       +0.9   0         0      18,976
 r43    bre_engine    53042c6     cts        -34.9     -88.1     -77.8  --        --     210,661
 r44    bre_engine    714c108     eco        -24.7     -89.8     -31.4  0         0      210,661
+r45    bre_engine    0e6aae3     eco        +15.2     0.0       -0.5   0         0      210,661
+r46    bre_slice     90f272d     eco        --        --        --     0         173    18,976
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -143,7 +145,13 @@ the ECO stage. Run r43 is ``make engine-cts`` at 53042c6 in a worktree of
 its own on r41's views, at 6 threads, and r44 is ``make engine-groute``
 at 714c108 on r42's views, at 8 threads, then routed with its ECO stage;
 r43's slack is the tree stage's, r44's sign-off's after the ECO stage
-(its TNS the stage's own).
+(its TNS the stage's own). Run r45 is the top rebuilt from synthesis on
+r42's views at 8 threads (synthesis to placement at e1c1ba6, the tree
+stage at b5882c3, the global route stage and on at 0e6aae3), with
+sign-off's setup and hold after the ECO stage (its TNS the stage's
+own). Run r46 is the ECO layout on r42 in
+four trials at 6 threads; its row gives the last trial's stalled
+violation count, and none of them routed.
 
 2 Records
 =========
@@ -186,6 +194,8 @@ Each run that decided something has a record of its own:
 - r39_bre_slice_frozen_outline.rst, the slice rebuilt on its frozen outline, and its full sign-off
 - r42_bre_slice_slew_closed.rst, the slice's last slew miss mended at global route, and the slice signed off (r41, r42)
 - r44_bre_engine_clock_lines.rst, the top's late branches on clock lines of their own, routed and signed off (r43, r44)
+- r45_bre_engine_slice_outputs.rst, the top with delay cells at the slices' outputs, tie cells at their loads and named crossing flops, routed and signed off
+- r46_bre_slice_eco_routing.rst, the ECO patch on the signed-off r42 slice, four routing trials (r46a to r46d)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -29,33 +29,41 @@ floorplan, threshold share, port registers, ECO room, scan shift, and
 four-state on the RTL.
 
 The ECO revision of the slice (r32, `make slice-eco-layout` on the r22
-slice) adds 57 cells and moves none; it has not been made again on
-r42. Its full sign-off is SIGNOFF OPEN
+slice) adds 57 cells and moves none. Its full sign-off is SIGNOFF OPEN
 with 26 checks passing, frozen and goals among them, and every pin that
-fails slew or clock slew is one that the base fails too. The top has not
-been signed off with the ECO slice.
+fails slew or clock slew is one that the base fails too. On r42, the
+signed-off base, the same patch does not route (r46): the router stalls
+at 173 to 182 violations around the match compare of `u_access`,
+incremental, on the same guides and on a fresh global route alike, with
+the new cells padded by up to four sites. The top has not been signed
+off with the ECO slice.
 
-The top's last sign-off is r44 (built at 714c108 on r42's views, routed
-clean): SIGNOFF FAIL with 24 checks passing, DRC, LVS, routing, IR drop,
-power, the bench, coverage, mutants and equivalence among them. Against
-r23 its setup miss fell from -32.5 ps to -24.7 ps at SS (4 endpoints, the
-LSU port's write data to a slice), its output miss from -100.4 ps to
--3.7 ps (`lsu_rsp_valid`), and its port skew misses from 358 registers to
-2, but hold misses by 31.4 ps at FF on 411 landing register inputs from
-the slices, clock slew reads 250.6 ps at 45 pins at TT, slew 1.835 ns on
-the fabric reset synchronizer's set pins, and four flops of the AHB read
-data crossing lost their names in synthesis, so the crossing check lists
-them as unlisted. The levels row is removed, since the slice is signed
-off. signoff/pending carries r44's figures for every miss. A second
-sign-off of the same database with those rows, without `--record` (at
-4a1fc33), reads SIGNOFF OPEN: 26 checks pass, and crossings, slack,
-clocks and electrical stand open under their rows. The slew miss lies on
-the one tie-high net that synthesis leaves, which reached six reset
-synchronizers across the die, and not on the reset port's net as the row
-first said. Of the project's own checks on r44, the
-floorplan, threshold share and scan shift checks pass, and the port
-register check (LSU port spread 120.2 ps) and flat timing (-140.3 ps at
-SS, hold -63.6 ps at FF) fail (r44 record).
+The top's last sign-off is r45 (rebuilt from synthesis on r42's views,
+its flow at 0e6aae3, routed clean): its full `signoff run --record`
+reads SIGNOFF FAIL with 25 checks passing, and every item that fails is either a pending row
+that nothing fails under any more (setup, output setup, hold at TT and
+SS, the crossing row), or one of four misses: hold -0.5 ps at FF on one
+endpoint (`u_barriers.net_pending[3]`), slew up to 0.461 ns at 42 pins
+at SS (the scan enable of `u_lsu_port.lsu_rsp_rdata[141]`, then inputs
+on the slices' response outputs), clock slew 162.4 ps at TT at 43
+landing register clock pins, and port skew 67.8 ps at SS at one register
+(`u_lsu_response_reset_sync`). Setup (+15.2 ps at its worst corner)
+and output setup are met at every corner, the crossing check finds every
+crossing listed and fails only on its stale row, and DRC, LVS, routing,
+IR drop, power and the rest pass (r45 record). Against r44: hold at the landing registers' inputs
+(411 endpoints at -31.4 ps) is met, since the global route stage puts
+delay cells at the loads of the slices' outputs; the 1.835 ns slew on the
+one tie-high net is gone, with a tie cell beside each load; the AHB
+crossing's four flops keep their names; clock slew fell from 250.6 to
+162.4 ps. signoff/pending now carries r45's figures (8f526a7), and
+`signoff run --only slack,electrical,clocks,crossings` with those rows
+reads SIGNOFF PARTIAL with no check failing outside its rows (r45
+record). Of the project's own checks on r45, the floorplan, threshold
+share (SLVT 1.8%) and scan shift checks pass; the port register check
+(LSU port 122.0 ps, ingress 86.8 ps of spread against 60 ps) and flat
+timing (setup -166.8 ps at SS on the slices' scan enable in the
+functional mode, which sign-off holds low; hold -0.5 ps at FF; two nets
+without parasitics) fail.
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -82,24 +90,24 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup -24.7 ps at SS inside the top (4 endpoints), -3.7 ps at SS on `lsu_rsp_valid`, hold -31.4 ps at FF (411 endpoints), -21.8 ps at TT (86) and -12.5 ps at SS (5); flat: setup -140.3 ps at SS, hold -63.6 ps at FF | sign-off of r44 and flat timing, 714c108 |
+| Core clock, top | 850 MHz at SS | sign-off: setup +15.2 ps at its worst corner, output setup met; hold -0.5 ps at FF (1 endpoint), met at TT and SS; flat: setup -166.8 ps at SS on the slices' scan enable (held low in sign-off), hold -0.5 ps at FF | sign-off of r45 and flat timing, 0e6aae3 |
 | Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 after 9 passes in 28.5 minutes; sign-off: routing and DRC pass (427 of 2,135 windows) | r44 |
+| Top routing | no overflow, no DRC | global route 0, router 0 in 31.6 minutes; sign-off: routing and DRC pass (427 of 2,135 windows) | r45 |
 | Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,459 synthesized (sign-off), 27,639 routed | r44 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,481 synthesized (sign-off), 28,786 routed | r45 |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 2.4% (r44), each after its ECO stage (own check) | r42, r44 |
-| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r44 (own checks) |
+| SLVT share | at most 32% | slice 2.1% (r42), top 1.8% (r45), each after its ECO stage (own check) | r42, r45 |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r45 (own checks) |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r44 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL in `--record` (24 checks pass; crossings, slack and levels fail, clocks and electrical open), and OPEN in the second run with the pending rows renewed to r44's figures and the levels row removed (26 checks pass; crossings, slack, clocks and electrical open) | slice r42 at 5d7f5dd; top r44 at 714c108 |
-| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; the top's ECO sign-off not run | r32, d1c52c2 |
+| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r45 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL in `--record` (25 checks pass; slack and crossings fail only on five pending rows with nothing left under them, and hold at FF, slew, clock slew and port skew stand open), and PARTIAL in `--only slack,electrical,clocks,crossings` with the rows renewed (crossings pass; slack, clocks and electrical open under their rows) | slice r42 at 5d7f5dd; top r45 at 0e6aae3 |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations, four trials); the top's ECO sign-off not run | r32, d1c52c2; r46 |
 
 ### RTL freeze
 
@@ -212,27 +220,34 @@ utilization:
   about twice their span in the crowded band along the spine's south
   edge, and the tree stage's calibration misses them (r31 record). In
   r44 the port's registers spread 56.8 ps at the tree stage and
-  120.2 ps on the routed database (own check).
+  120.2 ps on the routed database (own check), in r45 117.9 ps and
+  122.0 ps.
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The top's misses of r44 (signoff/pending and the r44 record): setup
-  on the LSU port's read slot select to the slices' write data, hold on
-  the landing registers' inputs from the slices' responses, clock slew
-  at TT, slew on the fabric reset's set pins, the four unnamed flops of
-  the AHB crossing, port skew at two registers, and the port register
-  and flat timing checks. The tree stage gives a branch that stays late
-  after its moves a line of clock buffers of its own; in r44 the LSU
-  port's registers spread 56.8 ps at the tree stage and 120.2 ps on the
+- The top's misses of r45 (signoff/pending and the r45 record): hold
+  -0.5 ps at FF on one endpoint, slew at 42 pins (the scan enable of the
+  LSU response registers, and inputs on the slices' response outputs,
+  whose models drive long wires), clock slew at 43 landing register
+  clock pins at TT, port skew at one register, and the port register
+  and flat timing checks. The tree stage's balance left the LSU port's
+  registers 117.9 ps apart in r45 (56.8 ps in r44), and 122.0 ps on the
   routed database.
-- The ECO layout (r32) was made on r22's slice. On r42 it gets to its
-  incremental route once a register that the flat slice merged into the
-  half select's copies maps to one of them (d1730d3), and the router
-  then stops on the SE pin of `g_lane[2].u_lane.u_bf16_low.subtract_a1`,
-  which has no access point (DRT-1231). A site of padding beside each new
-  cell and a fresh `pin_access` were each tried and did not change it.
-- Flat timing on r44 fails (setup -140.3 ps at SS on
-  `u_slice7/u_access.first_wdata[34]`, hold -37.3 ps at SS and -63.6 ps
-  at FF on ingress entry data, in both modes).
+- The slices' timing models carry no slew limit on their input pins, so
+  the top's repair does not bound the wires into them (r44: 588 ps at
+  `u_slice7/access_wdata[34]`). Two trials at the global route stage's
+  repair (the cells' limit on the whole design, a wire length bound) were
+  stopped too soon to judge (r45 record).
+- The ECO layout on r42 (r46): the router stalls at 173 to 182
+  violations around the match compare, which the patch's many-input
+  gates crowd; the SE pin of `g_lane[2].u_lane.u_bf16_low.subtract_a1`
+  loses its access point in every first route, and the stage routes that
+  net again (e1c1ba6). Incremental routing, a second route of every wire
+  on the same guides, one on a fresh global route, and padding of two and
+  four sites beside the new cells were tried.
+- Flat timing on r45 fails (setup -166.8 ps at SS on the slices' scan
+  enable in the functional mode, which times it within one cycle where
+  sign-off holds it low; hold -0.5 ps at FF; two nets without
+  parasitics).
 - The ECO revision's sign-off at the top. The slice's ECO layout (r32,
   `make slice-eco-layout` on a copy of the r22 slice) adds 57 cells and
   moves none, and its full sign-off is OPEN: every check passes but slew
@@ -242,7 +257,7 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose last sign-off (r44) fails. Neither
+  and has not been run on the top, whose last sign-off (r45) fails. Neither
   revision is released.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's

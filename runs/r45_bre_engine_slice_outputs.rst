@@ -78,9 +78,9 @@ Cells after global route                   27,639        28,786
 =========================================  ============  ============
 
 The balance left the LSU port's registers twice as far apart as in r44:
-the ``g_entry[1]`` gate took a line that did not bring it into its
-window (31.7 ps miss before and after), and its entry registers stayed
-early. The tree stage's worst path is ``lsu_req_wdata[255]`` into
+the ``g_entry[1]`` gate's branch, 22.0 ps late at its last register,
+took a line that left its window miss at 31.7 ps, and its earliest entry
+registers stayed about 60 ps ahead of the launch clock. The tree stage's worst path is ``lsu_req_wdata[255]`` into
 ``u_lsu_port.g_entry[1].wdata[255]``, clocked at 565.0 ps against the
 launch's 625.4 ps, with a hold buffer driving 30.6 fF on the way
 (-51.1 ps). The closed global route's worst is the same kind of path

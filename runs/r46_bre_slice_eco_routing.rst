@@ -46,8 +46,8 @@ square at 85 um by 15 um in r46a). They are shorts and end-of-line and
 spacing errors on M2 to M4, a quarter of them against the supply's vias.
 In r46c, 81 of the 178 lie over a new cell, most over the patch's
 OA222x2, OA211x2 and AO222x2 gates, and most of the rest over the scan
-flops beside them. The base's free sites in that area were 22% to 45%
-of each 5 um square, so the patch had sites to go to; what the router
+flops beside them. The base's free sites in that area were 16% to 46%
+of each 5 um square (fillers and decaps of r42's final database), so the patch had sites to go to; what the router
 cannot resolve is the pin access of the patch's many-input gates
 against their neighbours. The same patch on r22's slice (r30, r32)
 routed clean in seven passes.

@@ -728,7 +728,8 @@ for {set round 0} {$round < 6} {incr round} {
 # With two sites the routes still stalled at 178, incremental, on the
 # same guides and on a fresh global route alike; 81 of the violations lay
 # over a new cell, most over the OA222x2, OA211x2 and AO222x2 gates, and
-# most of the others over the scan flops beside them.
+# most of the others over the scan flops beside them. With four sites
+# (r46d) they stalled at 173, so the padding alone does not close it.
 set eco_cell_padding 4
 set added_cells [get_cells [lmap inst $added {$inst getName}]]
 set_placement_padding -instances $added_cells -left $eco_cell_padding -right $eco_cell_padding

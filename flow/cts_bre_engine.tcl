@@ -909,14 +909,57 @@ proc after_tree {} {
 # tree (clknet_3_7_0, clknet_3_0_0; 157.5 and 170.5 ps at SS on this
 # stage's estimate), and 43 landing registers on six leaves of their gated
 # trees, which read under 55 ps here and 80 to 100 ps at SS once routed.
-# Every clock net whose register or gate pins see more than
-# clock_split_slew at SS on the placement estimate gives those pins a copy
-# of its driver, beside them and fed from the driver's input, so that they
-# stay at the same depth of the tree on a shorter wire.
-set clock_split_slew 40.0
+# r45 gave every clock net whose register or gate pins saw more than
+# clock_split_slew here a copy of its driver for those pins; the level-3
+# nets were then met, and 43 landing pins still read up to 162.4 ps at TT.
+# Their leaves are routed on M2 to M4, not on the clock layers: the leaf of
+# u_lsu_port.g_landing[4].data[32] (a BUFx12 and 16 flops along 60 um of
+# one row) carried 45 um of M2, 44 um of M3 and 46 um of M4, 4.8 kohm in
+# r45's extraction, where this stage's estimate counts the leaf's Steiner
+# length on M5 (19 ohm/um). The slews are therefore judged here with the
+# clock wires at the lower layers' mean (clock_split_layers), and the slow
+# pins of a net are grouped so that no group spans more than
+# clock_split_span in either direction; each group gets a copy of the
+# driver at its centre, fed from the driver's input, so that its pins stay
+# at the same depth of the tree on a shorter wire.
+set clock_split_slew   40.0
+set clock_split_layers {M2 M3}
+set clock_split_span   20.0
+
+# Groups of pins, each within span um in x and y, taken in order of x
+proc split_groups {iterms span} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+  }
+  set groups {}
+  foreach point [lsort -real -index 0 $points] {
+    lassign $point x y iterm
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x0 x1 y0 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+        lset groups $i [list $nx0 $nx1 $ny0 $ny1 [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $x $y $y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 4}]
+}
 
 proc split_slow_clock_loads {} {
-  global block clock_split_slew
+  global block clock_split_slew clock_split_layers clock_split_span clock_rc_layer
+  set_wire_rc -clock -layers $clock_split_layers
+  estimate_parasitics -placement
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -954,31 +997,35 @@ proc split_slow_clock_loads {} {
     if {![llength $slow]} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $slow {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    foreach group [split_groups $slow $clock_split_span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name clkbuf_split_$count
+      set copy [odb::dbInst_create $block $master $name]
+      $copy setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+      $copy setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $out
+      foreach iterm $group {
+        $iterm connect $out
+      }
+      puts [format "split_slow_clock_loads: %s takes %d pins of %s" $name [llength $group] [$net getName]]
+      incr count
     }
-    set name clkbuf_split_$count
-    set copy [odb::dbInst_create $block $master $name]
-    $copy setLocation [expr {int($sum_x / [llength $slow])}] [expr {int($sum_y / [llength $slow])}]
-    $copy setPlacementStatus PLACED
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    [$copy findITerm A] connect $source
-    [$copy findITerm Y] connect $out
-    foreach iterm $slow {
-      $iterm connect $out
-    }
-    puts [format "split_slow_clock_loads: %s takes %d pins of %s, up to %.1f ps" $name [llength $slow] [$net getName] $worst]
-    incr count
+    puts [format "split_slow_clock_loads: %s had %d pins over, up to %.1f ps" [$net getName] [llength $slow] $worst]
     incr pins [llength $slow]
   }
   global_connect
+  set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
-  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps"
+  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers"
 }
 
 # The slices' scan outputs cross the spine to the scan ports on the west

@@ -229,6 +229,7 @@ proc groute_after_hold {} {
   puts "groute: closing the incremental route at [clock format [clock seconds] -format %T]"
   global_route -end_incremental
   puts "groute: route closed at [clock format [clock seconds] -format %T]"
+  set ::groute_route_closed 1
   estimate_parasitics -global_routing
   puts "groute: slew violations on the closed route: [sta::max_slew_violation_count]"
   puts "groute: capacitance violations on the closed route: [sta::max_capacitance_violation_count]"
@@ -237,6 +238,25 @@ proc groute_after_hold {} {
   # closing one that is not open crashed the router (signal 11 in
   # endIncremental, r31), so an empty one is opened for it.
   global_route -start_incremental
+}
+
+# After the route has closed, the stage (groute.tcl) repairs slew and
+# capacitance once more on the routes as they stand. At the top that repair
+# ran without a margin: in r45 it found 27 slew violations and buffered
+# them, and sign-off still read 42 pins over 0.32 ns at SS, up to 0.461 ns:
+# the inputs of the delay cells at the slices' outputs and of the landing
+# registers, 140 um of routed wire (40.6 fF) from a slice's output pin,
+# and the SE pin of u_lsu_port.lsu_rsp_rdata[141], 100 um from its
+# scan enable buffer. That last repair now takes the same margin as the one
+# ahead of the hold repair.
+if {[info commands repair_design] ne "" && [info commands resizer_repair_design] eq ""} {
+  rename repair_design resizer_repair_design
+  proc repair_design {args} {
+    if {[info exists ::groute_route_closed] && [string match *groute.tcl [info script]]} {
+      lappend args -slew_margin $::groute_design_margin -cap_margin $::groute_design_margin
+    }
+    uplevel 1 [list resizer_repair_design {*}$args]
+  }
 }
 
 # ----------------------------------------------------------------------------

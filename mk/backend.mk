@@ -42,6 +42,9 @@ build/%/final.hash: build/%/eco.odb flow/final.tcl $(SESSION) FORCE
 # act in that stage alone.
 build/bre_engine/groute.hash: flow/groute_bre_engine.tcl
 
+# and its hold swaps of the ECO stage, which act in that stage alone.
+build/bre_engine/eco.hash: flow/eco_bre_engine.tcl
+
 # The top streams the routed slice into its own GDS.
 build/bre_engine/final.hash: build/bre_slice/final/bre_slice.gds
 

@@ -350,12 +350,17 @@ if {[info commands repair_timing] ne "" && [info commands resizer_repair_timing]
     if {"-hold" in $args && $groute} {
       uplevel 1 groute_after_hold
     }
+    if {"-setup" in $args && [string match *eco.tcl [info script]]} {
+      uplevel 1 eco_path_hold_swaps
+    }
   }
 }
 
 # Further options of repair on global routes, kept apart so that they
 # change the global route stage alone
 source flow/groute_bre_engine.tcl
+# Hold swaps of the ECO stage along whole paths, kept apart likewise
+source flow/eco_bre_engine.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

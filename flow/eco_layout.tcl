@@ -719,6 +719,104 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# On r42 the patch did not route wherever it stood among the match
+# compare's rows (r46, four trials: 173 to 182 violations, incremental,
+# on the same guides and on a fresh global route alike). The base's cells
+# fill 61% to 95% of each 5 um square from 65 to 95 um by 10 to 20 um
+# there, and 47% to 58% of the squares 5 to 10 um to the north. Each new
+# cell therefore goes from its centre to the nearest square within
+# eco_reach whose cells, the patch's own included, fill less than
+# eco_square_fill of it, and to the emptiest square within reach where
+# none does.
+set eco_square      5.0
+set eco_reach       20.0
+set eco_square_fill 0.55
+
+proc box_area {box} {
+  expr {[ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+proc square_fill_map {skip} {
+  global eco_square
+  set block [ord::get_db_block]
+  set fill [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst in $skip || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    # A macro's squares, and those that touch it, read as full.
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set i0 [expr {int(([ord::dbu_to_microns [$box xMin]] - 1.0) / $eco_square)}]
+      set i1 [expr {int(([ord::dbu_to_microns [$box xMax]] + 1.0) / $eco_square)}]
+      set j0 [expr {int(([ord::dbu_to_microns [$box yMin]] - 1.0) / $eco_square)}]
+      set j1 [expr {int(([ord::dbu_to_microns [$box yMax]] + 1.0) / $eco_square)}]
+      for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+          dict set fill [list $i $j] [expr {2.0 * $eco_square * $eco_square}]
+        }
+      }
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set key [list [expr {int([ord::dbu_to_microns $x] / $eco_square)}] [expr {int([ord::dbu_to_microns $y] / $eco_square)}]]
+    set used [expr {[dict exists $fill $key] ? [dict get $fill $key] : 0.0}]
+    dict set fill $key [expr {$used + [box_area $box]}]
+  }
+  return $fill
+}
+
+set square_fill [square_fill_map $added]
+set core [$block getCoreArea]
+set square_area [expr {$eco_square * $eco_square}]
+set columns [expr {int([ord::dbu_to_microns [$core xMax]] / $eco_square)}]
+set rows    [expr {int([ord::dbu_to_microns [$core yMax]] / $eco_square)}]
+set moved_far 0
+foreach inst $added {
+  set box [$inst getBBox]
+  set cx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set cy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set area [box_area $box]
+  set width  [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]
+  set height [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
+  set best {}
+  set best_score 1e9
+  set reach [expr {int(ceil($eco_reach / $eco_square))}]
+  set ci [expr {int($cx / $eco_square)}]
+  set cj [expr {int($cy / $eco_square)}]
+  for {set i [expr {max(0, $ci - $reach)}]} {$i <= min($columns - 1, $ci + $reach)} {incr i} {
+    for {set j [expr {max(0, $cj - $reach)}]} {$j <= min($rows - 1, $cj + $reach)} {incr j} {
+      set sx [expr {($i + 0.5) * $eco_square}]
+      set sy [expr {($j + 0.5) * $eco_square}]
+      set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+      if {$distance > $eco_reach} {
+        continue
+      }
+      set key [list $i $j]
+      set used [expr {([dict exists $square_fill $key] ? [dict get $square_fill $key] : 0.0) + $area}]
+      set share [expr {$used / $square_area}]
+      set score [expr {$share < $eco_square_fill ? $distance : 1000.0 + 100.0 * $share + $distance}]
+      if {$score < $best_score} {
+        set best_score $score
+        set best [list $i $j $sx $sy]
+      }
+    }
+  }
+  if {![llength $best]} {
+    continue
+  }
+  lassign $best i j sx sy
+  set used [expr {[dict exists $square_fill [list $i $j]] ? [dict get $square_fill [list $i $j]] : 0.0}]
+  dict set square_fill [list $i $j] [expr {$used + $area}]
+  if {abs($sx - $cx) + abs($sy - $cy) > $eco_square} {
+    incr moved_far
+  }
+  $inst setLocation [ord::microns_to_dbu [expr {$sx - $width / 2.0}]] [ord::microns_to_dbu [expr {$sy - $height / 2.0}]]
+}
+puts "eco: $moved_far of [llength $added] new cells placed more than $eco_square um from their centres, in squares under $eco_square_fill filled"
+
 # On r42 the centres drew 35 of the 57 new cells into the XNOR rows of the
 # match compare, 84 to 90 um by 14 to 19 um, whose free sites they then
 # filled: the router stalled at 182 violations, 55 of them in one 5 um

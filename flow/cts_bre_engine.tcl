@@ -1022,10 +1022,38 @@ proc split_slow_clock_loads {} {
     puts [format "split_slow_clock_loads: %s had %d pins over, up to %.1f ps" [$net getName] [llength $slow] $worst]
     incr pins [llength $slow]
   }
+  # A driver whose pins all went to copies drives nothing, and a buffer
+  # whose only load was such a driver follows it. r45 kept two (the leaf
+  # buffer of u_lsu_port.g_landing[7] and a wire-length buffer ahead of
+  # slice_reset_n), which flat timing reported as nets without parasitics.
+  set removed 0
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads [llength [$out getBTerms]]
+      foreach iterm [$out getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$loads} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set changed 1
+    }
+  }
   global_connect
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
-  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers"
+  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers, $removed buffers left without loads removed"
 }
 
 # The slices' scan outputs cross the spine to the scan ports on the west

@@ -894,6 +894,7 @@ proc after_tree {} {
   }
 
   scan_out_lines
+  scan_enable_tree
   estimate_parasitics -placement
 
   # Every other long wire of the top gets repeaters here.
@@ -1054,6 +1055,128 @@ proc split_slow_clock_loads {} {
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
   puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers, $removed buffers left without loads removed"
+}
+
+# The scan enable
+# Flat timing of r45 read -166.8 ps at SS on the scan enable against its
+# 5 ns bound: placement's repair had hung the top's thousands of SE pins on
+# one chain of 45 buffers, each driving about 28 pins and the next buffer
+# (3.4 ns from the port's buffer to the last slice pin), and the slices'
+# own chain took 1.4 ns more. At the top, every buffer behind the port's
+# buffer is taken off here, and the pins get a tree: groups of at most
+# scan_tree_fanout pins spanning at most scan_tree_span um, each behind a
+# buffer at its centre, then groups of those buffers over twice the span,
+# up to the port's buffer. The long wires between levels get repeaters
+# from the repair that follows.
+set scan_tree_master BUFx12f_ASAP7_75t_R
+set scan_tree_fanout 24
+set scan_tree_span   30.0
+
+proc scan_tree_groups {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && $dx <= $span && $dy <= $span} {
+    return [list $items]
+  }
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_tree_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [scan_tree_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc scan_enable_tree {} {
+  global block scan_tree_master scan_tree_fanout scan_tree_span
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    error "scan_enable_tree: no scan_en port"
+  }
+  # The port's own buffer stays, as the root of the tree.
+  set port_net [$port getNet]
+  set root_buffer NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  if {$root_buffer eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    error "scan_enable_tree: scan_en has no port buffer of its own"
+  }
+  set root [[$root_buffer findITerm Y] getNet]
+
+  # Buffers behind the root, and the pins that they reach
+  set buffers {}
+  set pins {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] && $net ne $root} {
+      error "scan_enable_tree: [$net getName] reaches a port"
+    }
+  }
+
+  set master [[ord::get_db] findMaster $scan_tree_master]
+  set items {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+  }
+  set span $scan_tree_span
+  set count 0
+  set levels 0
+  while {[llength $items] > $scan_tree_fanout} {
+    set next {}
+    foreach group [scan_tree_groups $items $scan_tree_fanout $span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set buffer [odb::dbInst_create $block $master scan_en_tree_$count]
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block scan_en_tree_net_$count]
+      [$buffer findITerm Y] connect $net
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    set items $next
+    set span [expr {2.0 * $span}]
+    incr levels
+  }
+  foreach item $items {
+    [lindex $item 2] connect $root
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  global_connect
+  puts "scan_enable_tree: [llength $pins] pins on $count buffers in $levels levels, [llength $buffers] buffers taken off"
 }
 
 # The slices' scan outputs cross the spine to the scan ports on the west

@@ -759,8 +759,8 @@ proc square_fill_map {skip} {
       continue
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set key [list [expr {int([ord::dbu_to_microns $x] / $eco_square)}] [expr {int([ord::dbu_to_microns $y] / $eco_square)}]]
     set used [expr {[dict exists $fill $key] ? [dict get $fill $key] : 0.0}]
     dict set fill $key [expr {$used + [box_area $box]}]

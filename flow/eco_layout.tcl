@@ -726,11 +726,16 @@ for {set round 0} {$round < 6} {incr round} {
 # there, and 47% to 58% of the squares 5 to 10 um to the north. Each new
 # cell therefore goes from its centre to the nearest square within
 # eco_reach whose cells, the patch's own included, fill less than
-# eco_square_fill of it, and to the emptiest square within reach where
-# none does.
-set eco_square      5.0
-set eco_reach       20.0
-set eco_square_fill 0.55
+# eco_square_fill of it and that holds fewer than eco_square_cells of the
+# patch's cells, and to the emptiest square within reach where none does.
+# With no bound on the patch's cells in a square (r48a), 48 of the 57 went
+# into the few squares under 55% at 80 to 90 um by 20 to 30 um; the
+# incremental route stalled at 407 violations, 186 of them in that 10 um
+# square, and a fresh global route of the whole block overflowed.
+set eco_square       5.0
+set eco_reach        20.0
+set eco_square_fill  0.60
+set eco_square_cells 2
 
 proc box_area {box} {
   expr {[ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}
@@ -769,6 +774,7 @@ proc square_fill_map {skip} {
 }
 
 set square_fill [square_fill_map $added]
+set square_cells [dict create]
 set core [$block getCoreArea]
 set square_area [expr {$eco_square * $eco_square}]
 set columns [expr {int([ord::dbu_to_microns [$core xMax]] / $eco_square)}]
@@ -797,7 +803,8 @@ foreach inst $added {
       set key [list $i $j]
       set used [expr {([dict exists $square_fill $key] ? [dict get $square_fill $key] : 0.0) + $area}]
       set share [expr {$used / $square_area}]
-      set score [expr {$share < $eco_square_fill ? $distance : 1000.0 + 100.0 * $share + $distance}]
+      set taken [expr {[dict exists $square_cells $key] ? [dict get $square_cells $key] : 0}]
+      set score [expr {$share < $eco_square_fill && $taken < $eco_square_cells ? $distance : 1000.0 + 100.0 * $share + 10.0 * $taken + $distance}]
       if {$score < $best_score} {
         set best_score $score
         set best [list $i $j $sx $sy]
@@ -810,12 +817,13 @@ foreach inst $added {
   lassign $best i j sx sy
   set used [expr {[dict exists $square_fill [list $i $j]] ? [dict get $square_fill [list $i $j]] : 0.0}]
   dict set square_fill [list $i $j] [expr {$used + $area}]
+  dict incr square_cells [list $i $j]
   if {abs($sx - $cx) + abs($sy - $cy) > $eco_square} {
     incr moved_far
   }
   $inst setLocation [ord::microns_to_dbu [expr {$sx - $width / 2.0}]] [ord::microns_to_dbu [expr {$sy - $height / 2.0}]]
 }
-puts "eco: $moved_far of [llength $added] new cells placed more than $eco_square um from their centres, in squares under $eco_square_fill filled"
+puts "eco: $moved_far of [llength $added] new cells placed more than $eco_square um from their centres, in squares under $eco_square_fill filled with fewer than $eco_square_cells of them"
 
 # On r42 the centres drew 35 of the 57 new cells into the XNOR rows of the
 # match compare, 84 to 90 um by 14 to 19 um, whose free sites they then

@@ -249,13 +249,30 @@ proc groute_after_hold {} {
 # and the SE pin of u_lsu_port.lsu_rsp_rdata[141], 100 um from its
 # scan enable buffer. That last repair now takes the same margin as the one
 # ahead of the hold repair.
+#
+# That repair's buffers came after the hold repair, and in r47 they left
+# hold at FF 25.7 ps short on the closed route, on scan inputs of the
+# landing registers fed from a landing register of another gated clock
+# (u_lsu_port.g_landing[6].data[48] to g_landing[4].data[223]), where the
+# hold repair had left +0.6 ps; routed, the ECO stage's threshold swaps
+# took it only to -15.4 ps. Hold is therefore repaired once more after
+# that repair, inside the same incremental route, with a margin of
+# groute_final_hold_margin for the routed wires.
+set groute_final_hold_margin 10.0
+
 if {[info commands repair_design] ne "" && [info commands resizer_repair_design] eq ""} {
   rename repair_design resizer_repair_design
   proc repair_design {args} {
-    if {[info exists ::groute_route_closed] && [string match *groute.tcl [info script]]} {
+    set closed [expr {[info exists ::groute_route_closed] && [string match *groute.tcl [info script]]}]
+    if {$closed} {
       lappend args -slew_margin $::groute_design_margin -cap_margin $::groute_design_margin
     }
     uplevel 1 [list resizer_repair_design {*}$args]
+    if {$closed} {
+      puts "groute: hold repaired again after the last slew repair at [clock format [clock seconds] -format %T]"
+      uplevel 1 [list hold_repair -hold -hold_margin $::groute_final_hold_margin -max_buffer_percent 60]
+      puts "groute: hold repair done at [clock format [clock seconds] -format %T]"
+    }
   }
 }
 

@@ -732,6 +732,13 @@ for {set round 0} {$round < 6} {incr round} {
 # into the few squares under 55% at 80 to 90 um by 20 to 30 um; the
 # incremental route stalled at 407 violations, 186 of them in that 10 um
 # square, and a fresh global route of the whole block overflowed.
+# With at most two in a square (r48b) the incremental route stalled at 369,
+# and a fresh global route overflowed again: away from the compare's rows
+# the patch's nets grow longer than the room along them. Both spreads came
+# out worse than the centres with padding (r46d: 173, and a fresh global
+# route without overflow), so the stage keeps the centres (eco_spread 0)
+# and the spread stays here for the record and for another base.
+set eco_spread       0
 set eco_square       5.0
 set eco_reach        20.0
 set eco_square_fill  0.60
@@ -775,12 +782,13 @@ proc square_fill_map {skip} {
 
 set square_fill [square_fill_map $added]
 set square_cells [dict create]
+set spread_cells [expr {$eco_spread ? $added : {}}]
 set core [$block getCoreArea]
 set square_area [expr {$eco_square * $eco_square}]
 set columns [expr {int([ord::dbu_to_microns [$core xMax]] / $eco_square)}]
 set rows    [expr {int([ord::dbu_to_microns [$core yMax]] / $eco_square)}]
 set moved_far 0
-foreach inst $added {
+foreach inst $spread_cells {
   set box [$inst getBBox]
   set cx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set cy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -823,7 +831,7 @@ foreach inst $added {
   }
   $inst setLocation [ord::microns_to_dbu [expr {$sx - $width / 2.0}]] [ord::microns_to_dbu [expr {$sy - $height / 2.0}]]
 }
-puts "eco: $moved_far of [llength $added] new cells placed more than $eco_square um from their centres, in squares under $eco_square_fill filled with fewer than $eco_square_cells of them"
+puts "eco: $moved_far of [llength $spread_cells] new cells placed more than $eco_square um from their centres, in squares under $eco_square_fill filled with fewer than $eco_square_cells of them"
 
 # On r42 the centres drew 35 of the 57 new cells into the XNOR rows of the
 # match compare, 84 to 90 um by 14 to 19 um, whose free sites they then

@@ -196,7 +196,7 @@ Each run that decided something has a record of its own:
 - r44_bre_engine_clock_lines.rst, the top's late branches on clock lines of their own, routed and signed off (r43, r44)
 - r45_bre_engine_slice_outputs.rst, the top with delay cells at the slices' outputs, tie cells at their loads and named crossing flops, routed and signed off
 - r46_bre_slice_eco_routing.rst, the ECO patch on the signed-off r42 slice, four routing trials (r46a to r46d)
-- r47_bre_engine_scan_tree.rst, the top with a scan enable tree, clock leaves split on the lower layers' estimate and hold swaps along whole paths, routed and signed off
+- r47_bre_engine_scan_tree.rst, the top with a scan enable tree, clock leaves split on the lower layers' estimate and hold swaps along whole paths, routed and signed off (r47, r47b), and a trial of the slice pins' slew judged at global route (r49)
 - r48_bre_slice_eco_spread.rst, the ECO patch on the r42 slice spread over emptier squares, two routing trials (r48a, r48b)
 
 The layout pictures in images/ are the place stage's own picture

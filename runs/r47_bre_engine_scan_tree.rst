@@ -145,3 +145,86 @@ The project's own checks on the same database:
   OR2x2 and an inverter, which the check reads as an OR2 and fails (it
   takes two-input AND, NAND and NOR gates); the same two cells stand in
   the synthesized netlist.
+
+5 r47b: hold repaired again after the last slew repair
+======================================================
+
+r47b starts from r47's tree stage database and runs the global route
+stage onward at 9115551, at 6 threads (``make engine-final THREADS=6``
+in a second checkout of the same commit, beside r47's sign-off). Its
+one change: the global route stage's last slew repair, which r47 had
+added after the hold repair, is followed by a second hold repair inside
+the same incremental route, at a margin of 10 ps. That repair found 97
+endpoints at -25.7 ps at FF and left +10.1 ps with 77 delay cells.
+
+=========================================  ============  ============
+Figure                                     r47           r47b
+=========================================  ============  ============
+Setup, global route (closed, SS)           -56.3 ps      -56.3 ps
+TNS, global route (closed)                 -1,306.5 ps   -1,388.6 ps
+Hold at FF, global route (closed)          -25.7 ps      +10.1 ps
+Cells after global route                   28,983        29,060
+Router                                     0 violations, 0 violations,
+                                           38.1 min (8)  41.8 min (6)
+Hold at FF, routed                         -25.1 ps      -3.4 ps
+After the ECO stage: setup at SS, hold FF  +5.7, -15.4   +8.9, -3.4
+=========================================  ============  ============
+
+``signoff run signoff/bre_engine.toml --record -j 8`` on r47b's final
+database, in that checkout, reads::
+
+  R47B_VERDICT
+
+==============================  =====================================  =====================================
+Item                            r47                                    r47b
+==============================  =====================================  =====================================
+Hold at FF                      -15.4 ps, 14 endpoints                 -3.4 ps, 1 endpoint
+                                                                       (``u_ahb_regs.u_cdc.done_rdata[1]``
+                                                                       to a landing register's scan input)
+Slew at SS                      up to 0.359 ns, 4 pins (1 at TT)       up to 0.364 ns, 11 pins (6 at TT, 6 at
+                                                                       FF)
+Clock slew at TT                177.6 ps, 25 pins                      165.4 ps, 27 pins
+Port skew at SS                 63.0 ps, 24 registers over             63.9 ps, 44 registers over
+                                                                       (62.5 ps, 25 at FF)
+==============================  =====================================  =====================================
+
+The second hold repair's delay cells cost slew: r47b's worst pin is
+``hold_block_output_666`` A (0.364 ns at SS), then
+``u_lsu_port.lsu_rsp_rdata[155]`` D, and at FF two B2 inputs of logic
+gates (``_14535_``, ``_15520_``, 0.333 ns). Own checks on r47b: floorplan,
+threshold share (SLVT 2.1% of 29,060 cells) and scan shift (66 chains)
+pass; port registers fail (LSU port 108.4 ps, ingress 83.3 ps, and
+``net_in_ready`` as in r47); flat timing fails with setup -105.6 ps at SS
+(TNS -24,467.8 ps) at the slices' inputs, hold -15.1 ps at SS
+(``u_ingress.g_entry[2].data[152]`` D) and -3.4 ps at FF, and every net
+with a load annotated. r47b is the top's last sign-off; signoff/pending
+carries its figures.
+
+6 r49: the cells' slew limit on every pin, judged at global route
+=================================================================
+
+A trial of the slices' input slew, on r47's tree stage database, in a
+third checkout of 9115551 with one change to the global route stage's
+slew repair ahead of the hold repair: ``set_max_transition 320
+[current_design]`` before it, so that the limit binds at the slices'
+input pins, which their models leave without one. ``make engine-groute
+THREADS=8``. The repair found 2,062 slew violations and inserted 2,832
+buffers on 1,945 nets, in 44 minutes (r45's two trials of the same
+limit had been stopped after 5 and 9). The closed route then read 88
+slew violations against r47b's 19, and after the stage's last repairs:
+
+=========================================  ============  ============
+Figure (global route, closed)              r47b          r49
+=========================================  ============  ============
+Setup at SS                                -56.3 ps      -63.0 ps
+TNS                                        -1,388.6 ps   -761.2 ps
+Hold at FF                                 +10.1 ps      +8.4 ps
+Cells                                      29,060        31,385
+=========================================  ============  ============
+
+The slices' input slew on r49's global routes was not measured, and the
+trial was not routed. It costs 2,325 cells against the specification's
+ceiling of 34,000 at the top, and the stage's run time grows by about
+half an hour. It was not adopted this session; the record keeps its
+figures for the choice between it and a slew limit written into the
+slice's views.

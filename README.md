@@ -32,38 +32,45 @@ The ECO revision of the slice (r32, `make slice-eco-layout` on the r22
 slice) adds 57 cells and moves none. Its full sign-off is SIGNOFF OPEN
 with 26 checks passing, frozen and goals among them, and every pin that
 fails slew or clock slew is one that the base fails too. On r42, the
-signed-off base, the same patch does not route (r46): the router stalls
-at 173 to 182 violations around the match compare of `u_access`,
-incremental, on the same guides and on a fresh global route alike, with
-the new cells padded by up to four sites. The top has not been signed
-off with the ECO slice.
+signed-off base, the same patch does not route. With the new cells at
+the centres of their pins (r46) the router stalls at 173 to 182
+violations around the match compare of `u_access`, incremental, on the
+same guides and on a fresh global route alike, with the new cells padded
+by up to four sites. Spread over emptier 5 um squares (r48a, r48b) the
+patch stalled at 407 and 369 violations, and a fresh global route of
+the whole block overflowed. The r42 base has free sites beside the
+compare but no routing room there, so the stage keeps the centres
+(cf114a4), and the ECO waits on a smaller patch or a base with room kept
+beside `u_access`. The top has not been signed off with the ECO slice.
 
-The top's last sign-off is r45 (rebuilt from synthesis on r42's views,
-its flow at 0e6aae3, routed clean): its full `signoff run --record`
-reads SIGNOFF FAIL with 25 checks passing, and every item that fails is either a pending row
-that nothing fails under any more (setup, output setup, hold at TT and
-SS, the crossing row), or one of four misses: hold -0.5 ps at FF on one
-endpoint (`u_barriers.net_pending[3]`), slew up to 0.461 ns at 42 pins
-at SS (the scan enable of `u_lsu_port.lsu_rsp_rdata[141]`, then inputs
-on the slices' response outputs), clock slew 162.4 ps at TT at 43
-landing register clock pins, and port skew 67.8 ps at SS at one register
-(`u_lsu_response_reset_sync`). Setup (+15.2 ps at its worst corner)
-and output setup are met at every corner, the crossing check finds every
-crossing listed and fails only on its stale row, and DRC, LVS, routing,
-IR drop, power and the rest pass (r45 record). Against r44: hold at the landing registers' inputs
-(411 endpoints at -31.4 ps) is met, since the global route stage puts
-delay cells at the loads of the slices' outputs; the 1.835 ns slew on the
-one tie-high net is gone, with a tie cell beside each load; the AHB
-crossing's four flops keep their names; clock slew fell from 250.6 to
-162.4 ps. signoff/pending now carries r45's figures (8f526a7), and
-`signoff run --only slack,electrical,clocks,crossings` with those rows
-reads SIGNOFF PARTIAL with no check failing outside its rows (r45
-record). Of the project's own checks on r45, the floorplan, threshold
-share (SLVT 1.8%) and scan shift checks pass; the port register check
-(LSU port 122.0 ps, ingress 86.8 ps of spread against 60 ps) and flat
-timing (setup -166.8 ps at SS on the slices' scan enable in the
-functional mode, which sign-off holds low; hold -0.5 ps at FF; two nets
-without parasitics) fail.
+The top's last sign-off is r47b (r47's tree stage, its global route
+stage onward at 9115551 and 6 threads, on r42's views, routed clean):
+its full `signoff run --record` reads SIGNOFF OPEN with 26 checks
+passing, and what stays open is under signoff/pending: hold -3.4 ps at
+FF on one scan input (`u_lsu_port.g_landing[0].data[128]`, fed from the
+AHB crossing), slew up to 0.364 ns at 11 pins at SS (inputs on the
+slices' response outputs), clock slew 165.4 ps at TT at 27 landing
+register clock pins, and port skew 63.9 ps at SS with 44 of the 1,952
+port registers over. Setup is met at every corner (+8.9 ps in the ECO
+stage's view), and DRC, LVS, routing, crossings, IR drop, power and the
+rest pass (r47 record). r47, built the same way to the routed stage at
+8 threads, read SIGNOFF OPEN with 26 checks passing too; its last slew
+repair came after the hold repair and left hold at -15.4 ps at FF on 14
+scan inputs, which r47b's second hold repair took to one endpoint at
+-3.4 ps, for slew at 11 pins where r47 had 4. Against r45: the scan
+enable's pins hang on a tree of 443 buffers in place of placement's
+chain of 45, the two nets without parasitics are gone, slew fell from
+42 pins to 4 (r47) and 11 (r47b), and clock slew from 43 pins to 25 and
+27, though the worst landing leaf is still missed. Of the project's own
+checks on r47b, floorplan, threshold share (SLVT 2.1%) and scan shift
+pass; port registers fail (LSU port 108.4 ps, ingress 83.3 ps of spread
+against 60 ps, and `net_in_ready` read as an OR2 where the check takes
+AND, NAND and NOR), and so does flat timing: setup -105.6 ps at SS at
+the slices' inputs, whose wires the slices' models leave without a slew
+limit (1,776 of 4,496 slice input pins over 0.3 ns on r47), and hold
+-15.1 ps at SS and -3.4 ps at FF. A trial with the cells' slew limit on
+every pin at the global route stage's repair (r49) took 44 minutes and
+2,832 buffers for 2,062 violations (r47 record).
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -90,24 +97,24 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup +15.2 ps at its worst corner, output setup met; hold -0.5 ps at FF (1 endpoint), met at TT and SS; flat: setup -166.8 ps at SS on the slices' scan enable (held low in sign-off), hold -0.5 ps at FF | sign-off of r45 and flat timing, 0e6aae3 |
+| Core clock, top | 850 MHz at SS | sign-off: setup +8.9 ps at its worst corner, output setup met; hold -3.4 ps at FF (1 endpoint, a scan input), met at TT and SS; flat: setup -105.6 ps at SS at the slices' inputs, hold -15.1 ps at SS and -3.4 ps at FF | sign-off of r47b and flat timing, 9115551 |
 | Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 in 31.6 minutes; sign-off: routing and DRC pass (427 of 2,135 windows) | r45 |
+| Top routing | no overflow, no DRC | global route 0, router 0 in 41.8 minutes at 6 threads; sign-off: routing and DRC pass | r47b |
 | Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off at 9d44516 and bench at a031235 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,481 synthesized (sign-off), 28,786 routed | r45 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,481 synthesized (sign-off), 29,060 routed | r47b |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 1.8% (r45), each after its ECO stage (own check) | r42, r45 |
-| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r45 (own checks) |
+| SLVT share | at most 32% | slice 2.1% (r42), top 2.1% (r47b), each after its ECO stage (own check) | r42, r47b |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r47b (own checks) |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r45 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top FAIL in `--record` (25 checks pass; slack and crossings fail only on five pending rows with nothing left under them, and hold at FF, slew, clock slew and port skew stand open), and PARTIAL in `--only slack,electrical,clocks,crossings` with the rows renewed (crossings pass; slack, clocks and electrical open under their rows) | slice r42 at 5d7f5dd; top r45 at 0e6aae3 |
-| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations, four trials); the top's ECO sign-off not run | r32, d1c52c2; r46 |
+| Power, top | (no limit) | POWER_R47B mW at the workload | sign-off of r47b |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top OPEN in `--record` (26 checks pass; hold at FF, slew, clock slew and port skew stand open under their pending rows) | slice r42 at 5d7f5dd; top r47b at 9115551 |
+| ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
 ### RTL freeze
 
@@ -221,33 +228,37 @@ utilization:
   edge, and the tree stage's calibration misses them (r31 record). In
   r44 the port's registers spread 56.8 ps at the tree stage and
   120.2 ps on the routed database (own check), in r45 117.9 ps and
-  122.0 ps.
+  122.0 ps, in r47b 117.9 ps and 108.4 ps.
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The top's misses of r45 (signoff/pending and the r45 record): hold
-  -0.5 ps at FF on one endpoint, slew at 42 pins (the scan enable of the
-  LSU response registers, and inputs on the slices' response outputs,
-  whose models drive long wires), clock slew at 43 landing register
-  clock pins at TT, port skew at one register, and the port register
-  and flat timing checks. The tree stage's balance left the LSU port's
-  registers 117.9 ps apart in r45 (56.8 ps in r44), and 122.0 ps on the
-  routed database.
+- The top's misses of r47b (signoff/pending and the r47 record): hold
+  -3.4 ps at FF on one scan input, slew at 11 pins at SS on the slices'
+  response outputs, clock slew at 27 landing register clock pins at TT,
+  port skew with 44 of the port registers over at SS, and the port
+  register and flat timing checks. The landing leaves are routed on M2 to
+  M4 at about twice their sinks' span, which the tree stage's estimate
+  does not see even on the lower layers' resistance (the worst leaf,
+  `clknet_leaf_4` of `g_landing[4]`, read under 40 ps there). The tree
+  stage's balance left the LSU port's registers 117.9 ps apart (56.8 ps
+  in r44), and 108.4 ps on the routed database.
 - The slices' timing models carry no slew limit on their input pins, so
-  the top's repair does not bound the wires into them (r44: 588 ps at
-  `u_slice7/access_wdata[34]`). Two trials at the global route stage's
-  repair (the cells' limit on the whole design, a wire length bound) were
-  stopped too soon to judge (r45 record).
-- The ECO layout on r42 (r46): the router stalls at 173 to 182
-  violations around the match compare, which the patch's many-input
-  gates crowd; the SE pin of `g_lane[2].u_lane.u_bf16_low.subtract_a1`
-  loses its access point in every first route, and the stage routes that
-  net again (e1c1ba6). Incremental routing, a second route of every wire
-  on the same guides, one on a fresh global route, and padding of two and
-  four sites beside the new cells were tried.
-- Flat timing on r45 fails (setup -166.8 ps at SS on the slices' scan
-  enable in the functional mode, which times it within one cycle where
-  sign-off holds it low; hold -0.5 ps at FF; two nets without
-  parasitics).
+  the top's repair does not bound the wires into them: on r47, 1,776 of
+  the 4,496 slice input pins read over 0.3 ns at SS, up to 0.860 ns, and
+  flat timing misses setup by 105.6 ps there. With the cells' limit set
+  on every pin, the global route stage's repair took 44 minutes and
+  2,832 buffers (r49, a trial on r47's tree, not adopted); writing the
+  limit into the slice's views is the other way, and rebuilds the top.
+- `net_in_ready` is driven by an OR2x2 and an inverter (a NOR), both in
+  the synthesized netlist; the port register check takes two-input AND,
+  NAND and NOR gates, reads the OR2, and fails.
+- The ECO layout on r42 (r46, r48): the router stalls at 173 to 182
+  violations with the patch's cells at their centres, around the match
+  compare, and spreading them over emptier squares did worse (407 and
+  369, and a fresh global route overflowed). The SE pin of
+  `g_lane[2].u_lane.u_bf16_low.subtract_a1` loses its access point in
+  every first route, and the stage routes that net again (e1c1ba6). The
+  base has free sites beside the compare but no routing room; a smaller
+  patch or a base with room kept beside `u_access` is what remains.
 - The ECO revision's sign-off at the top. The slice's ECO layout (r32,
   `make slice-eco-layout` on a copy of the r22 slice) adds 57 cells and
   moves none, and its full sign-off is OPEN: every check passes but slew
@@ -257,7 +268,7 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose last sign-off (r45) fails. Neither
+  and has not been run on the top, whose last sign-off (r47b) is OPEN. Neither
   revision is released.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's

@@ -171,9 +171,16 @@ After the ECO stage: setup at SS, hold FF  +5.7, -15.4   +8.9, -3.4
 =========================================  ============  ============
 
 ``signoff run signoff/bre_engine.toml --record -j 8`` on r47b's final
-database, in that checkout, reads::
+database, copied into the project's own build folder (51 minutes; its
+figures are in runs/signoff.csv), reads::
 
-  R47B_VERDICT
+  SIGNOFF OPEN bre_engine (not signed off): 26 passed; open: slack, clocks, electrical
+
+Setup is met at every corner (+8.9 ps at the worst), DRC, LVS and
+routing pass, and power is 276.1 mW at the workload. A first run in the
+second checkout failed ``levels`` and read 12.5 mW of power, because
+that checkout's build folder held no sign-off of the slice; its
+figures were not kept.
 
 ==============================  =====================================  =====================================
 Item                            r47                                    r47b

@@ -112,7 +112,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r47b (own checks) |
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | POWER_R47B mW at the workload | sign-off of r47b |
+| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r47b |
 | Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top OPEN in `--record` (26 checks pass; hold at FF, slew, clock slew and port skew stand open under their pending rows) | slice r42 at 5d7f5dd; top r47b at 9115551 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
@@ -323,7 +323,9 @@ minutes on three cores.
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
 Thread count is set by `THREADS` (default 8), and results are repeatable at a
-fixed count. Build output goes to build/.
+fixed count. r47b, the top of the table, was built at 8 threads up to its
+tree stage and at 6 from the global route stage on, so a build at 8
+threads throughout routes it differently. Build output goes to build/.
 
 ## Layout
 

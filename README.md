@@ -51,10 +51,9 @@ FF on one scan input (`u_lsu_port.g_landing[0].data[128]`, fed from the
 AHB crossing), slew up to 0.364 ns at 11 pins at SS (inputs on the
 slices' response outputs), clock slew 165.4 ps at TT at 27 landing
 register clock pins, and port skew 63.9 ps at SS with 44 of the 1,952
-port registers over. Setup is met at every corner (+8.9 ps in the ECO
-stage's view), and DRC, LVS, routing, crossings, IR drop, power and the
-rest pass (r47 record). r47, built the same way to the routed stage at
-8 threads, read SIGNOFF OPEN with 26 checks passing too; its last slew
+port registers over. Setup is met at every corner (+8.9 ps at the worst), and DRC, LVS, routing, crossings, IR drop, power and the
+rest pass (r47 record). r47, the same flow without the second hold
+repair, built at 8 threads, read SIGNOFF OPEN with 26 checks passing too; its last slew
 repair came after the hold repair and left hold at -15.4 ps at FF on 14
 scan inputs, which r47b's second hold repair took to one endpoint at
 -3.4 ps, for slew at 11 pins where r47 had 4. Against r45: the scan

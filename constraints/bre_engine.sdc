@@ -149,9 +149,10 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# Both resets assert asynchronously, and the core reset also forces the
-# ready ports and the four event valids low through the port synchronizer's
-# clear, so their arrival has no relation to either clock. They are timed from the pin
+# Both resets assert asynchronously, and each also forces ready ports low
+# through a port synchronizer's clear (the core reset the core ports' readies
+# and the four event valids, the fabric reset ahb_hreadyout), so their
+# arrival has no relation to either clock. They are timed from the pin
 # and bounded below, where a clocked budget would count the output delay of
 # the ready ports twice.
 set resets [get_ports {core_rst_n fabric_rst_n}]

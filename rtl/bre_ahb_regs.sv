@@ -10,6 +10,7 @@ module bre_ahb_regs
   input  logic                                fabric_clk,
   input  logic                                fabric_reset_n,
   input  logic                                fabric_core_reset_n,
+  input  logic                                port_open,
 
   // AHB-Lite slave
   input  logic                                ahb_hsel,
@@ -139,11 +140,13 @@ module bre_ahb_regs
     end
   end
 
-  // The bus waits while the slave is in reset, so that a master already out
-  // of reset cannot start a transfer that the slave would not see. Holding
-  // it high in reset, as AHB-Lite prefers, would need a path from
-  // fabric_rst_n to the port, which the port budget leaves no time for.
-  assign ahb_hreadyout = ready;
+  // The bus waits while the slave is in reset. port_open falls with
+  // fabric_rst_n, so a reset pulse that spans no edge of fabric_clk still
+  // holds the next address phase off until the slave can take it; the
+  // registered ready alone would stay high through such a pulse. AHB-Lite
+  // prefers HREADYOUT high in reset, which would need a path from
+  // fabric_rst_n to the port that the port budget leaves no time for.
+  assign ahb_hreadyout = ready & port_open;
 
   always_ff @(posedge fabric_clk) begin
     if (state == IDLE) begin

@@ -75,7 +75,8 @@ module bre_cdc #(
     end
   end
 
-  // Held stable from the rise of the request to the fall of the acknowledge
+  // Held stable from the rise of the request to the fall of the acknowledge,
+  // which a core reset does not bring forward
   always_ff @(posedge fabric_clk) begin
     if (start) begin
       core_index <= launch_index;
@@ -101,9 +102,13 @@ module bre_cdc #(
   assign request_seen = request_synced & core_reset_n;
   assign core_access  = request_seen & ~acknowledge;
 
+  // A core reset keeps an acknowledge up until the request that it answers
+  // has fallen. Cleared at once, it would let the core take that request,
+  // still high in its synchronizer after the reset, as a new one, perform
+  // it again and answer the fabric's next request with its data.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_synced;
     end else begin
       acknowledge <= request_seen;
     end

@@ -87,6 +87,17 @@ module bre_engine
     .synced_rst_n (fabric_core_reset_n)
   );
 
+  // Closes the register port's ready as fabric_rst_n falls, placed beside
+  // that pin like the core ports' synchronizers below
+  logic ahb_port_open;
+
+  bre_reset_sync u_ahb_port_reset_sync (
+    .clk          (fabric_clk),
+    .rst_n        (fabric_rst_n),
+    .test_mode    (test_mode),
+    .synced_rst_n (ahb_port_open)
+  );
+
   // The synchronizer output can fall anywhere in the cycle, so no flop takes
   // it as a reset. Two more flops give top_reset_n, which every top flop and
   // clock gate enable uses, so all of them are cleared at the same edge.
@@ -588,6 +599,7 @@ module bre_engine
     .fabric_clk          (fabric_clk),
     .fabric_reset_n      (fabric_reset_n),
     .fabric_core_reset_n (fabric_core_reset_n),
+    .port_open           (ahb_port_open),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),

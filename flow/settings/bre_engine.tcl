@@ -84,6 +84,7 @@ set anchored_cells {
   u_lsu_port_core_reset_sync.*     {lsu_req_ready lsu_done_valid}                          5.0
   u_lsu_response_reset_sync.*      {lsu_rsp_valid}                                         5.0
   u_net_port_core_reset_sync.*     {net_in_ready net_out_credit_valid net_out_done_valid}  5.0
+  u_ahb_port_reset_sync.*          {ahb_hreadyout}                                         5.0
 }
 set anchored {}
 

@@ -102,10 +102,10 @@ build/%/scan.hash: build/%/pdn.odb flow/scan.tcl constraints/%.sdc $(SESSION) FO
 build/%/place.hash: build/%/scan.odb flow/place.tcl flow/stitch.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/views.hash: build/%/eco.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/views.hash: build/%/eco.odb flow/views.tcl flow/model_limits.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
-build/%/views_placed.hash: build/%/place.odb flow/views.tcl constraints/%.sdc $(SESSION) FORCE
+build/%/views_placed.hash: build/%/place.odb flow/views.tcl flow/model_limits.tcl constraints/%.sdc $(SESSION) FORCE
 	$(input_hash)
 
 # The engine places the slice by its abstract and times it by its models.

@@ -927,6 +927,13 @@ set clock_split_slew   40.0
 set clock_split_layers {M2 M3}
 set clock_split_span   20.0
 
+# Even on the lower layers' mean, r47's worst leaf (u_lsu_port.g_landing[4],
+# 16 flops along 60 um) read under clock_split_slew here and 165.4 ps at TT
+# once routed, at twice its span. A leaf of cells whose pins span more than
+# clock_split_wide in either direction is therefore split whatever its
+# estimate. Nets that reach a slice are left alone, to keep the spine.
+set clock_split_wide   30.0
+
 # Groups of pins, each within span um in x and y, taken in order of x
 proc split_groups {iterms span} {
   set points {}
@@ -958,7 +965,7 @@ proc split_groups {iterms span} {
 }
 
 proc split_slow_clock_loads {} {
-  global block clock_split_slew clock_split_layers clock_split_span clock_rc_layer
+  global block clock_split_slew clock_split_layers clock_split_span clock_split_wide clock_rc_layer
   set_wire_rc -clock -layers $clock_split_layers
   estimate_parasitics -placement
   set nets {}
@@ -969,6 +976,7 @@ proc split_slow_clock_loads {} {
   }
   set count 0
   set pins 0
+  set wide 0
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -985,14 +993,35 @@ proc split_slow_clock_loads {} {
     }
     set slow {}
     set worst 0.0
+    set loads {}
+    set block_load 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+      lappend loads $iterm
       set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
       if {$slew > $clock_split_slew} {
         lappend slow $iterm
         set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {!$block_load && [llength $loads] > 1} {
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [ord::dbu_to_microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+      if {$span > $clock_split_wide} {
+        set slow $loads
+        incr wide
+        puts [format "split_slow_clock_loads: %s spans %.1f um over %d pins" [$net getName] $span [llength $loads]]
       }
     }
     if {![llength $slow]} {
@@ -1054,7 +1083,7 @@ proc split_slow_clock_loads {} {
   global_connect
   set_wire_rc -clock -layer $clock_rc_layer
   estimate_parasitics -placement
-  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers, $removed buffers left without loads removed"
+  puts "split_slow_clock_loads: $count copies for $pins pins over $clock_split_slew ps with clock wires on $clock_split_layers or on $wide nets wider than $clock_split_wide um, $removed buffers left without loads removed"
 }
 
 # The scan enable

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/open.tcl
+source flow/model_limits.tcl
 set out    $::env(ECO_OUT)
 set corner $::env(CORNER)
 set folder $out/views
@@ -19,3 +20,4 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
+limit_input_slew $folder/${level}_$corner.lib

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/open.tcl
+source flow/model_limits.tcl
 set corner $::env(CORNER)
 set source $::env(VIEWS_FROM)
 
@@ -29,3 +30,5 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
+
+limit_input_slew $folder/${level}_$corner.lib

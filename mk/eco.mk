@@ -120,7 +120,7 @@ $(ECO_LAYOUT)/final/bre_slice.gds: build/bre_slice/final/bre_slice.gds $(ECO_LAY
 	  | tee $(ECO_LAYOUT)/eco_layout.log
 
 # Views for the top, one corner a session as for the base
-$(ECO_LAYOUT)/views.done: $(ECO_LAYOUT)/final/bre_slice.gds flow/eco_views.tcl
+$(ECO_LAYOUT)/views.done: $(ECO_LAYOUT)/final/bre_slice.gds flow/eco_views.tcl flow/model_limits.tcl
 	for corner in SS TT FF; do \
 	  LEVEL=bre_slice ECO_OUT=$(ECO_LAYOUT) CORNER=$$corner $(OPENROAD) flow/eco_views.tcl 2>&1 \
 	    | tee $(ECO_LAYOUT)/views_$$corner.log || exit 1; \

@@ -3,7 +3,7 @@
 # Tests, models, own checks and continuous integration
 # ============================================================================
 
-.PHONY: ci test test-bench test-model test-lane test-slice test-top model
+.PHONY: ci test test-bench test-model test-lane test-slice test-top test-cdc model
 .PHONY: check-four-state check-floorplan check-vt check-scan check-scan-engine picture
 
 # ----------------------------------------------------------------------------
@@ -17,7 +17,7 @@ ci:
 # Benches and unit tests
 # ----------------------------------------------------------------------------
 
-test: test-model test-lane test-slice test-top test-bench
+test: test-model test-lane test-slice test-top test-cdc test-bench
 
 test-bench:
 	tb/run.sh build/tests/bench
@@ -34,6 +34,9 @@ test-slice:
 
 test-top:
 	tests/top/run.sh build/tests/top
+
+test-cdc:
+	tests/cdc/run.sh build/tests/cdc
 
 # Murphi models, outside CI
 model:

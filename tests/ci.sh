@@ -47,6 +47,7 @@ function_group() {
   step "$tally" lane_unit         tests/lane/run.sh build/ci/lane
   step "$tally" slice_unit        env BUILD_DIR=build/ci/slice tests/slice/run.sh
   step "$tally" top_smoke         tests/top/run.sh build/ci/top
+  step "$tally" cdc_unit          tests/cdc/run.sh build/ci/cdc
   step "$tally" four_state        env BUILD_DIR=build/ci/four_state checks/four_state.sh
   step "$tally" flat_faults       tests/checks/flat_timing_faults.sh build/ci/flat_timing_faults
   step "$tally" port_faults       tests/checks/port_registers_faults.sh build/ci/port_registers_faults
@@ -96,7 +97,7 @@ while read -r verdict name seconds; do
 done < <(cat "$log/function.tally" "$log/layout.tally" 2>/dev/null)
 
 # A step that left no verdict counts as failed
-expected=24
+expected=25
 missing=$((expected - passed - failed))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps left no verdict"

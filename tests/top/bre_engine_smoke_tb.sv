@@ -12,6 +12,15 @@ module bre_engine_smoke_tb;
   localparam int CORE_HALF   = 588;
   localparam int FABRIC_HALF = 1000;
 
+  // Both clocks return to the same phase every 294 ns
+  localparam longint PHASE_PERIOD = 294_000;
+
+  // Core reset start after the address phase of a crossing read, kept off
+  // both clocks' edges
+  localparam int SWEEP_FIRST  = 50;
+  localparam int SWEEP_STEP   = 100;
+  localparam int SWEEP_POINTS = 160;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -117,8 +126,14 @@ module bre_engine_smoke_tb;
     edges = edges + 1;
   end
 
+  int fabric_edges = 0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edges = fabric_edges + 1;
+  end
+
   initial begin
-    #20_000_000;
+    #400_000_000;
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -180,6 +195,37 @@ module bre_engine_smoke_tb;
       end
     end
   end
+
+  // COUNT[0] to COUNT[7] in every core cycle, and the top's reset length
+  localparam int LOG_DEPTH = 512;
+
+  longint      count_log_time [LOG_DEPTH];
+  logic [31:0] count_log [LOG_DEPTH][8];
+  int          count_log_size = 0;
+  bit          count_logging = 1'b0;
+  int          top_reset_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (count_logging && count_log_size < LOG_DEPTH) begin
+      count_log_time[count_log_size] = $time;
+      for (int barrier = 0; barrier < 8; barrier++) begin
+        count_log[count_log_size][barrier] = 32'(signed'(dut.counts[barrier]));
+      end
+      count_log_size++;
+      if (!dut.top_reset_n) begin
+        top_reset_cycles++;
+      end
+    end
+  end
+
+  function automatic bit count_held(input int barrier, input logic [31:0] value, input longint first, input longint last);
+    for (int entry = 0; entry < count_log_size; entry++) begin
+      if (count_log_time[entry] >= first && count_log_time[entry] <= last && count_log[entry][barrier] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Port drivers
@@ -250,6 +296,126 @@ module bre_engine_smoke_tb;
     ahb_access(1'b0, addr, '0, rdata, error);
   endtask
 
+  // Pipelined transfers from the current time, each address phase in the
+  // data phase of the one before
+  logic [11:0] burst_addr  [16];
+  bit          burst_write [16];
+  logic [31:0] burst_wdata [16];
+  logic [31:0] burst_rdata [16];
+  logic        burst_error [16];
+  int          burst_edge  [16];
+  longint      burst_start [16];
+  longint      burst_end   [16];
+
+  task automatic ahb_burst(input int count);
+    int next    = 0;
+    int pending = -1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = burst_addr[0];
+    ahb_hwrite = burst_write[0];
+    ahb_hsize  = 3'd2;
+    while (next < count || pending >= 0) begin
+      if (!ahb_hreadyout) begin
+        @(negedge fabric_clk);
+        continue;
+      end
+
+      // Data phase ends at the coming edge
+      if (pending >= 0) begin
+        burst_rdata[pending] = ahb_hrdata;
+        burst_error[pending] = ahb_hresp;
+        burst_end[pending]   = $time;
+        pending              = -1;
+      end
+
+      // Address phase taken at the same edge
+      if (next < count) begin
+        burst_edge[next]  = fabric_edges + 1;
+        burst_start[next] = $time;
+        pending           = next;
+        next++;
+        @(negedge fabric_clk);
+        ahb_hwdata = burst_wdata[pending];
+        if (next < count) begin
+          ahb_haddr  = burst_addr[next];
+          ahb_hwrite = burst_write[next];
+        end else begin
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+      end
+    end
+  endtask
+
+  // Low for half a cycle between two edges of fabric_clk, then the master
+  // starts at once. The rise is 50 ps ahead of the falling edge, where the
+  // burst's own waits would race the clock. Returns the edge count at the
+  // rise.
+  bit pulse_closes = 1'b1;
+
+  task automatic fabric_reset_pulse(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                    output int rise_edge);
+    @(posedge fabric_clk);
+    #(FABRIC_HALF / 2 - 50);
+    fabric_rst_n = 1'b0;
+    #1;
+    pulse_closes = pulse_closes && !ahb_hreadyout;
+    #(FABRIC_HALF / 2 - 1);
+    fabric_rst_n   = 1'b1;
+    rise_edge      = fabric_edges;
+    burst_write[0] = write;
+    burst_addr[0]  = addr;
+    burst_wdata[0] = wdata;
+    ahb_burst(1);
+  endtask
+
+  // core_rst_n low from now across exactly spans edges of core_clk. The rise
+  // is kept off the edges of both clocks.
+  task automatic core_reset_pulse(input int spans, output int fall_edge, output int rise_edge);
+    longint fall;
+    longint next_edge;
+    longint rise;
+    fall      = $time;
+    next_edge = CORE_HALF + 2 * CORE_HALF * ((fall - CORE_HALF) / (2 * CORE_HALF) + 1);
+    if (spans == 0) begin
+      rise = fall + (next_edge - fall) / 2;
+    end else begin
+      rise = next_edge + 2 * CORE_HALF * (spans - 1) + 300;
+    end
+    if (rise % (2 * FABRIC_HALF) == FABRIC_HALF) begin
+      rise = rise + 1;
+    end
+    core_rst_n        = 1'b0;
+    fall_edge         = fabric_edges;
+    network_credits   = 0;
+    last_credit_count = 0;
+    #(rise - fall);
+    core_rst_n = 1'b1;
+    rise_edge  = fabric_edges;
+  endtask
+
+  function automatic logic [31:0] arm_bytes(input int barrier);
+    return 32'(32'h30 * (barrier + 1));
+  endfunction
+
+  // Arms of barriers 0 to 7 back to back, as soon as the port opens
+  task automatic arm_counts();
+    @(negedge core_clk);
+    for (int barrier = 0; barrier < 8; barrier++) begin
+      lsu_req_valid = 1'b1;
+      lsu_req_kind  = KIND_ARM;
+      lsu_req_addr  = ADDR_BITS'(barrier);
+      lsu_req_mask  = 2'b00;
+      lsu_req_wdata = FLIT_BITS'(arm_bytes(barrier));
+      while (!lsu_req_ready) begin
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+    end
+    lsu_req_valid = 1'b0;
+  endtask
+
   task automatic load(input logic [ADDR_BITS-1:0] addr, input logic [TAG_BITS-1:0] tag, output int accepted);
     response_count[tag] = 0;
     lsu_request(KIND_LOAD, addr, 2'b00, tag, '0, accepted);
@@ -290,6 +456,13 @@ module bre_engine_smoke_tb;
   logic [FLIT_BITS-1:0] expected [64];
   bit                   outstanding [64];
   int                   mismatches;
+  int                   rise_edge;
+  int                   fall_edge;
+  bit                   pulse_on_time;
+  int                   failures;
+  bit                   case_failed;
+  bit                   served;
+  bit                   read_good;
 
   initial begin
 
@@ -573,6 +746,81 @@ module bre_engine_smoke_tb;
     wait_edges(20);
     ahb_read(12'h014, rdata, error);
     check(rdata == 32'd2 && !error, "core register after fabric reset");
+
+    // Fabric reset pulse between two edges
+    fabric_reset_pulse(1'b0, 12'h000, '0, rise_edge);
+    check(burst_rdata[0] == 32'h4252_4501 && !burst_error[0], "ID read as a fabric reset pulse ends");
+    pulse_on_time = burst_edge[0] - rise_edge == 4;
+    lsu_request(KIND_ARM, 12'h00C, 2'b00, '0, 256'h1A0, accepted);
+    wait_edges(6);
+    fabric_reset_pulse(1'b0, 12'h070, '0, rise_edge);
+    check(burst_rdata[0] == 32'h1A0 && !burst_error[0], "COUNT[12] read as a fabric reset pulse ends");
+    pulse_on_time = pulse_on_time && burst_edge[0] - rise_edge == 4;
+    lsu_request(2'd3, 12'h000, 2'b00, '0, '0, accepted);
+    wait_edges(6);
+    ahb_read(12'h00C, rdata, error);
+    check(rdata == 32'd2 && !error, "ERROR bit 1 set before the pulse");
+    fabric_reset_pulse(1'b1, 12'h00C, 32'd2, rise_edge);
+    pulse_on_time = pulse_on_time && burst_edge[0] - rise_edge == 4;
+    ahb_read(12'h00C, rdata, error);
+    check(!burst_error[0] && rdata == 32'd0 && !error, "ERROR write as a fabric reset pulse ends is performed");
+    check(pulse_closes, "ahb_hreadyout falls with fabric_rst_n");
+    check(pulse_on_time, "first address phase at the fourth edge after a fabric reset pulse");
+
+    // Short core reset behind a crossing read, with the reads after it
+    // queued at once. Each read must return its own register as it stood
+    // during the access, or ERROR if taken while the core reset is seen.
+    for (int barrier = 0; barrier < 8; barrier++) begin
+      burst_write[barrier] = 1'b0;
+      burst_addr[barrier]  = 12'(12'h040 + 4 * barrier);
+    end
+    arm_counts();
+    for (int spans = 0; spans < 3; spans++) begin
+      failures = 0;
+      for (int point = 0; point < SWEEP_POINTS; point++) begin
+        #(PHASE_PERIOD - $time % PHASE_PERIOD + FABRIC_HALF / 2);
+        count_log_size   = 0;
+        top_reset_cycles = 0;
+        count_logging    = 1'b1;
+        fork
+          ahb_burst(8);
+          begin
+            @(posedge fabric_clk);
+            #(SWEEP_FIRST + SWEEP_STEP * point);
+            core_reset_pulse(spans, fall_edge, rise_edge);
+            arm_counts();
+          end
+        join
+        wait_edges(4);
+        count_logging = 1'b0;
+
+        case_failed = top_reset_cycles != spans + 2;
+        if (case_failed) begin
+          $display("      reset at %0d ps held the top for %0d cycles", SWEEP_FIRST + SWEEP_STEP * point, top_reset_cycles);
+        end
+        for (int read = 0; read < 8; read++) begin
+          served = !burst_error[read] && count_held(read, burst_rdata[read], burst_start[read] - 2 * CORE_HALF,
+                                                    burst_end[read] + 2 * FABRIC_HALF);
+          if (burst_edge[read] > fall_edge && burst_edge[read] <= rise_edge + 2) begin
+            read_good = burst_error[read];
+          end else if (burst_edge[read] == rise_edge + 3) begin
+            read_good = burst_error[read] || served;
+          end else begin
+            read_good = served;
+          end
+          if (!read_good) begin
+            if (!case_failed && failures < 4) begin
+              $display("      reset at %0d ps, COUNT[%0d] %s 0x%08x", SWEEP_FIRST + SWEEP_STEP * point, read,
+                       burst_error[read] ? "ERROR" : "reads", burst_rdata[read]);
+            end
+            case_failed = 1'b1;
+          end
+        end
+        failures += int'(case_failed);
+      end
+      check(failures == 0, $sformatf("core reset of %0d cycles in a crossing read, %0d of %0d start times fail",
+                                     spans + 2, failures, SWEEP_POINTS));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin

@@ -143,9 +143,9 @@ module bre_ahb_regs
   // The bus waits while the slave is in reset. port_open falls with
   // fabric_rst_n, so a reset pulse that spans no edge of fabric_clk still
   // holds the next address phase off until the slave can take it; the
-  // registered ready alone would stay high through such a pulse. AHB-Lite
-  // prefers HREADYOUT high in reset, which would need a path from
-  // fabric_rst_n to the port that the port budget leaves no time for.
+  // registered ready alone would stay high through such a pulse. HREADYOUT
+  // is low in reset, not high as AHB-Lite prefers, so that a master already
+  // out of reset cannot start a transfer that the slave would not see.
   assign ahb_hreadyout = ready & port_open;
 
   always_ff @(posedge fabric_clk) begin

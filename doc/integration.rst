@@ -23,12 +23,10 @@ software the order of a network reduce and a later local store to the same
 word, and the ECO revision orders them in the slice (section 8). Both
 revisions share the top's layout.
 
-Neither level is signed off. The slice's sign-off of run r22 is open on
-signal slew at 78 to 96 pins and on the clock slew at one pin. The top's
-sign-off of run r23 failed on setup, hold, port skew, clock slew and signal
-slew, and each of those misses is listed with its figure among the
-project's open items. Every figure in these notes names the run that
-measured it.
+The status of both levels and both revisions, with the current runs and
+their figures, is kept in the Status section of the Egersund-BRE README.
+The few figures in these notes are from those runs, and each names the run
+that measured it.
 
 2 Clocks
 ========
@@ -57,36 +55,16 @@ symmetric tree to the eight slices' clock pins, with a tree of its own for
 the top's registers (Egersund-BRE Specification, section 3.1). The top's
 registers are delayed to meet the slices' port registers.
 
-The clock pins of both levels and their latency to the registers are
-listed below, at SS.
-
-=======================  =================  =============================  ==================
-Clock pin                Place              Latency at SS                  Run
-=======================  =================  =============================  ==================
-Engine ``core_clk``      west edge          577 ps, mean of the top's      sign-off of r23
-                                            registers
-Engine ``fabric_clk``    west edge          not measured on a routed top   --
-Slice ``core_clk``       middle of the      279.1 to 318.7 ps at the       r22, port-register
-                         spine-facing edge  ``reduce_`` port registers     check
-Slice timing model       --                 312.5 ps                       views of r22
-=======================  =================  =============================  ==================
-
-With these latencies, the chip's tree must reach the engine's clock pin
-that much earlier than the chip registers on the other side of each port. No run record gives the
-latency at TT or FF. The top's functional scan ports carry the mean of the
-file's corner as their delay in the hand-off constraints (section 10). In r23 the slices' clock pins
-arrived between 265.7 and 360.5 ps after the engine's pin, and sign-off
-measured a port skew of 92.5 ps at SS, 82.3 ps at TT and 75.4 ps at FF
-against the limit of 58.8 ps. The LSU port's registers spread over 180.7 ps
-and the ingress registers over 109.3 ps in the project's port-register
-check of r23.
-
-The flow now builds the top's tree to the clock plan of the specification,
-which r23 predates. The tree stage of run r28 put the slice pins at 320.6
-to 322.6 ps, the slices' port registers at 634.0 ps, the top's registers at
-640.3 ps and the AHB-Lite port registers at 199.7 to 215.1 ps
-(``fabric_clk``). These figures come before routing and are estimates, and
-r28 has not been routed.
+The engine's clock pins are on its west edge, and the slice's ``core_clk`` pin
+is in the middle of its spine-facing edge. The chip's tree must reach the
+engine's clock pin earlier than the chip registers on the other side of each
+port, by the engine's clock latency to its port registers. The hand-off
+constraints carry the mean clock arrival of each level's registers at their
+own corner, and the top's functional scan ports carry that mean as their delay
+(section 10). In the sign-off of r47b the port skew was 63.9 ps at SS and 62.5
+ps at FF against the limit of 58.8 ps, with 44 of the 1,952 port registers
+over at SS, and the project's port-register check of r47b read a spread of
+108.4 ps at the LSU port and 83.3 ps at the ingress against 60 ps.
 
 3 Port budgets
 ==============
@@ -108,34 +86,30 @@ engine's constraints.
 +------------------------------------+--------+-------------+---------+---------+
 | ``ahb_*``                          | west   | fabric_clk  | 1.0 ns  | 1.0 ns  |
 +------------------------------------+--------+-------------+---------+---------+
-| ``core_rst_n``, ``test_mode``      | west   | core_clk    | 588 ps  | 588 ps  |
+| ``test_mode``                      | west   | core_clk    | 588 ps  |         |
 +------------------------------------+--------+-------------+---------+---------+
 | ``scan_en``, ``scan_in``,          | west   | core_clk    | 0 ps    | 0 ps    |
 | ``scan_out``                       |        |             |         |         |
 +------------------------------------+--------+-------------+---------+---------+
-| ``fabric_rst_n``                   | west   | fabric_clk  | 1.0 ns  |         |
+| ``core_rst_n``, ``fabric_rst_n``   | west   | none        | no      |         |
+|                                    |        |             | share   |         |
 +------------------------------------+--------+-------------+---------+---------+
 
-The clock, reset and test mode ports get 50% of their clock's period. The
-scan ports carry no functional data, so in the functional mode they get no
-share outside the engine and their paths need only fit in one core cycle.
-In scan shift every port gets 50% of 10 ns. The LSU budget of 765 ps leaves
+``test_mode`` gets 50% of the core period. The two resets are asserted
+asynchronously and their assertion has no relation to either clock, so the
+constraints time both from the pin with no share outside the engine, and bound
+their assertion to 1 ns inside it, from the pin to the reset synchronizers and
+to the ready ports that they close. Their release passes a synchronizer and
+has no hold relation. The scan ports carry no functional data, so in the
+functional mode they get no share outside the engine and their paths need only
+fit in one core cycle. In scan shift every port but the resets, which the
+tester holds released, gets 50% of 10 ns. The LSU budget of 765 ps leaves
 about 400 ps inside the engine on both the request and the load-data paths,
 which is why the port registers have no enable mux in front of them.
 
-Sign-off of r23 measured the ports against these budgets, and its port
-misses are listed below. No other port miss stands among the open items
-of that run.
-
-=====================  ===================================================  ===============
-Ports                  Result                                               Run
-=====================  ===================================================  ===============
-LSU outputs (3)        setup -100.4 ps at SS and -25.5 ps at TT on          sign-off of r23
-                       ``lsu_rsp_valid`` and 2 more, from the LSU port's
-                       reset synchronizer
-LSU inputs (4)         hold -4.3 ps at FF from ``lsu_req_wdata[0]`` and 3   sign-off of r23
-                       more into the LSU entry registers
-=====================  ===================================================  ===============
+Sign-off of r47b met setup and hold at every port at every corner. Its one
+hold miss (-3.4 ps at FF) lies on a path inside the engine, and its port
+skew is given in section 2.
 
 3.2 Slice
 ---------
@@ -176,11 +150,11 @@ register has about 430 ps to reach its pin, and the top has about 520 ps of
 wire to its landing, credit or barrier register. Flat timing of the engine
 checks every boundary path against the real wire.
 
-Sign-off of r22 met every slice budget at every corner in both modes, with
-setup slack of +15.1 ps at SS and hold slack of +0.5 ps at FF. The flat
-timing of r23's top with r22's slice missed setup by 269.7 ps at SS and
-hold by 15.6 ps at FF, under the scan-port budget that the top's
-constraints have since dropped. It has not been run on a later top.
+Sign-off of r42 met every slice budget at every corner in both modes, with
+setup slack of +15.1 ps at SS and hold slack of +0.9 ps at FF. Flat timing of
+r47b's top with r42's slice missed setup by 105.6 ps at SS at the slices'
+inputs, whose wires r42's timing models left without a slew limit, and hold by
+15.1 ps at SS and 3.4 ps at FF.
 
 4 Reset sequence
 ================
@@ -192,6 +166,10 @@ alone affects only its own domain. After power-up both must be asserted
 until both clocks run, and the SRAM contents are not defined until they have
 been written.
 
+Either clock may stop outside reset. The other domain keeps running, ID and
+CONFIG are still served, and an access to a core-domain register waits until
+``core_clk`` runs.
+
 The chip must also meet these conditions at a core reset:
 
 - The network's credit counter for the engine is reset by the same
@@ -200,8 +178,16 @@ The chip must also meet these conditions at a core reset:
 - The LSU abandons every load in flight when ``core_rst_n`` is asserted,
   because no response will come.
 - Software treats stores and reduces accepted before the reset as possibly
-  unwritten, and a register write crossing at the time of the reset as
-  possibly performed twice.
+  unwritten. To each word, a later store or reduce from one port is never
+  written when an earlier one from that port is not.
+
+A register access that is crossing to the core when a core reset begins is
+performed exactly once and ends OKAY. When the core performed it before its
+own reset acted, a read returns the register's value from before the reset.
+Otherwise the access waits for the reset to end, and a read returns the
+value after it. A write never acts twice, and every later access gets its
+own register. While a core reset is in progress, a new access to a
+core-domain register ends with ERROR, and ID and CONFIG remain readable.
 
 Either reset may be a pulse of any length. After a fabric reset the slave
 raises no new request for 7 ``fabric_clk`` edges, which covers a stale
@@ -209,22 +195,29 @@ acknowledge from the core for any core period up to 1.5 fabric periods.
 
 The AHB-Lite master may present a transfer as soon as ``fabric_rst_n``
 rises, provided its ``ahb_hready`` follows the engine's ``ahb_hreadyout``,
-as in a system with one slave. ``ahb_hreadyout`` is low from the first
-``fabric_clk`` edge of the reset until the slave's own reset is released. With other slaves on the bus, the
-interconnect must pass this wait state to the master. While a core reset is
-in progress, accesses to core-domain registers end with ERROR, and ID and
-CONFIG remain readable.
+as in a system with one slave. A synchronizer of ``fabric_rst_n`` beside the
+pin holds ``ahb_hreadyout`` low from the moment the reset falls, and the
+first address phase is taken at the fourth ``fabric_clk`` edge after the
+rise (the fifth when the rise falls within the setup or hold window of the
+synchronizer's first flop). This holds for a fabric reset of any length,
+including a pulse that spans no edge of ``fabric_clk``. With other slaves on
+the bus, the interconnect must pass this wait state to the master.
 
 Some outputs are gated by a reset synchronizer or a reset port, and the
 constraints must time these paths as well as the register paths:
 
 - ``net_in_ready``, ``lsu_req_ready``, ``lsu_rsp_valid``,
   ``lsu_done_valid``, ``net_out_credit_valid`` and ``net_out_done_valid``
-  are gated by a second core reset synchronizer, one beside each edge
-  (``u_net_port_core_reset_sync``, ``u_lsu_port_core_reset_sync``), whose
-  flops are cleared asynchronously through the first one. The path
-  therefore starts at ``core_rst_n`` as well as at those flops, and in
-  ``test_mode`` it runs straight from ``core_rst_n``.
+  are gated by second core reset synchronizers placed beside their pins
+  (``u_net_port_core_reset_sync``, ``u_lsu_port_core_reset_sync`` and
+  ``u_lsu_response_reset_sync``), whose flops are cleared asynchronously
+  through the first one. The path therefore starts at ``core_rst_n`` as well
+  as at those flops, and in ``test_mode`` it runs straight from
+  ``core_rst_n``.
+- ``ahb_hreadyout`` is gated by a synchronizer of ``fabric_rst_n`` placed
+  beside its pin (``u_ahb_port_reset_sync``), whose flops ``fabric_rst_n``
+  clears directly. The path starts at ``fabric_rst_n`` as well as at those
+  flops, and in ``test_mode`` it runs straight from ``fabric_rst_n``.
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. With
 ``test_mode`` high, the reset synchronizers pass the port resets straight
@@ -282,22 +275,22 @@ slice and take its M5 pins, and the top's mesh rises through M7 to M8 and
 M9. The M9 straps are the engine's supply pins, and the chip feeds them
 from its own supply.
 
-The supply pins and the static drop of each level are listed below. The
-static drop limit of 3% per rail is shared between the levels, because
+The supply pins and the static drop limit of each level are listed below.
+The static drop limit of 3% per rail is shared between the levels, because
 their drops add, and every SRAM is taken at 5 mW at full activity.
 
-======  ===================================  ==========  ========  ===============
-Level   Supply pins                          Drop limit  Drop      Run
-======  ===================================  ==========  ========  ===============
-Slice   M5 straps, 0.120 um wide, a pair     1.0%        0.20%     sign-off of r22
+======  ===================================  ==========
+Level   Supply pins                          Drop limit
+======  ===================================  ==========
+Slice   M5 straps, 0.120 um wide, a pair     1.0%
         every 2.976 um
-Engine  M9 straps, 1.6 um wide, a pair       2.0%        1.02%     sign-off of r23
+Engine  M9 straps, 1.6 um wide, a pair       2.0%
         every 21.6 um
-======  ===================================  ==========  ========  ===============
+======  ===================================  ==========
 
-The two levels together drop 1.22% of the 3%. The chip's own drop down to
-the engine's M9 mesh is outside that 3%. The static drop of the ECO slice,
-and of the top with it, has not been analysed.
+The static drop of each level is within its limit in the sign-off of r42
+(slice) and of r47b (engine). The chip's own drop down to the engine's M9
+mesh is outside the 3%.
 
 7 Scan
 ======
@@ -309,8 +302,8 @@ chain of each group as built.
 ==================  =====================  ======  ==================  ==========
 Chains              Ports                  Count   Longest chain       Run
 ==================  =====================  ======  ==================  ==========
-Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  573 flops           r22
-Top's own           ``scan_in[65:56]``     10      538 flops           r23
+Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  575 flops           r42
+Top's own           ``scan_in[65:56]``     10      539 flops           r47b
 ==================  =====================  ======  ==================  ==========
 
 ``scan_out`` follows the same order. Slice i is the slice that
@@ -322,10 +315,8 @@ The top's chains 56 and 57 each pass a lockup latch where they change from
 one clock to the other. The chain files of the hand-off list every chain's
 flops in order from scan input to scan output, without the lockup latches.
 
-The project's scan shift simulation passes a pattern through all 7 chains
-of the final slice of r22, all 66 chains of the final top of r23, and all
-7 chains of the ECO slice of r30. It has not been run on the top with the
-ECO slice.
+The project's scan shift simulation passes a pattern through all 7 chains of
+the final slice of r42 and all 66 chains of the final top of r47b.
 
 8 Revisions
 ===========
@@ -348,52 +339,31 @@ that holds the word, the row reads as follows.
 +=========================+========================================+============================+
 | Store and reduce,       | the store is lost, and the word ends   | the store's value is final |
 | 3 + h <= d <= 6 + h     | as the earlier value combined with the |                            |
-|                         | reduce's operand                       |                            |
+| (3 + 2h <= d <= 7 + 2h  | reduce's operand                       |                            |
+| at 2 lanes)             |                                        |                            |
 +-------------------------+----------------------------------------+----------------------------+
 
-In the ECO revision a load behind a matched store returns 5 cycles later
-than in the base. The ECO slice's layout (run r30) is compared with the
-base slice (run r22) below.
-
-=========================  =====================  =====================================
-Item                       Base (r22)             ECO (r30)
-=========================  =====================  =====================================
-Cells added                --                     49 (43 copied, 4 join gates, 2 flops)
-Cells moved                --                     0
-Cells swapped              --                     11, to a faster threshold flavour
-New flops                  --                     ``u_access.first_matched``,
-                                                  ``u_access.second_matched``
-Scan chain 4               573 flops              575 flops
-Cell area                  3,924.3 um2            3,930.7 um2
-Setup slack at SS          +15.1 ps               +14.9 ps
-Hold slack at FF           +0.5 ps                +0.4 ps
-Slew pins over at SS       96                     102
-=========================  =====================  =====================================
-
-The ECO slice's sign-off ran in part. Frozen objects, the goals of 60 cells
-added and 300 moved, placement, routing, equivalence with the ECO RTL,
-slack, grid, structure, macros, LVS and DRC pass. Slew fails at 6 pins more
-than the base, and the clock slew at the base's one pin is unchanged. The
-slice's bench, gate simulation, coverage, mutants, crossings, power, IR
-drop and the timing checks other than slack and slew were not run on it,
-and nothing of the top with the ECO slice has been judged.
+At 4 lanes and d = 7, a store of both halves meets the reduce's writes of
+both words on its sub-banks and writes after them, so in the base revision
+too its value is final in both halves. A store of half 1 alone at d = 7 is
+lost in the base revision. In the ECO revision a load behind a matched store
+can return up to 5 cycles later than in the base (6 at 2 lanes).
 
 9 Estimates
 ===========
 
-The SRAM (``fakeram_256x128``) has a timing view at the typical corner
-only, which the constraints derate by 10% either way at every corner. Its
-delays enter every timing figure of the slice, the slice's Liberty views
-and, through them, the timing of the top, so all of those are estimates.
-The figures most exposed are the SRAM's own paths. In r30's base column,
-setup slack at SS was +140.9 ps at the SRAM address pins and +104.7 ps at
-the enable pins, and the R stage starts at the SRAM's read output.
+The SRAM (``fakeram_256x128``) has a timing view at the typical corner only,
+which the constraints derate by 10% either way at every corner. Its delays
+enter every timing figure of the slice, the slice's Liberty views and, through
+them, the timing of the top, so all of those are estimates. The figures most
+exposed are the SRAM's own paths. In the project's ECO-room check of r42,
+setup slack at SS was 265.3 ps on the SRAM address path, and the R stage
+starts at the SRAM's read output.
 
 The SRAM has no power view beyond that typical model, and the static drop
-takes each SRAM at 5 mW. The slice's 32.9 mW at the workload (29.9 mW of
-it in the SRAMs, sign-off of r22), the engine's 275.2 mW at TT (sign-off
-of r23) and the drops of section 6 therefore rest on assumed SRAM figures
-and are estimates as well.
+takes each SRAM at 5 mW. The slice's 33.0 mW at the workload (sign-off of
+r42), the engine's 276.1 mW at the workload (sign-off of r47b) and the drops
+of section 6 therefore rest on assumed SRAM figures and are estimates as well.
 
 10 Hand-off files
 =================
@@ -453,6 +423,4 @@ the inputs and outputs refer to a register's clock pin near that mean
 as a number. Each file therefore belongs to its corner.
 
 The hand-off carries the layouts of whatever runs the build folder holds
-for the current sources. The collection has been run on the files of the
-r22 slice and the r23 top. The ECO folder has not yet been made from the
-ECO slice of r30.
+for the current sources.

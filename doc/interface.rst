@@ -12,11 +12,11 @@ Egersund-BRE Interface Specification
 
 The engine (``bre_engine``) has three interfaces on ``core_clk``: network
 ingress on the north edge, network egress beside it, and the load/store unit
-(LSU) port on the south edge. The AHB-Lite register port on the west edge
-runs on ``fabric_clk``. Every output port is driven from a register. The
-core reset also gates ``net_in_ready``, ``lsu_req_ready`` and the four event
-valids, and ``ahb_hreadyout`` is low while the AHB-Lite slave is in reset
-(section 6).
+(LSU) port on the south edge. The AHB-Lite register port on the west edge runs
+on ``fabric_clk``. Every output port is driven from a register. The core reset
+also gates ``net_in_ready``, ``lsu_req_ready`` and the four event valids, and
+the fabric reset gates ``ahb_hreadyout`` low until the AHB-Lite slave can take
+a transfer (section 6).
 
 Throughout this document an edge is a rising edge of the port's clock. A
 transfer is accepted at the edge at which its valid and ready are both
@@ -204,14 +204,14 @@ ERROR bit 2 is also set.
 4.1 Load latency and order
 --------------------------
 
-A load accepted at edge k returns its response with ``lsu_rsp_valid``
-sampled high at edge k+6 when nothing else is in the way (section 5.1).
-Contention adds cycles. An access waits for earlier accesses to its slice,
-at most five cycles for writes already in the pipeline on its sub-banks,
-and at most seven cycles for the response merge. A load also waits while
-its slice's response buffer has no room, and reduces keep using its
-sub-banks in that time, so the five cycles count from the cycle in which the
-buffer has room. One slice returns at most one response every four cycles.
+A load accepted at edge k returns its response with ``lsu_rsp_valid`` sampled
+high at edge k+6 when nothing else is in the way (section 5.1). Contention
+adds cycles. An access waits for earlier accesses to its slice, at most five
+cycles (six at 2 lanes) for writes already in the pipeline on its sub-banks,
+and at most seven cycles for the response merge. A load also waits while its
+slice's response buffer has no room, and reduces keep using its sub-banks in
+that time, so the wait for writes counts from the cycle in which the buffer
+has room. One slice returns at most one response every four cycles.
 
 Every accepted load gets exactly one response, unless a core reset comes
 first. ``lsu_rsp_tag`` is the load's ``lsu_req_tag``, which the engine
@@ -259,7 +259,9 @@ wait is given in the Egersund-BRE Specification, section 9.
 Without contention at the outputs, ``lsu_done_valid`` and
 ``net_out_done_valid`` are sampled high 4 cycles after the edge at which the
 last counted word is written. When that word is word 1 of a flit accepted
-uncontended at edge k, this is edge k+14 (section 5.1).
+uncontended at edge k, this is edge k+14 (k+16 at 2 lanes, section 5.1). When
+the arm is the last event, both completion valids are sampled high 4 cycles
+after the edge at which the arm is accepted.
 
 A completion is posted only after every word that it counted has been
 written to its SRAM, so a load accepted at or after the edge at which
@@ -272,32 +274,34 @@ written to its SRAM, so a load accepted at or after the edge at which
 ----------------------
 
 A request is uncontended when the ingress buffer and the slice's queue hold
-nothing ahead of it, its slice has no earlier access waiting, every credit
-it needs is free, and no write or hold occupies its sub-banks. The edges at
-which an uncontended request reaches each point are listed below, for a
-reduce accepted at ``net_in`` at edge k and an LSU access accepted at edge j.
+nothing ahead of it, its slice has no earlier access waiting, every credit it
+needs is free, and no write or hold occupies its sub-banks. The edges at which
+an uncontended request reaches each point are listed below, for a reduce
+accepted at ``net_in`` at edge k, at 4 and at 2 lanes, and an LSU access
+accepted at edge j.
 
-+----------------------------------------------+----------+----------------+
-| Point                                        | Reduce   | Store or load  |
-+==============================================+==========+================+
-| Ingress buffer or skid register              | k        | j              |
-+----------------------------------------------+----------+----------------+
-| Crossbar broadcast register                  | k+1      |                |
-+----------------------------------------------+----------+----------------+
-| Slice queue or access buffer                 | k+2      | j+1            |
-+----------------------------------------------+----------+----------------+
-| Queue head-word register                     | k+3      |                |
-+----------------------------------------------+----------+----------------+
-| SRAM read of word 0, or access to both words | k+4      | j+2            |
-+----------------------------------------------+----------+----------------+
-| SRAM read of word 1                          | k+5      |                |
-+----------------------------------------------+----------+----------------+
-| SRAM write of word 0                         | k+9      |                |
-+----------------------------------------------+----------+----------------+
-| SRAM write of word 1                         | k+10     |                |
-+----------------------------------------------+----------+----------------+
-| Load data at the port                        |          | j+6            |
-+----------------------------------------------+----------+----------------+
++----------------------------------------------+-----------+-----------+---------------+
+| Point                                        | Reduce,   | Reduce,   | Store or load |
+|                                              | 4 lanes   | 2 lanes   |               |
++==============================================+===========+===========+===============+
+| Ingress buffer or skid register              | k         | k         | j             |
++----------------------------------------------+-----------+-----------+---------------+
+| Crossbar broadcast register                  | k+1       | k+1       |               |
++----------------------------------------------+-----------+-----------+---------------+
+| Slice queue or access buffer                 | k+2       | k+2       | j+1           |
++----------------------------------------------+-----------+-----------+---------------+
+| Queue head-word register                     | k+3       | k+3       |               |
++----------------------------------------------+-----------+-----------+---------------+
+| SRAM read of word 0, or access to both words | k+4       | k+4       | j+2           |
++----------------------------------------------+-----------+-----------+---------------+
+| SRAM read of word 1                          | k+5       | k+6       |               |
++----------------------------------------------+-----------+-----------+---------------+
+| SRAM write of word 0                         | k+9       | k+10      |               |
++----------------------------------------------+-----------+-----------+---------------+
+| SRAM write of word 1                         | k+10      | k+12      |               |
++----------------------------------------------+-----------+-----------+---------------+
+| Load data at the port                        |           |           | j+6           |
++----------------------------------------------+-----------+-----------+---------------+
 
 A store's pending bits take effect at j+1, and a reduce that reaches I from
 then on is held until the store has written.
@@ -307,48 +311,59 @@ then on is held until the store has written.
 
 Two requests to one word meet as listed in the following table. For an LSU
 access accepted at edge j and a reduce accepted at edge k, the windows are
-given in ``d = j - k`` for the word in half h (0 or 1) of the flit, with
-both requests uncontended. Each row holds in the revision named in its
-second column.
+given in ``d = j - k`` for the word in half h (0 or 1) of the flit, at 4 and
+at 2 lanes, with both requests uncontended. Each row holds in the revision
+named in its fourth column.
 
-+-------------------------+----------+--------------------------------+------------------+
-| Requests to one word    | Revision | Uncontended outcome            | In general       |
-+=========================+==========+================================+==================+
-| Two reduces             | both     | Applied in ``net_in``          | Same             |
-|                         |          | acceptance order               |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Store and reduce,       | both     | The reduce applies to the      | Order free       |
-| d <= 2 + h              |          | stored value                   |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Store and reduce,       | base     | The store is lost, and the     | Order free       |
-| 3 + h <= d <= 6 + h     |          | word ends as earlier value OP  |                  |
-|                         |          | operand                        |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Store and reduce,       | ECO      | The store's value is final     | Order free       |
-| 3 + h <= d <= 6 + h     |          |                                |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Store and reduce,       | both     | The store's value is final     | Order free       |
-| d >= 7 + h              |          |                                |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Load and reduce,        | both     | The load returns the value     | Order free       |
-| d <= 6 + h              |          | before the reduce              |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Load and reduce,        | both     | The load returns the value     | Order free       |
-| d >= 7 + h              |          | after the reduce               |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Two LSU accesses        | both     | Take effect in acceptance      | Same             |
-|                         |          | order                          |                  |
-+-------------------------+----------+--------------------------------+------------------+
-| Arm and applied words   | both     | Order free, completion when    | Same             |
-| of one barrier          |          | the sum reaches zero           |                  |
-+-------------------------+----------+--------------------------------+------------------+
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Requests to one     | Window, 4 lanes   | Window, 2 lanes   | Revision | Uncontended outcome          | In general  |
+| word                |                   |                   |          |                              |             |
++=====================+===================+===================+==========+==============================+=============+
+| Two reduces         | any               | any               | both     | Applied in ``net_in``        | Same        |
+|                     |                   |                   |          | acceptance order             |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Store and reduce    | d <= 2 + h        | d <= 2 + 2h       | both     | The reduce applies to the    | Order free  |
+|                     |                   |                   |          | stored value                 |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Store and reduce    | 3 + h <= d <=     | 3 + 2h <= d <=    | base     | The store is lost, and the   | Order free  |
+|                     | 6 + h             | 7 + 2h            |          | word ends as earlier value   |             |
+|                     |                   |                   |          | OP operand                   |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Store and reduce    | 3 + h <= d <=     | 3 + 2h <= d <=    | ECO      | The store's value is final   | Order free  |
+|                     | 6 + h             | 7 + 2h            |          |                              |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Store and reduce    | d >= 7 + h        | d >= 8 + 2h       | both     | The store's value is final   | Order free  |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Load and reduce     | d <= 6 + h        | d <= 7 + 2h       | both     | The load returns the value   | Order free  |
+|                     |                   |                   |          | before the reduce            |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Load and reduce     | d >= 7 + h        | d >= 8 + 2h       | both     | The load returns the value   | Order free  |
+|                     |                   |                   |          | after the reduce             |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Two LSU accesses    | any               | any               | both     | Take effect in acceptance    | Same        |
+|                     |                   |                   |          | order                        |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
+| Arm and applied     | any               | any               | both     | Order free, completion when  | Same        |
+| words of one        |                   |                   |          | the sum reaches zero         |             |
+| barrier             |                   |                   |          |                              |             |
++---------------------+-------------------+-------------------+----------+------------------------------+-------------+
 
-Over a whole flit, a store and a reduce are therefore order free for
-3 <= d <= 7 in the base revision and for d = 3 in the ECO revision, and a
-load and a reduce for d = 7. Each word always ends with one of the outcomes
-in its rows, and a load returns each 128-bit word whole, either before or
-after the reduce. Requests whose flit addresses differ never affect each
-other's data.
+At 4 lanes and d = 7, a load or a store of both halves meets the reduce's
+writes of word 0 at k+9 and of word 1 at k+10 on its sub-banks. Both writes
+win, and the access takes all its sub-banks in one cycle, so it acts at k+11,
+after both writes. The load then returns both words after the reduce, and the
+store is final in both halves. Such an access is contended in the sense of
+section 5.1, because a write occupies its sub-banks, and the rows for half 1
+do not apply to it. A store of half 1 alone at d = 7 takes its sub-bank at k+9
+and is lost in the base revision, as its row states.
+
+Over a whole flit, a store and a reduce are therefore order free for 3 <= d <=
+6 in the base revision and for d = 3 in the ECO revision. At 2 lanes they are
+order free for 3 <= d <= 9 in the base revision and for 3 <= d <= 4 in the ECO
+revision, and a load and a reduce for 8 <= d <= 9. Each word always ends with
+one of the outcomes in its rows, and a load returns each 128-bit word whole,
+either before or after the reduce. Requests whose flit addresses differ never
+affect each other's data.
 
 5.3 Contention
 --------------
@@ -371,13 +386,14 @@ The outcome of each word then follows from the order at its sub-bank:
   reduce's write, because loads are never forwarded.
 
 In the ECO revision a store is compared, as it enters the slice's access
-buffer, with the queue head and the reduces in R, A1 and A2. It is matched
-when one of them uses a sub-bank that the store writes and has the same flit
-address bits [7:4]. A matched store waits until R to A3 are empty and no W
-write uses its sub-banks, which takes at most 5 cycles, and the slice issues
-no reduce until the store is granted. Accesses behind the store in the slice
-wait with it. A store to a flit that shares only bits [7:0] of its address
-with a reduce can therefore be delayed, although its data are not affected.
+buffer, with the queue head and the reduces in R, A1 and A2 (and A3 at 2
+lanes). It is matched when one of them uses a sub-bank that the store writes
+and has the same flit address bits [7:4]. A matched store waits until R to A3
+(A4 at 2 lanes) are empty and no W write uses its sub-banks, which takes at
+most 5 cycles (6 at 2 lanes), and the slice issues no reduce until the store
+is granted. Accesses behind the store in the slice wait with it. A store to a
+flit that shares only bits [7:0] of its address with a reduce can therefore be
+delayed, although its data are not affected.
 
 The following orders hold under any contention, and software uses them to
 order a store and a reduce to one word:
@@ -400,11 +416,13 @@ Resource                                  Outcome
 Sub-bank, in one cycle                    W write first, then LSU access,
                                           then reduce issue, loser waits
 Sub-bank, LSU access waiting              reduce issue to it blocked, access
-                                          waits at most 5 cycles once its
-                                          response buffer has room
+                                          waits at most 5 cycles (6 at 2
+                                          lanes) once its response buffer
+                                          has room
 Request queue, matched store waiting      ECO only: reduce issue blocked
                                           until the store is granted, store
-                                          waits at most 5 cycles
+                                          waits at most 5 cycles (6 at 2
+                                          lanes)
 Response merge                            round-robin over 8 landing
                                           registers, each response once
 Barrier count, in one cycle               all applied words and the arm of
@@ -466,22 +484,25 @@ high, so a flit or store presented in those edges is not taken into the
 engine and never reaches an SRAM. Its words keep their values whether or not
 the sender offers it again after the reset.
 
-The sender and the engine sample the same ready. Only a fall of
-``core_rst_n`` within a flop's setup time of an edge can be resolved
-differently on the two sides, and a store or flit presented at that edge is
-then treated as one accepted before the reset.
+The sender and the engine sample the same ready. Only a fall of ``core_rst_n``
+within a flop's setup time of an edge can be resolved differently on the two
+sides, and a store or flit presented at that edge is then treated as one
+accepted before the reset. Of the stores and reduces accepted before the
+reset, those written are written in order. To each word, a later store or
+reduce from one port is never written when an earlier one from that port is
+not.
 
-The reset ends in the same order. The synchronizer releases at the second
-or third edge after ``core_rst_n`` rises, the top leaves reset two edges
-later, and the slices one edge after the top. ``net_in_ready`` and
-``lsu_req_ready`` are first sampled high at the sixth or seventh edge after
-``core_rst_n`` rises (the sixth when the rise is well clear of an edge),
-which is the edge at which the slices leave reset, so no transfer is
-accepted while any logic behind a port is still in reset.
-``net_out_credit_valid`` is sampled high once with ``net_out_credit_count``
-= 4 at the same edge. The first transfer accepted at either port after the
-reset is handled as any other. These edges hold for a pulse of any length,
-including one that spans no edge of ``core_clk``.
+The reset ends in the same order. The synchronizer releases at the second or
+third edge after ``core_rst_n`` rises, the top leaves reset two edges later,
+and the slices one edge after the top. ``net_in_ready`` and ``lsu_req_ready``
+are first sampled high at the sixth edge after ``core_rst_n`` rises (the
+seventh when the rise falls within the setup or hold window of the
+synchronizer's first flop), which is the edge at which the slices leave reset,
+so no transfer is accepted while any logic behind a port is still in reset.
+``net_out_credit_valid`` is sampled high once with ``net_out_credit_count`` =
+4 at the same edge. The first transfer accepted at either port after the reset
+is handled as any other. These edges hold for a pulse of any length, including
+one that spans no edge of ``core_clk``.
 
 The network learns of the reset from ``core_rst_n`` itself, because its
 credit counter for the engine is reset by the same signal (section 4.2).
@@ -491,40 +512,44 @@ nothing until the post of 4, and the counter ends at 4.
 6.2 Fabric reset alone
 ----------------------
 
-The slave's outputs are registers with a synchronous reset behind the
-fabric reset synchronizer. From the first ``fabric_clk`` edge after
-``fabric_rst_n`` falls until the slave's own reset is released,
-``ahb_hreadyout`` is low and ``ahb_hresp`` OKAY. The core and its ports keep
-running.
+The slave's registers have a synchronous reset behind the fabric reset
+synchronizer. A second synchronizer of ``fabric_rst_n``
+(``u_ahb_port_reset_sync``), placed beside the pin, gates ``ahb_hreadyout``
+low from the moment ``fabric_rst_n`` falls, without waiting for an edge, until
+the slave can take a transfer. ``ahb_hresp`` is OKAY from the first edge of
+``fabric_clk`` after the fall. The core and its ports keep running.
 
 A master that leaves reset with ``fabric_rst_n`` may present a transfer at
 once. In a system with this one slave its ``ahb_hready`` follows
-``ahb_hreadyout``, so the address phase is held until the slave can take
-it. The first address phase that the slave samples is at the third edge of
-``fabric_clk`` after ``fabric_rst_n`` rises (the fourth when the rise is
-close to an edge). AHB-Lite prefers a slave to drive ``ahb_hreadyout`` high
-in reset. That would need a path from ``fabric_rst_n`` to the port, and the
-1.0 ns output budget of the port leaves no time for one, so the slave waits
-instead. A
-master must keep ``ahb_htrans`` IDLE while ``fabric_rst_n`` is low.
+``ahb_hreadyout``, so the address phase is held until the slave can take it.
+Both synchronizers release at the second edge of ``fabric_clk`` after
+``fabric_rst_n`` rises, and the slave raises its registered ready at the
+third, so the first address phase that the slave samples is at the fourth edge
+(the fifth when the rise falls within the setup or hold window of the
+synchronizer's first flop). The same edge applies after a fabric reset of any
+length, including a pulse that spans no edge of ``fabric_clk``, because the
+port's synchronizer closes ``ahb_hreadyout`` as soon as the reset falls. The
+slave does not drive ``ahb_hreadyout`` high in reset, as AHB-Lite prefers, so
+the master sees a wait state instead. A master must keep ``ahb_htrans`` IDLE
+while ``fabric_rst_n`` is low.
 
 A core-domain access in flight is abandoned. Its read data is lost. Its
 request may already have reached the core, so the core access may still be
 performed after the reset has been asserted, and a write (to ERROR, for
 example) may take effect.
 
-The core may still answer the abandoned request after the reset. To keep
-that acknowledge from completing a new access, the slave raises no request
-for 7 edges of ``fabric_clk`` after it leaves reset, and then only once it
-sees the acknowledge low. An acknowledge of the old request is low in the
-core 4 core cycles after the request falls, at the latest, and is seen low
-by the slave 3 fabric cycles after that. The request falls at the first
-edge of the reset, and the slave raises a new one 9 edges later at the
-earliest, so the hold covers a core period of up to 1.5 fabric periods.
-That bound includes both modes (1.176 ns against 2.0 ns, and 10 ns against
-10 ns). The first access to a core-domain register after a fabric reset
-therefore takes up to 7 more wait states, and the fabric reset may be of any
-length, including a pulse that spans no edge of ``fabric_clk``.
+The core may still answer the abandoned request after the reset. To keep that
+acknowledge from completing a new access, the slave raises no request for 7
+edges of ``fabric_clk`` after it leaves reset, and then only once it sees the
+acknowledge low. An acknowledge of the old request is low in the core 4 core
+cycles after the request falls, at the latest, and is seen low by the slave 3
+fabric cycles after that. The request falls at the first edge of the reset,
+and the slave raises a new one 9 edges later at the earliest, so the hold
+covers a core period of up to 1.5 fabric periods. That bound includes both
+modes (1.176 ns against 2.0 ns, and 10 ns against 10 ns). The first access to
+a core-domain register after a fabric reset therefore takes up to 5 more wait
+states, and the fabric reset may be of any length, including a pulse that
+spans no edge of ``fabric_clk``.
 
 6.3 Core reset at the AHB-Lite port
 -----------------------------------
@@ -539,27 +564,28 @@ ERROR, one sampled at the fourth edge or later is served, and one at the
 third may have either outcome.
 
 A core-domain access already crossing when the core reset begins completes
-with OKAY. The core can still perform it in the edges before its own reset
-acts (section 6.1), on the state from before the reset. When the core had
-not yet performed the access, the access waits for the core to leave reset
-and is performed then. A read returns the
-register's value after the reset, and a write acts on the reset state. When
-the core had already performed the access, one of two things happens:
+with OKAY and is performed exactly once. The core side of the crossing keeps
+its acknowledge through the reset until the request that it answers has
+fallen, so the core never takes that request a second time. One of two
+things happens:
 
-- The fabric side had already caught the acknowledge, and a read returns
-  the value from before the reset.
-- The reset cleared the acknowledge first, and the access is performed
-  again after the reset, so a read returns the value after the reset and a
-  write can act twice.
+- The core performed the access before its own reset acted (section 6.1),
+  on the state from before the reset, and a read returns the register's
+  value from before the reset.
+- The core had not yet performed the access. It waits for the core to leave
+  reset and is performed then, so a read returns the register's value after
+  the reset and a write acts on the reset state.
 
-ID and CONFIG are served normally during a core reset.
+A write never acts twice, and every later access is answered from its own
+register. ID and CONFIG are served normally during a core reset.
 
 6.4 Summary
 -----------
 
 Each port's state during and after each reset is summarized below. Edges
 are those of the port's own clock, counted from the rise of the reset named
-in the column.
+in the column. The later edge of each pair applies when the rise falls
+within the setup or hold window of the synchronizer's first flop.
 
 +------------------+--------------------+--------------------+--------------------+
 | Port             | During core reset  | After core reset   | Fabric reset       |
@@ -577,14 +603,14 @@ in the column.
 | ``lsu_rsp``,     | no events          | normal             | unaffected         |
 | ``lsu_done``     |                    |                    |                    |
 +------------------+--------------------+--------------------+--------------------+
-| AHB ID, CONFIG   | served             | served             | held from the      |
-|                  |                    |                    | rise, served from  |
-|                  |                    |                    | edge 3 or 4        |
+| AHB ID, CONFIG   | served             | served             | ready low from the |
+|                  |                    |                    | fall, served from  |
+|                  |                    |                    | edge 4 or 5        |
 +------------------+--------------------+--------------------+--------------------+
-| AHB core-domain  | ERROR              | served from edge 4 | held from the      |
-| registers        |                    |                    | rise, served from  |
-|                  |                    |                    | edge 3 or 4, up to |
-|                  |                    |                    | 7 more wait states |
+| AHB core-domain  | ERROR              | served from edge 4 | ready low from the |
+| registers        |                    |                    | fall, served from  |
+|                  |                    |                    | edge 4 or 5, up to |
+|                  |                    |                    | 5 more wait states |
 +------------------+--------------------+--------------------+--------------------+
 
 7 Register map
@@ -595,8 +621,9 @@ in the column.
 
 A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready``
 and ``ahb_htrans[1]`` are high. ERROR is the two-cycle response of AHB-Lite:
-``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. The response
-to each case is listed below.
+``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. ERROR follows
+the address phase with no wait state. The response to each case is listed
+below.
 
 ============================================  ================================
 Case                                          Response
@@ -614,10 +641,10 @@ Any other read or write                       OKAY
 ID and CONFIG answer with no wait state. An access to a core-domain register
 holds ``ahb_hreadyout`` low while its request and acknowledge cross between
 the clocks, for at most 16 cycles of ``fabric_clk`` while the core is out of
-reset, and 7 more for the first such access after a fabric reset. A
-core-domain read returns the register as it stood in one core cycle during
-the access. ``ahb_hrdata`` is zero except in the last cycle of an
-OKAY read, where it carries the read data.
+reset, and 5 more for the first such access after a fabric reset. A
+core-domain read returns the register as it stood in one core cycle during the
+access. ``ahb_hrdata`` is zero except in the last cycle of an OKAY read, where
+it carries the read data.
 
 7.2 Registers
 -------------
@@ -629,7 +656,8 @@ The registers are listed below. Offsets are byte addresses on
 Offset            Name          Access  Domain  Reset       Content
 ================  ============  ======  ======  ==========  ==================
 0x000             ID            RO      fabric  0x42524501  identification
-0x004             CONFIG        RO      fabric  0x00100804  sizes, below
+0x004             CONFIG        RO      fabric  0x001008    sizes, below
+                                                then LANES
 0x008             STATUS        RO      core    0           armed flags, busy
 0x00C             ERROR         RW1C    core    0           error flags, below
 0x010             ERROR_ADDR    RO      core    0           first unused-opcode
@@ -649,7 +677,7 @@ read as 0.
 ==========  =======  =========================================================
 Register    Bits     Field
 ==========  =======  =========================================================
-CONFIG      [7:0]    ``LANES``, 4
+CONFIG      [7:0]    ``LANES`` (4 in the delivered design)
 CONFIG      [15:8]   slices, 8
 CONFIG      [23:16]  barriers, 16
 STATUS      [15:0]   armed flag of barriers 15 to 0
@@ -664,16 +692,17 @@ error of a kind and a write that clears its bit meet in one core cycle, the
 bit stays set. Bit 0 is set no later than the applied events of the
 offending flit's words.
 
-ERROR_ADDR[11:0] takes the flit address of a flit with an unused opcode
-while ERROR bit 0 is clear, and keeps it while the bit is set. The address
-is captured as the flit leaves the ingress buffer for its slice, so flits
-are seen in ``net_in`` acceptance order. A flit whose error meets a write
-that clears bit 0 in the same core cycle is captured, and the bit stays
-set. APPLIED counts applied words over all slices, including the words of
-flits with unused opcodes, and COMPLETED counts barrier completions,
-including those merged into one post (section 4.3). Both wrap at 2^32.
-COUNT[n] is barrier n's signed 22-bit byte count, whose four low bits are
-always zero, sign-extended to 32 bits.
+ERROR_ADDR[11:0] takes the flit address of a flit with an unused opcode while
+ERROR bit 0 is clear, and keeps it while the bit is set. The address is
+captured as the flit leaves the ingress buffer for its slice, so flits are
+seen in ``net_in`` acceptance order. Bit 0 is set at the edge at which
+ERROR_ADDR captures the flit's address. A flit whose error meets a write that
+clears bit 0 in the same core cycle is captured, and the bit stays set.
+APPLIED counts applied words over all slices, including the words of flits
+with unused opcodes, and COMPLETED counts barrier completions, including those
+merged into one post (section 4.3). Both wrap at 2^32. COUNT[n] is barrier n's
+signed 22-bit byte count, whose four low bits are always zero, sign-extended
+to 32 bits.
 
 8 Slice ports
 =============

@@ -107,8 +107,22 @@ proc anchor_cells {} {
     }
     set x [expr {round($sum_x / [llength $ports])}]
     set y [expr {round($sum_y / [llength $ports])}]
+    # Moved inward from the nearest edge
     set step [ord::microns_to_dbu $inset]
-    set y [expr {$y < [$die dy] / 2 ? $y + $step : $y - $step}]
+    set west  [expr {$x - [$die xMin]}]
+    set east  [expr {[$die xMax] - $x}]
+    set south [expr {$y - [$die yMin]}]
+    set north [expr {[$die yMax] - $y}]
+    set nearest [tcl::mathfunc::min $west $east $south $north]
+    if {$nearest == $south} {
+      set y [expr {$y + $step}]
+    } elseif {$nearest == $north} {
+      set y [expr {$y - $step}]
+    } elseif {$nearest == $west} {
+      set x [expr {$x + $step}]
+    } else {
+      set x [expr {$x - $step}]
+    }
 
     # Snapped to a site of the row under the point
     set row NULL

@@ -789,42 +789,57 @@ From                                To                           Cycles
 8.3 Windows at the slice ports
 ------------------------------
 
-The ordering rules of section 5 hold at the slice with ``e = b - a`` in
-place of d, where a store, load or flit is sampled as in section 8.2. The
-uncontended outcomes for the word in half h are listed below, each with the
-revision in which it holds.
+The ordering rules of section 5 hold at the slice, with windows given in
+``e = b - a`` instead of d, where a store, load or flit is sampled as in
+section 8.2. At 2 lanes word 0 of a flit sampled at edge a is read at a+2
+and written at a+8, and word 1 is read at a+4 and written at a+10. The
+uncontended outcomes for the word in half h are listed below, at 4 and at 2
+lanes, each with the revision in which it holds.
 
-+----------------------------------------+----------+--------------------------------------+
-| Requests to one word                   | Revision | Uncontended outcome                  |
-+========================================+==========+======================================+
-| Store and reduce, e <= h + 1           | both     | reduce applies to the stored value   |
-+----------------------------------------+----------+--------------------------------------+
-| Store and reduce, h + 2 <= e <= h + 5  | base     | store lost                           |
-+----------------------------------------+----------+--------------------------------------+
-| Store and reduce, h + 2 <= e <= h + 5  | ECO      | store final                          |
-+----------------------------------------+----------+--------------------------------------+
-| Store and reduce, e >= h + 6           | both     | store final                          |
-+----------------------------------------+----------+--------------------------------------+
-| Load and reduce, e <= h + 5            | both     | value before the reduce              |
-+----------------------------------------+----------+--------------------------------------+
-| Load and reduce, e >= h + 6            | both     | value after the reduce               |
-+----------------------------------------+----------+--------------------------------------+
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Requests to one  | Window, 4 lanes     | Window, 2 lanes       | Revision | Uncontended outcome                |
+| word             |                     |                       |          |                                    |
++==================+=====================+=======================+==========+====================================+
+| Store and reduce | e <= h + 1          | e <= 2h + 1           | both     | reduce applies to the stored value |
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Store and reduce | h + 2 <= e <= h + 5 | 2h + 2 <= e <= 2h + 6 | base     | store lost                         |
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Store and reduce | h + 2 <= e <= h + 5 | 2h + 2 <= e <= 2h + 6 | ECO      | store final                        |
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Store and reduce | e >= h + 6          | e >= 2h + 7           | both     | store final                        |
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Load and reduce  | e <= h + 5          | e <= 2h + 6           | both     | value before the reduce            |
++------------------+---------------------+-----------------------+----------+------------------------------------+
+| Load and reduce  | e >= h + 6          | e >= 2h + 7           | both     | value after the reduce             |
++------------------+---------------------+-----------------------+----------+------------------------------------+
 
 The top adds one cycle more to the reduce path than to the access path, so
 d = e + 1.
 
-A reduce that waits in the slice (behind other flits in the queue, behind a
-claim of an LSU access, or on a pending store) moves these edges later. Two
-rules hold under any traffic:
+At 4 lanes and e = 6, a load or a store of both halves meets the reduce's
+writes of word 0 at a+7 and of word 1 at a+8 on its sub-banks. Both writes
+win, and the access takes all its sub-banks in one cycle, so it acts at a+9,
+after both writes. The load then returns both words after the reduce, and the
+store is final in both halves. Such an access is contended in the sense of
+section 5.1, because a write occupies its sub-banks, and the rows for half 1
+do not apply to it. A store of half 1 alone at e = 6 takes its sub-bank at
+a+7 and is lost in the base revision, as its row states. At 2 lanes the two
+writes are two cycles apart, so an access meets at most one of them and the
+rows hold for every access.
 
-- A store sampled at ``e <= h + 1`` comes first, and the reduce applies to
-  the stored value. Its pending bit is set at edge b and keeps the reduce
-  from reading from edge b+1 on, while word h is read at a+2+h or later, so
-  ``e <= 1`` covers both words of the flit.
-- A store or load sampled at or after the edge at which ``applied_valid``
-  of word h rises, one edge before the top samples it, comes after the
-  reduce. The store's value is final, and the load returns the value after
-  the reduce.
+A reduce that waits in the slice (behind other flits in the queue, behind a
+claim of an LSU access, or on a pending store) moves these edges later. The
+following rules hold under any traffic:
+
+- A store sampled at ``e <= h + 1`` (``e <= 2h + 1`` at 2 lanes) comes
+  first, and the reduce applies to the stored value. Its pending bit is set
+  at edge b and keeps the reduce from reading from edge b+1 on, while word h
+  is read at a+2+h (a+2+2h at 2 lanes) or later, so ``e <= 1`` covers both
+  words of the flit.
+- A store or load sampled at or after the edge that sets ``applied_valid``
+  for word h, one edge before the top samples it, comes after the reduce.
+  The store's value is final, and the load returns the value after the
+  reduce.
 - In the ECO revision only, a store sampled at or after the edge at which
   word h is read comes after the reduce, and its value is final.
 

@@ -126,10 +126,15 @@ discarded, and the network's counter for the engine, which the same
 ``core_rst_n`` clears, receives the whole buffer back as one post of 4 once
 the reset ends. SRAM contents are kept through a core reset and are not
 defined after power-up. A fabric reset alone returns the AHB-Lite slave to
-idle while the core keeps running. The slave holds ``ahb_hreadyout`` low
-while it is in reset, until its own synchronized reset is released, and
-raises no request for 7 fabric cycles after that, so that the core's
-acknowledge of an abandoned request cannot complete a new one. The behavior
+idle while the core keeps running. A fourth ``bre_reset_sync`` of
+``fabric_rst_n`` (``u_ahb_port_reset_sync``), placed beside
+``ahb_hreadyout``, holds that pin low from the moment ``fabric_rst_n``
+falls, so that even a pulse that spans no edge of ``fabric_clk`` holds off
+the next address phase. The slave raises no request for 7 fabric cycles
+after its reset is released, so that the core's acknowledge of an
+abandoned request cannot complete a new one. A core reset keeps the
+crossing's acknowledge up until the request that it answers has fallen,
+so that an access is never performed twice. The behavior
 of each port during and after each reset is given in the Egersund-BRE
 Interface Specification, section 6.
 

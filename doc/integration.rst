@@ -61,10 +61,8 @@ engine's clock pin earlier than the chip registers on the other side of each
 port, by the engine's clock latency to its port registers. The hand-off
 constraints carry the mean clock arrival of each level's registers at their
 own corner, and the top's functional scan ports carry that mean as their delay
-(section 10). In the sign-off of r47b the port skew was 63.9 ps at SS and 62.5
-ps at FF against the limit of 58.8 ps, with 44 of the 1,952 port registers
-over at SS, and the project's port-register check of r47b read a spread of
-108.4 ps at the LSU port and 83.3 ps at the ingress against 60 ps.
+(section 10). The port skew of the current top and the spread of its port
+registers are given in the Status section of the Egersund-BRE README.
 
 3 Port budgets
 ==============
@@ -107,9 +105,8 @@ tester holds released, gets 50% of 10 ns. The LSU budget of 765 ps leaves
 about 400 ps inside the engine on both the request and the load-data paths,
 which is why the port registers have no enable mux in front of them.
 
-Sign-off of r47b met setup and hold at every port at every corner. Its one
-hold miss (-3.4 ps at FF) lies on a path inside the engine, and its port
-skew is given in section 2.
+The current top's results at its ports are given in the Status section of
+the Egersund-BRE README.
 
 3.2 Slice
 ---------
@@ -151,10 +148,10 @@ wire to its landing, credit or barrier register. Flat timing of the engine
 checks every boundary path against the real wire.
 
 Sign-off of r42 met every slice budget at every corner in both modes, with
-setup slack of +15.1 ps at SS and hold slack of +0.9 ps at FF. Flat timing of
-r47b's top with r42's slice missed setup by 105.6 ps at SS at the slices'
-inputs, whose wires r42's timing models left without a slew limit, and hold by
-15.1 ps at SS and 3.4 ps at FF.
+setup slack of +15.1 ps at SS and hold slack of +0.9 ps at FF. The slice's
+timing views give every input the cells' slew limit of 320 ps, so that the
+level above bounds the wires into them. Flat timing of the current top with
+this slice is given in the Status section of the Egersund-BRE README.
 
 4 Reset sequence
 ================

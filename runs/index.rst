@@ -66,6 +66,11 @@ r43    bre_engine    53042c6     cts        -34.9     -88.1     -77.8  --       
 r44    bre_engine    714c108     eco        -24.7     -89.8     -31.4  0         0      210,661
 r45    bre_engine    0e6aae3     eco        +15.2     0.0       -0.5   0         0      210,661
 r46    bre_slice     90f272d     eco        --        --        --     0         173    18,976
+r47    bre_engine    62951e2     eco        +5.7      --        -15.4  0         0      210,661
+r47b   bre_engine    9115551     eco        +8.9      --        -3.4   0         0      210,661
+r48    bre_slice     05d7c6b     eco        --        --        --     0         369    18,976
+r49    bre_engine    9115551     groute     -63.0     -761.2    +8.4   0         --     210,661
+r50    bre_engine    d573e4b     eco        -1.2      -1.2      -7.0   0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -152,6 +157,15 @@ sign-off's setup and hold after the ECO stage (its TNS the stage's
 own). Run r46 is the ECO layout on r42 in
 four trials at 6 threads; its row gives the last trial's stalled
 violation count, and none of them routed.
+Run r47 is the top rebuilt from its floorplan on r42's views at 8
+threads, and r47b its tree stage's database routed again from the global
+route stage at 9115551 and 6 threads; their rows give the ECO stage's
+setup and sign-off's hold at FF. Run r48 is the ECO layout on r42 with
+the patch spread (r48b's stalled count), and r49 a trial of r47's tree
+judged at global route. Run r50 is the top rebuilt from synthesis on a
+new build machine at 8 threads, floorplan to final at d573e4b on the
+rebuilt r42 slice; its row gives the ECO stage's own view, and sign-off
+read setup +1.0 ps and hold -9.1 ps at FF.
 
 2 Records
 =========
@@ -198,6 +212,7 @@ Each run that decided something has a record of its own:
 - r46_bre_slice_eco_routing.rst, the ECO patch on the signed-off r42 slice, four routing trials (r46a to r46d)
 - r47_bre_engine_scan_tree.rst, the top with a scan enable tree, clock leaves split on the lower layers' estimate and hold swaps along whole paths, routed and signed off (r47, r47b), and a trial of the slice pins' slew judged at global route (r49)
 - r48_bre_slice_eco_spread.rst, the ECO patch on the r42 slice spread over emptier squares, two routing trials (r48a, r48b)
+- r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -43,33 +43,32 @@ compare but no routing room there, so the stage keeps the centres
 (cf114a4), and the ECO waits on a smaller patch or a base with room kept
 beside `u_access`. The top has not been signed off with the ECO slice.
 
-The top's last sign-off is r47b (r47's tree stage, its global route
-stage onward at 9115551 and 6 threads, on r42's views, routed clean):
-its full `signoff run --record` reads SIGNOFF OPEN with 26 checks
-passing, and what stays open is under signoff/pending: hold -3.4 ps at
-FF on one scan input (`u_lsu_port.g_landing[0].data[128]`, fed from the
-AHB crossing), slew up to 0.364 ns at 11 pins at SS (inputs on the
-slices' response outputs), clock slew 165.4 ps at TT at 27 landing
-register clock pins, and port skew 63.9 ps at SS with 44 of the 1,952
-port registers over. Setup is met at every corner (+8.9 ps at the worst), and DRC, LVS, routing, crossings, IR drop, power and the
-rest pass (r47 record). r47, the same flow without the second hold
-repair, built at 8 threads, read SIGNOFF OPEN with 26 checks passing too; its last slew
-repair came after the hold repair and left hold at -15.4 ps at FF on 14
-scan inputs, which r47b's second hold repair took to one endpoint at
--3.4 ps, for slew at 11 pins where r47 had 4. Against r45: the scan
-enable's pins hang on a tree of 443 buffers in place of placement's
-chain of 45, the two nets without parasitics are gone, slew fell from
-42 pins to 4 (r47) and 11 (r47b), and clock slew from 43 pins to 25 and
-27, though the worst landing leaf is still missed. Of the project's own
-checks on r47b, floorplan, threshold share (SLVT 2.1%) and scan shift
-pass; port registers fail (LSU port 108.4 ps, ingress 83.3 ps of spread
-against 60 ps, and `net_in_ready` read as an OR2 where the check takes
-AND, NAND and NOR), and so does flat timing: setup -105.6 ps at SS at
-the slices' inputs, whose wires the slices' models leave without a slew
-limit (1,776 of 4,496 slice input pins over 0.3 ns on r47), and hold
--15.1 ps at SS and -3.4 ps at FF. A trial with the cells' slew limit on
-every pin at the global route stage's repair (r49) took 44 minutes and
-2,832 buffers for 2,062 violations (r47 record).
+The top's last sign-off is r50, the first top on the repaired register
+port (RTL freeze, below), built from synthesis at 8 threads on the
+rebuilt r42 slice (floorplan to final at d573e4b) and routed clean. Its
+full `signoff run --record` reads SIGNOFF FAIL with 26 checks passing:
+setup is met at every corner (+1.0 ps at the worst), and DRC, LVS,
+routing, crossings, IR drop, power (275.5 mW at the workload), the
+bench, coverage and mutants pass. The slack check fails on hold at TT
+(-1.8 ps on one endpoint), for which no pending row stood, since r47b
+met hold there; signoff/pending now lists it. The other misses stand
+under pending rows: hold -9.1 ps at FF on 4 endpoints, all led by one
+LSU input register (`u_lsu_port.g_entry[0].wdata[99]`), whose clock
+comes about 69 ps after the port's mean arrival; slew up to 0.395 ns at
+21 pins at SS, 15 of them slice inputs on the crossbar's reduce buses;
+clock slew 61.6 ps at one pin (`slice_reset_n[2]`) against 60 ps; and
+port skew 66.9 ps at SS with 2 of the 1,955 port registers over (13 at
+FF). Against r47b, the slice's views now carry the cells' 320 ps slew
+limit on every input, so the top bounds the wires into the slices
+(r47: 1,776 slice inputs over 0.3 ns, up to 0.860 ns, unjudged), and the
+tree stage splits every clock leaf of cells wider than 30 um, which took
+clock slew from 27 pins to one (r50 record). Of the project's own checks
+on r50, floorplan, threshold share (SLVT 2.0%) and scan shift (66
+chains) pass, and the ready ports' structure now passes. Port registers
+fail on their spread (LSU port 107.4 ps, ingress 92.7 ps, AHB port
+78.8 ps against 60 ps), and flat timing fails with setup -42.3 ps at SS
+at `lsu_rsp_valid` (r47b: -105.6 ps at the slices' inputs) and hold
+-34.1 ps at SS and -26.9 ps at FF at the same LSU input register.
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -96,23 +95,23 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup +8.9 ps at its worst corner, output setup met; hold -3.4 ps at FF (1 endpoint, a scan input), met at TT and SS; flat: setup -105.6 ps at SS at the slices' inputs, hold -15.1 ps at SS and -3.4 ps at FF | sign-off of r47b and flat timing, 9115551 |
-| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.4 ps; LSU port 41.4 ps, ingress 60.1 ps, egress 52.8 ps, AHB port 8.9 ps of spread in the stage's calibrated view; on global routes the LSU port's registers read 598.4 to 685.6 ps at SS (87.2 ps) | r31, 0296df6 |
+| Core clock, top | 850 MHz at SS | sign-off: setup +1.0 ps at its worst corner; hold -1.8 ps at TT (1 endpoint) and -9.1 ps at FF (4 endpoints), all at an LSU input register, met at SS; flat: setup -42.3 ps at SS at `lsu_rsp_valid`, hold -34.1 ps at SS and -26.9 ps at FF | sign-off of r50 and flat timing, d573e4b |
+| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.7 ps; ingress 45.5 ps, egress 43.7 ps, LSU port 56.0 ps, AHB port 74.9 ps of spread in the stage's calibrated view; routed (own check): ingress 92.7 ps, LSU port 107.4 ps, AHB port 78.8 ps | r50, d573e4b |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 in 41.8 minutes at 6 threads; sign-off: routing and DRC pass | r47b |
-| Local load latency | at most 6 cycles | 6 | bench workload, sign-off at 9d44516 and bench at a031235 |
-| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off at 9d44516 and bench at a031235 |
-| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off at 9d44516 and bench at a031235 |
-| Cells, slice | about 25,000 (ceiling 50,000) | 23,109 synthesized, 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,481 synthesized (sign-off), 29,060 routed | r47b |
+| Top routing | no overflow, no DRC | global route 0, router 0 in 24.7 minutes of detailed routing at 8 threads; sign-off: routing and DRC pass | r50 |
+| Local load latency | at most 6 cycles | 6 | bench workload, sign-off of r50 at d573e4b |
+| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off of r50 at d573e4b |
+| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off of r50 at d573e4b |
+| Cells, slice | about 25,000 (ceiling 50,000) | 23,105 synthesized (sign-off), 28,999 routed | r42 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,488 synthesized (sign-off), 30,725 routed | r50 |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 2.1% (r47b), each after its ECO stage (own check) | r42, r47b |
-| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r47b (own checks) |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02% | sign-off of r22, sign-off of r23 |
+| SLVT share | at most 32% | slice 2.1% (r42), top 2.0% (r50), each after its ECO stage (own check) | r42, r50 |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r50 (own checks) |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02%; within the limit in the sign-off of r42 and of r50, whose figures were not read out | sign-off of r22, sign-off of r23 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 276.1 mW at the workload | sign-off of r47b |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass; `--release` PASS, 29 checks); top OPEN in `--record` (26 checks pass; hold at FF, slew, clock slew and port skew stand open under their pending rows) | slice r42 at 5d7f5dd; top r47b at 9115551 |
+| Power, top | (no limit) | 275.5 mW at the workload | sign-off of r50 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks pass, again on this build machine; `--release` PASS, 29 checks); top FAIL in `--record` (26 checks pass; hold at TT had no pending row, and hold at FF, slew, clock slew and port skew stand open under theirs) | slice r42 at 5d7f5dd; top r50 at d573e4b |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
 ### RTL freeze
@@ -134,6 +133,23 @@ the 262-bit select lies between the landing and response registers, and
 pin (Egersund-BRE Specification, sections 3 and 6.2). The ordering run
 gained a merge-order case, which kills the one new mutant. Runs r36 to
 r38 are built on this RTL, r23 and r31 to r34 before it.
+
+It changed again at d454a99, after two faults of the register port at
+resets were reported. A fabric reset pulse that spanned no edge of
+`fabric_clk` left the registered ready high, so the next address phase
+was taken while the slave was in reset and dropped with an OKAY
+response. `ahb_hreadyout` is now closed by a reset synchronizer of its own
+beside its pin (`u_ahb_port_reset_sync`), as the core ports are. A short
+core reset after the fabric side had seen the crossing's acknowledge
+cleared that acknowledge, so the core took the request still in its
+synchronizer as a new one and every later access was answered one
+behind. The core side now keeps its acknowledge through a core reset
+until the request falls. The top's smoke test gained a pulse case for ID,
+COUNT and ERROR and a core reset swept through a crossing read, and a
+unit test of the crossing sweeps 201 reset start times at five lengths;
+on the RTL before d454a99 the smoke test fails 8 of 52 checks and the
+unit test 3 of 6 (4031d9a). The slice is not touched, and r50 is the
+first top on this RTL.
 
 The slice's outline follows from its synthesized netlist at 52%
 utilization:
@@ -190,6 +206,13 @@ utilization:
   crossings, power, IR drop, grid, placement, macros, parasitics,
   corners, exceptions, constraints, equivalence, structure, gate
   simulation, the bench, coverage and mutants pass.
+- The register port at resets (d454a99): `ahb_hreadyout` closes with
+  `fabric_rst_n` through its own synchronizer, and the crossing keeps
+  its acknowledge through a core reset until the request falls, with
+  tests that fail on the RTL before it (smoke test 8 of 52 checks, the
+  crossing's unit test 3 of 6) and pass on it.
+- The slice's timing views carry the cells' 320 ps slew limit on every
+  input (99d74a7), so the top bounds the wires into the slices (r50).
 - Review finding R5: a store or flit offered as a core reset closes its
   port is never written (a031235), with a bench case that fails on the
   old RTL.
@@ -226,30 +249,23 @@ utilization:
   about twice their span in the crowded band along the spine's south
   edge, and the tree stage's calibration misses them (r31 record). In
   r44 the port's registers spread 56.8 ps at the tree stage and
-  120.2 ps on the routed database (own check), in r45 117.9 ps and
-  122.0 ps, in r47b 117.9 ps and 108.4 ps.
+  120.2 ps on the routed database (own check), in r47b 117.9 ps and
+  108.4 ps, in r50 56.0 ps and 107.4 ps.
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The top's misses of r47b (signoff/pending and the r47 record): hold
-  -3.4 ps at FF on one scan input, slew at 11 pins at SS on the slices'
-  response outputs, clock slew at 27 landing register clock pins at TT,
-  port skew with 44 of the port registers over at SS, and the port
-  register and flat timing checks. The landing leaves are routed on M2 to
-  M4 at about twice their sinks' span, which the tree stage's estimate
-  does not see even on the lower layers' resistance (the worst leaf,
-  `clknet_leaf_4` of `g_landing[4]`, read under 40 ps there). The tree
-  stage's balance left the LSU port's registers 117.9 ps apart (56.8 ps
-  in r44), and 108.4 ps on the routed database.
-- The slices' timing models carry no slew limit on their input pins, so
-  the top's repair does not bound the wires into them: on r47, 1,776 of
-  the 4,496 slice input pins read over 0.3 ns at SS, up to 0.860 ns, and
-  flat timing misses setup by 105.6 ps there. With the cells' limit set
-  on every pin, the global route stage's repair took 44 minutes and
-  2,832 buffers (r49, a trial on r47's tree, not adopted); writing the
-  limit into the slice's views is the other way, and rebuilds the top.
-- `net_in_ready` is driven by an OR2x2 and an inverter (a NOR), both in
-  the synthesized netlist; the port register check takes two-input AND,
-  NAND and NOR gates, reads the OR2, and fails.
+- The top's misses of r50 (signoff/pending and the r50 record). Hold at
+  TT and FF and flat timing's hold all lead at the LSU input register
+  `u_lsu_port.g_entry[0].wdata[99]`, whose clock comes about 69 ps after
+  the port's mean arrival, behind one input buffer that is already of
+  the slowest flavour; the ECO stage's threshold swaps cannot delay it
+  further. Slew stays over at 15 slice inputs on the crossbar's reduce
+  buses (up to 0.394 ns) and 6 other pins; clock slew at
+  `slice_reset_n[2]` (61.6 ps); port skew at 2 registers at SS and 13
+  at FF. The port register check fails on the spread of the LSU port,
+  the ingress and the AHB port, whose new reset synchronizer is clocked
+  73 ps ahead of the port's mean and which the tree stage's balance did
+  not move. Flat timing misses setup at `lsu_rsp_valid` by 42.3 ps.
+  `signoff run --release` has not been run on the top.
 - The ECO layout on r42 (r46, r48): the router stalls at 173 to 182
   violations with the patch's cells at their centres, around the match
   compare, and spreading them over emptier squares did worse (407 and
@@ -267,8 +283,22 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose last sign-off (r47b) is OPEN. Neither
-  revision is released.
+  and has not been run on the top, whose last sign-off (r50) is FAIL.
+  Neither revision is released.
+- The register port's repair at resets (d454a99) has these known limits.
+  The crossing's acknowledge is cleared in a core reset only once the
+  synchronized request reads low, so at power-up it relies on the fabric
+  reset with `fabric_clk` running (the four-state check applies both
+  resets and passes). The tests run both clocks at one fixed phase, the
+  crossing's unit test sends reads only, and neither a reset release
+  within a synchronizer's setup or hold window nor a fabric pulse shorter
+  than a flop's minimum clear width can be shown in RTL simulation.
+- The Interface Specification's bound of six cycles of waiting for writes
+  at 2 lanes is reached only by the ECO revision's matched store; at 2
+  lanes the base revision waits at most one. The slice's order-window
+  test sends single-half stores only, so the windows of a load and of a
+  store of both halves at e = 6 rest on a separate slice simulation and
+  are not in the tests.
 - Known weaknesses, listed in the Egersund-BRE Design Review: barrier
   completions are posted lowest barrier first. The bench's
   load-burst check holds the slice to the grant timing it has today,
@@ -322,9 +352,7 @@ minutes on three cores.
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
 Thread count is set by `THREADS` (default 8), and results are repeatable at a
-fixed count. r47b, the top of the table, was built at 8 threads up to its
-tree stage and at 6 from the global route stage on, so a build at 8
-threads throughout routes it differently. Build output goes to build/.
+fixed count. r50, the top of the table, was built at 8 threads throughout. Build output goes to build/.
 
 ## Layout
 

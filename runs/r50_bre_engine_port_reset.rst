@@ -121,10 +121,16 @@ Port skew at SS                 63.9 ps, 44 registers over             66.9 ps, 
 - hold: the worst of the four misses is at
   ``u_lsu_port.g_entry[0].wdata[99]`` D, from ``lsu_req_wdata[99]``
   through one input buffer; the other three were not read.
-  In flat timing at FF the register's clock arrives at 398.6 ps against
-  329.4 ps at the port, so the 23 ps of input buffer and 26 ps of wire
-  do not cover the late capture. The ECO stage's swaps along the path
-  did not close it,
+  Sign-off's path at FF takes the port's arrival at the clock pin of
+  ``u_lsu_port.g_landing[0].data[112]`` (347.2 ps), and the capture
+  register's clock comes at 398.6 ps, so the 23 ps of input buffer (of
+  the slowest flavour already) and 26 ps of wire do not cover it. The
+  capture clock passes ``clkbuf_split_21``, one of the tree stage's new
+  copies: the copies hang on the net one level above their leaf, which
+  now drives 13 loads and 50.1 fF (47.1 ps), and the copy adds 38.4 ps.
+  The split runs after the stage's port balance, so the balance never
+  saw these arrivals. The ECO stage's swaps along the path did not close
+  the miss,
 - slew: ``place14806`` A (0.395 ns) and ``u_slice5/reduce_data[92]``
   lead. Of the 21 pins at SS, 15 are slice inputs on the crossbar's
   reduce buses, which the models now limit; on r47 1,776 slice inputs
@@ -165,6 +171,10 @@ Flat timing hold at SS, FF                 -15.1, -3.4   -34.1, -26.9
 Cells (routed)                             29,060        30,725
 Power at the workload                      276.1 mW      275.5 mW
 =========================================  ============  ============
+
+The next change that this points to is to split the wide leaves ahead
+of the port balance, so that the balance and its calibration see the
+copies' arrivals. It has not been tried.
 
 r50 is the top's current sign-off and the first on the repaired register
 port; signoff/pending now carries its figures, with a new row for hold

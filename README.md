@@ -258,7 +258,10 @@ utilization:
   `u_lsu_port.g_entry[0].wdata[99]`, whose clock comes about 69 ps after
   the port's mean arrival, behind one input buffer that is already of
   the slowest flavour; the ECO stage's threshold swaps cannot delay it
-  further. Slew stays over at 15 slice inputs on the crossbar's reduce
+  further. Its clock passes one of the tree stage's new leaf copies,
+  which hang on the net a level above and load it, and the split runs
+  after the port balance, which never saw those arrivals; splitting
+  ahead of the balance is the next change, not yet tried. Slew stays over at 15 slice inputs on the crossbar's reduce
   buses (up to 0.394 ns) and 6 other pins; clock slew at
   `slice_reset_n[2]` (61.6 ps); port skew at 2 registers at SS and 13
   at FF. The port register check fails on the spread of the LSU port,

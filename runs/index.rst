@@ -71,6 +71,7 @@ r47b   bre_engine    9115551     eco        +8.9      --        -3.4   0        
 r48    bre_slice     05d7c6b     eco        --        --        --     0         369    18,976
 r49    bre_engine    9115551     groute     -63.0     -761.2    +8.4   0         --     210,661
 r50    bre_engine    d573e4b     eco        -1.2      -1.2      -7.0   0         0      210,661
+r51    bre_engine    792afd0     cts        --        --        --     --        --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -165,7 +166,9 @@ the patch spread (r48b's stalled count), and r49 a trial of r47's tree
 judged at global route. Run r50 is the top rebuilt from synthesis on a
 new build machine at 8 threads, floorplan to final at d573e4b on the
 rebuilt r42 slice; its row gives the ECO stage's own view, and sign-off
-read setup +1.0 ps and hold -9.1 ps at FF.
+read setup +1.0 ps and hold -9.1 ps at FF. Run r51, a trial of r50's
+placement with the clock split moved ahead of the port balance, stopped
+inside its tree stage (r50 record).
 
 2 Records
 =========
@@ -212,7 +215,7 @@ Each run that decided something has a record of its own:
 - r46_bre_slice_eco_routing.rst, the ECO patch on the signed-off r42 slice, four routing trials (r46a to r46d)
 - r47_bre_engine_scan_tree.rst, the top with a scan enable tree, clock leaves split on the lower layers' estimate and hold swaps along whole paths, routed and signed off (r47, r47b), and a trial of the slice pins' slew judged at global route (r49)
 - r48_bre_slice_eco_spread.rst, the ECO patch on the r42 slice spread over emptier squares, two routing trials (r48a, r48b)
-- r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off
+- r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off, and a trial of the split ahead of the port balance (r51)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

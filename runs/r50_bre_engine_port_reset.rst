@@ -174,7 +174,34 @@ Power at the workload                      276.1 mW      275.5 mW
 
 The next change that this points to is to split the wide leaves ahead
 of the port balance, so that the balance and its calibration see the
-copies' arrivals. It has not been tried.
+copies' arrivals.
+
+6 r51: the split ahead of the balance, stopped in the tree stage
+=================================================================
+
+r51 is a trial of that change, from r50's placed database in a second
+checkout of 792afd0 at 6 threads (``make engine-groute``), with one more
+call of ``split_slow_clock_loads`` right after the spine tree and ahead
+of the calibration and balance, the call at the end of the stage kept.
+The first split made 152 copies for 878 pins (63 wide nets), and the
+balance then read:
+
+=========================================  ============  ============
+Spread after the balance (tree stage)      r50           r51
+=========================================  ============  ============
+Ingress (``net_in_``)                      45.5 ps       21.4 ps
+Egress (``net_out_``)                      43.7 ps       16.7 ps
+LSU port (``lsu_``)                        56.0 ps       55.6 ps
+AHB port (``ahb_``)                        74.9 ps       15.4 ps
+=========================================  ============  ============
+
+The stage then stopped in the second split with ``invalid command name
+"NULL"`` (cts.tcl, line 101), right after that split had given one pin of
+``delaynet_7_core_clk``, a net of the balance's delay lines, a copy of
+its driver. A second attempt that kept the span rule to the tree's own
+``clknet_*`` nets stopped the same way, since the pin was taken for its
+slew. The cause was not read, the change is not in the flow, and no
+global route was reached.
 
 r50 is the top's current sign-off and the first on the repaired register
 port; signoff/pending now carries its figures, with a new row for hold

@@ -260,8 +260,12 @@ utilization:
   the slowest flavour; the ECO stage's threshold swaps cannot delay it
   further. Its clock passes one of the tree stage's new leaf copies,
   which hang on the net a level above and load it, and the split runs
-  after the port balance, which never saw those arrivals; splitting
-  ahead of the balance is the next change, not yet tried. Slew stays over at 15 slice inputs on the crossbar's reduce
+  after the port balance, which never saw those arrivals. A trial with
+  the split ahead of the balance (r51) took the tree stage's ingress
+  spread from 45.5 to 21.4 ps and the AHB port's from 74.9 to 15.4 ps,
+  then stopped inside the stage's second split on a net of the balance's
+  delay lines; that fault is not read, and the change is not in the
+  flow. Slew stays over at 15 slice inputs on the crossbar's reduce
   buses (up to 0.394 ns) and 6 other pins; clock slew at
   `slice_reset_n[2]` (61.6 ps); port skew at 2 registers at SS and 13
   at FF. The port register check fails on the spread of the LSU port,

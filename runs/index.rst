@@ -71,7 +71,7 @@ r47b   bre_engine    9115551     eco        +8.9      --        -3.4   0        
 r48    bre_slice     05d7c6b     eco        --        --        --     0         369    18,976
 r49    bre_engine    9115551     groute     -63.0     -761.2    +8.4   0         --     210,661
 r50    bre_engine    d573e4b     eco        -1.2      -1.2      -7.0   0         0      210,661
-r51    bre_engine    792afd0     cts        --        --        --     --        --     210,661
+r51    bre_engine    114496d     groute     -60.3     -4,221.5  +10.0  0         --     210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -166,9 +166,10 @@ the patch spread (r48b's stalled count), and r49 a trial of r47's tree
 judged at global route. Run r50 is the top rebuilt from synthesis on a
 new build machine at 8 threads, floorplan to final at d573e4b on the
 rebuilt r42 slice; its row gives the ECO stage's own view, and sign-off
-read setup +1.0 ps and hold -9.1 ps at FF. Run r51, a trial of r50's
-placement with the clock split moved ahead of the port balance, stopped
-inside its tree stage (r50 record).
+read setup +1.0 ps and hold -9.1 ps at FF. Run r51 is a trial of r50's
+placement with the clock split moved ahead of the port balance, judged
+at global route at 8 threads after two attempts that stopped in the tree
+stage (r50 record).
 
 2 Records
 =========

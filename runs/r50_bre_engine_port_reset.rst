@@ -176,36 +176,58 @@ The next change that this points to is to split the wide leaves ahead
 of the port balance, so that the balance and its calibration see the
 copies' arrivals.
 
-6 r51: the split ahead of the balance, stopped in the tree stage
-=================================================================
+6 r51: the split ahead of the balance, judged at global route
+==============================================================
 
 r51 is a trial of that change, from r50's placed database in a second
-checkout of 792afd0 at 6 threads (``make engine-groute``), with one more
-call of ``split_slow_clock_loads`` right after the spine tree and ahead
-of the calibration and balance, the call at the end of the stage kept.
-The first split made 152 copies for 878 pins (63 wide nets), and the
-balance then read:
+checkout of 114496d, with one more call of ``split_slow_clock_loads``
+right after the spine tree and ahead of the calibration and balance, the
+call at the end of the stage kept. Its first two attempts (6 threads)
+stopped in the second split with ``invalid command name "NULL"``
+(cts.tcl, line 101): the second call numbered its copies from 0 again,
+and ``odb::dbInst_create`` gave no instance for a name that the first
+call had used. The third attempt, at 8 threads, skips names in use and
+keeps the span rule to the tree's own ``clknet_*`` nets
+(``make engine-groute THREADS=8``).
 
 =========================================  ============  ============
-Spread after the balance (tree stage)      r50           r51
+Figure (tree stage)                        r50           r51
 =========================================  ============  ============
-Ingress (``net_in_``)                      45.5 ps       21.4 ps
-Egress (``net_out_``)                      43.7 ps       16.7 ps
-LSU port (``lsu_``)                        56.0 ps       55.6 ps
-AHB port (``ahb_``)                        74.9 ps       15.4 ps
+Clock split, first call                    --            152 copies,
+                                                         878 pins
+Clock split, last call                     158 copies,   2 copies,
+                                           925 pins      2 pins
+Ingress spread after the balance           45.5 ps       21.4 ps
+Egress spread after the balance            43.7 ps       16.7 ps
+LSU port spread after the balance          56.0 ps       55.6 ps
+AHB port spread after the balance          74.9 ps       15.4 ps
+Hold at FF before the stage's repair       -96.4 ps      -107.1 ps
+Hold buffers of the stage's repair         81            6,073
+Setup after the tree (SS)                  -1.7 ps       +1.1 ps
+Cells after the tree                       26,714        26,865
 =========================================  ============  ============
 
-The stage then stopped in the second split with ``invalid command name
-"NULL"`` (cts.tcl, line 101), right after that split had given one pin of
-``delaynet_7_core_clk``, a net of the balance's delay lines, a copy of
-its driver. A second attempt that kept the span rule to the tree's own
-``clknet_*`` nets stopped the same way, since the pin was taken for its
-slew. The cause was not read, the change is not in the flow, and no
-global route was reached.
+The copies now take part in the balance, and the ingress and AHB port
+spreads halve or better, while the LSU port's stays at 55.6 ps. The
+stage's hold repair started from -107.1 ps at FF and reported 6,073
+buffers, with 151 more cells than r50 after the stage, which was not
+read further. On global routes the trial is worse on setup:
 
-r50 is the top's current sign-off and the first on the repaired register
-port; signoff/pending now carries its figures, with a new row for hold
-at TT. Its misses are the late LSU input register (hold at TT and FF,
-and flat hold), the slices' remaining slow reduce inputs and the port
-registers' spread. Not run on r50: ``signoff run --release``, and the
-ECO revision's sign-off of the top, whose slice views are not built.
+=========================================  ============  ============
+Figure (global route, closed)              r50           r51
+=========================================  ============  ============
+First slew repair                          1,284         1,386
+                                           violations    violations
+Setup at SS                                -46.9 ps      -60.3 ps
+TNS                                        -379.3 ps     -4,221.5 ps
+Hold at FF                                 +10.2 ps      +10.0 ps
+Slew violations on the closed route        50            59
+Cells                                      30,725        30,898
+=========================================  ============  ============
+
+The worst path ends at ``u_lsu_port.g_entry[0].wdata[11]`` D, an LSU
+input register. The run was stopped after its global route stage and
+not routed. The split ahead of the balance is not in the flow; the
+fixes of the trial's two faults (names in use, and the span rule on
+``clknet_*`` nets alone) are not in it either, since the flow calls the
+split once.

@@ -263,8 +263,8 @@ utilization:
   after the port balance, which never saw those arrivals. A trial with
   the split ahead of the balance (r51) took the tree stage's ingress
   spread from 45.5 to 21.4 ps and the AHB port's from 74.9 to 15.4 ps,
-  then stopped inside the stage's second split on a net of the balance's
-  delay lines; that fault is not read, and the change is not in the
+  but read -60.3 ps of setup at SS on the closed global route (r50:
+  -46.9 ps) and TNS -4,221.5 ps (r50: -379.3 ps), so it is not in the
   flow. Slew stays over at 15 slice inputs on the crossbar's reduce
   buses (up to 0.394 ns) and 6 other pins; clock slew at
   `slice_reset_n[2]` (61.6 ps); port skew at 2 registers at SS and 13

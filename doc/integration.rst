@@ -285,23 +285,24 @@ Engine  M9 straps, 1.6 um wide, a pair       2.0%
         every 21.6 um
 ======  ===================================  ==========
 
-The static drop of each level is within its limit in the sign-off of r42
-(slice) and of r47b (engine). The chip's own drop down to the engine's M9
-mesh is outside the 3%.
+The static drop of each level, and the run whose sign-off measured it,
+are given in the README's Status. The chip's own drop down to the
+engine's M9 mesh is outside the 3%.
 
 7 Scan
 ======
 
 The engine has full scan with 66 chains, shifted at 100 MHz on both clocks.
-The chains are assigned to the ports as listed below, with the longest
-chain of each group as built.
+The chains are assigned to the ports as listed below. The longest chain
+of each level as built, and the run that built it, are given in the
+README's Status.
 
-==================  =====================  ======  ==================  ==========
-Chains              Ports                  Count   Longest chain       Run
-==================  =====================  ======  ==================  ==========
-Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each  575 flops           r42
-Top's own           ``scan_in[65:56]``     10      539 flops           r47b
-==================  =====================  ======  ==================  ==========
+==================  =====================  ======
+Chains              Ports                  Count
+==================  =====================  ======
+Slice i (0 to 7)    ``scan_in[7i+6:7i]``   7 each
+Top's own           ``scan_in[65:56]``     10
+==================  =====================  ======
 
 ``scan_out`` follows the same order. Slice i is the slice that
 ``addr[2:0] = i`` selects. ``scan_en`` selects shift in every scan flop and
@@ -312,8 +313,9 @@ The top's chains 56 and 57 each pass a lockup latch where they change from
 one clock to the other. The chain files of the hand-off list every chain's
 flops in order from scan input to scan output, without the lockup latches.
 
-The project's scan shift simulation passes a pattern through all 7 chains of
-the final slice of r42 and all 66 chains of the final top of r47b.
+The project's scan shift simulation passes a pattern through every chain
+of the final slice and of the final top of the runs that the README's
+Status names.
 
 8 Revisions
 ===========
@@ -358,9 +360,9 @@ setup slack at SS was 265.3 ps on the SRAM address path, and the R stage
 starts at the SRAM's read output.
 
 The SRAM has no power view beyond that typical model, and the static drop
-takes each SRAM at 5 mW. The slice's 33.0 mW at the workload (sign-off of
-r42), the engine's 276.1 mW at the workload (sign-off of r47b) and the drops
-of section 6 therefore rest on assumed SRAM figures and are estimates as well.
+takes each SRAM at 5 mW. The power of the slice and of the engine at the
+workload, given in the README's Status, and the drops of section 6
+therefore rest on assumed SRAM figures and are estimates as well.
 
 10 Hand-off files
 =================

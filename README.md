@@ -108,7 +108,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Channels between slices | at most 12 um | 9.936 um | r12 |
 | SLVT share | at most 32% | slice 2.1% (r42), top 2.0% (r50), each after its ECO stage (own check) | r42, r50 |
 | Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r50 (own checks) |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.20%, top 1.02%; within the limit in the sign-off of r42 and of r50, whose figures were not read out | sign-off of r22, sign-off of r23 |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r50 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
 | Power, top | (no limit) | 275.5 mW at the workload | sign-off of r50 |
 | Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks pass, again on this build machine; `--release` PASS, 29 checks); top FAIL in `--record` (26 checks pass; hold at TT had no pending row, and hold at FF, slew, clock slew and port skew stand open under theirs) | slice r42 at 5d7f5dd; top r50 at d573e4b |
@@ -134,22 +134,18 @@ pin (Egersund-BRE Specification, sections 3 and 6.2). The ordering run
 gained a merge-order case, which kills the one new mutant. Runs r36 to
 r38 are built on this RTL, r23 and r31 to r34 before it.
 
-It changed again at d454a99, after two faults of the register port at
-resets were reported. A fabric reset pulse that spanned no edge of
-`fabric_clk` left the registered ready high, so the next address phase
-was taken while the slave was in reset and dropped with an OKAY
-response. `ahb_hreadyout` is now closed by a reset synchronizer of its own
-beside its pin (`u_ahb_port_reset_sync`), as the core ports are. A short
-core reset after the fabric side had seen the crossing's acknowledge
-cleared that acknowledge, so the core took the request still in its
-synchronizer as a new one and every later access was answered one
-behind. The core side now keeps its acknowledge through a core reset
-until the request falls. The top's smoke test gained a pulse case for ID,
-COUNT and ERROR and a core reset swept through a crossing read, and a
-unit test of the crossing sweeps 201 reset start times at five lengths;
-on the RTL before d454a99 the smoke test fails 8 of 52 checks and the
-unit test 3 of 6 (4031d9a). The slice is not touched, and r50 is the
-first top on this RTL.
+It changed again at d454a99, for two faults of the register port at
+resets. A fabric reset pulse that spans no edge of `fabric_clk` left the
+registered ready high, so the next address phase was taken while the
+slave was in reset and dropped with an OKAY response: `ahb_hreadyout` is
+closed by a reset synchronizer of its own beside its pin
+(`u_ahb_port_reset_sync`), as the core ports are. A short core reset
+after the fabric side had seen the crossing's acknowledge cleared that
+acknowledge, so the core took the request still in its synchronizer as
+a new one and every later access was answered one behind: the core side
+keeps its acknowledge through a core reset until the request falls. The
+top's smoke test and the crossing's unit test (tests/cdc) hold both
+cases. The slice is not touched; r50 is the first top on this RTL.
 
 The slice's outline follows from its synthesized netlist at 52%
 utilization:
@@ -206,11 +202,6 @@ utilization:
   crossings, power, IR drop, grid, placement, macros, parasitics,
   corners, exceptions, constraints, equivalence, structure, gate
   simulation, the bench, coverage and mutants pass.
-- The register port at resets (d454a99): `ahb_hreadyout` closes with
-  `fabric_rst_n` through its own synchronizer, and the crossing keeps
-  its acknowledge through a core reset until the request falls, with
-  tests that fail on the RTL before it (smoke test 8 of 52 checks, the
-  crossing's unit test 3 of 6) and pass on it.
 - The slice's timing views carry the cells' 320 ps slew limit on every
   input (99d74a7), so the top bounds the wires into the slices (r50).
 - Review finding R5: a store or flit offered as a core reset closes its

@@ -45,6 +45,13 @@ build/bre_engine/groute.hash: flow/groute_bre_engine.tcl
 # and its hold swaps of the ECO stage, which act in that stage alone.
 build/bre_engine/eco.hash: flow/eco_bre_engine.tcl
 
+# The top's ECO stage ends with a patch of new and resized cells, routed
+# incrementally (flow/eco_patch.tcl): the swaps are kept as eco_swapped,
+# so that a change to the patch alone starts from them.
+build/bre_engine/patch.hash: build/bre_engine/eco_swapped.odb flow/eco_patch.tcl flow/eco_patch_timing.tcl flow/corners.tcl \
+  constraints/bre_engine.sdc flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl FORCE
+	$(input_hash)
+
 # The top streams the routed slice into its own GDS.
 build/bre_engine/final.hash: build/bre_slice/final/bre_slice.gds
 
@@ -66,6 +73,17 @@ build/%/route.odb: build/%/route.hash
 build/%/eco.odb: build/%/eco.hash
 	LEVEL=$* $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$*/eco.log
 	LEVEL=$* $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee build/$*/eco_apply.log
+
+build/bre_engine/eco_swapped.odb: build/bre_engine/eco.hash
+	LEVEL=bre_engine $(OPENROAD) flow/eco.tcl 2>&1 | tee build/bre_engine/eco.log
+	LEVEL=bre_engine $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee build/bre_engine/eco_apply.log
+	mv build/bre_engine/eco.spef build/bre_engine/eco_swapped.spef
+	mv build/bre_engine/eco.rpt build/bre_engine/eco_swapped.rpt
+	mv build/bre_engine/eco.odb $@
+
+build/bre_engine/eco.odb: build/bre_engine/patch.hash
+	LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch.log
+	LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch_timing.log
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

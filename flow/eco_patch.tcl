@@ -1,0 +1,993 @@
+# ============================================================================
+# eco_patch.tcl
+# The top's last repairs on the routed database: cells added or resized,
+# then an incremental route
+# ============================================================================
+
+# The ECO stage's swaps (eco.tcl, eco_apply.tcl) keep every wire as routed,
+# and so cannot mend what needs a new or larger cell. On r50 five kinds of
+# miss were left, each at a handful of pins:
+#
+#   hold at FF and TT   an LSU input register clocked late, fed straight
+#                       from its port's input buffer, which is of the
+#                       slowest flavour already
+#   port skew           the ingress's core reset synchronizer clocked early
+#                       at SS, and LSU response registers clocked late at
+#                       FF behind a delay buffer of the tree stage's
+#                       balance
+#   clock slew          slice_reset_n[2], which hangs on a wire repeater of
+#                       the tree stage together with a leaf 88 um away
+#   slew                long wires into slice inputs, out of slice outputs
+#                       and between placement's buffers
+#   setup               lsu_rsp_valid, met by 1.0 ps in sign-off and
+#                       missed by 42.3 ps in flat timing
+#
+# This session chooses each repair on the routed extraction
+# (eco_swapped.spef). A new cell's own delay at each corner is read from
+# the session's timing once it stands, and the repair is kept only where
+# the slacks that it spends were there before, at both corners. Wires that
+# a repair changes are not timed here: their parasitics are those of the
+# routed net, or none for a new net. New and resized cells are then
+# legalized with every other cell locked, and their nets routed again
+# incrementally. The result is extracted and timed as the ECO stage's
+# output by eco_patch_timing.tcl, in a session of its own.
+
+source flow/open.tcl
+source flow/corners.tcl
+open_corners $out/eco_swapped.odb
+set_parasitics
+foreach corner $analysis_corners {
+  read_spef -corner $corner $out/eco_swapped.spef
+}
+# Sign-off's view of the functional mode, as in eco.tcl
+unset -nocomplain ::mode ::views
+set ::clock_tree_built 1
+read_constraints func
+set_case_analysis 0 [get_ports scan_en]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# A trial may write its results elsewhere (PATCH_OUT), with the stage's
+# inputs read from the build.
+if {[info exists ::env(PATCH_OUT)]} {
+  set out $::env(PATCH_OUT)
+  file mkdir $out
+}
+
+# Targets, ps. Sign-off read r50's worst hold 2.1 ps below the ECO stage's
+# view, and its slews within 0.1 ps of it.
+set patch_hold_target   8.0
+set patch_setup_margin  8.0
+# Sign-off's port skew limit (5% of the period) less a margin
+set patch_skew_window   [expr {0.05 * 1176 - 6.0}]
+set patch_slew_limit    300.0
+# A wire repeater goes in where a slow load lies this far from its
+# driver, um; nearer loads get a stronger driver.
+set patch_repeater_span 60.0
+set patch_repeater      BUFx6f_ASAP7_75t_R
+# Delay buffers ahead of early port registers' clock pins, fastest first
+set patch_clock_delays  {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set patch_hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# A clock pin moves to a leaf within this distance, um, whose arrival is
+# within patch_leaf_offset ps of its own at both corners.
+set patch_leaf_reach    25.0
+set patch_leaf_offset   15.0
+set patch_clock_slew    60.0
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Common procedures
+# ----------------------------------------------------------------------------
+
+# A database name without the escapes that it gives brackets, as timing
+# names it
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# A pin by its full name: a block's bus pins are matched as written, a
+# cell's pins with their brackets escaped
+proc pin_named {name} {
+  set plain [string map {\\ {}} $name]
+  foreach form [list $name $plain] {
+    set pin [get_pins -quiet [list $form]]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet [escaped $form]]
+    }
+    if {[llength $pin]} {
+      break
+    }
+  }
+  if {![llength $pin]} {
+    set pin [get_ports -quiet [list $name]]
+  }
+  if {![llength $pin]} {
+    error "no pin $name"
+  }
+  return $pin
+}
+
+proc cell_named {name} {
+  set plain [string map {\\ {}} $name]
+  foreach form [list $name $plain] {
+    set cell [get_cells -quiet [list $form]]
+    if {![llength $cell]} {
+      set cell [get_cells -quiet [escaped $form]]
+    }
+    if {[llength $cell]} {
+      break
+    }
+  }
+  if {![llength $cell]} {
+    error "no cell $name"
+  }
+  return $cell
+}
+
+proc ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+# Worst slack, ps, of the paths to (or from, or through) a pin at one
+# corner; 1e9 where no path is constrained
+proc slack_at {pin delay corner {where -to}} {
+  set paths [find_timing_paths $where $pin -path_delay $delay -scenes $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [ps [[lindex $paths 0] slack]]
+}
+
+# Latest (max) or earliest (min) arrival at a pin at one corner, ps, over
+# both edges and every clock
+proc arrival_at {pin corner side} {
+  # A vertex's paths are only searched once timing is brought up to date.
+  sta::worst_slack_cmd $side
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [split [$path tag] " "] 1] ne $corner} {
+        continue
+      }
+      set time [ps [$path arrival]]
+      if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+    $paths finish
+  }
+  if {$found eq ""} {
+    error "no arrival at [get_full_name $pin] at $corner"
+  }
+  return $found
+}
+
+# A cell's delay from A to Y at one corner, ps, on the late or early paths
+proc cell_delay {name corner side} {
+  expr {[arrival_at [pin_named $name/Y] $corner $side] - [arrival_at [pin_named $name/A] $corner $side]}
+}
+
+proc db_inst {cell} {
+  sta::sta_to_db_inst $cell
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+
+set added   {}
+set resized {}
+set resized_in_place {}
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+proc touch_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      touch [$iterm getNet]
+    }
+  }
+}
+
+# A new cell between a net and some of its loads: A on the net, Y on a new
+# net that takes the loads. Returns the new instance.
+set patch_count 0
+proc patch_cell {master_name iterms x y prefix} {
+  global block db patch_count added
+  set net [[lindex $iterms 0] getNet]
+  set name patch_${prefix}_$patch_count
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  if {$inst eq "NULL"} {
+    error "could not create $name of $master_name"
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  incr patch_count
+  lappend added $inst
+  touch $net
+  touch $new_net
+  return $inst
+}
+
+# Takes a patch cell out again
+proc unpatch_cell {inst} {
+  global added
+  set net [[$inst findITerm A] getNet]
+  set new_net [[$inst findITerm Y] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global touched
+  set index [lsearch -exact $added $inst]
+  set added [lreplace $added $index $index]
+  dict unset touched [$new_net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $new_net
+}
+
+set report_lines {}
+proc note {text} {
+  global report_lines
+  puts "eco_patch: $text"
+  lappend report_lines $text
+}
+
+# ----------------------------------------------------------------------------
+# Port skew
+# ----------------------------------------------------------------------------
+
+# Registers on the data ports' paths, as the tree stage's balance finds
+# them; the clock, reset, scan and test ports reach every register.
+proc port_path_registers {} {
+  set inputs  [get_ports -quiet {net_in_* lsu_* ahb_*} -filter "direction == input"]
+  set outputs [get_ports -quiet {net_in_* net_out_* lsu_* ahb_*} -filter "direction == output"]
+  set cells {}
+  lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  set registers {}
+  foreach cell $cells {
+    set inst [db_inst $cell]
+    if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# {corner ps} of each register's clock pin, and each corner's mean, from
+# the functions that the SDC's port budgets use
+proc clock_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latency {}
+  dict for {pin corners} $pins {
+    dict set latency [get_full_name $pin] [dict map {corner time} $corners {ps $time}]
+  }
+  return [list $latency [dict map {corner time} $means {ps $time}]]
+}
+
+# Worst slacks that a change of a register's clock by delta ps spends, at
+# one corner: paths to its data pins gain setup and lose hold when the
+# clock comes later, paths from it the opposite
+proc clock_move_ok {inst corner delta} {
+  global patch_hold_target patch_setup_margin
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK}} {
+      continue
+    }
+    set pin [pin_named $name/[[$iterm getMTerm] getName]]
+    if {$delta > 0 && [slack_at $pin min $corner] - $delta < $patch_hold_target} {
+      return 0
+    }
+    if {$delta < 0 && [slack_at $pin max $corner] + $delta < $patch_setup_margin} {
+      return 0
+    }
+  }
+  set clk [pin_named $name/CLK]
+  if {$delta > 0 && [slack_at $clk max $corner -from] - $delta < $patch_setup_margin} {
+    return 0
+  }
+  if {$delta < 0 && [slack_at $clk min $corner -from] + $delta < $patch_hold_target} {
+    return 0
+  }
+  return 1
+}
+
+set port_regs [port_path_registers]
+lassign [clock_latencies core_clk] latency means
+note [format "port skew: %d registers on port paths; core_clk means %s" [llength $port_regs] \
+  [join [lmap {corner time} $means {format "%s %.1f ps" $corner $time}] ", "]]
+
+set early {}
+set late {}
+set offsets {}
+foreach inst $port_regs {
+  set pin "[plain [$inst getName]]/CLK"
+  if {[dict exists $latency $pin]} {
+    foreach corner $analysis_corners {
+      lappend offsets [list [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}] $corner $pin]
+    }
+  }
+}
+set offsets [lsort -real -index 0 $offsets]
+foreach item [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+  note [format "port skew: %+.1f ps at %s, %s" {*}$item]
+}
+foreach inst $port_regs {
+  set pin "[plain [$inst getName]]/CLK"
+  if {![dict exists $latency $pin]} {
+    continue
+  }
+  foreach corner $analysis_corners {
+    set offset [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}]
+    if {$offset < -$patch_skew_window} {
+      dict set early [[[$inst findITerm CLK] getNet] getName] $inst 1
+    } elseif {$offset > $patch_skew_window} {
+      dict set late [[[$inst findITerm CLK] getNet] getName] $inst 1
+    }
+  }
+}
+
+# Early registers: a buffer ahead of their clock pins, the fastest of
+# patch_clock_delays that brings every one of them inside the window at
+# both corners while its paths can spend the delay
+dict for {net_name members} $early {
+  set insts [dict keys $members]
+  set iterms [lmap inst $insts {$inst findITerm CLK}]
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  # One cell takes each candidate in turn by a swap: a clock buffer made
+  # and taken out again over and over stopped the timer with signal 11.
+  set kept NULL
+  set tried {}
+  set buffer [patch_cell [lindex $patch_clock_delays 0] $iterms $x $y clock]
+  foreach master $patch_clock_delays {
+    $buffer swapMaster [$db findMaster $master]
+    set ok 1
+    set text {}
+    foreach corner $analysis_corners {
+      set delta [cell_delay [$buffer getName] $corner max]
+      lappend text [format "%s +%.1f ps" $corner $delta]
+      foreach inst $insts {
+        set offset [expr {[dict get $latency "[plain [$inst getName]]/CLK" $corner] + $delta - [dict get $means $corner]}]
+        if {abs($offset) > $patch_skew_window || ![clock_move_ok $inst $corner $delta]} {
+          set ok 0
+        }
+      }
+    }
+    lappend tried "$master [join $text {, }]"
+    if {$ok} {
+      set kept $buffer
+      break
+    }
+  }
+  if {$kept eq "NULL"} {
+    unpatch_cell $buffer
+  }
+  if {$kept ne "NULL"} {
+    note [format "port skew: %s (%s) ahead of %d early registers on %s (%s)" [$kept getName] [[$kept getMaster] getName] \
+      [llength $insts] $net_name [lindex $tried end]]
+  } else {
+    note [format "port skew: no buffer ahead of %d early registers on %s is kept (%s)" [llength $insts] $net_name [join $tried "; "]]
+  }
+}
+
+# Late registers: their leaf buffer, and each buffer above it that drives
+# nothing else, takes the fastest flavour in turn, until every register of
+# the leaf is inside the window and can spend the change. Only flavours
+# change, so the clock wires stay as routed. A leaf that also clocks a
+# gate is left, since its gated registers would move too.
+proc fastest_twin {master} {
+  global db
+  if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} {
+    return [$db findMaster ${base}_ASAP7_75t_SL]
+  }
+  return NULL
+}
+dict for {net_name members} $late {
+  set leaf [$block findNet $net_name]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set loads {}
+  set gates {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [$iterm getInst]
+    } else {
+      lappend gates [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $gates]} {
+    note [format "port skew: leaf %s (%d late registers) also clocks %s, whose registers would move too; left" \
+      [$leaf_buffer getName] [dict size $members] [join $gates " "]]
+    continue
+  }
+  # The chain of buffers that serve this leaf alone
+  set chain [list $leaf_buffer]
+  set inst $leaf_buffer
+  while {[llength $chain] < 3} {
+    set above [[$inst findITerm A] getNet]
+    set driver [$above getFirstOutput]
+    if {$driver eq "NULL" || [llength [$above getITerms]] != 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+  set swapped {}
+  set done 0
+  foreach inst $chain {
+    set master [$inst getMaster]
+    set twin [fastest_twin $master]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    # Each register's change at each corner, from the timing of the swap
+    sta::worst_slack_cmd max
+    set ok 1
+    set inside 1
+    set text {}
+    foreach corner $analysis_corners {
+      set deltas {}
+      foreach load $loads {
+        set pin "[plain [$load getName]]/CLK"
+        set now [expr {[dict get [::clock_arrival::at_vertex [lindex [[pin_named $pin] vertices] 0] rise] core_clk $corner] * 1e12}]
+        set delta [expr {$now - [dict get $latency $pin $corner]}]
+        lappend deltas $delta
+        set offset [expr {$now - [dict get $means $corner]}]
+        if {$load in $port_regs && abs($offset) > $patch_skew_window} {
+          set inside 0
+          if {$offset < 0} {
+            set ok 0
+          }
+        }
+        if {![clock_move_ok $load $corner $delta]} {
+          set ok 0
+        }
+      }
+      lappend text [format "%s %.1f ps" $corner [tcl::mathfunc::min {*}$deltas]]
+    }
+    if {!$ok} {
+      $inst swapMaster $master
+      note [format "port skew: %s to %s for leaf %s undone (%s)" [$inst getName] [$twin getName] [$leaf_buffer getName] [join $text ", "]]
+      break
+    }
+    lappend swapped $inst
+    lappend resized_in_place $inst
+    note [format "port skew: %s to %s for leaf %s (%d late registers; %s)" [$inst getName] [$twin getName] \
+      [$leaf_buffer getName] [dict size $members] [join $text ", "]]
+    if {$inside} {
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    note "port skew: leaf [$leaf_buffer getName] still has late registers after [llength $swapped] swaps"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# A register clock pin over the limit moves to the nearest leaf of its
+# own ungated tree whose pins arrive with it at both corners.
+proc ungated_from_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set clock_slow {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $patch_clock_slew} {
+    lappend clock_slow $pin
+  }
+}
+foreach pin $clock_slow {
+  set name [get_full_name $pin]
+  set inst [db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  lassign [pin_xy $iterm] px py
+  if {![ungated_from_root $net]} {
+    note "clock slew: $name is on a gated tree; left"
+    continue
+  }
+  set own [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set best NULL
+  set best_distance 1e30
+  foreach candidate [$block getNets] {
+    if {$candidate eq $net || [$candidate getSigType] ne "CLOCK" || ![ungated_from_root $candidate]} {
+      continue
+    }
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$candidate getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set distance 1e30
+    foreach load $loads {
+      lassign [pin_xy $load] lx ly
+      set distance [expr {min($distance, (abs($lx - $px) + abs($ly - $py)) / double($dbu))}]
+    }
+    if {$distance > $patch_leaf_reach || $distance >= $best_distance} {
+      continue
+    }
+    set load_pin [pin_named "[[[lindex $loads 0] getInst] getName]/CLK"]
+    if {[get_property $load_pin slew_max] > 0.7 * $patch_clock_slew} {
+      continue
+    }
+    set theirs [::clock_arrival::at_vertex [lindex [$load_pin vertices] 0] rise]
+    set near 1
+    foreach corner $analysis_corners {
+      if {abs([dict get $theirs core_clk $corner] - [dict get $own core_clk $corner]) * 1e12 > $patch_leaf_offset} {
+        set near 0
+      }
+    }
+    if {$near} {
+      set best $candidate
+      set best_distance $distance
+      set best_deltas [dict map {corner time} [dict get $theirs core_clk] {expr {($time - [dict get $own core_clk $corner]) * 1e12}}]
+    }
+  }
+  if {$best eq "NULL"} {
+    # A leaf buffer of its own beside its driver, so that the pin's wire
+    # no longer shares the driver's load
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] dx dy
+    set buffer [patch_cell $clock_buffer [list $iterm] $dx $dy clock]
+    set deltas {}
+    set ok 1
+    foreach corner $analysis_corners {
+      set delta [cell_delay [$buffer getName] $corner max]
+      lappend deltas [format "%s +%.1f ps" $corner $delta]
+      if {![clock_move_ok $inst $corner $delta]} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and takes [$buffer getName] beside its driver [[$driver getInst] getName] ([join $deltas {, }])"
+    } else {
+      note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and a buffer of its own ([join $deltas {, }]) is more than its slacks can spend; left"
+      unpatch_cell $buffer
+    }
+    continue
+  }
+  set ok 1
+  dict for {corner delta} $best_deltas {
+    if {![clock_move_ok $inst $corner $delta]} {
+      set ok 0
+    }
+  }
+  set text [join [lmap {corner delta} $best_deltas {format "%s %+.1f ps" $corner $delta}] ", "]
+  if {!$ok} {
+    note "clock slew: $name could move to [$best getName] ($text), which a slack cannot spend; left"
+    continue
+  }
+  touch $net
+  touch $best
+  $iterm disconnect
+  $iterm connect $best
+  note [format "clock slew: %s (%.1f ps) from %s to %s, %.1f um away (%s)" $name [get_property $pin slew_max] [$net getName] [$best getName] $best_distance $text]
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# A data pin short of the target at either corner gets the smallest delay
+# cell ahead of it that brings both corners to the target while setup at
+# the pin keeps its margin.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $patch_hold_target] {
+  lappend hold_ends [get_full_name [$path pin]]
+}
+foreach end [lsort -unique $hold_ends] {
+  set pin [pin_named $end]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    note "hold: $end is a port; left"
+    continue
+  }
+  set before {}
+  foreach corner $analysis_corners {
+    dict set before $corner [list [slack_at $pin min $corner] [slack_at $pin max $corner]]
+  }
+  lassign [pin_xy $iterm] x y
+  set kept NULL
+  set cell [patch_cell [lindex $patch_hold_cells 0] [list $iterm] $x $y hold]
+  foreach master $patch_hold_cells {
+    $cell swapMaster [$db findMaster $master]
+    set ok 1
+    set text {}
+    foreach corner $analysis_corners {
+      lassign [dict get $before $corner] hold setup
+      set early [cell_delay [$cell getName] $corner min]
+      set late  [cell_delay [$cell getName] $corner max]
+      lappend text [format "%s hold %.1f to %.1f, setup %.1f to %.1f ps" $corner $hold [expr {$hold + $early}] $setup [expr {$setup - $late}]]
+      if {$hold + $early < $patch_hold_target || $setup - $late < $patch_setup_margin} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      set kept $cell
+      break
+    }
+  }
+  if {$kept eq "NULL"} {
+    unpatch_cell $cell
+  }
+  if {$kept eq "NULL"} {
+    note "hold: no delay cell closes $end within setup ([join $text {; }])"
+  } else {
+    note "hold: [$kept getName] ([[$kept getMaster] getName]) ahead of $end ([join $text {; }])"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# Drivers by drive strength: the cells of the driver's family and flavour
+# that have the same pins, smallest first
+proc stronger {master} {
+  global db
+  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size fast flavour]} {
+    return NULL
+  }
+  set own [expr {double([string map {p .} $size])}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  set best_size 1e9
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {+ \\+} $family]x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_size]} {
+        continue
+      }
+      set value [expr {double([string map {p .} $other_size])}]
+      if {$value <= $own || $value >= $best_size} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set best $other
+      set best_size $value
+    }
+  }
+  return $best
+}
+
+proc slew_misses {limit} {
+  set_max_transition $limit [current_design]
+  tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+set misses [slew_misses $patch_slew_limit]
+note "slew: [dict size $misses] pins over $patch_slew_limit ps"
+# Slow loads grouped by net
+set by_net {}
+dict for {name slew} $misses {
+  set pin [pin_named $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    note "slew: $name is a port; left"
+    continue
+  }
+  dict lappend by_net [[$iterm getNet] getName] $iterm
+}
+set resized_for_slew 0
+set repeaters 0
+dict for {net_name iterms} $by_net {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    note "slew: $net_name has no cell driver; left"
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set far {}
+  set near {}
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] lx ly
+    if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $patch_repeater_span} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  # Far loads: one repeater at the middle of the way to their centre
+  if {[llength $far]} {
+    set xs [lmap iterm $far {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $far {lindex [pin_xy $iterm] 1}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set names [lmap iterm $far {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    set setups [lmap name $names {slack_at [pin_named $name] max SS}]
+    set cell [patch_cell $patch_repeater $far [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}] slew]
+    incr repeaters
+    note [format "slew: %s (%s) halfway from %s to %s, setup there %.1f ps before" [$cell getName] $patch_repeater \
+      [[$driver getInst] getName] [join $names " "] [tcl::mathfunc::min {*}$setups]]
+  }
+  # Near loads: the driver one size stronger, where its hold paths can
+  # spend the gain
+  if {[llength $near]} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      note "slew: [$inst getName] is a slice output to [llength $near] near loads; left"
+      continue
+    }
+    set twin [stronger $master]
+    if {$twin eq "NULL"} {
+      note "slew: [$inst getName] ([$master getName]) has no stronger twin; left"
+      continue
+    }
+    set out_pin [pin_named "[$inst getName]/[[$driver getMTerm] getName]"]
+    set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at $out_pin min $corner -through}]]
+    if {$hold < $patch_hold_target + 5.0} {
+      note [format "slew: %s (%s) hold through it %.1f ps; left" [$inst getName] [$master getName] $hold]
+      continue
+    }
+    $inst swapMaster $twin
+    lappend resized $inst
+    touch_inst $inst
+    incr resized_for_slew
+    note [format "slew: %s from %s to %s for %d near loads" [$inst getName] [$master getName] [$twin getName] [llength $near]]
+  }
+}
+note "slew: $repeaters repeaters, $resized_for_slew drivers stronger"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Paths short of patch_setup_target at SS: the cell with the longest stage
+# delay that has a stronger twin takes it, one cell a path and round. A
+# size is kept where the endpoint's slack rises, the total negative slack
+# does not grow and hold through the cell stays at its target. r50's
+# output lsu_rsp_valid met setup by 1.0 ps in sign-off and missed by
+# 42.3 ps in flat timing, with a NOR2x1p5 driving a BUFx24 in 157 ps.
+set patch_setup_target 15.0
+set sized_for_setup 0
+for {set round 0} {$round < 3} {incr round} {
+  set work {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 20 -slack_max $patch_setup_target] {
+    # A path's pins run from its endpoint back to its start, through the
+    # clock tree; the launching register's clock pin ends the data path.
+    set stages {}
+    set previous ""
+    foreach pin [[$path path] pins] {
+      set name [get_full_name $pin]
+      set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {$previous ne "" && [lindex $previous 0] eq $cell && $cell ne ""} {
+        lappend stages [list $cell $name [lindex $previous 1]]
+      }
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      set previous [list $cell $name]
+    }
+    lappend work [get_full_name [$path pin]] $stages
+  }
+  if {![llength $work]} {
+    break
+  }
+  set changed 0
+  foreach {end stages} $work {
+    set before [slack_at [pin_named $end] max SS]
+    if {$before >= $patch_setup_target} {
+      continue
+    }
+    set ranked {}
+    foreach stage $stages {
+      lassign $stage cell in_name out_name
+      set delay [expr {[arrival_at [pin_named $out_name] SS max] - [arrival_at [pin_named $in_name] SS max]}]
+      lappend ranked [list $delay $cell $out_name]
+    }
+    foreach item [lsort -real -decreasing -index 0 $ranked] {
+      lassign $item delay cell out_name
+      set inst [db_inst [cell_named $cell]]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set twin [stronger $master]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set total [sta::total_negative_slack -max]
+      $inst swapMaster $twin
+      set after [slack_at [pin_named $end] max SS]
+      set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at [pin_named $out_name] min $corner -through}]]
+      if {$after < $before + 1.0 || [sta::total_negative_slack -max] < $total || $hold < $patch_hold_target} {
+        $inst swapMaster $master
+        continue
+      }
+      if {$inst ni $resized} {
+        lappend resized $inst
+      }
+      touch_inst $inst
+      incr sized_for_setup
+      incr changed
+      note [format "setup: %s from %s to %s (%.1f ps stage) at %s, %.1f to %.1f ps" \
+        $cell [$master getName] [$twin getName] $delay $end $before $after]
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+note "setup: $sized_for_setup cells stronger"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# PATCH_CHOOSE=1 stops here, with the repairs chosen and nothing written.
+if {[info exists ::env(PATCH_CHOOSE)] && $::env(PATCH_CHOOSE)} {
+  note "chosen only: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets touched"
+  exit
+}
+
+# Only new and resized cells move.
+set free [concat $added $resized]
+foreach inst $added {
+  touch_inst $inst
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $free && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set places {}
+foreach inst $free {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved_most 0.0
+foreach inst $free {
+  lassign [dict get $places [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved_most [expr {max($moved_most, (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu))}]
+  touch_inst $inst
+}
+global_connect
+note [format "legalized %d new and %d resized cells, the furthest moved %.1f um" [llength $added] [llength $resized] $moved_most]
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "[dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+
+# The router can stop with DRT-1231 on a pin beside the patch that it finds
+# no access point for; that pin's net is then routed again too, four
+# rounds at most.
+for {set round 1} {1} {incr round} {
+  # Called plainly: under tee, the router's return after a clean route of
+  # this block read as the error 'invalid command name "ontinue"'.
+  set failed [catch {detailed_route -output_drc $out/patch_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1} result]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $result]
+  if {$round == 4 || ![string match *DRT-1231* $result] || ![llength $pins]} {
+    error $result
+  }
+  global_route -start_incremental
+  foreach {match name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "DRT-1231 on $name, which is not in the block"
+    }
+    set net [$iterm getNet]
+    note "round $round: no access point at $name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+}
+set violations 0
+if {[file exists $out/patch_drc.rpt]} {
+  set handle [open $out/patch_drc.rpt]
+  set violations [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+if {$violations} {
+  write_db $out/patch_violations.odb
+  error "the patch's route left $violations violations, see $out/patch_drc.rpt"
+}
+if {[check_antennas -report_file $out/patch_antenna.rpt]} {
+  error "antenna violations after the patch's route, see $out/patch_antenna.rpt"
+}
+
+write_db $out/eco.odb
+write_stage_report eco
+
+# The routed patch is extracted and timed in a session of its own
+# (eco_patch_timing.tcl): in this one, reading the new SPEF after the
+# edits stopped the session with a double free.
+set handle [open $out/eco.rpt a]
+puts $handle ""
+puts $handle "patch"
+foreach line $report_lines {
+  puts $handle "  $line"
+}
+close $handle

@@ -1,0 +1,116 @@
+# ============================================================================
+# eco_patch_timing.tcl
+# Extraction and timing of the top's routed patch (eco_patch.tcl)
+# ============================================================================
+
+# The ECO stage's output at the top: the patched database is extracted
+# (eco.spef) and timed at both corners in sign-off's view of the
+# functional mode, and the figures that the patch aims at are appended to
+# eco.rpt below the patch's own notes.
+
+source flow/open.tcl
+source flow/corners.tcl
+if {[info exists ::env(PATCH_OUT)]} {
+  set out $::env(PATCH_OUT)
+}
+open_corners $out/eco.odb
+set_parasitics
+set rcx_rules $platform/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/eco.spef
+foreach corner $analysis_corners {
+  read_spef -corner $corner $out/eco.spef
+}
+unset -nocomplain ::mode ::views
+set ::clock_tree_built 1
+read_constraints func
+set_case_analysis 0 [get_ports scan_en]
+write_corner_report eco
+
+set block [ord::get_db_block]
+set lines {}
+
+# Pins over a slew limit, ps, at the worst corner
+proc slew_count {limit} {
+  set_max_transition $limit [current_design]
+  tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+lappend lines [format "slew: %d pins over 300 ps, %d over 320 ps" [slew_count 300.0] [slew_count 320.0]]
+
+# Port registers' clock arrival against the mean, as in eco_patch.tcl
+set inputs  [get_ports -quiet {net_in_* lsu_* ahb_*} -filter "direction == input"]
+set outputs [get_ports -quiet {net_in_* net_out_* lsu_* ahb_*} -filter "direction == output"]
+set names {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
+    dict set names "[get_full_name $cell]/CLK" 1
+  }
+}
+lassign [::clock_arrival::measure core_clk] name pins means
+set worst 0.0
+set worst_pin ""
+set over 0
+dict for {pin corners} $pins {
+  set full [get_full_name $pin]
+  if {![dict exists $names $full]} {
+    continue
+  }
+  set counted 0
+  dict for {corner time} $corners {
+    set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin "$full at $corner"
+    }
+    if {abs($offset) > 0.05 * 1176 && !$counted} {
+      incr over
+      set counted 1
+    }
+  }
+}
+lappend lines [format "port skew: %d core_clk port registers, widest offset %+.1f ps (%s), %d over 58.8 ps" \
+  [dict size $names] $worst $worst_pin $over]
+
+set count 0
+set worst_clock 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  set worst_clock [expr {max($worst_clock, $slew)}]
+  if {$slew > 60.0} {
+    incr count
+  }
+}
+lappend lines [format "clock slew: %d register clock pins over 60 ps at SS, worst %.1f ps" $count $worst_clock]
+
+# The worst path of each path group, and the worst of those
+foreach corner $analysis_corners {
+  set worst {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+    if {![llength $paths]} {
+      error "no $delay path at $corner"
+    }
+    set path [lindex [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $paths] 0]
+    lappend worst [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]
+  }
+  lappend lines [format "%s: setup %.1f ps at %s, hold %.1f ps at %s" $corner {*}$worst]
+}
+
+set handle [open $out/eco.rpt a]
+puts $handle ""
+puts $handle "patch, routed"
+foreach line $lines {
+  puts "eco_patch_timing: $line"
+  puts $handle "  $line"
+}
+close $handle

@@ -72,6 +72,7 @@ r48    bre_slice     05d7c6b     eco        --        --        --     0        
 r49    bre_engine    9115551     groute     -63.0     -761.2    +8.4   0         --     210,661
 r50    bre_engine    d573e4b     eco        -1.2      -1.2      -7.0   0         0      210,661
 r51    bre_engine    114496d     groute     -60.3     -4,221.5  +10.0  0         --     210,661
+r52    bre_engine    839e28d     eco        +7.0      0.0       +8.2   0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -169,7 +170,9 @@ rebuilt r42 slice; its row gives the ECO stage's own view, and sign-off
 read setup +1.0 ps and hold -9.1 ps at FF. Run r51 is a trial of r50's
 placement with the clock split moved ahead of the port balance, judged
 at global route at 8 threads after two attempts that stopped in the tree
-stage (r50 record).
+stage (r50 record). Run r52 is r50's routed top with the ECO stage's new
+patch of cells, routed again incrementally at 839e28d and 8 threads; its
+row gives the stage's own view after the patch.
 
 2 Records
 =========
@@ -217,6 +220,7 @@ Each run that decided something has a record of its own:
 - r47_bre_engine_scan_tree.rst, the top with a scan enable tree, clock leaves split on the lower layers' estimate and hold swaps along whole paths, routed and signed off (r47, r47b), and a trial of the slice pins' slew judged at global route (r49)
 - r48_bre_slice_eco_spread.rst, the ECO patch on the r42 slice spread over emptier squares, two routing trials (r48a, r48b)
 - r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off, and a trial of the split ahead of the port balance (r51)
+- r52_bre_engine_patch.rst, r50's routed top patched with new and resized cells for hold, port skew, clock slew, slew and setup, routed again and signed off
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -22,6 +22,16 @@
 #   setup               lsu_rsp_valid, met by 1.0 ps in sign-off and
 #                       missed by 42.3 ps in flat timing
 #
+# and two more that the stage's view does not show:
+#
+#   port spread         the AHB port's reset synchronizer, clocked 73 ps
+#                       ahead of the port's other registers at SS, which
+#                       the tree stage's balance never moved
+#   flat hold           LSU input registers that meet hold in the view and
+#                       miss it in flat timing, where the port budgets
+#                       count from a mean that takes in the slices'
+#                       registers (flat_hold.tcl)
+#
 # This session chooses each repair on the routed extraction
 # (eco_swapped.spef). A new cell's own delay at each corner is read from
 # the session's timing once it stands, and the repair is kept only where
@@ -49,6 +59,36 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Flat timing's hold on the swapped top (flow/flat_hold.tcl): {pin {corner
+# {hold setup}}} for the top's own cell pins; its output ports are left.
+set flat_hold {}
+foreach corner $analysis_corners {
+  set file $out/flat_hold_$corner.txt
+  if {![file readable $file]} {
+    error "missing file $file"
+  }
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  if {![regexp {^# flat hold at (\S+): .* the top's endpoints under (\S+) ps$} [lindex $lines 0] -> file_corner flat_limit]
+      || $file_corner ne $corner} {
+    error "$file: unread first line"
+  }
+  foreach line [lrange $lines 1 end] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "$file: unread line: $line"
+    }
+    lassign $line name hold setup
+    if {[llength [split $name /]] != 2} {
+      continue
+    }
+    dict set flat_hold $name $corner [list $hold $setup]
+  }
+}
+
 # A trial may write its results elsewhere (PATCH_OUT), with the stage's
 # inputs read from the build.
 if {[info exists ::env(PATCH_OUT)]} {
@@ -60,6 +100,16 @@ if {[info exists ::env(PATCH_OUT)]} {
 # view, and its slews within 0.1 ps of it.
 set patch_hold_target   8.0
 set patch_setup_margin  8.0
+# Hold in flat timing, estimated from flat_hold.tcl's figure and the
+# view's change since
+set patch_flat_hold_target 3.0
+# The project's port-register check holds each port's registers within
+# 60 ps of each other at SS; the patch aims inside it by a margin.
+set patch_spread_target 54.0
+# Delay buffers for a port's early registers, and chains of the slowest
+# of them, up to patch_spread_chain cells
+set patch_spread_delays {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+set patch_spread_chain  3
 # Sign-off's port skew limit (5% of the period) less a margin
 set patch_skew_window   [expr {0.05 * 1176 - 6.0}]
 set patch_slew_limit    300.0
@@ -261,6 +311,49 @@ proc note {text} {
   puts "eco_patch: $text"
   lappend report_lines $text
 }
+
+# ----------------------------------------------------------------------------
+# Flat timing's hold
+# ----------------------------------------------------------------------------
+
+# The view's hold at each flat endpoint before any change: flat timing's
+# hold now is taken as its figure plus the view's change since.
+set flat_view_before {}
+set flat_missing 0
+dict for {name corners} $flat_hold {
+  if {[catch {pin_named $name} pin]} {
+    incr flat_missing
+    continue
+  }
+  foreach corner $analysis_corners {
+    dict set flat_view_before $name $corner [slack_at $pin min $corner]
+  }
+}
+if {$flat_missing} {
+  error "$flat_missing endpoints of flat_hold_*.txt are not in the design"
+}
+
+# Estimated flat hold at a pin and corner, ps; 1e9 where flat timing read
+# none under its limit
+proc flat_hold_now {name corner} {
+  global flat_hold flat_view_before
+  if {![dict exists $flat_hold $name $corner]} {
+    return 1e9
+  }
+  set now [slack_at [pin_named $name] min $corner]
+  expr {[lindex [dict get $flat_hold $name $corner] 0] + $now - [dict get $flat_view_before $name $corner]}
+}
+
+set flat_short {}
+dict for {name corners} $flat_hold {
+  dict for {corner figures} $corners {
+    if {[lindex $figures 0] < $patch_flat_hold_target} {
+      dict set flat_short $name 1
+    }
+  }
+}
+note [format "flat hold: %d top endpoints under %.0f ps in flat_hold_*.txt, %d under the target of %.1f ps" \
+  [dict size $flat_hold] $flat_limit [dict size $flat_short] $patch_flat_hold_target]
 
 # ----------------------------------------------------------------------------
 # Port skew
@@ -502,6 +595,232 @@ dict for {net_name members} $late {
 }
 
 # ----------------------------------------------------------------------------
+# Port spread
+# ----------------------------------------------------------------------------
+
+# Each port's registers as the project's port-register check groups them:
+# the registers at the ends of the paths from the port's inputs and to its
+# outputs, on whichever clock. Their late rising arrival at SS is what the
+# check compares.
+proc group_registers {prefix} {
+  set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+  set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+  }
+  set registers {}
+  foreach cell $cells {
+    set inst [db_inst $cell]
+    if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc rise_late {inst corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [split [$path tag] " "] 1] eq $corner} {
+      set time [ps [$path arrival]]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no clock arrival at [$inst getName] at $corner"
+  }
+  return $found
+}
+
+# The clock of a register, by name, and each clock's sign-off window: the
+# registers' mid arrival against the clock's mean at each corner
+proc register_clock {inst} {
+  set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
+  set clocks [dict keys [::clock_arrival::at_vertex $vertex rise]]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  return [lindex $clocks 0]
+}
+set clock_windows {}
+foreach clock {core_clk fabric_clk} {
+  dict set clock_windows $clock [clock_latencies $clock]
+}
+
+# Registers whose clocks come later by delta (corner -> ps) over the
+# latencies measured before this section, of which extra (corner -> ps) is
+# not yet in the session's timing: each stays inside sign-off's window,
+# its launch keeps the setup margin, and each of its data pins keeps the
+# hold target or else setup room for a delay cell of twice the shortfall,
+# which the hold repair below puts in.
+proc spread_ok {insts deltas extra} {
+  global clock_windows patch_skew_window patch_hold_target patch_setup_margin
+  foreach inst $insts {
+    set clock [register_clock $inst]
+    if {![dict exists $clock_windows $clock]} {
+      return 0
+    }
+    lassign [dict get $clock_windows $clock] latency means
+    set name [plain [$inst getName]]
+    dict for {corner delta} $deltas {
+      set more [dict get $extra $corner]
+      if {[dict exists $latency $name/CLK $corner]
+          && abs([dict get $latency $name/CLK $corner] + $delta - [dict get $means $corner]) > $patch_skew_window} {
+        return 0
+      }
+      if {[slack_at [pin_named $name/CLK] max $corner -from] - $more < $patch_setup_margin} {
+        return 0
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+          continue
+        }
+        set pin [pin_named $name/[[$iterm getMTerm] getName]]
+        set hold [expr {[slack_at $pin min $corner] - $more}]
+        set setup [expr {[slack_at $pin max $corner] + $more}]
+        if {$hold < $patch_hold_target && $setup - 2.0 * ($patch_hold_target - $hold) < $patch_setup_margin} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+foreach prefix {net_in_ net_out_ lsu_ ahb_} {
+  set members [group_registers $prefix]
+  set late_ss {}
+  foreach inst $members {
+    dict set late_ss $inst [rise_late $inst SS]
+  }
+  set values [dict values $late_ss]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  note [format "port spread: %s %d registers, %.1f to %.1f ps at SS (mean %.1f), spread %.1f ps" \
+    $prefix [llength $members] $low $high $mean [expr {$high - $low}]]
+  if {$high - $low <= $patch_spread_target} {
+    continue
+  }
+  # Early registers by leaf; each leaf's registers that come as early move
+  # with them, so that their paths among themselves keep their timing.
+  set floor [expr {$high - $patch_spread_target}]
+  set leaves {}
+  dict for {inst time} $late_ss {
+    if {$time < $floor} {
+      dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+  }
+  if {![dict size $leaves]} {
+    note "port spread: $prefix has no register under [format %.1f $floor] ps; its late end is left"
+    continue
+  }
+  dict for {net_name unused} $leaves {
+    set net [$block findNet $net_name]
+    set insts {}
+    set times {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set time [rise_late $inst SS]
+        if {$time < $floor} {
+          lappend insts $inst
+          lappend times $time
+        }
+      }
+    }
+    set iterms [lmap inst $insts {$inst findITerm CLK}]
+    set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # The delay that would bring them to the port's mean, and the range
+    # that keeps them inside the spread
+    set want [expr {$mean - ([tcl::mathop::+ {*}$times] / [llength $times])}]
+    set least [expr {$floor - [tcl::mathfunc::min {*}$times]}]
+    set most  [expr {$high - [tcl::mathfunc::max {*}$times]}]
+    # Each delay of one cell at each corner, by a swap on one cell
+    set first [patch_cell [lindex $patch_spread_delays 0] $iterms $x $y clock]
+    set single {}
+    foreach master $patch_spread_delays {
+      $first swapMaster [$db findMaster $master]
+      foreach corner $analysis_corners {
+        dict set single $master $corner [cell_delay [$first getName] $corner max]
+      }
+    }
+    # Chains within the range, nearest the wanted delay at SS first; a
+    # chain is judged by arithmetic on its one cell's delay, and built only
+    # once it passes.
+    set candidates {}
+    foreach master $patch_spread_delays {
+      set most_cells [expr {$master eq [lindex $patch_spread_delays end] ? $patch_spread_chain : 1}]
+      for {set count 1} {$count <= $most_cells} {incr count} {
+        set delay [expr {$count * [dict get $single $master SS]}]
+        if {$delay >= $least && $delay <= $most} {
+          lappend candidates [list [expr {abs($delay - $want)}] $master $count]
+        }
+      }
+    }
+    set tried [join [lmap master $patch_spread_delays {format "%s %.1f ps" $master [dict get $single $master SS]}] ", "]
+    set chosen ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate gap master count
+      $first swapMaster [$db findMaster $master]
+      set deltas [dict map {corner delay} [dict get $single $master] {expr {$count * $delay}}]
+      set extra  [dict map {corner delay} [dict get $single $master] {expr {($count - 1) * $delay}}]
+      if {[spread_ok $insts $deltas $extra]} {
+        set chosen [list $master $count]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      note [format "port spread: no delay on %s between +%.1f and +%.1f ps at SS that the registers' slacks and the window can spend (%d candidates; one cell: %s); left" \
+        $net_name $least $most [llength $candidates] $tried]
+      unpatch_cell $first
+      continue
+    }
+    lassign $chosen master count
+    set chain [list $first]
+    for {set i 1} {$i < $count} {incr i} {
+      lappend chain [patch_cell $master [list [[lindex $chain end] findITerm A]] $x $y clock]
+    }
+    # The chain's delay as it stands, at each corner
+    set deltas {}
+    set none {}
+    foreach corner $analysis_corners {
+      dict set deltas $corner [expr {[arrival_at [pin_named "[[lindex $chain 0] getName]/Y"] $corner max]
+                                     - [arrival_at [pin_named "[[lindex $chain end] getName]/A"] $corner max]}]
+      dict set none $corner 0.0
+    }
+    set text [join [lmap {corner delta} $deltas {format "%s +%.1f ps" $corner $delta}] ", "]
+    set ss [dict get $deltas SS]
+    if {$ss < $least || $ss > $most || ![spread_ok $insts $deltas $none]} {
+      note [format "port spread: %d x %s ahead of %d registers on %s (%s) is more than their slacks or the window can spend once built; left" \
+        $count $master [llength $insts] $net_name $text]
+      foreach cell [lreverse $chain] {
+        unpatch_cell $cell
+      }
+      continue
+    }
+    note [format "port spread: %s (%d x %s) ahead of %s on %s (%s; wanted +%.1f ps at SS)" \
+      [join [lmap cell $chain {$cell getName}] " "] $count $master \
+      [join [lmap inst $insts {plain [$inst getName]}] " "] $net_name $text $want]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
 
@@ -634,6 +953,18 @@ set hold_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $patch_hold_target] {
   lappend hold_ends [get_full_name [$path pin]]
 }
+# and the top's endpoints that flat timing, as estimated now, reads short
+set flat_ends 0
+dict for {name corners} $flat_hold {
+  foreach corner [dict keys $corners] {
+    if {[flat_hold_now $name $corner] < $patch_flat_hold_target} {
+      lappend hold_ends $name
+      incr flat_ends
+      break
+    }
+  }
+}
+note "hold: $flat_ends endpoints short in flat timing as estimated after the clock repairs"
 foreach end [lsort -unique $hold_ends] {
   set pin [pin_named $end]
   set iterm [sta::sta_to_db_pin $pin]
@@ -643,28 +974,48 @@ foreach end [lsort -unique $hold_ends] {
   }
   set before {}
   foreach corner $analysis_corners {
-    dict set before $corner [list [slack_at $pin min $corner] [slack_at $pin max $corner]]
+    dict set before $corner [list [slack_at $pin min $corner] [slack_at $pin max $corner] [flat_hold_now $end $corner]]
   }
   lassign [pin_xy $iterm] x y
   set kept NULL
+  # The largest cell that setup can spend, where none closes hold
+  set fallback ""
   set cell [patch_cell [lindex $patch_hold_cells 0] [list $iterm] $x $y hold]
   foreach master $patch_hold_cells {
     $cell swapMaster [$db findMaster $master]
     set ok 1
+    set setup_ok 1
     set text {}
     foreach corner $analysis_corners {
-      lassign [dict get $before $corner] hold setup
+      lassign [dict get $before $corner] hold setup flat
       set early [cell_delay [$cell getName] $corner min]
       set late  [cell_delay [$cell getName] $corner max]
-      lappend text [format "%s hold %.1f to %.1f, setup %.1f to %.1f ps" $corner $hold [expr {$hold + $early}] $setup [expr {$setup - $late}]]
-      if {$hold + $early < $patch_hold_target || $setup - $late < $patch_setup_margin} {
+      set line [format "%s hold %.1f to %.1f, setup %.1f to %.1f ps" $corner $hold [expr {$hold + $early}] $setup [expr {$setup - $late}]]
+      if {$flat < 1e8} {
+        append line [format ", flat hold %.1f to %.1f ps" $flat [expr {$flat + $early}]]
+      }
+      lappend text $line
+      if {$hold + $early < $patch_hold_target || $flat + $early < $patch_flat_hold_target} {
         set ok 0
+      }
+      if {$setup - $late < $patch_setup_margin} {
+        set ok 0
+        set setup_ok 0
       }
     }
     if {$ok} {
       set kept $cell
       break
     }
+    if {$setup_ok} {
+      set fallback [list $master $text]
+    }
+  }
+  if {$kept eq "NULL" && $fallback ne ""} {
+    lassign $fallback master text
+    $cell swapMaster [$db findMaster $master]
+    note "hold: [$cell getName] ($master) ahead of $end, the largest that setup can spend, short of the target ([join $text {; }])"
+    continue
   }
   if {$kept eq "NULL"} {
     unpatch_cell $cell

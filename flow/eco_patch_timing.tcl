@@ -81,6 +81,56 @@ dict for {pin corners} $pins {
 lappend lines [format "port skew: %d core_clk port registers, widest offset %+.1f ps (%s), %d over 58.8 ps" \
   [dict size $names] $worst $worst_pin $over]
 
+# Each port's spread at SS, grouped as the project's port-register check
+# groups them: the late rising arrival at the registers that end the
+# paths from the port's inputs and begin those to its outputs
+proc rise_late_ss {cell} {
+  set vertex [lindex [[get_pins -of_objects $cell -filter "is_clock"] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [split [$path tag] " "] 1] eq "SS"} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+sta::worst_slack_cmd max
+foreach prefix {net_in_ net_out_ lsu_ ahb_} {
+  set cells {}
+  set group_inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+  set group_outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+  if {[llength $group_inputs]} {
+    lappend cells {*}[get_fanout -from $group_inputs -endpoints_only -only_cells -flat]
+  }
+  if {[llength $group_outputs]} {
+    lappend cells {*}[get_fanin -to $group_outputs -startpoints_only -only_cells -flat]
+  }
+  set times {}
+  set seen {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![$inst isCore] || [$inst findITerm CLK] eq "NULL" || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set time [rise_late_ss $cell]
+    if {$time eq ""} {
+      error "no clock arrival at [$inst getName] at SS"
+    }
+    lappend times $time
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend lines [format "port spread: %s %d registers, %.1f to %.1f ps at SS, spread %.1f ps" \
+    $prefix [llength $times] $low $high [expr {$high - $low}]]
+}
+
 set count 0
 set worst_clock 0.0
 foreach pin [get_pins -hierarchical */CLK] {

@@ -49,7 +49,16 @@ build/bre_engine/eco.hash: flow/eco_bre_engine.tcl
 # incrementally (flow/eco_patch.tcl): the swaps are kept as eco_swapped,
 # so that a change to the patch alone starts from them.
 build/bre_engine/patch.hash: build/bre_engine/eco_swapped.odb flow/eco_patch.tcl flow/eco_patch_timing.tcl flow/corners.tcl \
-  constraints/bre_engine.sdc flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl FORCE
+  constraints/bre_engine.sdc flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl \
+  build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt FORCE
+	$(input_hash)
+
+# The patch also reads flat timing's hold of the swapped top, with every
+# slice's final netlist and extraction (flow/flat_hold.tcl), one corner a
+# session.
+build/bre_engine/flat_hold.hash: build/bre_engine/eco_swapped.v build/bre_engine/eco_swapped.spef \
+  build/bre_slice/final/bre_slice.v build/bre_slice/eco.spef flow/flat_hold.tcl flow/platform.tcl \
+  constraints/bre_engine.sdc constraints/bre_slice.sdc FORCE
 	$(input_hash)
 
 # The top streams the routed slice into its own GDS.
@@ -80,6 +89,25 @@ build/bre_engine/eco_swapped.odb: build/bre_engine/eco.hash
 	mv build/bre_engine/eco.spef build/bre_engine/eco_swapped.spef
 	mv build/bre_engine/eco.rpt build/bre_engine/eco_swapped.rpt
 	mv build/bre_engine/eco.odb $@
+
+build/bre_engine/eco_swapped.spef: build/bre_engine/eco_swapped.odb ;
+build/bre_slice/final/bre_slice.v: build/bre_slice/final/bre_slice.gds ;
+build/bre_slice/eco.spef: build/bre_slice/eco.odb ;
+
+build/bre_engine/eco_swapped.v: build/bre_engine/eco_swapped.odb flow/netlist.tcl
+	LEVEL=bre_engine ODB=$< NETLIST=$@ $(OPENROAD) flow/netlist.tcl > build/bre_engine/netlist.log 2>&1
+
+build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt &: build/bre_engine/flat_hold.hash
+	rm -f build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt
+	for corner in SS FF; do \
+	  CORNER=$$corner TOP_NETLIST=build/bre_engine/eco_swapped.v TOP_SPEF=build/bre_engine/eco_swapped.spef \
+	    BLOCK_NETLIST=build/bre_slice/final/bre_slice.v BLOCK_SPEF=build/bre_slice/eco.spef \
+	    LIBERTY_DIR=build/bre_engine/flat_hold_lib_$$corner RESULT=build/bre_engine/flat_hold_$$corner.txt \
+	    sta -no_init -no_splash -exit flow/flat_hold.tcl > build/bre_engine/flat_hold_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	tail -n 1 build/bre_engine/flat_hold_SS.log build/bre_engine/flat_hold_FF.log; \
+	test $$failed = 0 && test -s build/bre_engine/flat_hold_SS.txt && test -s build/bre_engine/flat_hold_FF.txt
 
 build/bre_engine/eco.odb: build/bre_engine/patch.hash
 	LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch.log

@@ -334,7 +334,7 @@ minutes on three cores.
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
-| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold, port skew, clock slew, slew and setup, routed incrementally: flow/eco_patch.tcl), final database and GDS |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally: flow/eco_patch.tcl, which reads flat timing's hold of the swapped top from flow/flat_hold.tcl), final database and GDS |
 | `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
 | `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
 | `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (`make -k` shows every verdict) |

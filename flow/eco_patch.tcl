@@ -44,10 +44,27 @@
 
 source flow/open.tcl
 source flow/corners.tcl
-open_corners $out/eco_swapped.odb
+
+# The patch runs in two rounds. The first (the defaults) starts from the
+# swaps, with flat timing's hold of the swapped top, and makes every kind
+# of repair. Its route lays the nets that it touches again, which moves
+# the timing of their other loads, so the second starts from the first's
+# routed result (PATCH_INPUT=eco_patch1), with flat timing's hold of that
+# result (PATCH_FLAT=flat_hold2), and repairs hold alone
+# (PATCH_PARTS=hold); its cells are named apart (PATCH_TAG).
+proc env_or {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set patch_input  [env_or PATCH_INPUT eco_swapped]
+set patch_flat   [env_or PATCH_FLAT flat_hold]
+set patch_parts  [env_or PATCH_PARTS {skew spread clock_slew hold slew setup}]
+set patch_tag    [env_or PATCH_TAG patch]
+set patch_result [env_or PATCH_RESULT eco]
+
+open_corners $out/$patch_input.odb
 set_parasitics
 foreach corner $analysis_corners {
-  read_spef -corner $corner $out/eco_swapped.spef
+  read_spef -corner $corner $out/$patch_input.spef
 }
 # Sign-off's view of the functional mode, as in eco.tcl
 unset -nocomplain ::mode ::views
@@ -63,7 +80,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # {hold setup}}} for the top's own cell pins; its output ports are left.
 set flat_hold {}
 foreach corner $analysis_corners {
-  set file $out/flat_hold_$corner.txt
+  set file $out/${patch_flat}_$corner.txt
   if {![file readable $file]} {
     error "missing file $file"
   }
@@ -262,9 +279,9 @@ proc touch_inst {inst} {
 # net that takes the loads. Returns the new instance.
 set patch_count 0
 proc patch_cell {master_name iterms x y prefix} {
-  global block db patch_count added
+  global block db patch_count added patch_tag
   set net [[lindex $iterms 0] getNet]
-  set name patch_${prefix}_$patch_count
+  set name ${patch_tag}_${prefix}_$patch_count
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   if {$inst eq "NULL"} {
     error "could not create $name of $master_name"
@@ -330,7 +347,7 @@ dict for {name corners} $flat_hold {
   }
 }
 if {$flat_missing} {
-  error "$flat_missing endpoints of flat_hold_*.txt are not in the design"
+  error "$flat_missing endpoints of ${patch_flat}_*.txt are not in the design"
 }
 
 # Estimated flat hold at a pin and corner, ps; 1e9 where flat timing read
@@ -352,245 +369,247 @@ dict for {name corners} $flat_hold {
     }
   }
 }
-note [format "flat hold: %d top endpoints under %.0f ps in flat_hold_*.txt, %d under the target of %.1f ps" \
-  [dict size $flat_hold] $flat_limit [dict size $flat_short] $patch_flat_hold_target]
+note [format "flat hold: %d top endpoints under %.0f ps in %s_*.txt, %d under the target of %.1f ps" \
+  [dict size $flat_hold] $flat_limit $patch_flat [dict size $flat_short] $patch_flat_hold_target]
 
 # ----------------------------------------------------------------------------
 # Port skew
 # ----------------------------------------------------------------------------
 
-# Registers on the data ports' paths, as the tree stage's balance finds
-# them; the clock, reset, scan and test ports reach every register.
-proc port_path_registers {} {
-  set inputs  [get_ports -quiet {net_in_* lsu_* ahb_*} -filter "direction == input"]
-  set outputs [get_ports -quiet {net_in_* net_out_* lsu_* ahb_*} -filter "direction == output"]
-  set cells {}
-  lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
-  lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
-  set registers {}
-  foreach cell $cells {
-    set inst [db_inst $cell]
-    if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
-      lappend registers $inst
-    }
-  }
-  return [lsort -unique $registers]
-}
-
-# {corner ps} of each register's clock pin, and each corner's mean, from
-# the functions that the SDC's port budgets use
-proc clock_latencies {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set latency {}
-  dict for {pin corners} $pins {
-    dict set latency [get_full_name $pin] [dict map {corner time} $corners {ps $time}]
-  }
-  return [list $latency [dict map {corner time} $means {ps $time}]]
-}
-
-# Worst slacks that a change of a register's clock by delta ps spends, at
-# one corner: paths to its data pins gain setup and lose hold when the
-# clock comes later, paths from it the opposite
-proc clock_move_ok {inst corner delta} {
-  global patch_hold_target patch_setup_margin
-  set name [$inst getName]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK}} {
-      continue
-    }
-    set pin [pin_named $name/[[$iterm getMTerm] getName]]
-    if {$delta > 0 && [slack_at $pin min $corner] - $delta < $patch_hold_target} {
-      return 0
-    }
-    if {$delta < 0 && [slack_at $pin max $corner] + $delta < $patch_setup_margin} {
-      return 0
-    }
-  }
-  set clk [pin_named $name/CLK]
-  if {$delta > 0 && [slack_at $clk max $corner -from] - $delta < $patch_setup_margin} {
-    return 0
-  }
-  if {$delta < 0 && [slack_at $clk min $corner -from] + $delta < $patch_hold_target} {
-    return 0
-  }
-  return 1
-}
-
-set port_regs [port_path_registers]
-lassign [clock_latencies core_clk] latency means
-note [format "port skew: %d registers on port paths; core_clk means %s" [llength $port_regs] \
-  [join [lmap {corner time} $means {format "%s %.1f ps" $corner $time}] ", "]]
-
-set early {}
-set late {}
-set offsets {}
-foreach inst $port_regs {
-  set pin "[plain [$inst getName]]/CLK"
-  if {[dict exists $latency $pin]} {
-    foreach corner $analysis_corners {
-      lappend offsets [list [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}] $corner $pin]
-    }
-  }
-}
-set offsets [lsort -real -index 0 $offsets]
-foreach item [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
-  note [format "port skew: %+.1f ps at %s, %s" {*}$item]
-}
-foreach inst $port_regs {
-  set pin "[plain [$inst getName]]/CLK"
-  if {![dict exists $latency $pin]} {
-    continue
-  }
-  foreach corner $analysis_corners {
-    set offset [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}]
-    if {$offset < -$patch_skew_window} {
-      dict set early [[[$inst findITerm CLK] getNet] getName] $inst 1
-    } elseif {$offset > $patch_skew_window} {
-      dict set late [[[$inst findITerm CLK] getNet] getName] $inst 1
-    }
-  }
-}
-
-# Early registers: a buffer ahead of their clock pins, the fastest of
-# patch_clock_delays that brings every one of them inside the window at
-# both corners while its paths can spend the delay
-dict for {net_name members} $early {
-  set insts [dict keys $members]
-  set iterms [lmap inst $insts {$inst findITerm CLK}]
-  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  # One cell takes each candidate in turn by a swap: a clock buffer made
-  # and taken out again over and over stopped the timer with signal 11.
-  set kept NULL
-  set tried {}
-  set buffer [patch_cell [lindex $patch_clock_delays 0] $iterms $x $y clock]
-  foreach master $patch_clock_delays {
-    $buffer swapMaster [$db findMaster $master]
-    set ok 1
-    set text {}
-    foreach corner $analysis_corners {
-      set delta [cell_delay [$buffer getName] $corner max]
-      lappend text [format "%s +%.1f ps" $corner $delta]
-      foreach inst $insts {
-        set offset [expr {[dict get $latency "[plain [$inst getName]]/CLK" $corner] + $delta - [dict get $means $corner]}]
-        if {abs($offset) > $patch_skew_window || ![clock_move_ok $inst $corner $delta]} {
-          set ok 0
-        }
+if {"skew" in $patch_parts} {
+  # Registers on the data ports' paths, as the tree stage's balance finds
+  # them; the clock, reset, scan and test ports reach every register.
+  proc port_path_registers {} {
+    set inputs  [get_ports -quiet {net_in_* lsu_* ahb_*} -filter "direction == input"]
+    set outputs [get_ports -quiet {net_in_* net_out_* lsu_* ahb_*} -filter "direction == output"]
+    set cells {}
+    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    set registers {}
+    foreach cell $cells {
+      set inst [db_inst $cell]
+      if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
       }
     }
-    lappend tried "$master [join $text {, }]"
-    if {$ok} {
-      set kept $buffer
-      break
-    }
+    return [lsort -unique $registers]
   }
-  if {$kept eq "NULL"} {
-    unpatch_cell $buffer
-  }
-  if {$kept ne "NULL"} {
-    note [format "port skew: %s (%s) ahead of %d early registers on %s (%s)" [$kept getName] [[$kept getMaster] getName] \
-      [llength $insts] $net_name [lindex $tried end]]
-  } else {
-    note [format "port skew: no buffer ahead of %d early registers on %s is kept (%s)" [llength $insts] $net_name [join $tried "; "]]
-  }
-}
 
-# Late registers: their leaf buffer, and each buffer above it that drives
-# nothing else, takes the fastest flavour in turn, until every register of
-# the leaf is inside the window and can spend the change. Only flavours
-# change, so the clock wires stay as routed. A leaf that also clocks a
-# gate is left, since its gated registers would move too.
-proc fastest_twin {master} {
-  global db
-  if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} {
-    return [$db findMaster ${base}_ASAP7_75t_SL]
+  # {corner ps} of each register's clock pin, and each corner's mean, from
+  # the functions that the SDC's port budgets use
+  proc clock_latencies {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latency {}
+    dict for {pin corners} $pins {
+      dict set latency [get_full_name $pin] [dict map {corner time} $corners {ps $time}]
+    }
+    return [list $latency [dict map {corner time} $means {ps $time}]]
   }
-  return NULL
-}
-dict for {net_name members} $late {
-  set leaf [$block findNet $net_name]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set loads {}
-  set gates {}
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isInputSignal]} {
+
+  # Worst slacks that a change of a register's clock by delta ps spends, at
+  # one corner: paths to its data pins gain setup and lose hold when the
+  # clock comes later, paths from it the opposite
+  proc clock_move_ok {inst corner delta} {
+    global patch_hold_target patch_setup_margin
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK}} {
+        continue
+      }
+      set pin [pin_named $name/[[$iterm getMTerm] getName]]
+      if {$delta > 0 && [slack_at $pin min $corner] - $delta < $patch_hold_target} {
+        return 0
+      }
+      if {$delta < 0 && [slack_at $pin max $corner] + $delta < $patch_setup_margin} {
+        return 0
+      }
+    }
+    set clk [pin_named $name/CLK]
+    if {$delta > 0 && [slack_at $clk max $corner -from] - $delta < $patch_setup_margin} {
+      return 0
+    }
+    if {$delta < 0 && [slack_at $clk min $corner -from] + $delta < $patch_hold_target} {
+      return 0
+    }
+    return 1
+  }
+
+  set port_regs [port_path_registers]
+  lassign [clock_latencies core_clk] latency means
+  note [format "port skew: %d registers on port paths; core_clk means %s" [llength $port_regs] \
+    [join [lmap {corner time} $means {format "%s %.1f ps" $corner $time}] ", "]]
+
+  set early {}
+  set late {}
+  set offsets {}
+  foreach inst $port_regs {
+    set pin "[plain [$inst getName]]/CLK"
+    if {[dict exists $latency $pin]} {
+      foreach corner $analysis_corners {
+        lappend offsets [list [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}] $corner $pin]
+      }
+    }
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  foreach item [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+    note [format "port skew: %+.1f ps at %s, %s" {*}$item]
+  }
+  foreach inst $port_regs {
+    set pin "[plain [$inst getName]]/CLK"
+    if {![dict exists $latency $pin]} {
       continue
     }
-    if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads [$iterm getInst]
-    } else {
-      lappend gates [[$iterm getInst] getName]
-    }
-  }
-  if {[llength $gates]} {
-    note [format "port skew: leaf %s (%d late registers) also clocks %s, whose registers would move too; left" \
-      [$leaf_buffer getName] [dict size $members] [join $gates " "]]
-    continue
-  }
-  # The chain of buffers that serve this leaf alone
-  set chain [list $leaf_buffer]
-  set inst $leaf_buffer
-  while {[llength $chain] < 3} {
-    set above [[$inst findITerm A] getNet]
-    set driver [$above getFirstOutput]
-    if {$driver eq "NULL" || [llength [$above getITerms]] != 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend chain $inst
-  }
-  set swapped {}
-  set done 0
-  foreach inst $chain {
-    set master [$inst getMaster]
-    set twin [fastest_twin $master]
-    if {$twin eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $twin
-    # Each register's change at each corner, from the timing of the swap
-    sta::worst_slack_cmd max
-    set ok 1
-    set inside 1
-    set text {}
     foreach corner $analysis_corners {
-      set deltas {}
-      foreach load $loads {
-        set pin "[plain [$load getName]]/CLK"
-        set now [expr {[dict get [::clock_arrival::at_vertex [lindex [[pin_named $pin] vertices] 0] rise] core_clk $corner] * 1e12}]
-        set delta [expr {$now - [dict get $latency $pin $corner]}]
-        lappend deltas $delta
-        set offset [expr {$now - [dict get $means $corner]}]
-        if {$load in $port_regs && abs($offset) > $patch_skew_window} {
-          set inside 0
-          if {$offset < 0} {
+      set offset [expr {[dict get $latency $pin $corner] - [dict get $means $corner]}]
+      if {$offset < -$patch_skew_window} {
+        dict set early [[[$inst findITerm CLK] getNet] getName] $inst 1
+      } elseif {$offset > $patch_skew_window} {
+        dict set late [[[$inst findITerm CLK] getNet] getName] $inst 1
+      }
+    }
+  }
+
+  # Early registers: a buffer ahead of their clock pins, the fastest of
+  # patch_clock_delays that brings every one of them inside the window at
+  # both corners while its paths can spend the delay
+  dict for {net_name members} $early {
+    set insts [dict keys $members]
+    set iterms [lmap inst $insts {$inst findITerm CLK}]
+    set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # One cell takes each candidate in turn by a swap: a clock buffer made
+    # and taken out again over and over stopped the timer with signal 11.
+    set kept NULL
+    set tried {}
+    set buffer [patch_cell [lindex $patch_clock_delays 0] $iterms $x $y clock]
+    foreach master $patch_clock_delays {
+      $buffer swapMaster [$db findMaster $master]
+      set ok 1
+      set text {}
+      foreach corner $analysis_corners {
+        set delta [cell_delay [$buffer getName] $corner max]
+        lappend text [format "%s +%.1f ps" $corner $delta]
+        foreach inst $insts {
+          set offset [expr {[dict get $latency "[plain [$inst getName]]/CLK" $corner] + $delta - [dict get $means $corner]}]
+          if {abs($offset) > $patch_skew_window || ![clock_move_ok $inst $corner $delta]} {
             set ok 0
           }
         }
-        if {![clock_move_ok $load $corner $delta]} {
-          set ok 0
-        }
       }
-      lappend text [format "%s %.1f ps" $corner [tcl::mathfunc::min {*}$deltas]]
+      lappend tried "$master [join $text {, }]"
+      if {$ok} {
+        set kept $buffer
+        break
+      }
     }
-    if {!$ok} {
-      $inst swapMaster $master
-      note [format "port skew: %s to %s for leaf %s undone (%s)" [$inst getName] [$twin getName] [$leaf_buffer getName] [join $text ", "]]
-      break
+    if {$kept eq "NULL"} {
+      unpatch_cell $buffer
     }
-    lappend swapped $inst
-    lappend resized_in_place $inst
-    note [format "port skew: %s to %s for leaf %s (%d late registers; %s)" [$inst getName] [$twin getName] \
-      [$leaf_buffer getName] [dict size $members] [join $text ", "]]
-    if {$inside} {
-      set done 1
-      break
+    if {$kept ne "NULL"} {
+      note [format "port skew: %s (%s) ahead of %d early registers on %s (%s)" [$kept getName] [[$kept getMaster] getName] \
+        [llength $insts] $net_name [lindex $tried end]]
+    } else {
+      note [format "port skew: no buffer ahead of %d early registers on %s is kept (%s)" [llength $insts] $net_name [join $tried "; "]]
     }
   }
-  if {!$done} {
-    note "port skew: leaf [$leaf_buffer getName] still has late registers after [llength $swapped] swaps"
+
+  # Late registers: their leaf buffer, and each buffer above it that drives
+  # nothing else, takes the fastest flavour in turn, until every register of
+  # the leaf is inside the window and can spend the change. Only flavours
+  # change, so the clock wires stay as routed. A leaf that also clocks a
+  # gate is left, since its gated registers would move too.
+  proc fastest_twin {master} {
+    global db
+    if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} {
+      return [$db findMaster ${base}_ASAP7_75t_SL]
+    }
+    return NULL
+  }
+  dict for {net_name members} $late {
+    set leaf [$block findNet $net_name]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set loads {}
+    set gates {}
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [$iterm getInst]
+      } else {
+        lappend gates [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $gates]} {
+      note [format "port skew: leaf %s (%d late registers) also clocks %s, whose registers would move too; left" \
+        [$leaf_buffer getName] [dict size $members] [join $gates " "]]
+      continue
+    }
+    # The chain of buffers that serve this leaf alone
+    set chain [list $leaf_buffer]
+    set inst $leaf_buffer
+    while {[llength $chain] < 3} {
+      set above [[$inst findITerm A] getNet]
+      set driver [$above getFirstOutput]
+      if {$driver eq "NULL" || [llength [$above getITerms]] != 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend chain $inst
+    }
+    set swapped {}
+    set done 0
+    foreach inst $chain {
+      set master [$inst getMaster]
+      set twin [fastest_twin $master]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      # Each register's change at each corner, from the timing of the swap
+      sta::worst_slack_cmd max
+      set ok 1
+      set inside 1
+      set text {}
+      foreach corner $analysis_corners {
+        set deltas {}
+        foreach load $loads {
+          set pin "[plain [$load getName]]/CLK"
+          set now [expr {[dict get [::clock_arrival::at_vertex [lindex [[pin_named $pin] vertices] 0] rise] core_clk $corner] * 1e12}]
+          set delta [expr {$now - [dict get $latency $pin $corner]}]
+          lappend deltas $delta
+          set offset [expr {$now - [dict get $means $corner]}]
+          if {$load in $port_regs && abs($offset) > $patch_skew_window} {
+            set inside 0
+            if {$offset < 0} {
+              set ok 0
+            }
+          }
+          if {![clock_move_ok $load $corner $delta]} {
+            set ok 0
+          }
+        }
+        lappend text [format "%s %.1f ps" $corner [tcl::mathfunc::min {*}$deltas]]
+      }
+      if {!$ok} {
+        $inst swapMaster $master
+        note [format "port skew: %s to %s for leaf %s undone (%s)" [$inst getName] [$twin getName] [$leaf_buffer getName] [join $text ", "]]
+        break
+      }
+      lappend swapped $inst
+      lappend resized_in_place $inst
+      note [format "port skew: %s to %s for leaf %s (%d late registers; %s)" [$inst getName] [$twin getName] \
+        [$leaf_buffer getName] [dict size $members] [join $text ", "]]
+      if {$inside} {
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      note "port skew: leaf [$leaf_buffer getName] still has late registers after [llength $swapped] swaps"
+    }
   }
 }
 
@@ -598,225 +617,227 @@ dict for {net_name members} $late {
 # Port spread
 # ----------------------------------------------------------------------------
 
-# Each port's registers as the project's port-register check groups them:
-# the registers at the ends of the paths from the port's inputs and to its
-# outputs, on whichever clock. Their late rising arrival at SS is what the
-# check compares.
-proc group_registers {prefix} {
-  set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
-  set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
-  set cells {}
-  if {[llength $inputs]} {
-    lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
-  }
-  if {[llength $outputs]} {
-    lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
-  }
-  set registers {}
-  foreach cell $cells {
-    set inst [db_inst $cell]
-    if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
-      lappend registers $inst
+if {"spread" in $patch_parts} {
+  # Each port's registers as the project's port-register check groups them:
+  # the registers at the ends of the paths from the port's inputs and to its
+  # outputs, on whichever clock. Their late rising arrival at SS is what the
+  # check compares.
+  proc group_registers {prefix} {
+    set inputs  [get_ports -quiet "${prefix}*" -filter "direction == input"]
+    set outputs [get_ports -quiet "${prefix}*" -filter "direction == output"]
+    set cells {}
+    if {[llength $inputs]} {
+      lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
     }
-  }
-  return [lsort -unique $registers]
-}
-
-proc rise_late {inst corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [split [$path tag] " "] 1] eq $corner} {
-      set time [ps [$path arrival]]
-      if {$found eq "" || $time > $found} {
-        set found $time
+    if {[llength $outputs]} {
+      lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    }
+    set registers {}
+    foreach cell $cells {
+      set inst [db_inst $cell]
+      if {$inst ne "NULL" && [$inst isCore] && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
       }
     }
+    return [lsort -unique $registers]
   }
-  $paths finish
-  if {$found eq ""} {
-    error "no clock arrival at [$inst getName] at $corner"
-  }
-  return $found
-}
 
-# The clock of a register, by name, and each clock's sign-off window: the
-# registers' mid arrival against the clock's mean at each corner
-proc register_clock {inst} {
-  set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
-  set clocks [dict keys [::clock_arrival::at_vertex $vertex rise]]
-  if {[llength $clocks] != 1} {
-    return ""
-  }
-  return [lindex $clocks 0]
-}
-set clock_windows {}
-foreach clock {core_clk fabric_clk} {
-  dict set clock_windows $clock [clock_latencies $clock]
-}
-
-# Registers whose clocks come later by delta (corner -> ps) over the
-# latencies measured before this section, of which extra (corner -> ps) is
-# not yet in the session's timing: each stays inside sign-off's window,
-# its launch keeps the setup margin, and each of its data pins keeps the
-# hold target or else setup room for a delay cell of twice the shortfall,
-# which the hold repair below puts in.
-proc spread_ok {insts deltas extra} {
-  global clock_windows patch_skew_window patch_hold_target patch_setup_margin
-  foreach inst $insts {
-    set clock [register_clock $inst]
-    if {![dict exists $clock_windows $clock]} {
-      return 0
-    }
-    lassign [dict get $clock_windows $clock] latency means
-    set name [plain [$inst getName]]
-    dict for {corner delta} $deltas {
-      set more [dict get $extra $corner]
-      if {[dict exists $latency $name/CLK $corner]
-          && abs([dict get $latency $name/CLK $corner] + $delta - [dict get $means $corner]) > $patch_skew_window} {
-        return 0
-      }
-      if {[slack_at [pin_named $name/CLK] max $corner -from] - $more < $patch_setup_margin} {
-        return 0
-      }
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
-          continue
+  proc rise_late {inst corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
+    set found ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [split [$path tag] " "] 1] eq $corner} {
+        set time [ps [$path arrival]]
+        if {$found eq "" || $time > $found} {
+          set found $time
         }
-        set pin [pin_named $name/[[$iterm getMTerm] getName]]
-        set hold [expr {[slack_at $pin min $corner] - $more}]
-        set setup [expr {[slack_at $pin max $corner] + $more}]
-        if {$hold < $patch_hold_target && $setup - 2.0 * ($patch_hold_target - $hold) < $patch_setup_margin} {
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      error "no clock arrival at [$inst getName] at $corner"
+    }
+    return $found
+  }
+
+  # The clock of a register, by name, and each clock's sign-off window: the
+  # registers' mid arrival against the clock's mean at each corner
+  proc register_clock {inst} {
+    set vertex [lindex [[pin_named "[plain [$inst getName]]/CLK"] vertices] 0]
+    set clocks [dict keys [::clock_arrival::at_vertex $vertex rise]]
+    if {[llength $clocks] != 1} {
+      return ""
+    }
+    return [lindex $clocks 0]
+  }
+  set clock_windows {}
+  foreach clock {core_clk fabric_clk} {
+    dict set clock_windows $clock [clock_latencies $clock]
+  }
+
+  # Registers whose clocks come later by delta (corner -> ps) over the
+  # latencies measured before this section, of which extra (corner -> ps) is
+  # not yet in the session's timing: each stays inside sign-off's window,
+  # its launch keeps the setup margin, and each of its data pins keeps the
+  # hold target or else setup room for a delay cell of twice the shortfall,
+  # which the hold repair below puts in.
+  proc spread_ok {insts deltas extra} {
+    global clock_windows patch_skew_window patch_hold_target patch_setup_margin
+    foreach inst $insts {
+      set clock [register_clock $inst]
+      if {![dict exists $clock_windows $clock]} {
+        return 0
+      }
+      lassign [dict get $clock_windows $clock] latency means
+      set name [plain [$inst getName]]
+      dict for {corner delta} $deltas {
+        set more [dict get $extra $corner]
+        if {[dict exists $latency $name/CLK $corner]
+            && abs([dict get $latency $name/CLK $corner] + $delta - [dict get $means $corner]) > $patch_skew_window} {
           return 0
         }
+        if {[slack_at [pin_named $name/CLK] max $corner -from] - $more < $patch_setup_margin} {
+          return 0
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+          }
+          set pin [pin_named $name/[[$iterm getMTerm] getName]]
+          set hold [expr {[slack_at $pin min $corner] - $more}]
+          set setup [expr {[slack_at $pin max $corner] + $more}]
+          if {$hold < $patch_hold_target && $setup - 2.0 * ($patch_hold_target - $hold) < $patch_setup_margin} {
+            return 0
+          }
+        }
       }
     }
+    return 1
   }
-  return 1
-}
 
-foreach prefix {net_in_ net_out_ lsu_ ahb_} {
-  set members [group_registers $prefix]
-  set late_ss {}
-  foreach inst $members {
-    dict set late_ss $inst [rise_late $inst SS]
-  }
-  set values [dict values $late_ss]
-  set low  [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  note [format "port spread: %s %d registers, %.1f to %.1f ps at SS (mean %.1f), spread %.1f ps" \
-    $prefix [llength $members] $low $high $mean [expr {$high - $low}]]
-  if {$high - $low <= $patch_spread_target} {
-    continue
-  }
-  # Early registers by leaf; each leaf's registers that come as early move
-  # with them, so that their paths among themselves keep their timing.
-  set floor [expr {$high - $patch_spread_target}]
-  set leaves {}
-  dict for {inst time} $late_ss {
-    if {$time < $floor} {
-      dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+  foreach prefix {net_in_ net_out_ lsu_ ahb_} {
+    set members [group_registers $prefix]
+    set late_ss {}
+    foreach inst $members {
+      dict set late_ss $inst [rise_late $inst SS]
     }
-  }
-  if {![dict size $leaves]} {
-    note "port spread: $prefix has no register under [format %.1f $floor] ps; its late end is left"
-    continue
-  }
-  dict for {net_name unused} $leaves {
-    set net [$block findNet $net_name]
-    set insts {}
-    set times {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-          && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        set time [rise_late $inst SS]
-        if {$time < $floor} {
-          lappend insts $inst
-          lappend times $time
-        }
+    set values [dict values $late_ss]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    note [format "port spread: %s %d registers, %.1f to %.1f ps at SS (mean %.1f), spread %.1f ps" \
+      $prefix [llength $members] $low $high $mean [expr {$high - $low}]]
+    if {$high - $low <= $patch_spread_target} {
+      continue
+    }
+    # Early registers by leaf; each leaf's registers that come as early move
+    # with them, so that their paths among themselves keep their timing.
+    set floor [expr {$high - $patch_spread_target}]
+    set leaves {}
+    dict for {inst time} $late_ss {
+      if {$time < $floor} {
+        dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
       }
     }
-    set iterms [lmap inst $insts {$inst findITerm CLK}]
-    set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    # The delay that would bring them to the port's mean, and the range
-    # that keeps them inside the spread
-    set want [expr {$mean - ([tcl::mathop::+ {*}$times] / [llength $times])}]
-    set least [expr {$floor - [tcl::mathfunc::min {*}$times]}]
-    set most  [expr {$high - [tcl::mathfunc::max {*}$times]}]
-    # Each delay of one cell at each corner, by a swap on one cell
-    set first [patch_cell [lindex $patch_spread_delays 0] $iterms $x $y clock]
-    set single {}
-    foreach master $patch_spread_delays {
-      $first swapMaster [$db findMaster $master]
+    if {![dict size $leaves]} {
+      note "port spread: $prefix has no register under [format %.1f $floor] ps; its late end is left"
+      continue
+    }
+    dict for {net_name unused} $leaves {
+      set net [$block findNet $net_name]
+      set insts {}
+      set times {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+          set time [rise_late $inst SS]
+          if {$time < $floor} {
+            lappend insts $inst
+            lappend times $time
+          }
+        }
+      }
+      set iterms [lmap inst $insts {$inst findITerm CLK}]
+      set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+      set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      # The delay that would bring them to the port's mean, and the range
+      # that keeps them inside the spread
+      set want [expr {$mean - ([tcl::mathop::+ {*}$times] / [llength $times])}]
+      set least [expr {$floor - [tcl::mathfunc::min {*}$times]}]
+      set most  [expr {$high - [tcl::mathfunc::max {*}$times]}]
+      # Each delay of one cell at each corner, by a swap on one cell
+      set first [patch_cell [lindex $patch_spread_delays 0] $iterms $x $y clock]
+      set single {}
+      foreach master $patch_spread_delays {
+        $first swapMaster [$db findMaster $master]
+        foreach corner $analysis_corners {
+          dict set single $master $corner [cell_delay [$first getName] $corner max]
+        }
+      }
+      # Chains within the range, nearest the wanted delay at SS first; a
+      # chain is judged by arithmetic on its one cell's delay, and built only
+      # once it passes.
+      set candidates {}
+      foreach master $patch_spread_delays {
+        set most_cells [expr {$master eq [lindex $patch_spread_delays end] ? $patch_spread_chain : 1}]
+        for {set count 1} {$count <= $most_cells} {incr count} {
+          set delay [expr {$count * [dict get $single $master SS]}]
+          if {$delay >= $least && $delay <= $most} {
+            lappend candidates [list [expr {abs($delay - $want)}] $master $count]
+          }
+        }
+      }
+      set tried [join [lmap master $patch_spread_delays {format "%s %.1f ps" $master [dict get $single $master SS]}] ", "]
+      set chosen ""
+      foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate gap master count
+        $first swapMaster [$db findMaster $master]
+        set deltas [dict map {corner delay} [dict get $single $master] {expr {$count * $delay}}]
+        set extra  [dict map {corner delay} [dict get $single $master] {expr {($count - 1) * $delay}}]
+        if {[spread_ok $insts $deltas $extra]} {
+          set chosen [list $master $count]
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        note [format "port spread: no delay on %s between +%.1f and +%.1f ps at SS that the registers' slacks and the window can spend (%d candidates; one cell: %s); left" \
+          $net_name $least $most [llength $candidates] $tried]
+        unpatch_cell $first
+        continue
+      }
+      lassign $chosen master count
+      set chain [list $first]
+      for {set i 1} {$i < $count} {incr i} {
+        lappend chain [patch_cell $master [list [[lindex $chain end] findITerm A]] $x $y clock]
+      }
+      # The chain's delay as it stands, at each corner
+      set deltas {}
+      set none {}
       foreach corner $analysis_corners {
-        dict set single $master $corner [cell_delay [$first getName] $corner max]
+        dict set deltas $corner [expr {[arrival_at [pin_named "[[lindex $chain 0] getName]/Y"] $corner max]
+                                       - [arrival_at [pin_named "[[lindex $chain end] getName]/A"] $corner max]}]
+        dict set none $corner 0.0
       }
-    }
-    # Chains within the range, nearest the wanted delay at SS first; a
-    # chain is judged by arithmetic on its one cell's delay, and built only
-    # once it passes.
-    set candidates {}
-    foreach master $patch_spread_delays {
-      set most_cells [expr {$master eq [lindex $patch_spread_delays end] ? $patch_spread_chain : 1}]
-      for {set count 1} {$count <= $most_cells} {incr count} {
-        set delay [expr {$count * [dict get $single $master SS]}]
-        if {$delay >= $least && $delay <= $most} {
-          lappend candidates [list [expr {abs($delay - $want)}] $master $count]
+      set text [join [lmap {corner delta} $deltas {format "%s +%.1f ps" $corner $delta}] ", "]
+      set ss [dict get $deltas SS]
+      if {$ss < $least || $ss > $most || ![spread_ok $insts $deltas $none]} {
+        note [format "port spread: %d x %s ahead of %d registers on %s (%s) is more than their slacks or the window can spend once built; left" \
+          $count $master [llength $insts] $net_name $text]
+        foreach cell [lreverse $chain] {
+          unpatch_cell $cell
         }
+        continue
       }
+      note [format "port spread: %s (%d x %s) ahead of %s on %s (%s; wanted +%.1f ps at SS)" \
+        [join [lmap cell $chain {$cell getName}] " "] $count $master \
+        [join [lmap inst $insts {plain [$inst getName]}] " "] $net_name $text $want]
     }
-    set tried [join [lmap master $patch_spread_delays {format "%s %.1f ps" $master [dict get $single $master SS]}] ", "]
-    set chosen ""
-    foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate gap master count
-      $first swapMaster [$db findMaster $master]
-      set deltas [dict map {corner delay} [dict get $single $master] {expr {$count * $delay}}]
-      set extra  [dict map {corner delay} [dict get $single $master] {expr {($count - 1) * $delay}}]
-      if {[spread_ok $insts $deltas $extra]} {
-        set chosen [list $master $count]
-        break
-      }
-    }
-    if {$chosen eq ""} {
-      note [format "port spread: no delay on %s between +%.1f and +%.1f ps at SS that the registers' slacks and the window can spend (%d candidates; one cell: %s); left" \
-        $net_name $least $most [llength $candidates] $tried]
-      unpatch_cell $first
-      continue
-    }
-    lassign $chosen master count
-    set chain [list $first]
-    for {set i 1} {$i < $count} {incr i} {
-      lappend chain [patch_cell $master [list [[lindex $chain end] findITerm A]] $x $y clock]
-    }
-    # The chain's delay as it stands, at each corner
-    set deltas {}
-    set none {}
-    foreach corner $analysis_corners {
-      dict set deltas $corner [expr {[arrival_at [pin_named "[[lindex $chain 0] getName]/Y"] $corner max]
-                                     - [arrival_at [pin_named "[[lindex $chain end] getName]/A"] $corner max]}]
-      dict set none $corner 0.0
-    }
-    set text [join [lmap {corner delta} $deltas {format "%s +%.1f ps" $corner $delta}] ", "]
-    set ss [dict get $deltas SS]
-    if {$ss < $least || $ss > $most || ![spread_ok $insts $deltas $none]} {
-      note [format "port spread: %d x %s ahead of %d registers on %s (%s) is more than their slacks or the window can spend once built; left" \
-        $count $master [llength $insts] $net_name $text]
-      foreach cell [lreverse $chain] {
-        unpatch_cell $cell
-      }
-      continue
-    }
-    note [format "port spread: %s (%d x %s) ahead of %s on %s (%s; wanted +%.1f ps at SS)" \
-      [join [lmap cell $chain {$cell getName}] " "] $count $master \
-      [join [lmap inst $insts {plain [$inst getName]}] " "] $net_name $text $want]
   }
 }
 
@@ -824,206 +845,298 @@ foreach prefix {net_in_ net_out_ lsu_ ahb_} {
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# A register clock pin over the limit moves to the nearest leaf of its
-# own ungated tree whose pins arrive with it at both corners.
-proc ungated_from_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [expr {[llength [$net getBTerms]] > 0}]
+if {"clock_slew" in $patch_parts} {
+  # A register clock pin over the limit moves to the nearest leaf of its
+  # own ungated tree whose pins arrive with it at both corners.
+  proc ungated_from_root {net} {
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [expr {[llength [$net getBTerms]] > 0}]
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        return 0
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-}
 
-set clock_slow {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $patch_clock_slew} {
-    lappend clock_slow $pin
+  set clock_slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $patch_clock_slew} {
+      lappend clock_slow $pin
+    }
   }
-}
-foreach pin $clock_slow {
-  set name [get_full_name $pin]
-  set inst [db_inst [get_cells -of_objects $pin]]
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  lassign [pin_xy $iterm] px py
-  if {![ungated_from_root $net]} {
-    note "clock slew: $name is on a gated tree; left"
-    continue
-  }
-  set own [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set best NULL
-  set best_distance 1e30
-  foreach candidate [$block getNets] {
-    if {$candidate eq $net || [$candidate getSigType] ne "CLOCK" || ![ungated_from_root $candidate]} {
+  foreach pin $clock_slow {
+    set name [get_full_name $pin]
+    set inst [db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    lassign [pin_xy $iterm] px py
+    if {![ungated_from_root $net]} {
+      note "clock slew: $name is on a gated tree; left"
       continue
     }
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach load [$candidate getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
-        lappend loads $load
+    set own [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set best NULL
+    set best_distance 1e30
+    foreach candidate [$block getNets] {
+      if {$candidate eq $net || [$candidate getSigType] ne "CLOCK" || ![ungated_from_root $candidate]} {
+        continue
+      }
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$candidate getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend loads $load
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set distance 1e30
+      foreach load $loads {
+        lassign [pin_xy $load] lx ly
+        set distance [expr {min($distance, (abs($lx - $px) + abs($ly - $py)) / double($dbu))}]
+      }
+      if {$distance > $patch_leaf_reach || $distance >= $best_distance} {
+        continue
+      }
+      set load_pin [pin_named "[[[lindex $loads 0] getInst] getName]/CLK"]
+      if {[get_property $load_pin slew_max] > 0.7 * $patch_clock_slew} {
+        continue
+      }
+      set theirs [::clock_arrival::at_vertex [lindex [$load_pin vertices] 0] rise]
+      set near 1
+      foreach corner $analysis_corners {
+        if {abs([dict get $theirs core_clk $corner] - [dict get $own core_clk $corner]) * 1e12 > $patch_leaf_offset} {
+          set near 0
+        }
+      }
+      if {$near} {
+        set best $candidate
+        set best_distance $distance
+        set best_deltas [dict map {corner time} [dict get $theirs core_clk] {expr {($time - [dict get $own core_clk $corner]) * 1e12}}]
       }
     }
-    if {![llength $loads]} {
-      continue
-    }
-    set distance 1e30
-    foreach load $loads {
-      lassign [pin_xy $load] lx ly
-      set distance [expr {min($distance, (abs($lx - $px) + abs($ly - $py)) / double($dbu))}]
-    }
-    if {$distance > $patch_leaf_reach || $distance >= $best_distance} {
-      continue
-    }
-    set load_pin [pin_named "[[[lindex $loads 0] getInst] getName]/CLK"]
-    if {[get_property $load_pin slew_max] > 0.7 * $patch_clock_slew} {
-      continue
-    }
-    set theirs [::clock_arrival::at_vertex [lindex [$load_pin vertices] 0] rise]
-    set near 1
-    foreach corner $analysis_corners {
-      if {abs([dict get $theirs core_clk $corner] - [dict get $own core_clk $corner]) * 1e12 > $patch_leaf_offset} {
-        set near 0
+    if {$best eq "NULL"} {
+      # A leaf buffer of its own beside its driver, so that the pin's wire
+      # no longer shares the driver's load
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] dx dy
+      set buffer [patch_cell $clock_buffer [list $iterm] $dx $dy clock]
+      set deltas {}
+      set ok 1
+      foreach corner $analysis_corners {
+        set delta [cell_delay [$buffer getName] $corner max]
+        lappend deltas [format "%s +%.1f ps" $corner $delta]
+        if {![clock_move_ok $inst $corner $delta]} {
+          set ok 0
+        }
       }
+      if {$ok} {
+        note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and takes [$buffer getName] beside its driver [[$driver getInst] getName] ([join $deltas {, }])"
+      } else {
+        note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and a buffer of its own ([join $deltas {, }]) is more than its slacks can spend; left"
+        unpatch_cell $buffer
+      }
+      continue
     }
-    if {$near} {
-      set best $candidate
-      set best_distance $distance
-      set best_deltas [dict map {corner time} [dict get $theirs core_clk] {expr {($time - [dict get $own core_clk $corner]) * 1e12}}]
-    }
-  }
-  if {$best eq "NULL"} {
-    # A leaf buffer of its own beside its driver, so that the pin's wire
-    # no longer shares the driver's load
-    set driver [$net getFirstOutput]
-    lassign [[$driver getInst] getLocation] dx dy
-    set buffer [patch_cell $clock_buffer [list $iterm] $dx $dy clock]
-    set deltas {}
     set ok 1
-    foreach corner $analysis_corners {
-      set delta [cell_delay [$buffer getName] $corner max]
-      lappend deltas [format "%s +%.1f ps" $corner $delta]
+    dict for {corner delta} $best_deltas {
       if {![clock_move_ok $inst $corner $delta]} {
         set ok 0
       }
     }
-    if {$ok} {
-      note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and takes [$buffer getName] beside its driver [[$driver getInst] getName] ([join $deltas {, }])"
-    } else {
-      note "clock slew: $name has no leaf within $patch_leaf_reach um that arrives with it, and a buffer of its own ([join $deltas {, }]) is more than its slacks can spend; left"
-      unpatch_cell $buffer
+    set text [join [lmap {corner delta} $best_deltas {format "%s %+.1f ps" $corner $delta}] ", "]
+    if {!$ok} {
+      note "clock slew: $name could move to [$best getName] ($text), which a slack cannot spend; left"
+      continue
     }
-    continue
+    touch $net
+    touch $best
+    $iterm disconnect
+    $iterm connect $best
+    note [format "clock slew: %s (%.1f ps) from %s to %s, %.1f um away (%s)" $name [get_property $pin slew_max] [$net getName] [$best getName] $best_distance $text]
   }
-  set ok 1
-  dict for {corner delta} $best_deltas {
-    if {![clock_move_ok $inst $corner $delta]} {
-      set ok 0
-    }
-  }
-  set text [join [lmap {corner delta} $best_deltas {format "%s %+.1f ps" $corner $delta}] ", "]
-  if {!$ok} {
-    note "clock slew: $name could move to [$best getName] ($text), which a slack cannot spend; left"
-    continue
-  }
-  touch $net
-  touch $best
-  $iterm disconnect
-  $iterm connect $best
-  note [format "clock slew: %s (%.1f ps) from %s to %s, %.1f um away (%s)" $name [get_property $pin slew_max] [$net getName] [$best getName] $best_distance $text]
 }
 
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
-# A data pin short of the target at either corner gets the smallest delay
-# cell ahead of it that brings both corners to the target while setup at
-# the pin keeps its margin.
-set hold_ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $patch_hold_target] {
-  lappend hold_ends [get_full_name [$path pin]]
-}
-# and the top's endpoints that flat timing, as estimated now, reads short
-set flat_ends 0
-dict for {name corners} $flat_hold {
-  foreach corner [dict keys $corners] {
-    if {[flat_hold_now $name $corner] < $patch_flat_hold_target} {
-      lappend hold_ends $name
-      incr flat_ends
-      break
-    }
+if {"hold" in $patch_parts} {
+  # A data pin short of the target at either corner gets the smallest delay
+  # cell ahead of it that brings both corners to the target while setup at
+  # the pin keeps its margin.
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $patch_hold_target] {
+    lappend hold_ends [get_full_name [$path pin]]
   }
-}
-note "hold: $flat_ends endpoints short in flat timing as estimated after the clock repairs"
-foreach end [lsort -unique $hold_ends] {
-  set pin [pin_named $end]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    note "hold: $end is a port; left"
-    continue
-  }
-  set before {}
-  foreach corner $analysis_corners {
-    dict set before $corner [list [slack_at $pin min $corner] [slack_at $pin max $corner] [flat_hold_now $end $corner]]
-  }
-  lassign [pin_xy $iterm] x y
-  set kept NULL
-  # The largest cell that setup can spend, where none closes hold
-  set fallback ""
-  set cell [patch_cell [lindex $patch_hold_cells 0] [list $iterm] $x $y hold]
-  foreach master $patch_hold_cells {
-    $cell swapMaster [$db findMaster $master]
-    set ok 1
-    set setup_ok 1
-    set text {}
-    foreach corner $analysis_corners {
-      lassign [dict get $before $corner] hold setup flat
-      set early [cell_delay [$cell getName] $corner min]
-      set late  [cell_delay [$cell getName] $corner max]
-      set line [format "%s hold %.1f to %.1f, setup %.1f to %.1f ps" $corner $hold [expr {$hold + $early}] $setup [expr {$setup - $late}]]
-      if {$flat < 1e8} {
-        append line [format ", flat hold %.1f to %.1f ps" $flat [expr {$flat + $early}]]
-      }
-      lappend text $line
-      if {$hold + $early < $patch_hold_target || $flat + $early < $patch_flat_hold_target} {
-        set ok 0
-      }
-      if {$setup - $late < $patch_setup_margin} {
-        set ok 0
-        set setup_ok 0
+  # and the top's endpoints that flat timing, as estimated now, reads short
+  set flat_ends 0
+  dict for {name corners} $flat_hold {
+    foreach corner [dict keys $corners] {
+      if {[flat_hold_now $name $corner] < $patch_flat_hold_target} {
+        lappend hold_ends $name
+        incr flat_ends
+        break
       }
     }
-    if {$ok} {
-      set kept $cell
-      break
+  }
+  note "hold: $flat_ends endpoints short in flat timing as estimated after the clock repairs"
+  # Where a data pin's driver is a buffer whose loads are all registers'
+  # data pins and whose own input wire is short, the cell goes ahead of that
+  # buffer instead, and its wire to the registers stays as routed. r53a put
+  # its cells at the D pins of LSU input registers: the router laid each of
+  # their buffers' 34 um nets again on M3 beside the others, which doubled
+  # their capacitance and cost up to 117 ps of setup at SS.
+  set patch_site_span 20.0
+  proc hold_site {iterm} {
+    global dbu patch_site_span
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $iterm
     }
-    if {$setup_ok} {
-      set fallback [list $master $text]
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $iterm
     }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]] || [[$load getMTerm] getName] ni {D SI}} {
+        return $iterm
+      }
+    }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    if {$upstream eq "NULL"} {
+      return $iterm
+    }
+    set xs {}
+    set ys {}
+    foreach other [$upstream getITerms] {
+      lassign [pin_xy $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$upstream getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $patch_site_span} {
+      return $iterm
+    }
+    return $input
   }
-  if {$kept eq "NULL" && $fallback ne ""} {
-    lassign $fallback master text
-    $cell swapMaster [$db findMaster $master]
-    note "hold: [$cell getName] ($master) ahead of $end, the largest that setup can spend, short of the target ([join $text {; }])"
-    continue
+
+  proc iterm_pin_name {iterm} {
+    return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
   }
-  if {$kept eq "NULL"} {
-    unpatch_cell $cell
+
+  # Sites and the endpoints that they serve
+  set sites {}
+  foreach end [lsort -unique $hold_ends] {
+    set pin [pin_named $end]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      note "hold: $end is a port; left"
+      continue
+    }
+    set site [hold_site $iterm]
+    dict lappend sites [iterm_pin_name $site] $end
+    set site_iterm([iterm_pin_name $site]) $site
   }
-  if {$kept eq "NULL"} {
-    note "hold: no delay cell closes $end within setup ([join $text {; }])"
-  } else {
-    note "hold: [$kept getName] ([[$kept getMaster] getName]) ahead of $end ([join $text {; }])"
+
+  dict for {site_name ends} $sites {
+    set site $site_iterm($site_name)
+    # The pins that the cell delays: the site itself, or every load of the
+    # buffer that it stands ahead of
+    if {[lsearch -exact $ends $site_name] >= 0} {
+      set loads [list $site_name]
+    } else {
+      set loads {}
+      foreach load [[[[$site getInst] findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [iterm_pin_name $load]
+        }
+      }
+    }
+    set before {}
+    foreach load $loads {
+      set pin [pin_named $load]
+      foreach corner $analysis_corners {
+        dict set before $load $corner [list [slack_at $pin min $corner] [slack_at $pin max $corner] [flat_hold_now $load $corner]]
+      }
+    }
+    lassign [pin_xy $site] x y
+    set kept NULL
+    # The largest cell that setup can spend, where none closes hold
+    set fallback ""
+    set cell [patch_cell [lindex $patch_hold_cells 0] [list $site] $x $y hold]
+    foreach master $patch_hold_cells {
+      $cell swapMaster [$db findMaster $master]
+      set ok 1
+      set setup_ok 1
+      set text {}
+      foreach corner $analysis_corners {
+        set early [cell_delay [$cell getName] $corner min]
+        set late  [cell_delay [$cell getName] $corner max]
+        # The worst load at this corner, each figure on its own
+        set hold 1e9
+        set setup 1e9
+        set flat 1e9
+        foreach load $loads {
+          lassign [dict get $before $load $corner] load_hold load_setup load_flat
+          set hold  [expr {min($hold, $load_hold)}]
+          set setup [expr {min($setup, $load_setup)}]
+          set flat  [expr {min($flat, $load_flat)}]
+        }
+        set line [format "%s hold %.1f to %.1f, setup %.1f to %.1f ps" $corner $hold [expr {$hold + $early}] $setup [expr {$setup - $late}]]
+        if {$flat < 1e8} {
+          append line [format ", flat hold %.1f to %.1f ps" $flat [expr {$flat + $early}]]
+        }
+        lappend text $line
+        if {$hold + $early < $patch_hold_target || $flat + $early < $patch_flat_hold_target} {
+          set ok 0
+        }
+        if {$setup - $late < $patch_setup_margin} {
+          set ok 0
+          set setup_ok 0
+        }
+      }
+      if {$ok} {
+        set kept $cell
+        break
+      }
+      if {$setup_ok} {
+        set fallback [list $master $text]
+      }
+    }
+    set where [expr {[llength $loads] == 1 && $site_name eq [lindex $loads 0] ? $site_name : "$site_name for [join $loads { }]"}]
+    if {$kept eq "NULL" && $fallback ne ""} {
+      lassign $fallback master text
+      $cell swapMaster [$db findMaster $master]
+      note "hold: [$cell getName] ($master) ahead of $where, the largest that setup can spend, short of the target ([join $text {; }])"
+      continue
+    }
+    if {$kept eq "NULL"} {
+      unpatch_cell $cell
+    }
+    if {$kept eq "NULL"} {
+      note "hold: no delay cell closes $where within setup ([join $text {; }])"
+    } else {
+      note "hold: [$kept getName] ([[$kept getMaster] getName]) ahead of $where ([join $text {; }])"
+    }
   }
 }
 
@@ -1031,205 +1144,209 @@ foreach end [lsort -unique $hold_ends] {
 # Slew
 # ----------------------------------------------------------------------------
 
-# Drivers by drive strength: the cells of the driver's family and flavour
-# that have the same pins, smallest first
-proc stronger {master} {
-  global db
-  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size fast flavour]} {
-    return NULL
-  }
-  set own [expr {double([string map {p .} $size])}]
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set best NULL
-  set best_size 1e9
-  foreach lib [$db getLibs] {
-    foreach other [$lib getMasters] {
-      if {![regexp "^[string map {+ \\+} $family]x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_size]} {
-        continue
-      }
-      set value [expr {double([string map {p .} $other_size])}]
-      if {$value <= $own || $value >= $best_size} {
-        continue
-      }
-      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
-        continue
-      }
-      set best $other
-      set best_size $value
+if {"slew" in $patch_parts} {
+  # Drivers by drive strength: the cells of the driver's family and flavour
+  # that have the same pins, smallest first
+  proc stronger {master} {
+    global db
+    if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size fast flavour]} {
+      return NULL
     }
+    set own [expr {double([string map {p .} $size])}]
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set best NULL
+    set best_size 1e9
+    foreach lib [$db getLibs] {
+      foreach other [$lib getMasters] {
+        if {![regexp "^[string map {+ \\+} $family]x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_size]} {
+          continue
+        }
+        set value [expr {double([string map {p .} $other_size])}]
+        if {$value <= $own || $value >= $best_size} {
+          continue
+        }
+        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+          continue
+        }
+        set best $other
+        set best_size $value
+      }
+    }
+    return $best
   }
-  return $best
-}
 
-proc slew_misses {limit} {
-  set_max_transition $limit [current_design]
-  tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin slew]} {
-      dict set pins $pin $slew
+  proc slew_misses {limit} {
+    set_max_transition $limit [current_design]
+    tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin slew]} {
+        dict set pins $pin $slew
+      }
     }
+    return $pins
   }
-  return $pins
-}
 
-set misses [slew_misses $patch_slew_limit]
-note "slew: [dict size $misses] pins over $patch_slew_limit ps"
-# Slow loads grouped by net
-set by_net {}
-dict for {name slew} $misses {
-  set pin [pin_named $name]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    note "slew: $name is a port; left"
-    continue
+  set misses [slew_misses $patch_slew_limit]
+  note "slew: [dict size $misses] pins over $patch_slew_limit ps"
+  # Slow loads grouped by net
+  set by_net {}
+  dict for {name slew} $misses {
+    set pin [pin_named $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      note "slew: $name is a port; left"
+      continue
+    }
+    dict lappend by_net [[$iterm getNet] getName] $iterm
   }
-  dict lappend by_net [[$iterm getNet] getName] $iterm
+  set resized_for_slew 0
+  set repeaters 0
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      note "slew: $net_name has no cell driver; left"
+      continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set far {}
+    set near {}
+    foreach iterm $iterms {
+      lassign [pin_xy $iterm] lx ly
+      if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $patch_repeater_span} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    # Far loads: one repeater at the middle of the way to their centre
+    if {[llength $far]} {
+      set xs [lmap iterm $far {lindex [pin_xy $iterm] 0}]
+      set ys [lmap iterm $far {lindex [pin_xy $iterm] 1}]
+      set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set names [lmap iterm $far {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+      set setups [lmap name $names {slack_at [pin_named $name] max SS}]
+      set cell [patch_cell $patch_repeater $far [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}] slew]
+      incr repeaters
+      note [format "slew: %s (%s) halfway from %s to %s, setup there %.1f ps before" [$cell getName] $patch_repeater \
+        [[$driver getInst] getName] [join $names " "] [tcl::mathfunc::min {*}$setups]]
+    }
+    # Near loads: the driver one size stronger, where its hold paths can
+    # spend the gain
+    if {[llength $near]} {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        note "slew: [$inst getName] is a slice output to [llength $near] near loads; left"
+        continue
+      }
+      set twin [stronger $master]
+      if {$twin eq "NULL"} {
+        note "slew: [$inst getName] ([$master getName]) has no stronger twin; left"
+        continue
+      }
+      set out_pin [pin_named "[$inst getName]/[[$driver getMTerm] getName]"]
+      set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at $out_pin min $corner -through}]]
+      if {$hold < $patch_hold_target + 5.0} {
+        note [format "slew: %s (%s) hold through it %.1f ps; left" [$inst getName] [$master getName] $hold]
+        continue
+      }
+      $inst swapMaster $twin
+      lappend resized $inst
+      touch_inst $inst
+      incr resized_for_slew
+      note [format "slew: %s from %s to %s for %d near loads" [$inst getName] [$master getName] [$twin getName] [llength $near]]
+    }
+  }
+  note "slew: $repeaters repeaters, $resized_for_slew drivers stronger"
 }
-set resized_for_slew 0
-set repeaters 0
-dict for {net_name iterms} $by_net {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    note "slew: $net_name has no cell driver; left"
-    continue
-  }
-  lassign [pin_xy $driver] dx dy
-  set far {}
-  set near {}
-  foreach iterm $iterms {
-    lassign [pin_xy $iterm] lx ly
-    if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $patch_repeater_span} {
-      lappend far $iterm
-    } else {
-      lappend near $iterm
-    }
-  }
-  # Far loads: one repeater at the middle of the way to their centre
-  if {[llength $far]} {
-    set xs [lmap iterm $far {lindex [pin_xy $iterm] 0}]
-    set ys [lmap iterm $far {lindex [pin_xy $iterm] 1}]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set names [lmap iterm $far {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-    set setups [lmap name $names {slack_at [pin_named $name] max SS}]
-    set cell [patch_cell $patch_repeater $far [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}] slew]
-    incr repeaters
-    note [format "slew: %s (%s) halfway from %s to %s, setup there %.1f ps before" [$cell getName] $patch_repeater \
-      [[$driver getInst] getName] [join $names " "] [tcl::mathfunc::min {*}$setups]]
-  }
-  # Near loads: the driver one size stronger, where its hold paths can
-  # spend the gain
-  if {[llength $near]} {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      note "slew: [$inst getName] is a slice output to [llength $near] near loads; left"
-      continue
-    }
-    set twin [stronger $master]
-    if {$twin eq "NULL"} {
-      note "slew: [$inst getName] ([$master getName]) has no stronger twin; left"
-      continue
-    }
-    set out_pin [pin_named "[$inst getName]/[[$driver getMTerm] getName]"]
-    set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at $out_pin min $corner -through}]]
-    if {$hold < $patch_hold_target + 5.0} {
-      note [format "slew: %s (%s) hold through it %.1f ps; left" [$inst getName] [$master getName] $hold]
-      continue
-    }
-    $inst swapMaster $twin
-    lappend resized $inst
-    touch_inst $inst
-    incr resized_for_slew
-    note [format "slew: %s from %s to %s for %d near loads" [$inst getName] [$master getName] [$twin getName] [llength $near]]
-  }
-}
-note "slew: $repeaters repeaters, $resized_for_slew drivers stronger"
 
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
-# Paths short of patch_setup_target at SS: the cell with the longest stage
-# delay that has a stronger twin takes it, one cell a path and round. A
-# size is kept where the endpoint's slack rises, the total negative slack
-# does not grow and hold through the cell stays at its target. r50's
-# output lsu_rsp_valid met setup by 1.0 ps in sign-off and missed by
-# 42.3 ps in flat timing, with a NOR2x1p5 driving a BUFx24 in 157 ps.
-set patch_setup_target 15.0
-set sized_for_setup 0
-for {set round 0} {$round < 3} {incr round} {
-  set work {}
-  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 20 -slack_max $patch_setup_target] {
-    # A path's pins run from its endpoint back to its start, through the
-    # clock tree; the launching register's clock pin ends the data path.
-    set stages {}
-    set previous ""
-    foreach pin [[$path path] pins] {
-      set name [get_full_name $pin]
-      set cell [string range $name 0 [expr {[string last / $name] - 1}]]
-      if {$previous ne "" && [lindex $previous 0] eq $cell && $cell ne ""} {
-        lappend stages [list $cell $name [lindex $previous 1]]
+if {"setup" in $patch_parts} {
+  # Paths short of patch_setup_target at SS: the cell with the longest stage
+  # delay that has a stronger twin takes it, one cell a path and round. A
+  # size is kept where the endpoint's slack rises, the total negative slack
+  # does not grow and hold through the cell stays at its target. r50's
+  # output lsu_rsp_valid met setup by 1.0 ps in sign-off and missed by
+  # 42.3 ps in flat timing, with a NOR2x1p5 driving a BUFx24 in 157 ps.
+  set patch_setup_target 15.0
+  set sized_for_setup 0
+  for {set round 0} {$round < 3} {incr round} {
+    set work {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 20 -slack_max $patch_setup_target] {
+      # A path's pins run from its endpoint back to its start, through the
+      # clock tree; the launching register's clock pin ends the data path.
+      set stages {}
+      set previous ""
+      foreach pin [[$path path] pins] {
+        set name [get_full_name $pin]
+        set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {$previous ne "" && [lindex $previous 0] eq $cell && $cell ne ""} {
+          lappend stages [list $cell $name [lindex $previous 1]]
+        }
+        if {[get_property $pin is_register_clock]} {
+          break
+        }
+        set previous [list $cell $name]
       }
-      if {[get_property $pin is_register_clock]} {
+      lappend work [get_full_name [$path pin]] $stages
+    }
+    if {![llength $work]} {
+      break
+    }
+    set changed 0
+    foreach {end stages} $work {
+      set before [slack_at [pin_named $end] max SS]
+      if {$before >= $patch_setup_target} {
+        continue
+      }
+      set ranked {}
+      foreach stage $stages {
+        lassign $stage cell in_name out_name
+        set delay [expr {[arrival_at [pin_named $out_name] SS max] - [arrival_at [pin_named $in_name] SS max]}]
+        lappend ranked [list $delay $cell $out_name]
+      }
+      foreach item [lsort -real -decreasing -index 0 $ranked] {
+        lassign $item delay cell out_name
+        set inst [db_inst [cell_named $cell]]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set twin [stronger $master]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set total [sta::total_negative_slack -max]
+        $inst swapMaster $twin
+        set after [slack_at [pin_named $end] max SS]
+        set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at [pin_named $out_name] min $corner -through}]]
+        if {$after < $before + 1.0 || [sta::total_negative_slack -max] < $total || $hold < $patch_hold_target} {
+          $inst swapMaster $master
+          continue
+        }
+        if {$inst ni $resized} {
+          lappend resized $inst
+        }
+        touch_inst $inst
+        incr sized_for_setup
+        incr changed
+        note [format "setup: %s from %s to %s (%.1f ps stage) at %s, %.1f to %.1f ps" \
+          $cell [$master getName] [$twin getName] $delay $end $before $after]
         break
       }
-      set previous [list $cell $name]
     }
-    lappend work [get_full_name [$path pin]] $stages
-  }
-  if {![llength $work]} {
-    break
-  }
-  set changed 0
-  foreach {end stages} $work {
-    set before [slack_at [pin_named $end] max SS]
-    if {$before >= $patch_setup_target} {
-      continue
-    }
-    set ranked {}
-    foreach stage $stages {
-      lassign $stage cell in_name out_name
-      set delay [expr {[arrival_at [pin_named $out_name] SS max] - [arrival_at [pin_named $in_name] SS max]}]
-      lappend ranked [list $delay $cell $out_name]
-    }
-    foreach item [lsort -real -decreasing -index 0 $ranked] {
-      lassign $item delay cell out_name
-      set inst [db_inst [cell_named $cell]]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      set twin [stronger $master]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set total [sta::total_negative_slack -max]
-      $inst swapMaster $twin
-      set after [slack_at [pin_named $end] max SS]
-      set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at [pin_named $out_name] min $corner -through}]]
-      if {$after < $before + 1.0 || [sta::total_negative_slack -max] < $total || $hold < $patch_hold_target} {
-        $inst swapMaster $master
-        continue
-      }
-      if {$inst ni $resized} {
-        lappend resized $inst
-      }
-      touch_inst $inst
-      incr sized_for_setup
-      incr changed
-      note [format "setup: %s from %s to %s (%.1f ps stage) at %s, %.1f to %.1f ps" \
-        $cell [$master getName] [$twin getName] $delay $end $before $after]
+    if {!$changed} {
       break
     }
   }
-  if {!$changed} {
-    break
-  }
+  note "setup: $sized_for_setup cells stronger"
 }
-note "setup: $sized_for_setup cells stronger"
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -1282,7 +1399,7 @@ dict for {name net} $touched {
   }
 }
 note "[dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${patch_tag}_congestion.rpt
 
 # The router can stop with DRT-1231 on a pin beside the patch that it finds
 # no access point for; that pin's net is then routed again too, four
@@ -1290,7 +1407,7 @@ global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
 for {set round 1} {1} {incr round} {
   # Called plainly: under tee, the router's return after a clean route of
   # this block read as the error 'invalid command name "ontinue"'.
-  set failed [catch {detailed_route -output_drc $out/patch_drc.rpt \
+  set failed [catch {detailed_route -output_drc $out/${patch_tag}_drc.rpt \
     -droute_end_iter $route_end_iteration -verbose 1} result]
   if {!$failed} {
     break
@@ -1313,29 +1430,29 @@ for {set round 1} {1} {incr round} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+  global_route -end_incremental -congestion_report_file $out/${patch_tag}_congestion.rpt
 }
 set violations 0
-if {[file exists $out/patch_drc.rpt]} {
-  set handle [open $out/patch_drc.rpt]
+if {[file exists $out/${patch_tag}_drc.rpt]} {
+  set handle [open $out/${patch_tag}_drc.rpt]
   set violations [regexp -all {violation type:} [read $handle]]
   close $handle
 }
 if {$violations} {
-  write_db $out/patch_violations.odb
-  error "the patch's route left $violations violations, see $out/patch_drc.rpt"
+  write_db $out/${patch_tag}_violations.odb
+  error "the patch's route left $violations violations, see $out/${patch_tag}_drc.rpt"
 }
-if {[check_antennas -report_file $out/patch_antenna.rpt]} {
-  error "antenna violations after the patch's route, see $out/patch_antenna.rpt"
+if {[check_antennas -report_file $out/${patch_tag}_antenna.rpt]} {
+  error "antenna violations after the patch's route, see $out/${patch_tag}_antenna.rpt"
 }
 
-write_db $out/eco.odb
-write_stage_report eco
+write_db $out/$patch_result.odb
+write_stage_report $patch_result
 
 # The routed patch is extracted and timed in a session of its own
 # (eco_patch_timing.tcl): in this one, reading the new SPEF after the
 # edits stopped the session with a double free.
-set handle [open $out/eco.rpt a]
+set handle [open $out/$patch_result.rpt a]
 puts $handle ""
 puts $handle "patch"
 foreach line $report_lines {

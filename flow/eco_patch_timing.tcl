@@ -3,30 +3,33 @@
 # Extraction and timing of the top's routed patch (eco_patch.tcl)
 # ============================================================================
 
-# The ECO stage's output at the top: the patched database is extracted
-# (eco.spef) and timed at both corners in sign-off's view of the
-# functional mode, and the figures that the patch aims at are appended to
-# eco.rpt below the patch's own notes.
+# Each round of the top's patch: the patched database (eco_patch1.odb,
+# then eco.odb, as PATCH_RESULT names it) is extracted and timed at both
+# corners in sign-off's view of the functional mode, and the figures that
+# the patch aims at are appended to its report below the patch's own
+# notes.
 
 source flow/open.tcl
 source flow/corners.tcl
 if {[info exists ::env(PATCH_OUT)]} {
   set out $::env(PATCH_OUT)
 }
-open_corners $out/eco.odb
+# The round's result, as eco_patch.tcl names it
+set patch_result [expr {[info exists ::env(PATCH_RESULT)] ? $::env(PATCH_RESULT) : "eco"}]
+open_corners $out/$patch_result.odb
 set_parasitics
 set rcx_rules $platform/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/eco.spef
+write_spef $out/$patch_result.spef
 foreach corner $analysis_corners {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner $out/$patch_result.spef
 }
 unset -nocomplain ::mode ::views
 set ::clock_tree_built 1
 read_constraints func
 set_case_analysis 0 [get_ports scan_en]
-write_corner_report eco
+write_corner_report $patch_result
 
 set block [ord::get_db_block]
 set lines {}
@@ -156,7 +159,7 @@ foreach corner $analysis_corners {
   lappend lines [format "%s: setup %.1f ps at %s, hold %.1f ps at %s" $corner {*}$worst]
 }
 
-set handle [open $out/eco.rpt a]
+set handle [open $out/$patch_result.rpt a]
 puts $handle ""
 puts $handle "patch, routed"
 foreach line $lines {

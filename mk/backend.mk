@@ -46,19 +46,21 @@ build/bre_engine/groute.hash: flow/groute_bre_engine.tcl
 build/bre_engine/eco.hash: flow/eco_bre_engine.tcl
 
 # The top's ECO stage ends with a patch of new and resized cells, routed
-# incrementally (flow/eco_patch.tcl): the swaps are kept as eco_swapped,
-# so that a change to the patch alone starts from them.
-build/bre_engine/patch.hash: build/bre_engine/eco_swapped.odb flow/eco_patch.tcl flow/eco_patch_timing.tcl flow/corners.tcl \
-  constraints/bre_engine.sdc flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl \
+# incrementally (flow/eco_patch.tcl), in two rounds: the swaps are kept as
+# eco_swapped, so that a change to the patch alone starts from them; the
+# first round (eco_patch1) makes every kind of repair, and the second
+# (eco) repairs hold on the first's routed result. Each round reads flat
+# timing's hold of its input (flow/flat_hold.tcl), with every slice's
+# final netlist and extraction, one corner a session.
+PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco_patch_timing.tcl flow/corners.tcl constraints/bre_engine.sdc \
+  flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl
+
+build/bre_engine/patch.hash: build/bre_engine/eco_swapped.odb $(PATCH_SCRIPTS) \
   build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt FORCE
 	$(input_hash)
 
-# The patch also reads flat timing's hold of the swapped top, with every
-# slice's final netlist and extraction (flow/flat_hold.tcl), one corner a
-# session.
-build/bre_engine/flat_hold.hash: build/bre_engine/eco_swapped.v build/bre_engine/eco_swapped.spef \
-  build/bre_slice/final/bre_slice.v build/bre_slice/eco.spef flow/flat_hold.tcl flow/platform.tcl \
-  constraints/bre_engine.sdc constraints/bre_slice.sdc FORCE
+build/bre_engine/patch2.hash: build/bre_engine/eco_patch1.odb $(PATCH_SCRIPTS) \
+  build/bre_engine/flat_hold2_SS.txt build/bre_engine/flat_hold2_FF.txt FORCE
 	$(input_hash)
 
 # The top streams the routed slice into its own GDS.
@@ -91,27 +93,45 @@ build/bre_engine/eco_swapped.odb: build/bre_engine/eco.hash
 	mv build/bre_engine/eco.odb $@
 
 build/bre_engine/eco_swapped.spef: build/bre_engine/eco_swapped.odb ;
+build/bre_engine/eco_patch1.spef: build/bre_engine/eco_patch1.odb ;
 build/bre_slice/final/bre_slice.v: build/bre_slice/final/bre_slice.gds ;
 build/bre_slice/eco.spef: build/bre_slice/eco.odb ;
 
-build/bre_engine/eco_swapped.v: build/bre_engine/eco_swapped.odb flow/netlist.tcl
-	LEVEL=bre_engine ODB=$< NETLIST=$@ $(OPENROAD) flow/netlist.tcl > build/bre_engine/netlist.log 2>&1
+# Flat timing's hold of a patch round's input: $(1) names the files,
+# $(2) the database and extraction that they time.
+define flat_hold_rules
+build/bre_engine/$(2).v: build/bre_engine/$(2).odb flow/netlist.tcl
+	LEVEL=bre_engine ODB=$$< NETLIST=$$@ $$(OPENROAD) flow/netlist.tcl > build/bre_engine/$(2)_netlist.log 2>&1
 
-build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt &: build/bre_engine/flat_hold.hash
-	rm -f build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt
+build/bre_engine/$(1).hash: build/bre_engine/$(2).v build/bre_engine/$(2).spef \
+  build/bre_slice/final/bre_slice.v build/bre_slice/eco.spef flow/flat_hold.tcl flow/platform.tcl \
+  constraints/bre_engine.sdc constraints/bre_slice.sdc FORCE
+	$$(input_hash)
+
+build/bre_engine/$(1)_SS.txt build/bre_engine/$(1)_FF.txt &: build/bre_engine/$(1).hash
+	rm -f build/bre_engine/$(1)_SS.txt build/bre_engine/$(1)_FF.txt
 	for corner in SS FF; do \
-	  CORNER=$$corner TOP_NETLIST=build/bre_engine/eco_swapped.v TOP_SPEF=build/bre_engine/eco_swapped.spef \
+	  CORNER=$$$$corner TOP_NETLIST=build/bre_engine/$(2).v TOP_SPEF=build/bre_engine/$(2).spef \
 	    BLOCK_NETLIST=build/bre_slice/final/bre_slice.v BLOCK_SPEF=build/bre_slice/eco.spef \
-	    LIBERTY_DIR=build/bre_engine/flat_hold_lib_$$corner RESULT=build/bre_engine/flat_hold_$$corner.txt \
-	    sta -no_init -no_splash -exit flow/flat_hold.tcl > build/bre_engine/flat_hold_$$corner.log 2>&1 & \
+	    LIBERTY_DIR=build/bre_engine/$(1)_lib_$$$$corner RESULT=build/bre_engine/$(1)_$$$$corner.txt \
+	    sta -no_init -no_splash -exit flow/flat_hold.tcl > build/bre_engine/$(1)_$$$$corner.log 2>&1 & \
 	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	tail -n 1 build/bre_engine/flat_hold_SS.log build/bre_engine/flat_hold_FF.log; \
-	test $$failed = 0 && test -s build/bre_engine/flat_hold_SS.txt && test -s build/bre_engine/flat_hold_FF.txt
+	failed=0; for job in $$$$(jobs -p); do wait $$$$job || failed=1; done; \
+	tail -n 1 build/bre_engine/$(1)_SS.log build/bre_engine/$(1)_FF.log; \
+	test $$$$failed = 0 && test -s build/bre_engine/$(1)_SS.txt && test -s build/bre_engine/$(1)_FF.txt
+endef
 
-build/bre_engine/eco.odb: build/bre_engine/patch.hash
-	LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch.log
-	LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch_timing.log
+$(eval $(call flat_hold_rules,flat_hold,eco_swapped))
+$(eval $(call flat_hold_rules,flat_hold2,eco_patch1))
+
+build/bre_engine/eco_patch1.odb: build/bre_engine/patch.hash
+	PATCH_RESULT=eco_patch1 LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch.log
+	PATCH_RESULT=eco_patch1 LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch_timing.log
+
+build/bre_engine/eco.odb: build/bre_engine/patch2.hash
+	PATCH_INPUT=eco_patch1 PATCH_FLAT=flat_hold2 PATCH_PARTS=hold PATCH_TAG=patch2 \
+	  LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch2.log
+	LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch2_timing.log
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

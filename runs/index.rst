@@ -73,6 +73,9 @@ r49    bre_engine    9115551     groute     -63.0     -761.2    +8.4   0        
 r50    bre_engine    d573e4b     eco        -1.2      -1.2      -7.0   0         0      210,661
 r51    bre_engine    114496d     groute     -60.3     -4,221.5  +10.0  0         --     210,661
 r52    bre_engine    839e28d     eco        +7.0      0.0       +8.2   0         0      210,661
+r53a   bre_engine    2c5bd85     eco        -44.5     -48.7     +8.3   0         0      210,661
+r53b   bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0         0      210,661
+r53    bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -172,7 +175,12 @@ placement with the clock split moved ahead of the port balance, judged
 at global route at 8 threads after two attempts that stopped in the tree
 stage (r50 record). Run r52 is r50's routed top with the ECO stage's new
 patch of cells, routed again incrementally at 839e28d and 8 threads; its
-row gives the stage's own view after the patch.
+row gives the stage's own view after the patch. Runs r53a, r53b and r53
+are r50's routed top with the patch extended to flat timing's hold and
+each port's spread, at 8 threads: r53a with its delay cells at the data
+pins, r53b with them ahead of short-wired buffers (the first round of
+9454fc4 alone, signed off), and r53 with the second round for hold;
+their rows give the stage's own view.
 
 2 Records
 =========
@@ -221,6 +229,7 @@ Each run that decided something has a record of its own:
 - r48_bre_slice_eco_spread.rst, the ECO patch on the r42 slice spread over emptier squares, two routing trials (r48a, r48b)
 - r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off, and a trial of the split ahead of the port balance (r51)
 - r52_bre_engine_patch.rst, r50's routed top patched with new and resized cells for hold, port skew, clock slew, slew and setup, routed again and signed off
+- r53_bre_engine_patch_rounds.rst, the patch extended to flat timing's hold and each port's spread, in two rounds, signed off with flat timing's hold met
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -43,32 +43,28 @@ compare but no routing room there, so the stage keeps the centres
 (cf114a4), and the ECO waits on a smaller patch or a base with room kept
 beside `u_access`. The top has not been signed off with the ECO slice.
 
-The top's last sign-off is r50, the first top on the repaired register
-port (RTL freeze, below), built from synthesis at 8 threads on the
-rebuilt r42 slice (floorplan to final at d573e4b) and routed clean. Its
-full `signoff run --record` reads SIGNOFF FAIL with 26 checks passing:
-setup is met at every corner (+1.0 ps at the worst), and DRC, LVS,
-routing, crossings, IR drop, power (275.5 mW at the workload), the
-bench, coverage and mutants pass. The slack check fails on hold at TT
-(-1.8 ps on one endpoint), for which no pending row stood, since r47b
-met hold there; signoff/pending now lists it. The other misses stand
-under pending rows: hold -9.1 ps at FF on 4 endpoints, all led by one
-LSU input register (`u_lsu_port.g_entry[0].wdata[99]`), whose clock
-comes about 69 ps after the port's mean arrival; slew up to 0.395 ns at
-21 pins at SS, 15 of them slice inputs on the crossbar's reduce buses;
-clock slew 61.6 ps at one pin (`slice_reset_n[2]`) against 60 ps; and
-port skew 66.9 ps at SS with 2 of the 1,955 port registers over (13 at
-FF). Against r47b, the slice's views now carry the cells' 320 ps slew
-limit on every input, so the top bounds the wires into the slices
-(r47: 1,776 slice inputs over 0.3 ns, up to 0.860 ns, unjudged), and the
-tree stage splits every clock leaf of cells wider than 30 um, which took
-clock slew from 27 pins to one (r50 record). Of the project's own checks
-on r50, floorplan, threshold share (SLVT 2.0%) and scan shift (66
-chains) pass, and the ready ports' structure now passes. Port registers
-fail on their spread (LSU port 107.4 ps, ingress 92.7 ps, AHB port
-78.8 ps against 60 ps), and flat timing fails with setup -42.3 ps at SS
-at `lsu_rsp_valid` (r47b: -105.6 ps at the slices' inputs) and hold
--34.1 ps at SS and -26.9 ps at FF at the same LSU input register.
+The top's current run is r53: r50's routed top (the first top on the
+repaired register port, RTL freeze below, built from synthesis at 8
+threads on the rebuilt r42 slice, floorplan to route at d573e4b) with
+the ECO stage's patch of new and resized cells at 9454fc4, in two
+rounds, each routed incrementally to 0 violations. Its full `signoff
+run --record` reads SIGNOFF PASS with 29 checks passing: setup +7.3 ps
+at SS, hold +8.3 ps at FF, slew, clock slew and port skew within their
+limits at every corner, and DRC, LVS, routing, crossings, IR drop,
+power, equivalence, the bench, coverage and mutants pass. The patch
+reads flat timing's hold of its input (flow/flat_hold.tcl) and repairs
+it with the view's; it brings each port's early registers within 54 ps
+of the port's latest clock arrival, so that the AHB port's reset
+synchronizer, which the tree stage's balance left 73 ps ahead of its
+port, now stands within 18.3 ps of the port's others; and its second
+round repairs the hold that the first round's route moved. Of the
+project's own checks on r53, floorplan, threshold share (SLVT 2.0%) and
+scan shift pass; flat timing meets hold (+3.5 ps at SS, +0.9 ps at FF)
+and the shift mode, and fails on setup -40.1 ps at SS inside `u_slice7`
+at its access inputs (r47b: -105.6 ps at the slices' inputs); the port
+register check fails on the LSU port's spread alone, 60.6 ps against
+60 ps (ingress 35.5 ps, egress 43.6 ps, AHB port 18.3 ps). The patch's
+cells and the figures of each round are in the r53 record.
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -95,23 +91,23 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup +1.0 ps at its worst corner; hold -1.8 ps at TT (1 endpoint) and -9.1 ps at FF (4 endpoints), all at an LSU input register, met at SS; flat: setup -42.3 ps at SS at `lsu_rsp_valid`, hold -34.1 ps at SS and -26.9 ps at FF | sign-off of r50 and flat timing, d573e4b |
-| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.7 ps; ingress 45.5 ps, egress 43.7 ps, LSU port 56.0 ps, AHB port 74.9 ps of spread in the stage's calibrated view; routed (own check): ingress 92.7 ps, LSU port 107.4 ps, AHB port 78.8 ps | r50, d573e4b |
+| Core clock, top | 850 MHz at SS | sign-off: setup +7.3 ps at SS, its worst corner; hold met at every corner (+8.3 ps at FF, +17.6 ps at TT, +28.5 ps at SS); flat: hold met (+3.5 ps at SS, +0.9 ps at FF), setup -40.1 ps at SS inside `u_slice7` at `u_access.first_wdata[4]` | sign-off of r53 and flat timing, 9454fc4 |
+| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.7 ps; ingress 45.5 ps, egress 43.7 ps, LSU port 56.0 ps, AHB port 74.9 ps of spread in the stage's calibrated view (r50); routed and patched (own check): ingress 35.5 ps, egress 43.6 ps, LSU port 60.6 ps, AHB port 18.3 ps; sign-off's port skew 57.1 ps at FF against 58.8 ps | r50 at d573e4b; r53 at 9454fc4 |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 in 24.7 minutes of detailed routing at 8 threads; sign-off: routing and DRC pass | r50 |
-| Local load latency | at most 6 cycles | 6 | bench workload, sign-off of r50 at d573e4b |
-| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off of r50 at d573e4b |
-| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off of r50 at d573e4b |
+| Top routing | no overflow, no DRC | global route 0, router 0 in 24.7 minutes of detailed routing at 8 threads (r50); the patch's rounds routed 426 and 6 nets again to 0 violations; sign-off: routing and DRC pass | r50, r53 |
+| Local load latency | at most 6 cycles | 6 | bench workload, sign-off of r53 at 9454fc4 |
+| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off of r53 at 9454fc4 |
+| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off of r53 at 9454fc4 |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,105 synthesized (sign-off), 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,488 synthesized (sign-off), 30,725 routed | r50 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,488 synthesized (sign-off), 30,943 routed | r53 |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 2.0% (r50), each after its ECO stage (own check) | r42, r50 |
-| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r50 (own checks) |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r50 |
+| SLVT share | at most 32% | slice 2.1% (r42), top 2.0% (r53), each after its ECO stage (own check) | r42, r53 |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r53 (own checks) |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r53 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 275.5 mW at the workload | sign-off of r50 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks pass, again on this build machine; `--release` PASS, 29 checks); top FAIL in `--record` (26 checks pass; hold at TT had no pending row, and hold at FF, slew, clock slew and port skew stand open under theirs) | slice r42 at 5d7f5dd; top r50 at d573e4b |
+| Power, top | (no limit) | 275.6 mW at the workload | sign-off of r53 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks pass, again on this build machine; `--release` PASS, 29 checks); top PASS in `--record` (29 checks pass); `--release` not run on the top | slice r42 at 5d7f5dd; top r53 at 9454fc4 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
 ### RTL freeze
@@ -180,6 +176,12 @@ utilization:
   section 3).
 - The slice signed off: r42 reads SIGNOFF PASS in its full `signoff run
   --record` and in `signoff run --release` (r42 record).
+- The top signed off in its full `signoff run --record`: r53 reads
+  SIGNOFF PASS (r53 record), with hold met at every corner and no pending
+  row of the top's own sign-off items. On the same final database flat
+  timing meets hold at SS and FF in both modes, and every port's
+  registers come within 60.6 ps of each other at SS (r50: up to
+  107.4 ps).
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, signed off again at 0296df6 on the top's RTL): setup and hold at
   every corner and mode, placement, grid, routing, DRC, LVS, equivalence,
@@ -241,29 +243,27 @@ utilization:
   edge, and the tree stage's calibration misses them (r31 record). In
   r44 the port's registers spread 56.8 ps at the tree stage and
   120.2 ps on the routed database (own check), in r47b 117.9 ps and
-  108.4 ps, in r50 56.0 ps and 107.4 ps.
+  108.4 ps, in r50 56.0 ps and 107.4 ps. The ECO stage's patch brings
+  them to 60.6 ps in r53, still 0.6 ps over the port-register check's
+  limit: its early end is the leaf of `u_lsu_port.lsu_rsp_valid`, whose
+  output keeps 15.7 ps of setup at SS, and its late end the two
+  response leaves whose buffers are SLVT already.
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
-- The top's misses of r50 (signoff/pending and the r50 record). Hold at
-  TT and FF and flat timing's hold all lead at the LSU input register
-  `u_lsu_port.g_entry[0].wdata[99]`, whose clock comes about 69 ps after
-  the port's mean arrival, behind one input buffer that is already of
-  the slowest flavour; the ECO stage's threshold swaps cannot delay it
-  further. Its clock passes one of the tree stage's new leaf copies,
-  which hang on the net a level above and load it, and the split runs
-  after the port balance, which never saw those arrivals. A trial with
-  the split ahead of the balance (r51) took the tree stage's ingress
-  spread from 45.5 to 21.4 ps and the AHB port's from 74.9 to 15.4 ps,
-  but read -60.3 ps of setup at SS on the closed global route (r50:
-  -46.9 ps) and TNS -4,221.5 ps (r50: -379.3 ps), so it is not in the
-  flow. Slew stays over at 15 slice inputs on the crossbar's reduce
-  buses (up to 0.394 ns) and 6 other pins; clock slew at
-  `slice_reset_n[2]` (61.6 ps); port skew at 2 registers at SS and 13
-  at FF. The port register check fails on the spread of the LSU port,
-  the ingress and the AHB port, whose new reset synchronizer is clocked
-  73 ps ahead of the port's mean and which the tree stage's balance did
-  not move. Flat timing misses setup at `lsu_rsp_valid` by 42.3 ps.
-  `signoff run --release` has not been run on the top.
+- The top's port clock arrival is set by the tree stage's balance
+  before its split of wide leaves, which adds delay that the balance
+  never sees (r50 record); the ECO stage's patch mends the ports after
+  routing. A trial with the split ahead of the balance (r51) took the
+  tree stage's ingress spread from 45.5 to 21.4 ps and the AHB port's
+  from 74.9 to 15.4 ps, but read -60.3 ps of setup at SS on the closed
+  global route (r50: -46.9 ps) and TNS -4,221.5 ps (r50: -379.3 ps), so
+  it is not in the flow.
+- Flat timing of r53 misses setup by 40.1 ps at SS inside `u_slice7` at
+  `u_access.first_wdata[4]` (TNS -1,513.4 ps), on the access inputs that
+  sign-off's hierarchical view meets by 7.3 ps; the slice's timing view
+  and the flat netlist disagree there by about 47 ps, and that
+  difference has not been traced. `signoff run --release` has not been
+  run on the top.
 - The ECO layout on r42 (r46, r48): the router stalls at 173 to 182
   violations with the patch's cells at their centres, around the match
   compare, and spreading them over emptier squares did worse (407 and
@@ -281,7 +281,7 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose last sign-off (r50) is FAIL.
+  and has not been run on the top, whose full sign-off (r53) passes.
   Neither revision is released.
 - The register port's repair at resets (d454a99) has these known limits.
   The crossing's acknowledge is cleared in a core reset only once the
@@ -334,7 +334,7 @@ minutes on three cores.
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
-| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally: flow/eco_patch.tcl, which reads flat timing's hold of the swapped top from flow/flat_hold.tcl), final database and GDS |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally, and a second round for hold on the first's routed result: flow/eco_patch.tcl, which reads flat timing's hold of each round's input from flow/flat_hold.tcl), final database and GDS |
 | `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
 | `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
 | `make signoff` | every level to GDS, `signoff run` on the slice and then the top, and the own checks (`make -k` shows every verdict) |
@@ -350,7 +350,7 @@ minutes on three cores.
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
 Thread count is set by `THREADS` (default 8), and results are repeatable at a
-fixed count. r50, the top of the table, was built at 8 threads throughout. Build output goes to build/.
+fixed count. r53, the top of the table, was built at 8 threads throughout. Build output goes to build/.
 
 ## Layout
 

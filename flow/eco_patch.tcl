@@ -1402,17 +1402,25 @@ note "[dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $out/${patch_tag}_congestion.rpt
 
 # The router can stop with DRT-1231 on a pin beside the patch that it finds
-# no access point for; that pin's net is then routed again too, four
-# rounds at most.
+# no access point for, on a net that the patch did not touch. The error
+# that the command returns holds the message's code alone, so each round's
+# messages are also written to a file of their own, and the pins are read
+# from there. The wires of each such pin's net are then taken off too, its
+# route is planned again, and the router starts afresh; four rounds at
+# most, and any other error stops the stage.
 for {set round 1} {1} {incr round} {
-  # Called plainly: under tee, the router's return after a clean route of
-  # this block read as the error 'invalid command name "ontinue"'.
+  set round_log $out/${patch_tag}_route_round$round.log
+  utl::teeFileBegin $round_log
   set failed [catch {detailed_route -output_drc $out/${patch_tag}_drc.rpt \
     -droute_end_iter $route_end_iteration -verbose 1} result]
+  utl::teeFileEnd
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $result]
+  set handle [open $round_log]
+  set messages [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
   if {$round == 4 || ![string match *DRT-1231* $result] || ![llength $pins]} {
     error $result
   }
@@ -1427,6 +1435,7 @@ for {set round 1} {1} {incr round} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # Reconnecting the pin marks its net for the incremental route.
     $iterm disconnect
     $iterm connect $net
   }

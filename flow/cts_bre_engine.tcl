@@ -431,7 +431,18 @@ proc port_registers {prefix} {
       lappend registers $inst
     }
   }
-  return [lsort -unique $registers]
+  return [sort_by_name $registers]
+}
+
+# Database objects sorted by name. A handle's text is its address, which
+# differs from run to run, so a list sorted on the handles themselves came
+# out in another order each time, and the balance's moves with it.
+proc sort_by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 proc register_arrival {inst} {

@@ -252,6 +252,17 @@ proc db_inst {cell} {
   sta::sta_to_db_inst $cell
 }
 
+# Database objects sorted by name. A handle's text is its address, which
+# differs from run to run, so a list sorted on the handles themselves comes
+# out in another order each time.
+proc sort_by_name {objects} {
+  set named {}
+  foreach object $objects {
+    dict set named [$object getName] $object
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   list $x $y
@@ -392,7 +403,7 @@ if {"skew" in $patch_parts} {
         lappend registers $inst
       }
     }
-    return [lsort -unique $registers]
+    return [sort_by_name $registers]
   }
 
   # {corner ps} of each register's clock pin, and each corner's mean, from
@@ -639,7 +650,7 @@ if {"spread" in $patch_parts} {
         lappend registers $inst
       }
     }
-    return [lsort -unique $registers]
+    return [sort_by_name $registers]
   }
 
   proc rise_late {inst corner} {

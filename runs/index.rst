@@ -76,6 +76,8 @@ r52    bre_engine    839e28d     eco        +7.0      0.0       +8.2   0        
 r53a   bre_engine    2c5bd85     eco        -44.5     -48.7     +8.3   0         0      210,661
 r53b   bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0         0      210,661
 r53    bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0         0      210,661
+r54a   bre_engine    8d419a8     eco        -10.1     -10.1     +8.6   0         0      210,661
+r54    bre_engine    450be67     eco        -5.2      -5.2      +8.8   0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -180,7 +182,12 @@ are r50's routed top with the patch extended to flat timing's hold and
 each port's spread, at 8 threads: r53a with its delay cells at the data
 pins, r53b with them ahead of short-wired buffers (the first round of
 9454fc4 alone, signed off), and r53 with the second round for hold;
-their rows give the stage's own view.
+their rows give the stage's own view. Runs r54a and r54 are the whole
+flow from an empty build folder at 8 threads, slice and top from
+synthesis: r54a at 8d419a8 through the ECO stage's swaps, with the patch
+at 450be67, and r54 at 450be67 from the tree stage on, on r54a's placed
+top (the place stage's inputs are the same at both commits); their rows
+give the stage's own view after the patch.
 
 2 Records
 =========
@@ -230,6 +237,7 @@ Each run that decided something has a record of its own:
 - r50_bre_engine_port_reset.rst, the top on the repaired register port, with the cells' slew limit in the slice's views and wide clock leaves split, routed and signed off, and a trial of the split ahead of the port balance (r51)
 - r52_bre_engine_patch.rst, r50's routed top patched with new and resized cells for hold, port skew, clock slew, slew and setup, routed again and signed off
 - r53_bre_engine_patch_rounds.rst, the patch extended to flat timing's hold and each port's spread, in two rounds, signed off with flat timing's hold met
+- r54_bre_engine_clean_rebuild.rst, the top rebuilt from a clean checkout, with the patch's router retry and the tree stage's register order mended
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

@@ -69,7 +69,7 @@ placed top at 8 threads wrote the same balance, line for line, and the
 same timing report: ingress 45.5 ps, egress 43.7 ps, LSU port 56.9 ps
 and AHB port 74.9 ps after the balance (r50: 45.5, 43.7, 56.0 and
 74.9 ps). Their databases still differ in the orientation of 5 of
-34,084 cells: the clock buffers stacked in one column at x = 306.18 um
+40,454 instances: the clock buffers stacked in one column at x = 306.18 um
 (``clkbuf_leaf_13_u_lsu_port.response_clk`` and ``port_delay_12``,
 ``41``, ``56`` and ``67``), which the placer's ``optimize_mirroring``
 turned one way in one run and the other way in the other (HPWL

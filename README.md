@@ -272,7 +272,7 @@ utilization:
   stage at 8d419a8, missed only output setup, by 9.0 ps at
   `lsu_rsp_valid` (r54 record).
 - Repeatability: two runs of the tree stage at 450be67 on one placed top
-  at 8 threads differ in the orientation of 5 of 34,084 cells, stacked
+  at 8 threads differ in the orientation of 5 of 40,454 instances, stacked
   clock buffers that OpenROAD's `optimize_mirroring` turns either way
   (HPWL 1,052,151.7 against 1,052,151.3 um). No second run past the tree
   stage was made, so how far a rebuild can part from r54 after it has

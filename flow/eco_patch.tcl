@@ -45,13 +45,15 @@
 source flow/open.tcl
 source flow/corners.tcl
 
-# The patch runs in two rounds. The first (the defaults) starts from the
+# The patch runs in rounds. The first (the defaults) starts from the
 # swaps, with flat timing's hold of the swapped top, and makes every kind
 # of repair. Its route lays the nets that it touches again, which moves
-# the timing of their other loads, so the second starts from the first's
-# routed result (PATCH_INPUT=eco_patch1), with flat timing's hold of that
-# result (PATCH_FLAT=flat_hold2), and repairs hold alone
-# (PATCH_PARTS=hold); its cells are named apart (PATCH_TAG).
+# the timing of their other loads. So each later round starts from the
+# last one's routed and extracted result (PATCH_INPUT), with flat timing's
+# hold of that result (PATCH_FLAT), and checks and repairs hold, slew and
+# setup at every corner again (PATCH_PARTS); its cells are named apart
+# (PATCH_TAG). A round that adds and resizes nothing routes nothing, and
+# ends the rounds (mk/backend.mk).
 proc env_or {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
@@ -218,12 +220,12 @@ proc slack_at {pin delay corner {where -to}} {
 
 # Latest (max) or earliest (min) arrival at a pin at one corner, ps, over
 # both edges and every clock
-proc arrival_at {pin corner side} {
+proc arrival_at {pin corner side {edges {rise fall}}} {
   # A vertex's paths are only searched once timing is brought up to date.
   sta::worst_slack_cmd $side
   set vertex [lindex [$pin vertices] 0]
   set found ""
-  foreach edge {rise fall} {
+  foreach edge $edges {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
@@ -266,6 +268,46 @@ proc sort_by_name {objects} {
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   list $x $y
+}
+
+# Drivers by drive strength: the cells of the driver's family and flavour
+# that have the same pins, smallest first
+proc stronger {master} {
+  global db
+  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size fast flavour]} {
+    return NULL
+  }
+  set own [expr {double([string map {p .} $size])}]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  set best_size 1e9
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^[string map {+ \\+} $family]x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_size]} {
+        continue
+      }
+      set value [expr {double([string map {p .} $other_size])}]
+      if {$value <= $own || $value >= $best_size} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set best $other
+      set best_size $value
+    }
+  }
+  return $best
+}
+
+# The next faster threshold flavour of a cell (R to L, L to SL), which has
+# the same outline and pins, so that its wires stay as routed; NULL for SL
+proc faster_twin {master} {
+  global db
+  if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} {
+    return [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+  }
+  return NULL
 }
 
 set added   {}
@@ -331,6 +373,23 @@ proc unpatch_cell {inst} {
   dict unset touched [$new_net getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $new_net
+}
+
+# The round's counts, which the stage's rounds read to decide whether
+# another round follows (mk/backend.mk), and its notes, which go below the
+# stage report
+proc write_round_summary {} {
+  global out patch_result added resized resized_in_place routed_nets report_lines
+  set handle [open $out/$patch_result.round w]
+  puts $handle "added [llength $added] resized [llength $resized] swapped [llength $resized_in_place] routed $routed_nets"
+  close $handle
+  set handle [open $out/$patch_result.rpt a]
+  puts $handle ""
+  puts $handle "patch"
+  foreach line $report_lines {
+    puts $handle "  $line"
+  }
+  close $handle
 }
 
 set report_lines {}
@@ -1156,36 +1215,6 @@ if {"hold" in $patch_parts} {
 # ----------------------------------------------------------------------------
 
 if {"slew" in $patch_parts} {
-  # Drivers by drive strength: the cells of the driver's family and flavour
-  # that have the same pins, smallest first
-  proc stronger {master} {
-    global db
-    if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family size fast flavour]} {
-      return NULL
-    }
-    set own [expr {double([string map {p .} $size])}]
-    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-    set best NULL
-    set best_size 1e9
-    foreach lib [$db getLibs] {
-      foreach other [$lib getMasters] {
-        if {![regexp "^[string map {+ \\+} $family]x(\[0-9p\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_size]} {
-          continue
-        }
-        set value [expr {double([string map {p .} $other_size])}]
-        if {$value <= $own || $value >= $best_size} {
-          continue
-        }
-        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
-          continue
-        }
-        set best $other
-        set best_size $value
-      }
-    }
-    return $best
-  }
-
   proc slew_misses {limit} {
     set_max_transition $limit [current_design]
     tee -variable text -quiet {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
@@ -1221,11 +1250,32 @@ if {"slew" in $patch_parts} {
       continue
     }
     lassign [pin_xy $driver] dx dy
+    # Where the driver's own output slew is under half the target at every
+    # corner, the loads' slew comes from the wire, and a stronger driver
+    # does not mend it: r54's place16373, a BUFx10 with 19 ps at its output
+    # at FF, reached 330 ps at the far end of its 71 loads strung along
+    # 41 um of one row, and BUFx24 left them at 322 ps. Such a net's slow
+    # loads (over 0.8 of the target) go to a repeater, as far loads do.
+    set driver_pin [pin_named "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set driver_slew [get_property $driver_pin slew_max]
+    set wire_bound [expr {$driver_slew < 0.5 * $patch_slew_limit}]
+    if {$wire_bound} {
+      set iterms {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load_pin [pin_named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $load_pin slew_max] > 0.8 * $patch_slew_limit} {
+          lappend iterms $iterm
+        }
+      }
+    }
     set far {}
     set near {}
     foreach iterm $iterms {
       lassign [pin_xy $iterm] lx ly
-      if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $patch_repeater_span} {
+      if {$wire_bound || (abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > $patch_repeater_span} {
         lappend far $iterm
       } else {
         lappend near $iterm
@@ -1244,8 +1294,9 @@ if {"slew" in $patch_parts} {
       note [format "slew: %s (%s) halfway from %s to %s, setup there %.1f ps before" [$cell getName] $patch_repeater \
         [[$driver getInst] getName] [join $names " "] [tcl::mathfunc::min {*}$setups]]
     }
-    # Near loads: the driver one size stronger, where its hold paths can
-    # spend the gain
+    # Near loads: the driver stronger, a size at a time and up to three,
+    # until the near loads' slew at every corner is within the target,
+    # while its hold paths can spend the gain
     if {[llength $near]} {
       set inst [$driver getInst]
       set master [$inst getMaster]
@@ -1253,22 +1304,38 @@ if {"slew" in $patch_parts} {
         note "slew: [$inst getName] is a slice output to [llength $near] near loads; left"
         continue
       }
-      set twin [stronger $master]
-      if {$twin eq "NULL"} {
-        note "slew: [$inst getName] ([$master getName]) has no stronger twin; left"
-        continue
-      }
       set out_pin [pin_named "[$inst getName]/[[$driver getMTerm] getName]"]
-      set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at $out_pin min $corner -through}]]
-      if {$hold < $patch_hold_target + 5.0} {
-        note [format "slew: %s (%s) hold through it %.1f ps; left" [$inst getName] [$master getName] $hold]
-        continue
+      set near_pins [lmap iterm $near {pin_named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set first $master
+      set steps 0
+      while {1} {
+        set slew [tcl::mathfunc::max {*}[lmap pin $near_pins {get_property $pin slew_max}]]
+        if {$slew <= $patch_slew_limit} {
+          break
+        }
+        set current [$inst getMaster]
+        set twin [stronger $current]
+        if {$twin eq "NULL" || $steps == 3} {
+          note [format "slew: %s (%s) has no stronger twin left, near loads at %.1f ps" [$inst getName] [$current getName] $slew]
+          break
+        }
+        set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at $out_pin min $corner -through}]]
+        if {$hold < $patch_hold_target + 5.0} {
+          note [format "slew: %s (%s) hold through it %.1f ps, near loads at %.1f ps; left" [$inst getName] [$current getName] $hold $slew]
+          break
+        }
+        $inst swapMaster $twin
+        incr steps
       }
-      $inst swapMaster $twin
-      lappend resized $inst
-      touch_inst $inst
-      incr resized_for_slew
-      note [format "slew: %s from %s to %s for %d near loads" [$inst getName] [$master getName] [$twin getName] [llength $near]]
+      if {$steps} {
+        if {$inst ni $resized} {
+          lappend resized $inst
+        }
+        touch_inst $inst
+        incr resized_for_slew
+        note [format "slew: %s from %s to %s for %d near loads, now at %.1f ps" [$inst getName] [$first getName] \
+          [[$inst getMaster] getName] [llength $near] [tcl::mathfunc::max {*}[lmap pin $near_pins {get_property $pin slew_max}]]]
+      }
     }
   }
   note "slew: $repeaters repeaters, $resized_for_slew drivers stronger"
@@ -1279,19 +1346,61 @@ if {"slew" in $patch_parts} {
 # ----------------------------------------------------------------------------
 
 if {"setup" in $patch_parts} {
-  # Paths short of patch_setup_target at SS: the cell with the longest stage
-  # delay that has a stronger twin takes it, one cell a path and round. A
-  # size is kept where the endpoint's slack rises, the total negative slack
-  # does not grow and hold through the cell stays at its target. r50's
-  # output lsu_rsp_valid met setup by 1.0 ps in sign-off and missed by
-  # 42.3 ps in flat timing, with a NOR2x1p5 driving a BUFx24 in 157 ps.
+  # Endpoints short of patch_setup_target at any corner, register and
+  # output endpoints alike. Each endpoint's path at its worst corner is
+  # walked from the launching register, and the stage with the longest
+  # delay that can be made faster takes the change: first the next faster
+  # threshold flavour, which keeps the cell's outline and wires, then the
+  # next stronger size, whose nets are routed again. One change a path and
+  # pass. A change is kept where the endpoint's worst slack over the
+  # corners rises by 1 ps or more, the total negative slack does not grow at
+  # any corner and hold through the cell stays at its target at every
+  # corner.
   set patch_setup_target 15.0
+  proc setup_worst {pin} {
+    global analysis_corners
+    set worst 1e9
+    set worst_corner ""
+    foreach corner $analysis_corners {
+      set slack [slack_at $pin max $corner]
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_corner $corner
+      }
+    }
+    list $worst $worst_corner
+  }
+  proc tns_by_corner {} {
+    global analysis_corners
+    lmap corner $analysis_corners {sta::total_negative_slack -scene $corner -max}
+  }
+  proc tns_kept {before after} {
+    foreach b $before a $after {
+      if {$a < $b - 0.05} {
+        return 0
+      }
+    }
+    return 1
+  }
   set sized_for_setup 0
-  for {set round 0} {$round < 3} {incr round} {
-    set work {}
-    foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 20 -slack_max $patch_setup_target] {
+  set swapped_for_setup 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $patch_setup_target] {
+      dict set ends [get_full_name [$path pin]] 1
+    }
+    if {![dict size $ends]} {
+      break
+    }
+    set changed 0
+    foreach end [lsort [dict keys $ends]] {
+      lassign [setup_worst [pin_named $end]] before corner
+      if {$before >= $patch_setup_target} {
+        continue
+      }
       # A path's pins run from its endpoint back to its start, through the
       # clock tree; the launching register's clock pin ends the data path.
+      set path [lindex [find_timing_paths -to [pin_named $end] -path_delay max -scenes $corner -group_path_count 1] 0]
       set stages {}
       set previous ""
       foreach pin [[$path path] pins] {
@@ -1305,58 +1414,72 @@ if {"setup" in $patch_parts} {
         }
         set previous [list $cell $name]
       }
-      lappend work [get_full_name [$path pin]] $stages
-    }
-    if {![llength $work]} {
-      break
-    }
-    set changed 0
-    foreach {end stages} $work {
-      set before [slack_at [pin_named $end] max SS]
-      if {$before >= $patch_setup_target} {
-        continue
-      }
       set ranked {}
       foreach stage $stages {
         lassign $stage cell in_name out_name
-        set delay [expr {[arrival_at [pin_named $out_name] SS max] - [arrival_at [pin_named $in_name] SS max]}]
+        # A register's stage counts from its clock's rising edge.
+        set in_pin [pin_named $in_name]
+        set edges [expr {[get_property $in_pin is_register_clock] ? "rise" : "rise fall"}]
+        set delay [expr {[arrival_at [pin_named $out_name] $corner max] - [arrival_at $in_pin $corner max $edges]}]
         lappend ranked [list $delay $cell $out_name]
       }
+      set done 0
       foreach item [lsort -real -decreasing -index 0 $ranked] {
         lassign $item delay cell out_name
         set inst [db_inst [cell_named $cell]]
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [$inst isDoNotTouch]} {
           continue
         }
-        set twin [stronger $master]
-        if {$twin eq "NULL"} {
-          continue
+        foreach kind {flavour size} {
+          set twin [expr {$kind eq "flavour" ? [faster_twin $master] : [stronger $master]}]
+          if {$twin eq "NULL"} {
+            continue
+          }
+          set total [tns_by_corner]
+          $inst swapMaster $twin
+          set after [lindex [setup_worst [pin_named $end]] 0]
+          set hold [tcl::mathfunc::min {*}[lmap c $analysis_corners {slack_at [pin_named $out_name] min $c -through}]]
+          if {$after < $before + 1.0 || ![tns_kept $total [tns_by_corner]] || $hold < $patch_hold_target} {
+            $inst swapMaster $master
+            continue
+          }
+          if {$kind eq "flavour"} {
+            if {$inst ni $resized && $inst ni $resized_in_place} {
+              lappend resized_in_place $inst
+            }
+            incr swapped_for_setup
+          } else {
+            set index [lsearch -exact $resized_in_place $inst]
+            if {$index >= 0} {
+              set resized_in_place [lreplace $resized_in_place $index $index]
+            }
+            if {$inst ni $resized} {
+              lappend resized $inst
+            }
+            touch_inst $inst
+            incr sized_for_setup
+          }
+          incr changed
+          set done 1
+          note [format "setup: %s from %s to %s (%.1f ps stage at %s) at %s, %.1f to %.1f ps" \
+            $cell [$master getName] [$twin getName] $delay $corner $end $before $after]
+          break
         }
-        set total [sta::total_negative_slack -max]
-        $inst swapMaster $twin
-        set after [slack_at [pin_named $end] max SS]
-        set hold [tcl::mathfunc::min {*}[lmap corner $analysis_corners {slack_at [pin_named $out_name] min $corner -through}]]
-        if {$after < $before + 1.0 || [sta::total_negative_slack -max] < $total || $hold < $patch_hold_target} {
-          $inst swapMaster $master
-          continue
+        if {$done} {
+          break
         }
-        if {$inst ni $resized} {
-          lappend resized $inst
-        }
-        touch_inst $inst
-        incr sized_for_setup
-        incr changed
-        note [format "setup: %s from %s to %s (%.1f ps stage) at %s, %.1f to %.1f ps" \
-          $cell [$master getName] [$twin getName] $delay $end $before $after]
-        break
       }
     }
     if {!$changed} {
       break
     }
   }
-  note "setup: $sized_for_setup cells stronger"
+  set left 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {
+    incr left
+  }
+  note "setup: $swapped_for_setup cells to a faster flavour, $sized_for_setup cells stronger, $left endpoints still short at some corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -1369,8 +1492,19 @@ if {[info exists ::env(PATCH_CHOOSE)] && $::env(PATCH_CHOOSE)} {
   exit
 }
 
-# Only new and resized cells move.
+# A round that adds and resizes nothing has nothing to place or route: its
+# input, with any flavour swaps, is its result.
 set free [concat $added $resized]
+set routed_nets 0
+if {![llength $free]} {
+  note "nothing added or resized: [llength $resized_in_place] cells swapped in place, no net routed again"
+  write_db $out/$patch_result.odb
+  write_stage_report $patch_result
+  write_round_summary
+  exit
+}
+
+# Only new and resized cells move.
 foreach inst $added {
   touch_inst $inst
 }
@@ -1468,14 +1602,9 @@ if {[check_antennas -report_file $out/${patch_tag}_antenna.rpt]} {
 
 write_db $out/$patch_result.odb
 write_stage_report $patch_result
+set routed_nets [dict size $touched]
+write_round_summary
 
 # The routed patch is extracted and timed in a session of its own
 # (eco_patch_timing.tcl): in this one, reading the new SPEF after the
 # edits stopped the session with a double free.
-set handle [open $out/$patch_result.rpt a]
-puts $handle ""
-puts $handle "patch"
-foreach line $report_lines {
-  puts $handle "  $line"
-}
-close $handle

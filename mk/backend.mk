@@ -46,14 +46,18 @@ build/bre_engine/groute.hash: flow/groute_bre_engine.tcl
 build/bre_engine/eco.hash: flow/eco_bre_engine.tcl
 
 # The top's ECO stage ends with a patch of new and resized cells, routed
-# incrementally (flow/eco_patch.tcl), in two rounds: the swaps are kept as
+# incrementally (flow/eco_patch.tcl), in rounds: the swaps are kept as
 # eco_swapped, so that a change to the patch alone starts from them; the
-# first round (eco_patch1) makes every kind of repair, and the second
-# (eco) repairs hold on the first's routed result. Each round reads flat
-# timing's hold of its input (flow/flat_hold.tcl), with every slice's
-# final netlist and extraction, one corner a session.
+# first round (eco_patch1) makes every kind of repair, and each later one
+# (eco_patch2 on) checks and repairs hold, slew and setup at every corner
+# on the last one's routed result, until a round adds and resizes nothing,
+# so routes nothing, or PATCH_ROUNDS are spent. The last round's result is
+# the stage's (eco). Each round reads flat timing's hold of its input
+# (flow/flat_hold.tcl), with every slice's final netlist and extraction,
+# one corner a session.
 PATCH_SCRIPTS := flow/eco_patch.tcl flow/eco_patch_timing.tcl flow/corners.tcl constraints/bre_engine.sdc \
-  flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl
+  flow/open.tcl flow/platform.tcl flow/settings/bre_engine.tcl flow/flat_hold.tcl flow/netlist.tcl
+PATCH_ROUNDS  := 2 3 4
 
 build/bre_engine/patch.hash: build/bre_engine/eco_swapped.odb $(PATCH_SCRIPTS) \
   build/bre_engine/flat_hold_SS.txt build/bre_engine/flat_hold_FF.txt FORCE
@@ -122,16 +126,29 @@ build/bre_engine/$(1)_SS.txt build/bre_engine/$(1)_FF.txt &: build/bre_engine/$(
 endef
 
 $(eval $(call flat_hold_rules,flat_hold,eco_swapped))
-$(eval $(call flat_hold_rules,flat_hold2,eco_patch1))
+$(foreach round,$(PATCH_ROUNDS),$(eval $(call flat_hold_rules,flat_hold$(round),eco_patch$(shell expr $(round) - 1))))
 
 build/bre_engine/eco_patch1.odb: build/bre_engine/patch.hash
 	PATCH_RESULT=eco_patch1 LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch.log
 	PATCH_RESULT=eco_patch1 LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch_timing.log
 
+# The later rounds: flat timing's hold of each round's input is made by
+# the rules above once that input stands. A round's summary
+# (eco_patchN.round) ends the rounds when it routed no net.
 build/bre_engine/eco.odb: build/bre_engine/patch2.hash
-	PATCH_INPUT=eco_patch1 PATCH_FLAT=flat_hold2 PATCH_PARTS=hold PATCH_TAG=patch2 \
-	  LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee build/bre_engine/patch2.log
-	LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 | tee build/bre_engine/patch2_timing.log
+	input=eco_patch1; \
+	for round in $(PATCH_ROUNDS); do \
+	  $(MAKE) --no-print-directory build/bre_engine/flat_hold$${round}_SS.txt || exit 1; \
+	  PATCH_INPUT=$$input PATCH_FLAT=flat_hold$$round PATCH_PARTS="hold slew setup" PATCH_TAG=patch$$round \
+	    PATCH_RESULT=eco_patch$$round LEVEL=bre_engine $(OPENROAD) flow/eco_patch.tcl 2>&1 \
+	    | tee build/bre_engine/patch$$round.log || exit 1; \
+	  PATCH_RESULT=eco_patch$$round LEVEL=bre_engine $(OPENROAD) flow/eco_patch_timing.tcl 2>&1 \
+	    | tee build/bre_engine/patch$${round}_timing.log || exit 1; \
+	  input=eco_patch$$round; \
+	  grep -q ' routed 0$$' build/bre_engine/$$input.round && break; \
+	done; \
+	echo "patch: the stage's result is $$input"; \
+	for ext in spef rpt odb; do cp build/bre_engine/$$input.$$ext build/bre_engine/eco.$$ext || exit 1; done
 
 # The final files and the synthesized netlist go where sign-off reads them,
 # and the file name carries the level twice, so each level has its rules.

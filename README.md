@@ -347,7 +347,7 @@ minutes on three cores.
 | Target | Does |
 |---|---|
 | `make slice-place`, `make engine-place` | flow to placement, stage by stage (`synth`, `floorplan`, `pdn`, `scan`, `place`) |
-| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally, and a second round for hold on the first's routed result: flow/eco_patch.tcl, which reads flat timing's hold of each round's input from flow/flat_hold.tcl), final database and GDS |
+| `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally, then further rounds that check and repair hold, slew and setup at every corner on the last round's routed result until a round adds and resizes nothing, three at most: flow/eco_patch.tcl, which reads flat timing's hold of each round's input from flow/flat_hold.tcl), final database and GDS |
 | `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
 | `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
 | `make signoff` | every level to GDS, `signoff run` on the slice and then the top, the ECO revision, and the own checks; it ends with a non-zero status while a miss listed under Open stands (the ECO slice's layout, which does not route on r42, and flat timing among them), and without `-k` make stops at the first failing target, after the slice's and the top's sign-off have run (`make -k` shows every verdict) |

@@ -6,27 +6,30 @@
 .PHONY: signoff signoff-slice signoff-engine signoff-slice-eco signoff-engine-eco signoff-record own-checks
 .PHONY: check-flat-timing check-port-registers check-final-floorplan check-final-scan check-final-vt check-eco-scan check-eco-room
 
-SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_OUT   := build/signoff
+# Flags for every sign-off run of the targets below, such as --record,
+# which renews runs/signoff.csv from the same runs
+SIGNOFF_FLAGS ?=
 
 # Every level is rebuilt to GDS first, then judged. Run with make -k to see
 # every verdict when one of them fails.
 signoff: signoff-slice signoff-engine signoff-slice-eco signoff-engine-eco own-checks
 
 signoff-slice: slice-final
-	signoff run signoff/bre_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bre_slice
+	signoff run signoff/bre_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bre_slice
 
 # The top's levels check reads the slice's report, so the slice goes first.
 signoff-engine: engine-final signoff-slice
-	signoff run signoff/bre_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bre_engine
+	signoff run signoff/bre_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bre_engine
 
 # The ECO slice is judged against its base, and the top against the ECO
 # slice's views without being rebuilt.
 signoff-slice-eco: slice-eco-layout
-	signoff run signoff/bre_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bre_slice_eco
+	signoff run signoff/bre_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bre_slice_eco
 
 signoff-engine-eco: slice-eco-views engine-final signoff-slice-eco
-	signoff run signoff/bre_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bre_engine_eco
+	signoff run signoff/bre_engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bre_engine_eco
 
 # Renews runs/signoff.csv, which is then committed
 signoff-record: slice-final engine-final

@@ -78,6 +78,8 @@ r53b   bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0        
 r53    bre_engine    9454fc4     eco        +7.3      0.0       +8.3   0         0      210,661
 r54a   bre_engine    8d419a8     eco        -10.1     -10.1     +8.6   0         0      210,661
 r54    bre_engine    450be67     eco        -5.2      -5.2      +8.8   0         0      210,661
+r55a   bre_engine    8e59c65     eco        +17.0     0.0       +8.5   0         0      210,661
+r55    bre_engine    3fd779e     eco        +17.0     0.0       +8.5   0         0      210,661
 =====  ============  ==========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r02 was made with the flow just before that commit, without the guide
@@ -187,7 +189,12 @@ flow from an empty build folder at 8 threads, slice and top from
 synthesis: r54a at 8d419a8 through the ECO stage's swaps, with the patch
 at 450be67, and r54 at 450be67 from the tree stage on, on r54a's placed
 top (the place stage's inputs are the same at both commits); their rows
-give the stage's own view after the patch.
+give the stage's own view after the patch. Run r55a is r54's top after the ECO
+stage's swaps with the patch of 8e59c65, whose later rounds repair
+setup and slew as well as hold. Run r55 is the top from an empty build
+folder at 8 threads, through the swaps at 0bfb9c2 and on from the patch
+by ``make -k signoff`` at 3fd779e, on r54's slice; its layout is
+r55a's. Their rows give the stage's own view after the last round.
 
 2 Records
 =========
@@ -238,6 +245,7 @@ Each run that decided something has a record of its own:
 - r52_bre_engine_patch.rst, r50's routed top patched with new and resized cells for hold, port skew, clock slew, slew and setup, routed again and signed off
 - r53_bre_engine_patch_rounds.rst, the patch extended to flat timing's hold and each port's spread, in two rounds, signed off with flat timing's hold met
 - r54_bre_engine_clean_rebuild.rst, the top rebuilt from a clean checkout, with the patch's router retry and the tree stage's register order mended
+- r55_bre_engine_setup_rounds.rst, the patch in rounds that repair setup and slew after each route (r55a), and the top built from a clean build folder and signed off by ``make -k signoff`` (r55)
 
 The layout pictures in images/ are the place stage's own picture
 (``save_image`` in flow/place.tcl, supply nets hidden), or a later stage's

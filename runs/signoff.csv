@@ -2,19 +2,19 @@ name,figure,value
 bre_engine,bench_load_cycles,6
 bre_engine,bench_same_word_cycles,3
 bre_engine,bench_tile_cycles,141
-bre_engine,cell_area_um2,5280.91
+bre_engine,cell_area_um2,5281.37
 bre_engine,core_area_um2,206554
 bre_engine,die_area_um2,210661
 bre_engine,excepted_endpoints,364
 bre_engine,exceptions,11
-bre_engine,hold_slack_ns,0.008784
+bre_engine,hold_slack_ns,0.008461
 bre_engine,max_delays_ns,1
 bre_engine,period_ns,1.176
-bre_engine,power_mw,275.588
-bre_engine,setup_slack_ns,-0.005235
+bre_engine,power_mw,275.589
+bre_engine,setup_slack_ns,0.016978
 bre_engine,synth_cells,14488
 bre_engine,timed_endpoints,31282
-bre_engine,wire_length_um,1.18618e+06
+bre_engine,wire_length_um,1.1863e+06
 bre_slice,bench_load_cycles,6
 bre_slice,bench_same_word_cycles,3
 bre_slice,bench_tile_cycles,141

@@ -43,32 +43,25 @@ compare but no routing room there, so the stage keeps the centres
 (cf114a4), and the ECO waits on a smaller patch or a base with room kept
 beside `u_access`. The top has not been signed off with the ECO slice.
 
-The top's current run is r54: the whole flow from an empty build folder
-at 8 threads, slice and top from synthesis, with the top's tree stage
-and later stages at 450be67 (r54 record). The slice in the same build
-repeated r42 figure for figure. The top's full `signoff run --record`
-reads SIGNOFF OPEN with 27 checks passing: setup misses by 5.2 ps at SS
-at one endpoint (`u_lsu_port.read_slot[0]` to `u_slice3/access_wdata[6]`)
-and 11 pins are over the 0.32 ns slew limit at FF (worst 0.3298 ns), both
-listed as misses in signoff/pending. Hold is met at every corner
-(+8.8 ps at FF), and clock slew, port skew (53.2 ps), DRC, LVS, routing,
-crossings, IR drop (0.88%), power, equivalence, the bench, coverage and
-mutants pass. Of the project's own checks on r54, the port
-register check passes (ingress 41.2 ps, egress 43.9 ps, LSU port
-58.5 ps, AHB port 19.4 ps of spread at SS), and so do floorplan,
-threshold share (SLVT 2.4%) and scan shift on 66 chains; flat timing meets hold
-(+4.6 ps at SS, +0.9 ps at FF) and the shift mode, and fails on setup,
--61.9 ps at SS inside `u_slice3` at `u_access.first_wdata[52]` (TNS
--4,917.3 ps).
-
-r53 (r50's routed top, floorplan to route at d573e4b, with the ECO
-stage's patch at 9454fc4) read SIGNOFF PASS with 29 checks passing on a
-build that the committed flow does not repeat, and its figures are no
-longer the record: runs/signoff.csv holds r54's. Two runs of the tree
-stage at 450be67 on one placed top wrote the same balance and the same
-timing report, and differ only in the orientation of 5 stacked clock
-buffers, which OpenROAD's `optimize_mirroring` turns either way; so a
-rebuild can still part from r54 by small amounts after the tree stage.
+The top is signed off. Run r55 is the top built from an empty build
+folder at 8 threads, on the slice of r54's clean build (which repeats
+r42), and judged by one run of `make -k signoff` at 3fd779e (r55
+record). Its full `signoff run --record` reads
+SIGNOFF PASS with 29 checks passing: setup +17.0 ps at SS (the worst
+corner; +18.8 ps on outputs), hold +8.5 ps at FF, +13.0 ps at TT and
++18.8 ps at SS, no pin over the 0.32 ns slew limit (worst 0.2996 ns),
+clock slew 32.0 ps, port skew 53.2 ps, IR drop 0.88%, and DRC, LVS,
+routing, crossings, power, equivalence, the bench, coverage, mutants and
+levels pass. The slice's sign-off in the same run reads SIGNOFF PASS
+with r42's figures. Of the project's own checks on r55, port registers
+(ingress 41.2 ps, egress 43.9 ps, LSU port 58.5 ps, AHB port 19.4 ps of
+spread at SS), floorplan, threshold share (SLVT 2.4%), scan shift on 66
+chains, four-state and ECO room pass; flat timing meets hold (+5.2 ps at
+SS, +0.9 ps at FF) and the shift mode, and fails on setup, -30.3 ps at
+SS inside `u_slice3` at `u_access.first_wdata[32]` (TNS -970.1 ps).
+`make -k signoff` therefore exits non-zero, as it does for the ECO
+slice's layout, which stopped again at 173 violations in the same run,
+so the ECO revision's sign-off targets behind it did not run.
 
 The top's flow carries the clock plan of the Egersund-BRE Specification,
 section 3.1, and each reset synchronizer that closes port outputs is
@@ -95,23 +88,23 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice, routed | 850 MHz at SS | met at every corner in both modes (setup +15.1 ps at SS, hold +0.9 ps at FF) | sign-off of r42, 5d7f5dd |
-| Core clock, top | 850 MHz at SS | sign-off: setup -5.2 ps at SS, its worst corner, at 1 of 15,262 endpoints (`u_lsu_port.read_slot[0]` to `u_slice3/access_wdata[6]`), +94.4 ps at TT; hold met at every corner (+8.8 ps at FF, +13.0 ps at TT, +18.9 ps at SS); flat: hold met (+4.6 ps at SS, +0.9 ps at FF), setup -61.9 ps at SS inside `u_slice3` at `u_access.first_wdata[52]` | sign-off of r54 and flat timing, 450be67 |
-| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.7 ps; ingress 45.5 ps, egress 43.7 ps, LSU port 56.9 ps, AHB port 74.9 ps of spread in the stage's calibrated view; routed and patched (own check): ingress 41.2 ps, egress 43.9 ps, LSU port 58.5 ps, AHB port 19.4 ps; sign-off's port skew 53.2 ps against 58.8 ps | r54 at 450be67 |
+| Core clock, top | 850 MHz at SS | sign-off: met at every corner in both modes (setup +17.0 ps at SS, its worst corner, +99.6 ps at TT; hold +8.5 ps at FF, +13.0 ps at TT, +18.8 ps at SS); flat: hold met (+5.2 ps at SS, +0.9 ps at FF), setup -30.3 ps at SS inside `u_slice3` at `u_access.first_wdata[32]` | sign-off of r55 and flat timing, 3fd779e |
+| Top clock plan | specification, section 3.1 | tree stage: slice pins within 1.7 ps; ingress 45.5 ps, egress 43.7 ps, LSU port 56.9 ps, AHB port 74.9 ps of spread in the stage's calibrated view; routed and patched (own check): ingress 41.2 ps, egress 43.9 ps, LSU port 58.5 ps, AHB port 19.4 ps; sign-off's port skew 53.2 ps against 58.8 ps | r55 at 3fd779e |
 | Slice routing | no overflow, no DRC | global route 0, router 0 after 9 passes; sign-off's DRC and routing pass | r42 |
-| Top routing | no overflow, no DRC | global route 0, router 0 in 35.3 minutes of detailed routing at 8 threads; the patch's rounds routed 277 and 12 nets again to 0 violations; sign-off: routing and DRC pass | r54 |
-| Local load latency | at most 6 cycles | 6 | bench workload, sign-off of r54 at 450be67 |
-| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off of r54 at 450be67 |
-| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off of r54 at 450be67 |
+| Top routing | no overflow, no DRC | global route 0, router 0; the patch's four rounds routed 276, 6, 12 and 0 nets again to 0 violations; sign-off: routing and DRC pass | r55 |
+| Local load latency | at most 6 cycles | 6 | bench workload, sign-off of r55 at 3fd779e |
+| Same-word reduce spacing | at most 4 cycles | 3 | bench workload, sign-off of r55 at 3fd779e |
+| 4 KB tile over two slices | at most 148 cycles | 141 | bench workload, sign-off of r55 at 3fd779e |
 | Cells, slice | about 25,000 (ceiling 50,000) | 23,105 synthesized (sign-off), 28,999 routed | r42 |
-| Cells, top | about 17,000 (ceiling 34,000) | 14,488 synthesized (sign-off), 30,965 routed | r54 |
+| Cells, top | about 17,000 (ceiling 34,000) | 14,488 synthesized (sign-off), 30,970 routed | r55 |
 | Slice utilization | 52% | 51.9% routed | r42 |
 | Channels between slices | at most 12 um | 9.936 um | r12 |
-| SLVT share | at most 32% | slice 2.1% (r42), top 2.4% (r54), each after its ECO stage (own check) | r42, r54 |
-| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r54 (own checks) |
-| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r54 |
+| SLVT share | at most 32% | slice 2.1% (r42), top 2.4% (r55), each after its ECO stage (own check) | r42, r55 |
+| Scan chains | at most about 600 flops | slice 7 x 575 at most, top 10 x 539 at most; shift simulation passes on the final slice and on the final top | r42, r55 (own checks) |
+| Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r55 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
-| Power, top | (no limit) | 275.6 mW at the workload | sign-off of r54 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (29 checks pass, again on this build machine; `--release` PASS, 29 checks; the r54 rebuild read the same figures); top OPEN in `--record` (27 checks pass; setup -5.2 ps at SS and 11 pins over the slew limit at FF, both listed as misses); `--release` not run on the top | slice r42 at 5d7f5dd, r54; top r54 at 450be67 |
+| Power, top | (no limit) | 275.6 mW at the workload | sign-off of r55 |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass in `--record`, 29 in `--release`; r55's run read the same figures); top PASS in `--record` (29 checks pass); `--release` not run on the top | slice r42 at 5d7f5dd, r55; top r55 at 3fd779e |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
 ### RTL freeze
@@ -180,9 +173,12 @@ utilization:
   section 3).
 - The slice signed off: r42 reads SIGNOFF PASS in its full `signoff run
   --record` and in `signoff run --release` (r42 record).
-- Both levels build to GDS from a clean checkout (`make engine-final`,
-  r54 at 450be67, 8 threads), and the slice's rebuild repeats r42's
-  sign-off figures.
+- The top signed off: r55 reads SIGNOFF PASS in its full `signoff run
+  --record`, within `make -k signoff` at 3fd779e (r55 record).
+- Both levels build to GDS from a clean checkout (r54 at 450be67, and
+  the top again in r55, 8 threads). The slice's rebuild repeats r42's
+  sign-off figures, and r55's top repeats r54's from the global route on,
+  through the ECO stage's swaps, to the same extraction.
 - The slice through routing, the ECO stage, GDS and a full `signoff run`
   (r22, signed off again at 0296df6 on the top's RTL): setup and hold at
   every corner and mode, placement, grid, routing, DRC, LVS, equivalence,
@@ -245,8 +241,7 @@ utilization:
   r44 the port's registers spread 56.8 ps at the tree stage and
   120.2 ps on the routed database (own check), in r47b 117.9 ps and
   108.4 ps, in r50 56.0 ps and 107.4 ps. The ECO stage's patch brings
-  them to 58.5 ps in r54, within the port-register check's 60 ps
-  (r53: 60.6 ps).
+  them to 58.5 ps in r55, within the port-register check's 60 ps.
 - The slice's hold cells serve mostly scan shift paths, which need a
   delay cell at the flow's 10 ps hold margin whatever the tree.
 - The top's port clock arrival is set by the tree stage's balance
@@ -257,26 +252,20 @@ utilization:
   from 74.9 to 15.4 ps, but read -60.3 ps of setup at SS on the closed
   global route (r50: -46.9 ps) and TNS -4,221.5 ps (r50: -379.3 ps), so
   it is not in the flow.
-- Flat timing of r54 misses setup by 61.9 ps at SS inside `u_slice3` at
-  `u_access.first_wdata[52]` (TNS -4,917.3 ps), on the access inputs
-  that sign-off's hierarchical view meets (r53: -40.1 ps inside
-  `u_slice7`, where the view read +7.3 ps); the slice's timing view and
-  the flat netlist disagree there, and that difference has not been
-  traced.
-- The top's sign-off on r54 is OPEN: setup misses by 5.2 ps at SS at one
-  endpoint (`u_lsu_port.read_slot[0]` to `u_slice3/access_wdata[6]`),
-  and 11 pins are over the 0.32 ns slew limit at FF (worst 0.3298 ns at
-  `_14886_/C2`), both listed in signoff/pending. The ECO stage's second
-  patch round repairs hold alone, so nothing after the first round's
-  route repairs setup or slew. r54a, the same clean build with the tree
-  stage at 8d419a8, missed only output setup, by 9.0 ps at
-  `lsu_rsp_valid` (r54 record).
-- Repeatability: two runs of the tree stage at 450be67 on one placed top
-  at 8 threads differ in the orientation of 5 of 40,454 instances, stacked
-  clock buffers that OpenROAD's `optimize_mirroring` turns either way
-  (HPWL 1,052,151.7 against 1,052,151.3 um). No second run past the tree
-  stage was made, so how far a rebuild can part from r54 after it has
-  not been measured.
+- Flat timing of r55 misses setup by 30.3 ps at SS inside `u_slice3` at
+  `u_access.first_wdata[32]` (TNS -970.1 ps), on the access inputs that
+  sign-off's hierarchical view meets (+17.0 ps at the same slice's
+  `access_wdata[2]`); the slice's timing view and the flat netlist
+  disagree there, and that difference has not been traced.
+- Repeatability: the tree stage orients 5 of its 40,454 instances,
+  stacked clock buffers, either way from run to run (OpenROAD's
+  `optimize_mirroring`). In r55 that did not reach the global route,
+  which placed and oriented every instance as r54's did, but a rebuild
+  is not shown to repeat in every case.
+- The patch's rounds stop after the fourth. In r55 the fourth found
+  nothing to repair; a build whose fourth round still routes would go to
+  sign-off without the check that the later rounds make, and the stage
+  does not stop on that.
 - The ECO layout on r42 (r46, r48): the router stalls at 173 to 182
   violations with the patch's cells at their centres, around the match
   compare, and spreading them over emptier squares did worse (407 and
@@ -294,7 +283,7 @@ utilization:
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
 - Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose full sign-off (r54) reads SIGNOFF OPEN.
+  and has not been run on the top, whose full sign-off (r55) reads SIGNOFF PASS.
   Neither revision is released.
 - The register port's repair at resets (d454a99) has these known limits.
   The crossing's acknowledge is cleared in a core reset only once the
@@ -350,7 +339,7 @@ minutes on three cores.
 | `make slice-cts`, `slice-groute`, `slice-route`, `slice-eco`, `slice-final` (and `engine-`) | clock tree, global route with repair, detailed route, threshold swaps on the routed database (at the top followed by a patch of new and resized cells for hold in the view and in flat timing, port skew, each port's spread of clock arrival, clock slew, slew and setup, routed incrementally, then further rounds that check and repair hold, slew and setup at every corner on the last round's routed result until a round adds and resizes nothing, three at most: flow/eco_patch.tcl, which reads flat timing's hold of each round's input from flow/flat_hold.tcl), final database and GDS |
 | `make slice-views`, `make engine-views` | abstract LEF and one Liberty model per corner of the routed level, a session each |
 | `make slice-views-placed` | the same from the placed slice, for CI's early run of the top |
-| `make signoff` | every level to GDS, `signoff run` on the slice and then the top, the ECO revision, and the own checks; it ends with a non-zero status while a miss listed under Open stands (the ECO slice's layout, which does not route on r42, and flat timing among them), and without `-k` make stops at the first failing target, after the slice's and the top's sign-off have run (`make -k` shows every verdict) |
+| `make signoff` | every level to GDS, `signoff run` on the slice and then the top, the ECO revision, and the own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv from the same runs); it ends with a non-zero status while a miss listed under Open stands (the ECO slice's layout, which does not route on r42, and flat timing among them), and without `-k` make stops at the first failing target, after the slice's and the top's sign-off have run (`make -k` shows every verdict) |
 | `make signoff-record` | the same sign-off runs with `--record`, renewing runs/signoff.csv |
 | `make test` | the testbench and the unit tests |
 | `make model` | the Murphi models |
@@ -362,11 +351,11 @@ minutes on three cores.
 | `make check-flat-timing`, `make check-port-registers`, `make check-eco-room` | flat timing across the hierarchy, and port registers, on the final layouts, and the room that the final slice keeps for the ECO |
 | `make picture RUN=r11 LEVEL=bre_slice STAGE=final` | a run picture in runs/images (STAGE defaults to place) |
 
-Thread count is set by `THREADS` (default 8). r54, the top of the table, was
+Thread count is set by `THREADS` (default 8). r55, the top of the table, was
 built at 8 threads throughout. At that count the slice's rebuild repeated
-r42's sign-off figures and the top's placement repeated r50's repairs; the
-tree stage's mirroring of stacked clock buffers can differ from run to run
-(Open), so the top's later stages may part from r54 by small amounts. Build
+r42's sign-off figures and r55's top repeated r54's from the global route
+on; the tree stage's mirroring of stacked clock buffers can differ from run
+to run (Open). Build
 output goes to build/.
 
 ## Layout

@@ -102,8 +102,10 @@ slack,electrical,clocks`` (6 jobs, not recorded) read:
 With signoff/pending's rows for the top's setup and slew taken out
 (2cbc778), ``signoff run --only slack`` on r54's final database (4 jobs)
 reads SIGNOFF FAIL: ``setup/func/SS`` -0.005235 ns, 1 of 15,262
+endpoints. On r54a's final database the same run reads SIGNOFF FAIL:
+``output_setup/func/SS`` -0.009003 ns at ``lsu_rsp_valid``, 1 of 378
 endpoints. So the slack check without a pending row fails on r54 and
-passes on r55a.
+r54a and passes on r55a.
 
 4 The clean build r55
 =====================
@@ -220,7 +222,10 @@ layout (``make slice-eco-layout`` on r42) stopped with 173 violations
 after its incremental route and a fresh one, as in r46, so the ECO
 slice's sign-off, the top's sign-off with the ECO slice's views and the
 scan shift through the ECO slice's chains were not run.
-``signoff run --release`` was not run on the top.
+``signoff run signoff/bre_engine.toml --release -j 10`` at 6cc2b06,
+after the run above, reads SIGNOFF PASS with 30 checks passing, the
+record's 18 figures among them; frozen, antenna, rebuilt and faults are
+not applicable.
 
 7 Picture
 =========

@@ -47,7 +47,8 @@ The top is signed off. Run r55 is the top built from an empty build
 folder at 8 threads, on the slice of r54's clean build (which repeats
 r42), and judged by one run of `make -k signoff` at 3fd779e (r55
 record). Its full `signoff run --record` reads
-SIGNOFF PASS with 29 checks passing: setup +17.0 ps at SS (the worst
+SIGNOFF PASS with 29 checks passing, and `signoff run --release` at
+6cc2b06 reads SIGNOFF PASS with 30 (the recorded figures among them): setup +17.0 ps at SS (the worst
 corner; +18.8 ps on outputs), hold +8.5 ps at FF, +13.0 ps at TT and
 +18.8 ps at SS, no pin over the 0.32 ns slew limit (worst 0.2996 ns),
 clock slew 32.0 ps, port skew 53.2 ps, IR drop 0.88%, and DRC, LVS,
@@ -104,7 +105,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.12% (VDD; VSS 0.10%), top 0.88% (VSS; VDD 0.84%) | sign-off of r42, sign-off of r55 |
 | Power, slice | (no limit) | 33.0 mW at the workload | sign-off of r42 |
 | Power, top | (no limit) | 275.6 mW at the workload | sign-off of r55 |
-| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass in `--record`, 29 in `--release`; r55's run read the same figures); top PASS in `--record` (29 checks pass); `--release` not run on the top | slice r42 at 5d7f5dd, r55; top r55 at 3fd779e |
+| Sign-off at both levels | SIGNOFF PASS | slice PASS (28 checks pass in `--record`, 29 in `--release`; r55's run read the same figures); top PASS in `--record` (29 checks pass) and in `--release` (30 checks pass) | slice r42 at 5d7f5dd, r55; top r55 at 3fd779e, `--release` at 6cc2b06 |
 | ECO revision | 60 cells added, 300 moved | RTL and testbench patched (eco/); layout of the slice by `make slice-eco-layout` on the r22 slice: 57 cells added, 0 moved, 21 swapped; full ECO sign-off of the slice OPEN (26 checks pass), with slew and clock slew failing only at the base's own pins; on r42 the patch does not route (173 to 182 violations at the centres, four trials; 407 and 369 spread, with a fresh global route overflowing); the top's ECO sign-off not run | r32, d1c52c2; r46; r48 |
 
 ### RTL freeze
@@ -174,7 +175,8 @@ utilization:
 - The slice signed off: r42 reads SIGNOFF PASS in its full `signoff run
   --record` and in `signoff run --release` (r42 record).
 - The top signed off: r55 reads SIGNOFF PASS in its full `signoff run
-  --record`, within `make -k signoff` at 3fd779e (r55 record).
+  --record`, within `make -k signoff` at 3fd779e, and in `signoff run
+  --release` at 6cc2b06 (r55 record).
 - Both levels build to GDS from a clean checkout (r54 at 450be67, and
   the top again in r55, 8 threads). The slice's rebuild repeats r42's
   sign-off figures, and r55's top repeats r54's from the global route on,
@@ -282,9 +284,10 @@ utilization:
   slice's views has been run, and those views have not been written.
   Sign-off's frozen table has no item for the supply grid, which the stage
   does not touch.
-- Release 1.0. `signoff run --release` passes on the base slice (r42)
-  and has not been run on the top, whose full sign-off (r55) reads SIGNOFF PASS.
-  Neither revision is released.
+- Release 1.0. `signoff run --release` passes on the base revision at
+  both levels: the slice (r42) and the top (r55). The ECO revision's
+  slice does not route on the r42 base, so that revision has no sign-off
+  on it and none at the top, and neither revision is released.
 - The register port's repair at resets (d454a99) has these known limits.
   The crossing's acknowledge is cleared in a core reset only once the
   synchronized request reads low, so at power-up it relies on the fabric
